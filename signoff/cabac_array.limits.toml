@@ -89,3 +89,8 @@ min = 4.5
 [[goal]]
 figure = "bench_handoff_cycles"
 max = 110
+
+# Bounding box of the L, with the reconstruction buffer in its north-east quarter
+[[goal]]
+figure = "die_area_um2"
+max = 110000

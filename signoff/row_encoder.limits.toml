@@ -32,3 +32,9 @@ uncertainty_ns = [0.005, 0.035]
 # SRAM power: 2 mW per 256-word macro, 0.8 mW per smaller one
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_256x32 = 2.0
+
+# Outline at the starting utilization of 54%, frozen from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+min = 8950
+max = 9600

@@ -32,3 +32,9 @@ uncertainty_ns = [0.005, 0.035]
 # SRAM power: 2 mW per 256-word macro, 0.8 mW per smaller one
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_128x64 = 0.8
+
+# Outline at the starting utilization of 52%, frozen from RTL freeze on
+[[goal]]
+figure = "die_area_um2"
+min = 12000
+max = 12850
