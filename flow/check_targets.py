@@ -117,7 +117,10 @@ class Def:
             layer, width, x1, y1, x2, y2 = wire.groups()
             x2 = x1 if x2 == "*" else x2
             y2 = y1 if y2 == "*" else y2
-            self.special.append((layer, tuple(float(v) / self.units for v in (x1, y1, x2, y2))))
+            half = float(width) / 2
+            x1, y1, x2, y2 = (float(v) for v in (x1, y1, x2, y2))
+            box = (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
+            self.special.append((layer, tuple(v / self.units for v in box)))
 
 
 class Checks:
@@ -184,21 +187,22 @@ def check_utilization(checks, design, sizes, settings):
                  "%.1f%% of the rows, target %.0f%% at the floorplan" % (share, target))
 
 
-def check_keepout(checks, design, placed):
+def check_keepout(checks, design, placed, sizes):
     x0, y0, x1, y1 = design.die
-    writer = placed.get("u_stream_writer")
-    north = [box for name, (_, box, _) in placed.items() if name in ("u_row_encoder_0", "u_row_encoder_1")]
-    if not writer or len(north) != 2:
-        checks.check("keepout", False, "no stream writer or north encoders to bound the north-east quarter")
-        return
-    quarter = (writer[1][0], min(box[1] for box in north), x1, y1)
+    quarter = ((x0 + x1) / 2, (y0 + y1) / 2, x1, y1)
     for layer in LAYERS + ["placement"]:
         held = any(kind == layer and covers(rect, quarter) for kind, rect in design.blockages)
-        checks.check("keepout %s" % layer, held, "blockage over %.1f %.1f %.1f %.1f" % quarter)
-    inside = [name for name, (master, x, y, _) in design.components.items()
-              if quarter[0] < x < quarter[2] and quarter[1] < y < quarter[3]]
+        checks.check("keepout %s" % layer, held, "blockage over the quarter %.3f %.3f %.3f %.3f" % quarter)
+    macros_in = [name for name, (_, box, _) in placed.items() if overlaps(box, quarter)]
+    checks.check("keepout macros", not macros_in,
+                 "%d partitions or SRAMs reach into the quarter%s" % (len(macros_in), (": " + ", ".join(sorted(macros_in))) if macros_in else ""))
+    inside = []
+    for name, (master, x, y, _) in design.components.items():
+        width, height = sizes.get(master, (0.0, 0.0))
+        if overlaps((x, y, x + max(width, 0.001), y + max(height, 0.001)), quarter):
+            inside.append(name)
     checks.check("keepout cells", not inside, "%d instances inside" % len(inside))
-    rows = [r for r in design.rows if r[1] > quarter[1] and r[0] + r[2] > quarter[0]]
+    rows = [r for r in design.rows if overlaps((r[0], r[1], r[0] + r[2], r[1] + 0.27), quarter)]
     checks.check("keepout rows", not rows, "%d rows reach it" % len(rows))
     wires = [s for s in design.special if overlaps(s[1], quarter)]
     checks.check("keepout grid", not wires, "%d supply shapes inside" % len(wires))
@@ -408,7 +412,7 @@ def main():
     checks = Checks()
     check_utilization(checks, design, sizes, settings)
     if args.level == "cabac_array":
-        check_keepout(checks, design, placed)
+        check_keepout(checks, design, placed, sizes)
     check_pins(checks, design, args.level, settings)
     check_macros(checks, design, args.level, placed, settings)
     check_scan(checks, design, settings)

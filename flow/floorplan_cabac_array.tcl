@@ -11,27 +11,38 @@ lassign [master_size [[lindex $encoders 0] getMaster]] encoder_width encoder_hei
 lassign [master_size [$writer getMaster]] writer_width writer_height
 
 # Size the die
-# The die is the bounding box of an L. The west arm holds the four row
-# encoders around a vertical spine, two north and two south of a horizontal
-# spine, which runs on east above the stream writer. The stream writer sits
-# in the south-east against the east and south edges. The north-east quarter
-# is the reconstruction buffer: no rows, no cells and no wires of this block.
-# Partitions go on a grid that keeps their pins on the top's tracks and
-# their rows in step: 1.728 um in x and 4.32 um in y.
+# The die is the bounding box of an L, and the reconstruction buffer takes
+# its north-east quarter. The west arm holds the four row encoders around a
+# vertical spine, two north and two south of a horizontal spine, which runs
+# on east above the stream writer. The north arm (encoders 0 and 1) is the
+# widest part of the die's north half, so it sets the half width. The stream
+# writer sits in the south-east against the east and south edges, and the
+# south pair is moved east to keep the channel to it narrow, which widens the
+# vertical spine south of the hub. Partitions go on a grid that keeps their
+# pins on the top's tracks and their rows in step: 1.728 um in x and 4.32 um
+# in y.
 set grid_x 1.728
 set grid_y 4.32
 set west_x [snap_up $edge_channel $grid_x]
 set spine_x [expr {$west_x + $encoder_width}]
 set east_encoder_x [snap_up [expr {$spine_x + $vertical_spine}] $grid_x]
-set writer_x [snap_up [expr {$east_encoder_x + $encoder_width + $channel}] $grid_x]
-set die_width [snap_up [expr {$writer_x + $writer_width + $edge_channel}] $grid_x]
+set half_width [snap_up [expr {$east_encoder_x + $encoder_width + $keepout_channel}] $grid_x]
+set south_width [expr {$east_encoder_x + $encoder_width + $channel + $writer_width + $edge_channel}]
+set die_width [expr {max(2 * $half_width, [snap_up $south_width $grid_x])}]
+set writer_x [snap_down [expr {$die_width - $edge_channel - $writer_width}] $grid_x]
+set south_east_x [snap_down [expr {$writer_x - $channel - $encoder_width}] $grid_x]
 set south_y [snap_up $edge_channel $grid_y]
 set spine_y [expr {$south_y + $encoder_height}]
 set north_y [snap_up [expr {$spine_y + $horizontal_spine}] $grid_y]
 set die_height [snap_up [expr {$north_y + $encoder_height + $edge_channel}] $grid_y]
 set writer_y $south_y
-puts [format "floorplan: array die %.3f x %.3f um, %.0f um2 bounding box" \
-    $die_width $die_height [expr {$die_width * $die_height}]]
+if {$writer_y + $writer_height > $die_height / 2} {
+    error "floorplan: the stream writer reaches into the north-east quarter"
+}
+puts [format "floorplan: array die %.3f x %.3f um, %.0f um2 bounding box, L %.0f um2" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {0.75 * $die_width * $die_height}]]
+puts [format "floorplan: vertical spine %.3f um north of the hub, %.3f um south of it" \
+    [expr {$east_encoder_x - $spine_x}] [expr {$south_east_x - $spine_x}]]
 
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
@@ -46,7 +57,7 @@ make_level_tracks
 set places [list \
     [list $west_x $north_y R0] \
     [list $east_encoder_x $north_y MY] \
-    [list $east_encoder_x $south_y R180] \
+    [list $south_east_x $south_y R180] \
     [list $west_x $south_y MX]]
 foreach inst $encoders place $places {
     lassign $place x y orient
@@ -82,15 +93,15 @@ foreach inst $snapshots side $sram_sides {
 
 # Keep the north-east quarter free
 # No rows, no placement and a routing obstruction on every layer, M1 to M9.
-set keepout [list $writer_x $north_y $die_width $die_height]
+set keepout [list [expr {$die_width / 2}] [expr {$die_height / 2}] $die_width $die_height]
 create_blockage -region $keepout
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     create_obstruction -region $keepout -layer $layer
 }
 # Rows stop two rows short of it, so that no rail ends inside the obstruction.
 set dbu [$block getDbUnitsPerMicron]
-set keepout_x [expr {round(($writer_x - 2 * $row_height) * $dbu)}]
-set keepout_y [expr {round(($north_y - 2 * $row_height) * $dbu)}]
+set keepout_x [expr {round(([lindex $keepout 0] - 2 * $row_height) * $dbu)}]
+set keepout_y [expr {round(([lindex $keepout 1] - 2 * $row_height) * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $keepout_y || [$box xMax] <= $keepout_x} {
@@ -133,5 +144,5 @@ set_io_pin_constraint -pin_names [get_ports m_axi_*] \
 set_io_pin_constraint -pin_names [get_ports ep_*] \
     -region bottom:[expr {$writer_x + 0.6 * $writer_width}]-[expr {$die_width - 3.0}]
 set_io_pin_constraint -pin_names [get_ports {seq_* scan_* test_mode}] \
-    -region bottom:[expr {$spine_x - 10.0}]-[expr {$east_encoder_x + 10.0}]
+    -region bottom:[expr {$spine_x - 10.0}]-[expr {$south_east_x + 10.0}]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0

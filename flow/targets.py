@@ -209,8 +209,10 @@ def check_channels(report, design, sizes):
         report.item("channel_" + name.replace(" ", "_"), 0.0 <= width <= CHANNEL_LIMIT, round(width, 3),
                     f"{width:.2f} um against {CHANNEL_LIMIT:.0f} um")
     vertical = boxes["u_row_encoder_1"][0] - boxes["u_row_encoder_0"][2]
+    vertical_south = boxes["u_row_encoder_2"][0] - boxes["u_row_encoder_3"][2]
     horizontal = boxes["u_row_encoder_0"][1] - boxes["u_row_encoder_3"][3]
-    print(f"targets: spines (not channels) vertical {vertical:.2f} um, horizontal {horizontal:.2f} um")
+    print(f"targets: spines (not channels) vertical {vertical:.2f} um north of the hub and "
+          f"{vertical_south:.2f} um south of it, horizontal {horizontal:.2f} um")
 
 
 # Clock insertion delay and skew

@@ -6,6 +6,7 @@ set vertical_spine 25.0
 set horizontal_spine 28.0
 set channel 4.0
 set edge_channel 3.0
+set keepout_channel 0.0
 set keepout_quarter north_east
 
 # Power grid
