@@ -65,6 +65,8 @@ ci-flow:
 signoff: designs
 	$(MAKE) layout views THREADS=$(THREADS)
 	@status=0; \
+	echo "== bump sources of the top"; \
+	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
 	for level in $(LEVELS); do \
 	  echo "== sign-off $$level"; \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \

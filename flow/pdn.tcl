@@ -28,8 +28,10 @@ if {$level ne "cabac_array"} {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 1.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset 2.0
+    # M8 and M9 carry only power, at half the M7 pitch, because lateral spread
+    # on them from the bumps 50 um apart set most of the top's drop.
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $upper_strap_pitch -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $upper_strap_pitch -offset 2.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -45,12 +47,22 @@ if {$level ne "cabac_array"} {
     add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 1.0
     add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid partition -layers {M7 M8}
+
+    # Snapshot SRAMs: M5 straps over each at a fine pitch, so that the SRAM's
+    # M4 supply pins meet more than the three straps of the core grid.
+    define_pdn_grid -name snapshot -voltage_domains CORE -macro \
+        -cells {fakeram7_64x28} -halo {1.0 1.0 1.0 1.0}
+    add_pdn_stripe -grid snapshot -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset 0.3
+    add_pdn_connect -grid snapshot -layers {M4 M5}
+    add_pdn_connect -grid snapshot -layers {M5 M6}
 }
 
 # SRAMs: their M4 supply pins meet the M5 straps above them
-define_pdn_grid -name sram -voltage_domains CORE -macro -default \
-    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+if {$level ne "cabac_array"} {
+    define_pdn_grid -name sram -voltage_domains CORE -macro -default \
+        -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+    add_pdn_connect -grid sram -layers {M4 M5}
+}
 
 pdngen
 
@@ -170,6 +182,49 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "pdn: $moved SRAM supply vias moved off signal pin tips, $dropped dropped"
+
+# Remove slivers of M8 and M9 at the core edges
+# pdngen cuts the strap pattern at the core edges, and where an edge cuts
+# through a strap it leaves a strip of 0.1 or 0.2 um, 60 nm from its
+# neighbour of the other net, which breaks M8 spacing (M8.S.5). The full
+# straps beside them carry the current, so the strips go, with the vias
+# that land on them.
+if {$level eq "cabac_array"} {
+    set sliver [ord::microns_to_dbu 1.0]
+    set removed 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            set thin {}
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}
+                    && min([$box getDX], [$box getDY]) < $sliver} {
+                    lappend thin [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    odb::dbSBox_destroy $box
+                    incr removed
+                }
+            }
+            foreach box [$swire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                lassign [$box getViaXY] x y
+                foreach rect $thin {
+                    lassign $rect layer x0 y0 x1 y1
+                    if {$layer in $layers && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                        odb::dbSBox_destroy $box
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "pdn: $removed M8 and M9 slivers removed"
+}
 
 # Check the grid reaches every supply pin
 foreach net {VDD VSS} {

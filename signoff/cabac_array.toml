@@ -1,5 +1,5 @@
 # Array top
-include = "signoff/cabac_array.limits.toml"
+include = ["signoff/cabac_array.limits.toml", "signoff/cabac_array_bumps.toml"]
 design = "designs/cabac_array.json"
 
 [files]
