@@ -7,12 +7,21 @@ LEVELS := row_encoder stream_writer cabac_array
 THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views
+.PHONY: all test ci-function-lane ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views
 
 all: test
 
 # What CI runs, through .ci/run
-test: model-test check-function ci-flow equiv-row_encoder check-selftest check-early
+# Two lanes of half the threads each run side by side: the function checks,
+# which are mostly simulator builds, and the flow, equivalence and early
+# constraint checks, which are mostly single-threaded.
+LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+test:
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-function-lane ci-flow-lane THREADS=$(LANE_THREADS)
+
+ci-function-lane: model-test check-function
+ci-flow-lane:
+	$(MAKE) --no-print-directory ci-flow equiv-row_encoder check-selftest check-early THREADS=$(THREADS)
 
 # Reference model and floorplan check self-tests
 model-test:
@@ -30,11 +39,11 @@ designs:
 bench:
 	tb/run_bench.sh
 
-# Sign-off function checks of every level, with mutants
+# Sign-off function checks of every level, with mutants and coverage
 check-function:
 	@for level in $(LEVELS); do \
-	  echo "== $$level: lock, design, bench"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$$level.function || exit 1; \
+	  echo "== $$level: lock, design, bench, mutants, coverage"; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$$level.function || exit 1; \
 	done
 
 # Every level from synthesis to GDS, partitions first
