@@ -47,22 +47,12 @@ if {$level ne "cabac_array"} {
     add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 1.0
     add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid partition -layers {M7 M8}
-
-    # Snapshot SRAMs: M5 straps over each at a fine pitch, so that the SRAM's
-    # M4 supply pins meet more than the three straps of the core grid.
-    define_pdn_grid -name snapshot -voltage_domains CORE -macro \
-        -cells {fakeram7_64x28} -halo {1.0 1.0 1.0 1.0}
-    add_pdn_stripe -grid snapshot -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset 0.3
-    add_pdn_connect -grid snapshot -layers {M4 M5}
-    add_pdn_connect -grid snapshot -layers {M5 M6}
 }
 
 # SRAMs: their M4 supply pins meet the M5 straps above them
-if {$level ne "cabac_array"} {
-    define_pdn_grid -name sram -voltage_domains CORE -macro -default \
-        -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
-    add_pdn_connect -grid sram -layers {M4 M5}
-}
+define_pdn_grid -name sram -voltage_domains CORE -macro -default \
+    -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 

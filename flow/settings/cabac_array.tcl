@@ -12,7 +12,6 @@ set keepout_quarter north_east
 # Power grid
 set strap_pitch 10.8
 set upper_strap_pitch 5.4
-set sram_strap_pitch 1.08
 
 # Scan
 set scan_chains 8
