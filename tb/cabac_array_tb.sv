@@ -178,6 +178,7 @@ module cabac_array_tb;
   int unsigned seed;
   int fail_count;
   bit bench_done;
+  longint watchdog_limit;
   longint core_cycle;
   longint ring_cycle;
 
@@ -1474,10 +1475,11 @@ module cabac_array_tb;
         if (!(frame[39:32] == addr && (frame[47:44] == OP_WRITE_OK || frame[47:44] == OP_WRITE_ERR)))
           fail($sformatf("stray ring frame %012h after the sweep's reset", frame));
       end
+      // A core reset returns the register to 0, and a write sent before it never lands after it
       if (!ok)
         value = current;
-      else if (core && value !== 32'd0 && value !== target)
-        fail($sformatf("offset %0d: register %02h reads %08h after a core reset, expected 0 or %08h", offset, addr, value, target));
+      else if (core && value !== 32'd0)
+        fail($sformatf("offset %0d: register %02h reads %08h after a core reset, expected its reset value 0", offset, addr, value));
       else if (!core && value !== current && value !== target)
         fail($sformatf("offset %0d: register %02h reads %08h, expected %08h or %08h", offset, addr, value, current, target));
       current = value;
@@ -1562,6 +1564,66 @@ module cabac_array_tb;
     if (fair_left != 0)
       fail($sformatf("arbitration: %0d grants after the block were not seen", fair_left));
     check_case();
+  endtask
+
+  // Withhold every write response until no burst has been issued for a
+  // while. The case's substreams are one burst each, so every encoder soon
+  // has substreams waiting for their responses, and the burst of its next
+  // substream must wait until one of them completes.
+  task automatic run_held_responses(input string name);
+    int quiet;
+    int seen;
+    load_case(name);
+    program_config();
+    b_block <= 1'b1;
+    start_case();
+    fork
+      wait_complete();
+      begin
+        quiet = 0;
+        seen = 0;
+        while (quiet < 3000 && !case_complete()) begin
+          @(posedge core_clk);
+          if (mem_bursts != seen) begin
+            seen = mem_bursts;
+            quiet = 0;
+          end else begin
+            quiet = quiet + 1;
+          end
+        end
+        note($sformatf("responses released after %0d bursts, %0d status so far", mem_bursts, sts_got));
+        b_block <= 1'b0;
+      end
+    join
+    check_case();
+  endtask
+
+  // Hold the address channel from the start, so that every encoder fills
+  // its staging and stream buffers and its coder must stop
+  task automatic run_held_addresses(input string name, input int cycles);
+    load_case(name);
+    program_config();
+    aw_block <= 1'b1;
+    start_case();
+    repeat (cycles) @(posedge core_clk);
+    note($sformatf("addresses released after %0d cycles, %0d/%0d beats taken", cycles, se_index, beat_count));
+    aw_block <= 1'b0;
+    wait_complete();
+    check_case();
+  endtask
+
+  // Run the case of a substream over 512 KB, which takes about a million
+  // cycles. It is left out once the run has failed, to keep failing runs short.
+  task automatic run_long_substream();
+    longint start;
+    if (fail_count != 0) begin
+      note("long_substream left out after the errors above");
+      return;
+    end
+    watchdog_limit = watchdog_limit + 1500000;
+    start = core_cycle;
+    run_case("long_substream");
+    note($sformatf("long_substream took %0d cycles", core_cycle - start));
   endtask
 
   // Wait, a quarter cycle after an edge, until beat k of a longest burst is offered
@@ -1800,12 +1862,11 @@ module cabac_array_tb;
 
   // Stop a run that outlives its budget
   initial begin : watchdog
-    longint limit;
-    if (!$value$plusargs("max_cycles=%d", limit))
-      limit = 400000;
-    while (core_cycle < limit)
+    if (!$value$plusargs("max_cycles=%d", watchdog_limit))
+      watchdog_limit = 400000;
+    while (core_cycle < watchdog_limit)
       @(posedge core_clk);
-    fail($sformatf("watchdog: %0d core cycles", limit));
+    fail($sformatf("watchdog: %0d core cycles", watchdog_limit));
     finish_bench();
   end
 
@@ -1963,6 +2024,7 @@ module cabac_array_tb;
         run_case("row_sweep");
         ep_hold = 0;
         run_case("one_row_slices");
+        run_long_substream();
       end
       "residual": begin
         set_profile(0, 0, 0, 0, 0, 0);
@@ -1977,6 +2039,8 @@ module cabac_array_tb;
         run_case("late_table");
         run_case("snapshot_reuse");
         run_case("ctx_reload");
+        run_case("snapshot_reads");
+        run_case("all_contexts");
       end
       "order": begin
         set_profile(5, 5, 2, 5, 1, 5);
@@ -1995,6 +2059,9 @@ module cabac_array_tb;
         if (case_override == "") begin
           set_profile(5, 5, 1500, 5, 1, 40);
           run_case("short_bursts");
+          set_profile(5, 5, 2, 5, 1, 5);
+          run_held_responses("slices_w1");
+          run_held_addresses("dense_rows", 18000);
         end
       end
       "core_reset": run_core_reset();

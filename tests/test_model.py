@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 import pytest  # noqa: E402
 
-from cabac_model import arith, array, binarizer, cases, contexts  # noqa: E402
+from cabac_model import arith, array, binarizer, cases, contexts, generator  # noqa: E402
 from cabac_model import records as rec  # noqa: E402
 from cabac_model.binarizer import REGULAR, BYPASS, TERMINATE, FINISH, bin_word  # noqa: E402
 
@@ -67,6 +67,27 @@ def test_decoder_catches_a_wrong_bin():
 def test_case_decodes(name):
     expected = cases.expect(cases.build(name), check=True)
     assert len(expected.results) == len(expected.case.rows)
+
+
+# Cases built for one condition still reach it
+def test_long_substream_passes_512_kb():
+    expected = cases.expect(cases.build("long_substream"), check=False)
+    assert len(expected.results[0].data) >= 1 << 19
+    assert expected.case.stride > len(expected.results[0].data)
+
+
+def test_all_contexts_uses_every_reg_context():
+    expected = cases.expect(cases.build("all_contexts"), check=False)
+    for row, result in zip(expected.case.rows, expected.results):
+        used = [binarizer.bin_context(word) for word in result.bins if binarizer.bin_kind(word) == REGULAR]
+        for index in generator.REG_CONTEXTS:
+            assert used.count(index) >= 2 * len(row.ctus), (row.row, index)
+
+
+def test_bypass_runs_stay_within_four_records():
+    records = generator.Generator(1, generator.Profile()).bypass_run_ctu(3)
+    kinds = [record >> 60 for record in records]
+    assert kinds == [rec.REG, rec.BYP, rec.BYP, rec.BYP, rec.BYP] * 3 + [rec.CTU_END]
 
 
 # Initialization against Recommendation H.265, Tables 9-5 to 9-37

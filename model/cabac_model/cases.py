@@ -14,8 +14,14 @@ NAMES = [
     "workload", "smoke", "slices_w1", "slices_w2", "tu_sizes", "same_ctx",
     "two_slices", "order_errors", "raster", "picture_wrap", "snapshot_reuse",
     "ctx_reload", "late_table", "write_errors", "reset_short",
-    "row_sweep", "short_bursts", "one_row_slices",
+    "row_sweep", "short_bursts", "one_row_slices", "snapshot_reads",
+    "all_contexts", "dense_rows", "long_substream",
 ]
+
+# Bypass runs of 128 bins in long_substream's row 0, which take its
+# substream just over 512 KB
+LONG_RUNS = 21860
+LONG_STRIDE = 0x9_0000
 
 OKAY, EXOKAY, SLVERR, DECERR = range(4)
 
@@ -188,6 +194,49 @@ def build(name):
             return dense.ctu() if r % 4 == 0 else sparse.ctu()
         rows = slices([1] * 16, 2, shaped, 30, 0)
         return Case(name, number(rows))
+
+    if name == "snapshot_reads":
+        # Rows 0 to 3 end in a dense CTU and rows 4 to 7 are nearly empty, so
+        # that each of rows 4 to 7 starts once the row above has saved, and
+        # takes its snapshot from the SRAM rather than as it is written
+        gen = Generator(seed, Profile(bins=150, init_type=2))
+
+        def shaped(r, c, w):
+            if r < 4 and c == w - 1:
+                return gen.ctu(2500)
+            if r >= 4:
+                return gen.skipped_ctu()
+            return gen.ctu()
+        rows = slices([8], 3, shaped, 33, 2)
+        return Case(name, number(rows))
+
+    if name == "all_contexts":
+        # Regular bins in every context that REG records carry, twice in
+        # each CTU, so that each one is read back from the context file and
+        # passes through the saves and loads of all four encoders
+        gen = Generator(seed, Profile(bins=100, init_type=0))
+        rows = slices([4, 4], 3, lambda r, c, w: gen.context_sweep_ctu(), [22, 40], [0, 2])
+        return Case(name, number(rows))
+
+    if name == "dense_rows":
+        # Each row ends in about 7 KB of bypass bins, more than its encoder's
+        # stream buffer and its staging buffer together hold
+        gen = Generator(seed, Profile(bins=150, init_type=1))
+        rows = slices([4], 3, lambda r, c, w: gen.bypass_run_ctu(448) if c == w - 1 else gen.ctu(), 30, 1)
+        return Case(name, number(rows))
+
+    if name == "long_substream":
+        # Row 0's substream passes 512 KB (bit 19 of its byte count). Zero
+        # bypass bins give zero bytes, and emulation prevention adds a byte
+        # to every two of them, which fills the substream fastest.
+        gen = Generator(seed, Profile(bins=150, init_type=1))
+
+        def shaped(r, c, w):
+            if (r, c) == (0, 2):
+                return gen.bypass_run_ctu(LONG_RUNS, zeros=True)
+            return gen.ctu()
+        rows = slices([2], [3, 2], shaped, 32, 1)
+        return Case(name, number(rows), stride=LONG_STRIDE)
 
     raise KeyError(name)
 

@@ -6,6 +6,9 @@ from . import contexts as ctx
 from . import records as rec
 from .binarizer import RowBinarizer, SCAN, BYPASS, bin_kind
 
+# Contexts that reach the encoder in REG records rather than by a residual base
+REG_CONTEXTS = list(range(ctx.LAST_X)) + list(range(ctx.V1_END, ctx.CONTEXTS))
+
 
 class Profile:
     """What a case's CTUs look like."""
@@ -366,3 +369,35 @@ class Generator:
         builder.reg([(single, 1)] * 40 + [(single, 0)] * 40)
         builder.byp([0] * 64)
         return builder.finish()
+
+    def context_sweep_ctu(self, rounds=2):
+        """A small CTU, then one regular bin in each context that REG records
+        carry, in a new random order each round, with bypass bins between."""
+        rng = self.rng
+        builder = CtuBuilder()
+        self.sao(builder)
+        self.coding_unit(builder, 2, 4)
+        for _ in range(rounds):
+            order = list(REG_CONTEXTS)
+            rng.shuffle(order)
+            builder.reg([(index, rng.randrange(2)) for index in order])
+            builder.byp([rng.randrange(2) for _ in range(rng.randint(1, 24))])
+        return builder.finish()
+
+    def bypass_run_ctu(self, runs, zeros=False, context=ctx.CONTEXTS - 1):
+        """Runs of 128 bypass bins, zero or random, each after one regular bin.
+
+        The regular bin is the MPS of a spare context (initValue 154 gives
+        MPS 1, and no other element uses it), so a zero low stays zero. Each
+        run is kept to four BYP records, because the row encoder's front
+        stops for good on a bypass run of ten full records with no regular
+        or terminate bin between."""
+        records = []
+        for _ in range(runs):
+            records += rec.reg([(context, 1)])
+            if zeros:
+                bits = [0] * 128
+            else:
+                bits = [self.rng.randrange(2) for _ in range(128)]
+            records += rec.byp(bits)
+        return records + [rec.ctu_end()]
