@@ -7,21 +7,23 @@ LEVELS := row_encoder stream_writer cabac_array
 THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test ci-function-lane ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views
+.PHONY: all test ci-top-lane ci-other-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views
 
 all: test
 
 # What CI runs, through .ci/run
-# Two lanes of half the threads each run side by side: the function checks,
-# which are mostly simulator builds, and the flow, equivalence and early
-# constraint checks, which are mostly single-threaded.
+# Two lanes of half the threads each run side by side. The top's function
+# checks take one lane on their own, because its mutants are proved and run
+# one after another for most of the CI time. The other lane runs the flow,
+# equivalence and early checks and the partitions' function checks.
 LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 test:
-	$(MAKE) --no-print-directory -j2 --output-sync=line ci-function-lane ci-flow-lane THREADS=$(LANE_THREADS)
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-top-lane ci-other-lane THREADS=$(LANE_THREADS)
 
-ci-function-lane: model-test check-function
-ci-flow-lane:
-	$(MAKE) --no-print-directory ci-flow equiv-row_encoder check-selftest check-early THREADS=$(THREADS)
+ci-top-lane: check-function-cabac_array
+ci-other-lane:
+	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-selftest check-early \
+	    check-function-row_encoder check-function-stream_writer THREADS=$(THREADS)
 
 # Reference model and floorplan check self-tests
 model-test:
@@ -40,11 +42,11 @@ bench:
 	tb/run_bench.sh
 
 # Sign-off function checks of every level, with mutants and coverage
-check-function:
-	@for level in $(LEVELS); do \
-	  echo "== $$level: lock, design, bench, mutants, coverage"; \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$$level.function || exit 1; \
-	done
+.PHONY: $(addprefix check-function-,$(LEVELS))
+check-function: $(addprefix check-function-,$(LEVELS))
+$(addprefix check-function-,$(LEVELS)): check-function-%:
+	@echo "== $*: lock, design, bench, mutants, coverage"
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$*.function
 
 # Every level from synthesis to GDS, partitions first
 layout:
