@@ -7,28 +7,23 @@ LEVELS := row_encoder stream_writer cabac_array
 THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test ci-top-lane ci-flow-lane ci-encoder-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views
+.PHONY: all test ci-top-lane ci-other-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views
 
 all: test
 
 # What CI runs, through .ci/run
-# Three lanes run side by side. The top's function checks take half the
-# threads, because its mutants are proved and run one after another for
-# most of the CI time. The flow, equivalence and early checks, then the
-# stream writer's function checks, take a quarter, and the row encoder's
-# function checks the last quarter.
-TOP_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-SIDE_THREADS = $(shell echo $$(( $(THREADS) / 4 > 0 ? $(THREADS) / 4 : 1 )))
+# Two lanes of half the threads each run side by side. The top's function
+# checks take one lane on their own, because its mutants are proved and run
+# one after another for most of the CI time. The other lane runs the flow,
+# equivalence and early checks and the partitions' function checks.
+LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 test:
-	$(MAKE) --no-print-directory -j3 --output-sync=line ci-top-lane ci-flow-lane ci-encoder-lane
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-top-lane ci-other-lane THREADS=$(LANE_THREADS)
 
-ci-top-lane:
-	$(MAKE) --no-print-directory check-function-cabac_array THREADS=$(TOP_THREADS)
-ci-flow-lane:
+ci-top-lane: check-function-cabac_array
+ci-other-lane:
 	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-selftest check-early \
-	    check-function-stream_writer THREADS=$(SIDE_THREADS)
-ci-encoder-lane:
-	$(MAKE) --no-print-directory check-function-row_encoder THREADS=$(SIDE_THREADS)
+	    check-function-row_encoder check-function-stream_writer THREADS=$(THREADS)
 
 # Reference model and floorplan check self-tests
 model-test:
