@@ -2031,6 +2031,8 @@ module cabac_array_tb;
         run_case("tu_sizes");
         set_profile(30, 30, 8, 40, 1, 20);
         run_case("same_ctx");
+        set_profile(5, 5, 2, 5, 1, 5);
+        run_case("bypass_records");
       end
       "slice_order": begin
         set_profile(5, 5, 2, 5, 2, 5);

@@ -15,7 +15,7 @@ NAMES = [
     "two_slices", "order_errors", "raster", "picture_wrap", "snapshot_reuse",
     "ctx_reload", "late_table", "write_errors", "reset_short",
     "row_sweep", "short_bursts", "one_row_slices", "snapshot_reads",
-    "all_contexts", "dense_rows", "long_substream",
+    "all_contexts", "dense_rows", "long_substream", "bypass_records",
 ]
 
 # Bypass runs of 128 bins in long_substream's row 0, which take its
@@ -237,6 +237,34 @@ def build(name):
             return gen.ctu()
         rows = slices([2], [3, 2], shaped, 32, 1)
         return Case(name, number(rows), stride=LONG_STRIDE)
+
+    if name == "bypass_records":
+        # BYP records back to back with no regular or terminate bin between,
+        # longer than the row encoder's bypass buffers at every record size.
+        # Row 1 has runs that start right after a CTU's end and two blocks of
+        # large levels, row 2 starts on a bypass bin, and row 3 is residual
+        # data with mostly large levels.
+        gen = Generator(seed, Profile(bins=150, init_type=1))
+        shapes = {
+            (0, 0): lambda: gen.bypass_records_ctu(10, 32),
+            (0, 1): lambda: gen.bypass_records_ctu(40, 1),
+            (0, 2): lambda: gen.bypass_records_ctu(16, 8),
+            (0, 3): lambda: gen.bypass_records_ctu(25, 4),
+            (1, 1): lambda: gen.bypass_records_ctu(64, 32, lead=False),
+            (1, 2): lambda: gen.large_levels_ctu(),
+            (1, 3): lambda: gen.bypass_records_ctu(50, 5, lead=False),
+            (2, 0): lambda: gen.bypass_records_ctu(100, 1, lead=False),
+            (2, 2): lambda: gen.mixed_bypass_ctu(30),
+        }
+
+        heavy = Generator(seed + 1, Profile(bins=800, init_type=1, big_levels=0.6))
+
+        def shaped(r, c, w):
+            if r == 3:
+                return heavy.ctu()
+            return shapes.get((r, c), gen.ctu)()
+        rows = slices([4], 4, shaped, 30, 1)
+        return Case(name, number(rows))
 
     raise KeyError(name)
 

@@ -389,9 +389,8 @@ class Generator:
 
         The regular bin is the MPS of a spare context (initValue 154 gives
         MPS 1, and no other element uses it), so a zero low stays zero. Each
-        run is kept to four BYP records, because the row encoder's front
-        stops for good on a bypass run of ten full records with no regular
-        or terminate bin between."""
+        run is kept to four BYP records, so that these cases reach their
+        byte counts quickly; long bypass runs have a case of their own."""
         records = []
         for _ in range(runs):
             records += rec.reg([(context, 1)])
@@ -400,4 +399,37 @@ class Generator:
             else:
                 bits = [self.rng.randrange(2) for _ in range(128)]
             records += rec.byp(bits)
+        return records + [rec.ctu_end()]
+
+    def bypass_records_ctu(self, count, size, lead=True):
+        """count BYP records of size bins each, back to back, then the CTU's
+        end. With lead, one regular bin comes first; without it the run
+        starts straight after the previous CTU's end."""
+        rng = self.rng
+        records = []
+        if lead:
+            records += rec.reg([(rng.choice(REG_CONTEXTS), rng.randrange(2))])
+        for _ in range(count):
+            records += rec.byp([rng.randrange(2) for _ in range(size)])
+        return records + [rec.ctu_end()]
+
+    def mixed_bypass_ctu(self, count):
+        """count BYP records of random sizes, 1 to 32 bins, back to back."""
+        rng = self.rng
+        records = rec.reg([(rng.choice(REG_CONTEXTS), rng.randrange(2))])
+        for _ in range(count):
+            records += rec.byp([rng.randrange(2) for _ in range(rng.randint(1, 32))])
+        return records + [rec.ctu_end()]
+
+    def large_levels_ctu(self, blocks=2, low=5000, high=32767):
+        """4x4 luma blocks whose 16 coefficients are all large, so that the
+        signs and remaining levels of each give a bypass run of several
+        hundred bins. The next block's regular bin or the CTU's end closes it."""
+        rng = self.rng
+        records = []
+        for _ in range(blocks):
+            records += rec.reg([(ctx.CBF_LUMA + 1, 1)])
+            records.append(rec.tu(2, 0, 0, 3, 3, False))
+            records.append(rec.sb(0, 0, 0xFFFF, rng.randrange(1 << 16)))
+            records += rec.lvl([rng.randint(low, high) for _ in range(16)])
         return records + [rec.ctu_end()]

@@ -15,6 +15,7 @@ module re_bin_grouper
   input  logic                   second_valid,
   input  logic                   second_seg_before,
   output logic                   first_pop,
+  input  logic                   regular_clear,
 
   // Bypass chunks
   input  logic                   chunk_valid,
@@ -61,6 +62,8 @@ module re_bin_grouper
   logic [2:0]        regular_position;
   logic              run_done_next;
   logic              close_empty;
+  logic              window_full;
+  logic              drain;
 
   assign open = !grp_valid || grp_ready;
   assign available = (fill < 7'(BYPASS_BINS)) ? fill[2:0] : 3'(BYPASS_BINS);
@@ -79,6 +82,12 @@ module re_bin_grouper
 
   assign pending = first_seg_before && !run_done;
   assign is_regular = first_kind == KIND_BINS;
+
+  // Send bypass-only groups from a window too full for the next chunk
+  // while no bin waits ahead of its bits. A run longer than the bypass
+  // buffers would otherwise stop the binarizer in front of the record that
+  // ends the run, and with it the bin that frees the window.
+  assign drain = !first_valid && regular_clear && window_full && ends[WINDOW-1 -: BYPASS_BINS] == '0;
 
   // Form the group: the run before the head entry, or the head entry and the run after it
   always_comb begin
@@ -105,6 +114,10 @@ module re_bin_grouper
           run_done_next = end_found;
         end
       end
+    end else if (open && drain) begin
+      take = 3'(BYPASS_BINS);
+      emit = 1'b1;
+      regular_position = take;
     end
   end
 
@@ -122,6 +135,16 @@ module re_bin_grouper
   assign appended = chunk_pop ? bits | ({{(WINDOW-LONGEST_CHUNK){1'b0}}, chunk_bits} << shift) : bits;
   assign marked = (chunk_pop && chunk_mark && fill != 7'd0) ? ends | ({{(WINDOW-1){1'b0}}, 1'b1} << (7'(WINDOW) - fill))
                                                            : ends;
+
+  // Flag a full window a cycle late, to keep the compare out of the take
+  // path. The window then still holds at least 27 bits, a full group.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_full <= 1'b0;
+    end else begin
+      window_full <= fill > 7'(WINDOW - LONGEST_CHUNK);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

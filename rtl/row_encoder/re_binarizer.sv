@@ -26,6 +26,7 @@ module re_binarizer
   output logic         second_valid,
   output logic         second_seg_before,
   input  logic         first_pop,
+  output logic         regular_clear,
 
   // Bypass chunks
   output logic         chunk_valid,
@@ -294,6 +295,7 @@ module re_binarizer
   logic [1:0] job_kind;
   logic       job_seg_before;
   logic [1:0] push_ctx_set;
+  logic       sequencer_idle;
 
   assign level_done = is_lvl && sb_open && levels_used == levels_left;
   assign gt_ready = is_lvl && gt_pending && sb_coefficient + levels_used >= {1'b0, sb_gt1_count};
@@ -345,8 +347,15 @@ module re_binarizer
     .first_seg_before(first_seg_before),
     .second_valid(second_valid),
     .second_seg_before(second_seg_before),
-    .first_pop(first_pop)
+    .first_pop(first_pop),
+    .idle(sequencer_idle)
   );
+
+  // Every regular bin ahead of the queued bypass bins has gone to the
+  // grouper. The greater-than flags of an open sub-block follow its record
+  // but come before its signs, so an open sub-block holds this low until
+  // their job is queued.
+  assign regular_clear = sequencer_idle && !gt_pending;
 
   // Entries for the bypass bins
   logic        entry_mark;

@@ -43,7 +43,8 @@ module re_bz_regular
   output logic        first_seg_before,
   output logic        second_valid,
   output logic        second_seg_before,
-  input  logic        first_pop
+  input  logic        first_pop,
+  output logic        idle
 );
 
   // Job kinds
@@ -423,5 +424,8 @@ module re_bz_regular
   assign first_ctu_end = first_entry[11];
   assign first_seg_before = first_entry[12];
   assign second_seg_before = entry[out_read + 2'd1][12];
+
+  // No job or bin left anywhere in the sequencer
+  assign idle = job_count == '0 && !busy && !e1_valid && out_count == '0;
 
 endmodule

@@ -129,6 +129,7 @@ module row_encoder
   logic         second_valid;
   logic         second_seg_before;
   logic         first_pop;
+  logic         regular_clear;
   logic         chunk_valid;
   logic         chunk_mark;
   logic [5:0]   chunk_length;
@@ -154,6 +155,7 @@ module row_encoder
     .second_valid(second_valid),
     .second_seg_before(second_seg_before),
     .first_pop(first_pop),
+    .regular_clear(regular_clear),
     .chunk_valid(chunk_valid),
     .chunk_mark(chunk_mark),
     .chunk_length(chunk_length),
@@ -186,6 +188,7 @@ module row_encoder
     .second_valid(second_valid),
     .second_seg_before(second_seg_before),
     .first_pop(first_pop),
+    .regular_clear(regular_clear),
     .chunk_valid(chunk_valid),
     .chunk_mark(chunk_mark),
     .chunk_length(chunk_length),

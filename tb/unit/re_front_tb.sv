@@ -42,6 +42,7 @@ module re_front_tb;
   logic         second_valid;
   logic         second_seg_before;
   logic         first_pop;
+  logic         regular_clear;
   logic         chunk_valid;
   logic         chunk_mark;
   logic [5:0]   chunk_length;
@@ -89,6 +90,7 @@ module re_front_tb;
     .second_valid(second_valid),
     .second_seg_before(second_seg_before),
     .first_pop(first_pop),
+    .regular_clear(regular_clear),
     .chunk_valid(chunk_valid),
     .chunk_mark(chunk_mark),
     .chunk_length(chunk_length),
@@ -108,6 +110,7 @@ module re_front_tb;
     .second_valid(second_valid),
     .second_seg_before(second_seg_before),
     .first_pop(first_pop),
+    .regular_clear(regular_clear),
     .chunk_valid(chunk_valid),
     .chunk_mark(chunk_mark),
     .chunk_length(chunk_length),
