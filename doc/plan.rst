@@ -656,13 +656,31 @@ quarter, a blockage on every layer with no rows, so the array's outline is
 an L. The west arm holds the four row encoders. The south-east quarter
 holds the stream writer against the east and south edges.
 
+The keep-out is exactly the north-east quarter of the die: x from half the
+die width to the east edge and y from half the die height to the north
+edge. The north half of the west arm (encoders 0 and 1 and the vertical
+spine between them) is the widest thing west of the keep-out, so it sets
+half the die width, and encoder 1 ends at the keep-out's west edge.
+
 The top's own logic lies in a cross in the west arm: a vertical spine half
 way across it and a horizontal spine along the middle of the die's height.
-East of the inside corner the horizontal spine lies wholly below the
-midline, above the stream writer, so it steps 14 um down at the corner.
-The SE distributor and the four snapshot SRAMs sit at the hub where the
-spines cross, two SRAMs on each side of it. The ring node sits at the
-vertical spine's north end and the scoreboard at its south end.
+The horizontal spine straddles the midline in the west arm. East of the
+inside corner it lies wholly below the midline, above the stream writer,
+so its north edge steps 15 um down at the corner. Between the corner and
+encoder 2's east edge the spine narrows to a neck 15.3 um long and 16.2 um
+high, between encoder 2 and the keep-out, through which every horizontal
+route from the hub to the stream writer passes. The SE distributor and
+the four snapshot SRAMs sit at the hub where the spines cross, two SRAMs
+on each side of it. The ring node sits at the vertical spine's north end
+and the scoreboard at its south end.
+
+The south half is narrower than the die: the stream writer is 129 um wide,
+so encoders 3 and 2, the spine and the stream writer need 290 um of the
+308 um. The stream writer stays against the east and south edges and
+encoder 2 is moved east to within 5.4 um of it, so the vertical spine is
+26 um wide north of the hub and 42 um south of it. The spare width thus
+goes to the top's own logic rather than to a channel between partitions,
+and every plain channel stays within 10 um.
 
 The row encoder is hardened once and placed as R0 (encoder 0, north-west),
 MY (encoder 1, north-east), MX (encoder 3, south-west) and R180 (encoder
@@ -734,8 +752,10 @@ utilization, unless its cells are larger than the guess. It reaches 52% at
 about 0.15 um2 a cell, which a scan netlist with many flops may well have.
 See `Open points`_.
 
-The die follows from these outlines, with a 2 um margin at the die edge and
-the partitions against the spines:
+Before the first synthesis, the die was estimated from these outlines, with
+a 2 um margin at the die edge and the partitions against the spines. The
+table below is that estimate. The outlines of the frozen RTL, and the die
+that follows from them, are given under `RTL freeze`_.
 
 .. list-table::
    :header-rows: 1
@@ -760,9 +780,9 @@ The vertical spine is 25 um and the horizontal one 28 um. They are sized
 for the wires and macros that they carry. A snapshot SRAM is 14.63 x 6 um,
 and about 290 ports of each encoder (292 by the interface document) meet
 the hub on M6, at a pitch of two tracks (0.128 um) over about 38 um of the
-port edge. Plain channels between partitions are at most 10 um. The 20 um
-strip of top area west of the stream writer holds the route registers of
-the buses from the hub.
+port edge. Plain channels between partitions are at most 10 um. The route
+registers of the buses from the hub to the stream writer are placed in the
+horizontal spine east of the inside corner, above the stream writer.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1027,7 +1047,11 @@ The RTL is frozen from commit 62e53b7 onwards, the commit that made rows
 start in command order, after the first whole sign-off runs, the scan
 shift, the four-state simulations and the flat timing of every level had
 been read. An RTL change after the freeze needs, in its commit message, its
-reason from a sign-off report, a review finding or a failing test. The
+reason from a sign-off report, a review finding or a failing test. Two
+have been made: the stream writer's ``done_error`` is qualified by the
+completion it goes with (from the four-state report), and the bin grouper
+drains long bypass runs (a test of back-to-back BYP records hung the row
+encoder). The
 outlines that the floorplan scripts compute from the starting utilization,
 on the synthesized scan netlists of the frozen RTL, are these (figures of
 the routed layouts, run ``routed_layout`` and later):
@@ -1037,10 +1061,13 @@ Level          Width (um)  Height (um)  Area (um2)   Note
 ============== =========== ============ ============ =====================================
 row_encoder    61.992      150.120      9,306        53.5% utilization at the floorplan
 stream_writer  129.114     96.390       12,445       52.3% utilization at the floorplan
-cabac_array    292.032     341.280      99,665       bounding box; the L is 78,972 um2
+cabac_array    307.584     341.280      104,972      bounding box; the L is 78,729 um2
 ============== =========== ============ ============ =====================================
 
-The top's keep-out is 133.056 x 155.520 um in the north-east corner. The
+The top's keep-out is the north-east quarter, 153.792 x 170.640 um. Until
+run ``keepout_quarter`` it was taken from the stream writer's west edge and
+the north encoders' south edge, on a die of 292.032 um, so that encoder 1
+and the horizontal spine reached 13 um and 15 um into the quarter. The
 row encoder came out taller than the first estimate of 122 um, because its
 three SRAMs stand along the short edge and its rows must fit the top's
 placement grid in every mirrored copy, so the die is 341 um tall rather
@@ -1063,3 +1090,10 @@ Open points
 * The ring node drops the frames of the first three ring clock cycles after
   a ring reset ends, because the ring has no ready. The ring must wait.
 * The array does not check that a substream fits within the stride.
+* A coefficient level above 32,768 plus a small offset is binarized
+  wrongly, because the escape length of ``coeff_abs_level_remaining`` wraps
+  at 15 in the level binarizer. HEVC levels stop at 32,768, but the record
+  format allows values up to 0xFFFF, and the array does not reject them.
+* The vertical spine is 42 um wide south of the hub, against about 25 um in
+  the requirements, because the south half is 18 um narrower than the die
+  once the keep-out is the north-east quarter (see `Floorplan`_).
