@@ -209,3 +209,140 @@ and in the simulator (testbench runs of commit 484e342).
        context file is initialized or loaded.
      - ``slice_order`` (``ctx_reload`` case)
      - Fixed, test passes
+
+Review of the top's outline
+---------------------------
+
+When the keep-out became exactly the north-east quarter of the die (run
+``keepout_quarter``), the top's floorplan changed, and a third review
+worked the new outline through. The reviewer had no part in it, was given
+only the requirements and the plan, and ran nothing. The cases below are
+the reviewer's, with the response and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 28 12 15
+
+   * - Case
+     - Finding
+     - Response
+     - Covered by
+     - Status
+   * - R3-1
+     - The bounding box is 104,972 um2 against the limit of 110,000 um2,
+       4.6% under it. Because the quarter follows the die, every um of
+       encoder width adds 4 um of die width, so 3.7 um more width or
+       8.2 um more height would reach the limit.
+     - The outlines are frozen. A change of the row encoder's outline must
+       be checked against this figure first.
+     - Top sign-off goal ``die_area_um2``
+     - Passes
+   * - R3-2
+     - The plan's die table still gave the estimate before synthesis
+       (306 x 258 um, an L of 59,200 um2), which disagreed with the
+       outlines at RTL freeze.
+     - The table is now marked as the estimate before the first synthesis,
+       and points to the frozen outlines.
+     - Plan
+     - Fixed
+   * - R3-3
+     - The plan did not close the die's width: margins and channels could
+       not be derived from it.
+     - The placed figures are west edge 3.46 um, encoder 2 to stream
+       writer 5.40 um, stream writer to east edge 4.00 um, encoder 1 to
+       keep-out 0.22 um.
+     - ``flow/targets.py`` channels
+     - Passes
+   * - R3-4
+     - The plan did not close the die's height.
+     - South edge 4.32 um, north edge 5.40 um, horizontal spine 31.32 um.
+     - ``flow/targets.py`` channels
+     - Passes
+   * - R3-5
+     - Encoder 2 now reaches 15.3 um east of the keep-out's west edge, so
+       the horizontal spine narrows to a neck 16.2 um high between
+       encoder 2 and the keep-out, and every route from the hub to the
+       stream writer passes it.
+     - The neck is now in the plan. Global routing has no gcell over its
+       derated capacity, the router leaves no violation, and the neck's
+       cells fill 31% of it.
+     - Top layout, routing check
+     - Passes
+   * - R3-6
+     - The vertical spine is 42 um wide south of the hub, against about
+       25 um in the requirements. In their terms it is a gap wider than
+       10 um between encoders 3 and 2, and it holds little logic.
+     - The south half is 18 um narrower than the die. A 21 um channel to
+       the stream writer, or a stream writer 21 um from the east edge,
+       would break the 10 um rule or the stream writer's edges, so the
+       width went to the spine. It holds 694 um2 of the top's cells
+       (11% of its area), the most of any part of the top.
+     - Plan, open points
+     - Open (deviation)
+   * - R3-7
+     - The area east of the inside corner between the stream writer and
+       the midline (about 10,800 um2) holds only the east end of the
+       horizontal spine.
+     - This is the cost of the quarter rule with these partitions. Its
+       cells fill 4.3% of it.
+     - Top layout
+     - Noted
+   * - R3-8
+     - Encoder 1 ends 0.22 um from the keep-out, so spacing across the
+       boundary depends on the reconstruction buffer's own edge.
+     - The integration notes state that the buffer keeps its shapes clear
+       of its boundary by the rule deck's spacing.
+     - Chip-level DRC at integration, not run here
+     - Open
+   * - R3-9
+     - Every interface keeps a free stretch of its edge outside the
+       quarter. The ring pins must stay on the west half of the north
+       edge.
+     - Ring pins lie between 55 and 102 um on the north edge, west of
+       153.8 um.
+     - ``flow/check_targets.py`` pin sides
+     - Passes
+   * - R3-10
+     - The buses from the encoders to the stream writer run up to about
+       240 um, over the plan's rule of a register stage per 150 um of top
+       route, and the strip west of the stream writer that held their route
+       registers is gone.
+     - The route registers are placed in the spine east of the corner, and
+       the plan says so. Top setup at SS with extracted parasitics is the
+       measure.
+     - Top sign-off slack, flat timing
+     - See run ``keepout_quarter``
+   * - R3-11
+     - A plain flop on valid and on ready would break a valid/ready
+       handshake.
+     - Route stages on handshakes are the design's existing ones, and the
+       testbench runs pass on the RTL and on the routed netlist.
+     - ``bench`` and ``gatesim`` checks
+     - Passes
+   * - R3-12
+     - The scoreboard and the ring node at the spine's ends are about
+       160 um from the hub.
+     - Top setup at SS is the measure.
+     - Top sign-off slack
+     - See run ``keepout_quarter``
+   * - R3-13
+     - The hand-off from encoder 1 to encoder 2 stays within 150 um a
+       segment and about 65 of the 110 allowed cycles.
+     - The RTL is unchanged, and the workload run still reports 62 cycles.
+     - ``workload`` run
+     - Passes
+   * - R3-14
+     - The die-port budgets assume the stream writer's clock arrival, and
+       the scan routes are long.
+     - Port budgets, skew at port registers and hold at FF are judged by
+       the sign-off command, and scan shift by the project's simulation.
+     - Top sign-off ``sdc``, ``clocks`` and ``slack``, scan shift
+     - See run ``keepout_quarter``
+   * - R3-15
+     - With the quarter blocked, fewer bumps feed the top, and the top's
+       2% share had not been shown with bump sources.
+     - The top is signed off with the points under each bump's pad as
+       sources. The drop first read 2.09% and 2.17%, and the M8 and M9
+       straps went to half their pitch.
+     - Top sign-off ``ir``
+     - Passes, 1.64%

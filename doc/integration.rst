@@ -189,11 +189,13 @@ shift.
 Floorplan and pins
 ------------------
 
-The array's outline is an L, about 306 x 258 um as its bounding box, whose
-north-east quarter (about 153 x 129 um) is a keep-out for the
-reconstruction buffer. The keep-out is a blockage on every layer with no
-rows, and the array routes nothing through it. The figures are estimates
-until the first synthesis sets the partition outlines.
+The array's outline is an L, 307.584 x 341.280 um as its bounding box,
+whose north-east quarter (153.792 x 170.640 um, from x = 153.792 um and
+y = 170.640 um) is a keep-out for the reconstruction buffer. The keep-out
+is a blockage on every layer with no rows, cells or supply shapes, and the
+array routes nothing through it. The L covers 78,729 um2. Encoder 1 ends
+0.22 um west of the keep-out, so the reconstruction buffer must keep its
+own shapes clear of its boundary by the rule deck's spacing.
 
 .. list-table::
    :header-rows: 1

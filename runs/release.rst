@@ -1,0 +1,72 @@
+Release run of make signoff
+===========================
+
+``make signoff THREADS=8`` ran on a fresh clone of commit fca4c71 with an
+empty build folder: synthesis, layout and views of every level, the bump
+sources check, the sign-off of each level (partitions first), flat timing,
+the target scripts, the scan shift and the four-state simulations. It took
+43 min 16 s. Layout of all three levels took about 6 minutes of it, the
+sign-off runs about 36.
+
+The partitions gave SIGNOFF PASS. The top passed every check but
+``record``, because ``runs/signoff.csv`` still held the figures of the old
+outline::
+
+  FAIL  record       15 of 18 items passed, 0 s
+          fail core_area_um2: 1.0358e+05, recorded as 98301 (within 1.97e+03)
+          fail die_area_um2: 1.0497e+05, recorded as 99665 (within 1.99e+03)
+          fail wire_length_um: 2.2247e+05, recorded as 2.1794e+05 (within 4.36e+03)
+
+That run's figures were committed (b42e2b6), and ``make signoff`` ran again
+in the same clone at commit a602378, which changes no input of the flow, so
+every stage was found up to date and only the checks ran again (44 min
+8 s). Every level then gave SIGNOFF PASS and every own script passed.
+
+Results
+-------
+
+============== ============ =====================================================================
+Level          Verdict      Figures
+============== ============ =====================================================================
+row_encoder    SIGNOFF PASS setup +70.3 ps, hold +6.6 ps, IR 0.40%, 26,739 cells, mutants 100% / 95%
+stream_writer  SIGNOFF PASS setup +55.5 ps, hold +10.7 ps, IR 0.33%, 21,442 cells, mutants 90% / 95%
+cabac_array    SIGNOFF PASS setup +138.8 ps, hold +6.7 ps, IR 1.74% from the bumps, 15,864 cells,
+                            mutants 93.3% / 90%, bounding box 104,972 um2
+============== ============ =====================================================================
+
+The partitions' figures equal those of run ``release_candidate``. The
+top's setup slack is 19.4 ps below that run's (+158.2 ps), and its hold
+0.6 ps above, on the new outline. Against the README before this run, the
+top's IR drop rose from 1.64% to 1.74%, since it is now fed from the bumps
+and not from every M9 strap.
+
+Excerpt of the top's report::
+
+  PASS  slack        36 of 36 items passed, 47 s
+  PASS  ir           2 of 2 items passed, 470 s
+  PASS  drc          3 of 3 items passed, 1123 s
+  PASS  mutants      2 of 2 items passed, 1200 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS cabac_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Own scripts, same run::
+
+  corner mode   flat WNS  flat TNS flat hold   top WNS   top TNS  top hold  verdict
+  SS     func       59.4       0.0      11.6     110.4       0.0      27.8  PASS
+  FF     func      388.0       0.0       3.7     384.2       0.0       8.4  PASS
+  flat_timing.sh: PASS, 4 corner and mode pairs met
+  targets: row_encoder: 5 passed, 0 failed
+  targets: stream_writer: 5 passed, 0 failed
+  targets: cabac_array: 16 passed, 0 failed
+  scan shift cabac_array: PASS
+  four state cabac_array: PASS
+
+Not covered
+-----------
+
+The lock check is N/A outside the project's home, where the lock files are
+not present. The B stepping's hold-buffer rows stay in ``signoff/pending``
+as not measured. This run predates the bin grouper's change for long bypass
+runs (commit 2f0c6e8), which changes the row encoder's RTL. That change has
+passed the testbenches only. Its own release run is open.

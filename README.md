@@ -20,33 +20,36 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 
 ## Targets and results
 
-Figures are from the A stepping's layouts built from commit `f66c011`
-(the sign-off run of each level, partitions first, run record
-[release_candidate](runs/release_candidate.rst)) unless the row names
-another script; those scripts ran on the same build.
+Figures are from the release run of `make signoff` on a fresh clone
+with an empty build folder, whose sign-off checks ran again at commit
+`a602378` once the top's new figures were recorded (run record
+[release](runs/release.rst)), unless the row names another script; those
+scripts ran in the same run. Every level gives SIGNOFF PASS there. The
+row encoder's RTL has changed since (commit `2f0c6e8`, long bypass runs),
+and that change has passed the testbenches only.
 
 | Target | Specification | row_encoder | stream_writer | cabac_array |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | FAIL: mutants only (25 of 30 caught, against 26) |
-| Setup slack, worst mode and corner | >= 0 at 1.25 ns | +70.3 ps | +55.5 ps | +158.2 ps |
-| Hold slack, SS and FF, 5 ps uncertainty | >= 0 | +6.6 ps | +10.7 ps | +6.1 ps |
-| Flat timing across the hierarchy, SS func (flow/flat_timing.sh) | >= 0 | | | setup +59.4 ps, hold +25.0 ps (FF: +8.0 ps) |
-| Static IR drop | 1% in a partition, 2% at the top | 0.40% | 0.33% | 1.64% |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
+| Setup slack, worst mode and corner | >= 0 at 1.25 ns | +70.3 ps | +55.5 ps | +138.8 ps |
+| Hold slack, SS and FF, 5 ps uncertainty | >= 0 | +6.6 ps | +10.7 ps | +6.7 ps |
+| Flat timing across the hierarchy, SS func (flow/flat_timing.sh) | >= 0 | | | setup +59.4 ps, hold +11.6 ps (FF: +3.7 ps) |
+| Static IR drop | 1% in a partition, 2% at the top (bump sources) | 0.40% | 0.33% | 1.74% |
 | Synthesized cells (estimate) | 22,000 / 19,000 / 12,000 | 22,795 | 17,001 | 8,841 own |
-| Placed cells, fill and taps aside | | 26,739 | 21,442 | 15,649 own; 116,960 in all levels |
-| Starting utilization (flow/targets.py) | 54% / 52% | 53.5% | 52.3% | |
+| Placed cells, fill and taps aside | | 26,739 | 21,442 | 15,864 own; 144,262 in all levels (4 x 26,739 + 21,442 + 15,864) |
+| Starting utilization (flow/targets.py) | 54% / 52% | 53.5% | 52.3% | 6.3% of the top's rows |
 | SLVT share of cells (flow/targets.py) | <= 25% | 0.2% | 3.3% | 2.9% |
-| Hold buffers, A stepping (flow/targets.py) | < 8% of cell area (B stepping) | 1.11% | 3.10% | 3.81% |
-| Channels between partitions (flow/targets.py) | <= 10 um | | | 3.46 to 5.40 um |
-| Clock insertion at SS, mean (flow/report_clock.py) | recorded | 173.0 ps | 154.6 ps | see run record |
-| Clock skew, sign-off figure | recorded | 19.7 ps | 15.8 ps | 16.9 ps |
-| Coverage, lines and branches | >= 90% | 99.6%, 99.1% | 100%, 100% | 99.6%, 99.2% |
-| Mutants caught, all and control | >= 85% and 70% | 96.7%, 95% | 90%, 95% | 83.3%, 80% |
+| Hold buffers, A stepping (flow/targets.py) | < 8% of cell area (B stepping) | 1.11% | 3.10% | 3.23% |
+| Channels between partitions (flow/targets.py) | <= 10 um | | | 0.22 to 5.40 um |
+| Clock insertion at SS, mean (flow/report_clock.py) | recorded | 173.0 ps | 154.6 ps | 324.5 ps |
+| Clock skew, sign-off figure | recorded | 19.7 ps | 15.8 ps | 13.9 ps |
+| Coverage, lines and branches | >= 90% | 99.6%, 99.4% | 100%, 100% | 99.6%, 99.3% |
+| Mutants caught, all and control | >= 85% and 70% | 100%, 95% | 90%, 95% | 93.3%, 90% |
 | Throughput, workload run (`FIGURE bins_per_cycle`) | >= 4.5 bins a cycle | | | 4.60 |
 | Longest uncontended hand-off (`FIGURE handoff_cycles`) | <= 110 cycles | | | 62 |
 | Scan shift through every chain (tests/dft/scan_shift.py) | every chain | 10 chains PASS | 8 chains PASS | 56 chains PASS |
 | No unknown control output after reset (tests/dft/four_state.py) | none | PASS | PASS | PASS |
-| Outline, die (um) | from utilization | 62.0 x 150.1 | 129.1 x 96.4 | 292.0 x 341.3, L of 78,972 um2 |
+| Outline, die (um) | from utilization; top box <= 110,000 um2 | 62.0 x 150.1 | 129.1 x 96.4 | 307.6 x 341.3 (104,972 um2), L of 78,729 um2 |
 
 `BYPASS_BINS` is 3: the row encoder synthesized to 22,818 cells at 3 and
 23,209 at 4 (run `bypass_bins` in the plan's open points), and 3 is the
@@ -57,36 +60,55 @@ nearer to the estimate.
 Closed:
 
 - Specification, interface, context table, integration notes and the review
-  table, with every finding of both reviews covered by a named run.
+  table, with every finding of the three reviews covered by a named run.
 - Reference model, test cases, the RTL of all three levels at full size,
-  and the self-checking testbench: 12 runs pass in Verilator and in the
-  simulator, including every reset run.
+  and the self-checking testbench: 12 runs pass in Verilator (14.2 s
+  together), including every reset run and directed cases for the mutants
+  that survived before.
 - Constraints by level and mode, the flow from RTL to GDS with scan, clock
   trees, routing and the partitions' LEF and Liberty views, and the
   project's own checks: floorplan and scan targets, integration checks of
   the placed database, equivalence of the placed row encoder, flat timing,
-  the target scripts, the scan shift and the four-state simulations. Each own
-  check is seen to fail on a bad input.
-- `row_encoder` and `stream_writer` give SIGNOFF PASS. `cabac_array` passes every check but the mutation check (25 of 30 caught, against 26), which stands in `signoff/pending` with its survivors, so the array is not signed off.
+  the target scripts, the bump sources, the scan shift and the four-state
+  simulations. Each own check is seen to fail on a bad input.
+- The top's keep-out is exactly the north-east quarter of the die, and the
+  top's IR drop is signed off from the bumps (run
+  [keepout_quarter](runs/keepout_quarter.rst)).
+- The A stepping is signed off at commit `a602378`: `make signoff` from an
+  empty build folder gives SIGNOFF PASS at every level, and flat timing,
+  the target scripts, the scan shift and the four-state simulations pass
+  in the same run ([release](runs/release.rst)).
+- Long runs of bypass bins no longer hang the row encoder (commit
+  `2f0c6e8`, an RTL change after freeze with a failing test as its reason).
 
 Open:
 
+- The row encoder's change for long bypass runs has passed the
+  testbenches (the unit benches and all 12 runs of the array bench) but
+  not yet layout and sign-off. A `make signoff` of it is the next release
+  run.
+- A coefficient level above about 32,800 is binarized wrongly (the escape
+  length wraps). HEVC levels stop at 32,768, but the record format allows
+  more, and the array does not reject such a record.
 - The B stepping (hold at 10 ps of uncertainty, a 90 ps transition limit)
   is not started: no ECO script exists yet. `signoff/pending` lists its hold
-  buffer checks as not measured. Flat timing puts the top's `se_*` input
-  hold about 4 to 5 ps short once the uncertainty rises by 5 ps.
-- The IR drop is judged with the supplies ideal on the top straps; the bump
-  sources that the plan names are not given to the sign-off yet.
-- A release run of `make signoff` from an empty build folder has not been
-  made; every figure above comes from stage-by-stage builds of one build
-  folder.
-- CI runs the function checks with mutants, the row encoder's flow through
-  placement with its integration, floorplan and equivalence checks, the own
-  checks' bad-input tests and the early sign-off of every level. A run of
-  `.ci/run` from a fresh clone of commit `1860516` passed in
-  24 minutes on this machine, over the 20-minute aim. The equivalence
-  reference still reports one unknown, so that proof takes the RTL's
-  unknowns as free.
+  buffer checks as not measured. Flat timing puts the top's `se_tdata`
+  input hold at +3.7 ps at FF, which 5 ps more uncertainty would break.
+- The vertical spine is 42 um wide south of the hub, against about 25 um
+  in the requirements (review case R3-6).
+- CI runs the function checks with mutants and coverage on every level, the
+  row encoder's flow through placement with its integration, floorplan and
+  equivalence checks, the own checks' bad-input tests and the early
+  sign-off of every level. A run of `.ci/run` from a fresh clone of commit
+  `8658bc6` (the lanes of the current commit) took 20 min 8 s beside an
+  eight-thread sign-off run, just over the 20-minute aim. The top's
+  mutation check alone takes about 17 minutes, because its mutants are
+  proved and run one after another. The equivalence reference still
+  reports one unknown, so that proof takes the RTL's unknowns as free.
+- Two mutants of the top survive with no legal test: the ring crossing's
+  guard (#6), because the ring withdraws its request within 31 ns of a
+  legal reset, and bit 16 of the stream writer's row register (#12), which
+  is bit 0 of encoder 1's row and always 1. The check passes at 28 of 30.
 
 `signoff/pending` lists every item that the sign-off or the project's own
 checks still fail, with its figure.
@@ -114,3 +136,16 @@ under `/var/cache`). Every stage saves its database there and is redone only
 when the content of its inputs changes. `runs/` holds the table of runs
 (`runs/runs.csv`), a record of each run that decided something, the
 sign-off figures (`runs/signoff.csv`) and each level's layout picture.
+The columns of `runs/runs.csv` that are not plain timing figures are these:
+
+| Column | What it measures |
+|---|---|
+| `stage` | The last stage of the run: `placed`, `cts`, `final` and `gds` are the flow's figures, `signoff` the sign-off report's |
+| `overflow` | Global-routing gcells over their derated capacity |
+| `drc` | Markers of the sign-off's rule deck (blank where it did not run) |
+| `cell_area_um2`, `cells` | Standard cells at that stage, fill and taps aside |
+| `start_utilization_pct` | The floorplan's figure: the scan netlist's cell area over the rows that the macros and their halos leave, which sizes the outline |
+| `placement_density_pct` | The flow's figure at that stage: cell area, repair and clock buffers included, over the same rows |
+| `signoff_utilization_pct` | The sign-off report's `utilisation_pct`: standard cells and macros over the core area |
+
+A blank cell was not recorded for that run.
