@@ -62,11 +62,42 @@ Own scripts, same run::
   scan shift cabac_array: PASS
   four state cabac_array: PASS
 
+Second run, with the row encoder's change
+-----------------------------------------
+
+``make signoff THREADS=8`` ran again on a fresh clone of commit 3c8d09c,
+which holds the bin grouper's change for long bypass runs (2f0c6e8), from
+an empty build folder. It took about 47 minutes.
+
+============== ============ =====================================================================
+Level          Verdict      Figures
+============== ============ =====================================================================
+row_encoder    SIGNOFF PASS setup +81.8 ps, hold +8.6 ps, IR 0.47%, 26,990 cells, 22,934 synthesized,
+                            mutants 96.7% / 95%
+stream_writer  SIGNOFF PASS as in the first run
+cabac_array    SIGNOFF FAIL electrical and record; setup +97.0 ps, hold +8.8 ps, IR 1.74%
+============== ============ =====================================================================
+
+::
+
+  FAIL  electrical   7 of 13 items passed, 40 s
+          fail slew/func/SS: 1 pins over; worst clkbuf_4_1_0_core_clk/A 0.1375 ns (at most 0.12)
+  FAIL  record       16 of 18 items passed, 0 s
+          fail cell_area_um2: 2293.3, recorded as 2206.4 (within 44.1)
+          fail setup_slack_ns: 0.096981, recorded as 0.13879 (within 0.025)
+
+The row encoder's new views changed the top's placement, and one buffer
+of the top's clock tree now sees a 137.5 ps transition at its input, over
+the 120 ps limit, in every mode and corner. The top's cell area rose by
+87 um2 and its setup slack fell by 41.8 ps, so the record check fails as
+well. Flat timing (SS setup +68.8 ps, hold +14.3 ps, FF hold +1.9 ps), the
+target scripts, the scan shift and the four-state simulations passed. The
+failing items stand in ``signoff/pending``. The net that drives the slow
+clock buffer has not been read yet, and is the next work.
+
 Not covered
 -----------
 
 The lock check is N/A outside the project's home, where the lock files are
 not present. The B stepping's hold-buffer rows stay in ``signoff/pending``
-as not measured. This run predates the bin grouper's change for long bypass
-runs (commit 2f0c6e8), which changes the row encoder's RTL. That change has
-passed the testbenches only. Its own release run is open.
+as not measured.

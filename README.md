@@ -25,8 +25,11 @@ with an empty build folder, whose sign-off checks ran again at commit
 `a602378` once the top's new figures were recorded (run record
 [release](runs/release.rst)), unless the row names another script; those
 scripts ran in the same run. Every level gives SIGNOFF PASS there. The
-row encoder's RTL has changed since (commit `2f0c6e8`, long bypass runs),
-and that change has passed the testbenches only.
+row encoder's RTL has changed since (commit `2f0c6e8`, long bypass runs).
+A second `make signoff` with that change gives SIGNOFF PASS for both
+partitions (row encoder: setup +81.8 ps, hold +8.6 ps, IR 0.47%, 26,990
+cells) and fails the top on one clock buffer's input transition and on its
+record of figures (same run record).
 
 | Target | Specification | row_encoder | stream_writer | cabac_array |
 |---|---|---|---|---|
@@ -77,16 +80,19 @@ Closed:
 - The A stepping is signed off at commit `a602378`: `make signoff` from an
   empty build folder gives SIGNOFF PASS at every level, and flat timing,
   the target scripts, the scan shift and the four-state simulations pass
-  in the same run ([release](runs/release.rst)).
+  in the same run ([release](runs/release.rst)). The partitions also pass
+  with the row encoder's later change.
 - Long runs of bypass bins no longer hang the row encoder (commit
   `2f0c6e8`, an RTL change after freeze with a failing test as its reason).
 
 Open:
 
-- The row encoder's change for long bypass runs has passed the
-  testbenches (the unit benches and all 12 runs of the array bench) but
-  not yet layout and sign-off. A `make signoff` of it is the next release
-  run.
+- The current commit is not signed off at the top. With the row
+  encoder's change for long bypass runs, `clkbuf_4_1_0_core_clk/A` in the
+  top's clock tree sees 137.5 ps against the 120 ps transition limit, and
+  the top's setup slack (+97.0 ps) and cell area have moved away from the
+  recorded figures. Both stand in `signoff/pending`. The A stepping
+  is signed off at commit `a602378`, before that change.
 - A coefficient level above about 32,800 is binarized wrongly (the escape
   length wraps). HEVC levels stop at 32,768, but the record format allows
   more, and the array does not reject such a record.
@@ -99,9 +105,10 @@ Open:
 - CI runs the function checks with mutants and coverage on every level, the
   row encoder's flow through placement with its integration, floorplan and
   equivalence checks, the own checks' bad-input tests and the early
-  sign-off of every level. A run of `.ci/run` from a fresh clone of commit
-  `8658bc6` (the lanes of the current commit) took 20 min 8 s beside an
-  eight-thread sign-off run, just over the 20-minute aim. The top's
+  sign-off of every level. `.ci/run` from a fresh clone of commit
+  `241e593` passed in 22 min 30 s, and one of `8658bc6` (the same two
+  lanes) in 20 min 8 s, each beside an eight-thread `make signoff` on the
+  same machine. Both are over the 20-minute aim. The top's
   mutation check alone takes about 17 minutes, because its mutants are
   proved and run one after another. The equivalence reference still
   reports one unknown, so that proof takes the RTL's unknowns as free.
