@@ -67,7 +67,7 @@ Second run, with the row encoder's change
 
 ``make signoff THREADS=8`` ran again on a fresh clone of commit 3c8d09c,
 which holds the bin grouper's change for long bypass runs (2f0c6e8), from
-an empty build folder. It took about 47 minutes.
+an empty build folder. It took 41 min 58 s.
 
 ============== ============ =====================================================================
 Level          Verdict      Figures
