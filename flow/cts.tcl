@@ -24,7 +24,13 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $sram_nets] SRAM clock pins taken off the tree"
 
 # Build the tree
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+# At the top a branch can run from the hub through the neck to the stream
+# writer, so buffers are placed along long branches to keep their slew.
+set cts_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew]
+if {[info exists cts_buffer_distance]} {
+    lappend cts_options -distance_between_buffers $cts_buffer_distance
+}
+clock_tree_synthesis {*}$cts_options
 set ::clock_tree_built 1
 
 # Nets of the tree below a net, through the tree's buffers alone

@@ -26,6 +26,7 @@ set macro_halo 1.0
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 30
+set cts_buffer_distance 60
 set sram_tap_lead 40
 set sram_tap_tries 8
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
