@@ -89,10 +89,13 @@ Open:
 
 - The current commit is not signed off at the top. With the row
   encoder's change for long bypass runs, `clkbuf_4_1_0_core_clk/A` in the
-  top's clock tree sees 137.5 ps against the 120 ps transition limit, and
-  the top's setup slack (+97.0 ps) and cell area have moved away from the
-  recorded figures. Both stand in `signoff/pending`. The A stepping
-  is signed off at commit `a602378`, before that change.
+  top's clock tree saw 137.5 ps against the 120 ps transition limit. The
+  top's tree now buffers long branches every 60 um (commit `59b03b8`), and
+  the electrical, slack and clock checks pass on the rebuilt top. Its whole
+  sign-off and a release run of that commit have not finished. The top's
+  setup slack and cell area have moved away from the recorded figures, and
+  stand in `signoff/pending`. The A stepping is signed off at commit
+  `a602378`, before the row encoder's change.
 - A coefficient level above about 32,800 is binarized wrongly (the escape
   length wraps). HEVC levels stop at 32,768, but the record format allows
   more, and the array does not reject such a record.
