@@ -2,19 +2,19 @@ name,figure,value
 cabac_array,bench_bins_per_cycle,4.6
 cabac_array,bench_cycles,42495
 cabac_array,bench_handoff_cycles,62
-cabac_array,cell_area_um2,2206.38
+cabac_array,cell_area_um2,2193.95
 cabac_array,core_area_um2,103575
 cabac_array,die_area_um2,104972
 cabac_array,excepted_endpoints,964
 cabac_array,exceptions,8
-cabac_array,hold_slack_ns,0.006665
+cabac_array,hold_slack_ns,0.006399
 cabac_array,max_delays_ns,1.25
 cabac_array,period_ns,1.25
 cabac_array,power_mw,121.989
-cabac_array,setup_slack_ns,0.138791
-cabac_array,synth_cells,8841
+cabac_array,setup_slack_ns,0.123277
+cabac_array,synth_cells,8825
 cabac_array,timed_endpoints,15326
-cabac_array,wire_length_um,222472
+cabac_array,wire_length_um,220273
 row_encoder,bench_bins_per_cycle,4.6
 row_encoder,bench_cycles,42495
 row_encoder,bench_handoff_cycles,62
