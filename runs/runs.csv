@@ -34,3 +34,6 @@ release,stream_writer,signoff,55.5,0.0,10.7,28,0,3106.7,21442,52.3,,76.9,3.3,rel
 release,cabac_array,signoff,138.8,0.0,6.7,1,0,2206.4,15864,6.3,,50.7,2.9,release.rst
 release_bypass_drain,row_encoder,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,,release.rst
 release_bypass_drain,cabac_array,signoff,97.0,0.0,8.8,,0,2293.3,,6.3,,,,release.rst
+release_clock_branches,row_encoder,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,release.rst
+release_clock_branches,stream_writer,signoff,55.5,0.0,10.7,,0,3106.7,21442,52.3,,76.9,3.3,release.rst
+release_clock_branches,cabac_array,signoff,123.3,0.0,6.4,,0,2194.0,15482,6.3,,50.6,2.6,release.rst

@@ -20,34 +20,29 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 
 ## Targets and results
 
-Figures are from the release run of `make signoff` on a fresh clone
-with an empty build folder, whose sign-off checks ran again at commit
-`a602378` once the top's new figures were recorded (run record
-[release](runs/release.rst)), unless the row names another script; those
-scripts ran in the same run. Every level gives SIGNOFF PASS there. The
-row encoder's RTL has changed since (commit `2f0c6e8`, long bypass runs).
-A second `make signoff` with that change gives SIGNOFF PASS for both
-partitions (row encoder: setup +81.8 ps, hold +8.6 ps, IR 0.47%, 26,990
-cells) and fails the top on one clock buffer's input transition and on its
-record of figures (same run record).
+Figures are from the release run of `make signoff` on a fresh clone of
+commit `59b03b8` with an empty build folder, with the top's recorded
+figures of commit `c55e8a1` (run record [release](runs/release.rst), third
+run), unless the row names another script; those scripts ran in the same
+run. Every level gives SIGNOFF PASS there.
 
 | Target | Specification | row_encoder | stream_writer | cabac_array |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
-| Setup slack, worst mode and corner | >= 0 at 1.25 ns | +70.3 ps | +55.5 ps | +138.8 ps |
-| Hold slack, SS and FF, 5 ps uncertainty | >= 0 | +6.6 ps | +10.7 ps | +6.7 ps |
-| Flat timing across the hierarchy, SS func (flow/flat_timing.sh) | >= 0 | | | setup +59.4 ps, hold +11.6 ps (FF: +3.7 ps) |
-| Static IR drop | 1% in a partition, 2% at the top (bump sources) | 0.40% | 0.33% | 1.74% |
-| Synthesized cells (estimate) | 22,000 / 19,000 / 12,000 | 22,795 | 17,001 | 8,841 own |
-| Placed cells, fill and taps aside | | 26,739 | 21,442 | 15,864 own; 144,262 in all levels (4 x 26,739 + 21,442 + 15,864) |
+| Setup slack, worst mode and corner | >= 0 at 1.25 ns | +81.8 ps | +55.5 ps | +123.3 ps |
+| Hold slack, SS and FF, 5 ps uncertainty | >= 0 | +8.6 ps | +10.7 ps | +6.4 ps |
+| Flat timing across the hierarchy, SS func (flow/flat_timing.sh) | >= 0 | | | setup +68.8 ps, hold +11.3 ps (FF: +3.9 ps) |
+| Static IR drop | 1% in a partition, 2% at the top (bump sources) | 0.47% | 0.33% | 1.75% |
+| Synthesized cells (estimate) | 22,000 / 19,000 / 12,000 | 22,934 | 17,001 | 8,825 own |
+| Placed cells, fill and taps aside | | 26,990 | 21,442 | 15,482 own; 144,884 in all levels (4 x 26,990 + 21,442 + 15,482) |
 | Starting utilization (flow/targets.py) | 54% / 52% | 53.5% | 52.3% | 6.3% of the top's rows |
-| SLVT share of cells (flow/targets.py) | <= 25% | 0.2% | 3.3% | 2.9% |
-| Hold buffers, A stepping (flow/targets.py) | < 8% of cell area (B stepping) | 1.11% | 3.10% | 3.23% |
+| SLVT share of cells (flow/targets.py) | <= 25% | 0.2% | 3.3% | 2.6% |
+| Hold buffers, A stepping (flow/targets.py) | < 8% of cell area (B stepping) | 1.39% | 3.10% | 2.26% |
 | Channels between partitions (flow/targets.py) | <= 10 um | | | 0.22 to 5.40 um |
-| Clock insertion at SS, mean (flow/report_clock.py) | recorded | 173.0 ps | 154.6 ps | 324.5 ps |
-| Clock skew, sign-off figure | recorded | 19.7 ps | 15.8 ps | 13.9 ps |
+| Clock insertion at SS, mean (flow/report_clock.py) | recorded | 160.8 ps | 154.6 ps | 325.7 ps |
+| Clock skew, sign-off figure | recorded | 10.7 ps | 15.8 ps | 18.3 ps |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.4% | 100%, 100% | 99.6%, 99.3% |
-| Mutants caught, all and control | >= 85% and 70% | 100%, 95% | 90%, 95% | 93.3%, 90% |
+| Mutants caught, all and control | >= 85% and 70% | 96.7%, 95% | 90%, 95% | 93.3%, 90% |
 | Throughput, workload run (`FIGURE bins_per_cycle`) | >= 4.5 bins a cycle | | | 4.60 |
 | Longest uncontended hand-off (`FIGURE handoff_cycles`) | <= 110 cycles | | | 62 |
 | Scan shift through every chain (tests/dft/scan_shift.py) | every chain | 10 chains PASS | 8 chains PASS | 56 chains PASS |
@@ -77,32 +72,24 @@ Closed:
 - The top's keep-out is exactly the north-east quarter of the die, and the
   top's IR drop is signed off from the bumps (run
   [keepout_quarter](runs/keepout_quarter.rst)).
-- The A stepping is signed off at commit `a602378`: `make signoff` from an
+- The A stepping is signed off at commit `59b03b8`, with the figures of
+  `c55e8a1`: `make signoff` from an
   empty build folder gives SIGNOFF PASS at every level, and flat timing,
   the target scripts, the scan shift and the four-state simulations pass
-  in the same run ([release](runs/release.rst)). The partitions also pass
-  with the row encoder's later change.
+  in the same run ([release](runs/release.rst)).
 - Long runs of bypass bins no longer hang the row encoder (commit
-  `2f0c6e8`, an RTL change after freeze with a failing test as its reason).
+  `2f0c6e8`, an RTL change after freeze with a failing test as its reason),
+  and the top's clock tree buffers its long branches (commit `59b03b8`).
 
 Open:
 
-- The current commit is not signed off at the top. With the row
-  encoder's change for long bypass runs, `clkbuf_4_1_0_core_clk/A` in the
-  top's clock tree saw 137.5 ps against the 120 ps transition limit. The
-  top's tree now buffers long branches every 60 um (commit `59b03b8`), and
-  the electrical, slack and clock checks pass on the rebuilt top. Its whole
-  sign-off and a release run of that commit have not finished. The top's
-  setup slack and cell area have moved away from the recorded figures, and
-  stand in `signoff/pending`. The A stepping is signed off at commit
-  `a602378`, before the row encoder's change.
 - A coefficient level above about 32,800 is binarized wrongly (the escape
   length wraps). HEVC levels stop at 32,768, but the record format allows
   more, and the array does not reject such a record.
 - The B stepping (hold at 10 ps of uncertainty, a 90 ps transition limit)
   is not started: no ECO script exists yet. `signoff/pending` lists its hold
   buffer checks as not measured. Flat timing puts the top's `se_tdata`
-  input hold at +3.7 ps at FF, which 5 ps more uncertainty would break.
+  input hold at +3.9 ps at FF, which 5 ps more uncertainty would break.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
   in the requirements (review case R3-6).
 - CI runs the function checks with mutants and coverage on every level, the
