@@ -311,7 +311,7 @@ the reviewer's, with the response and the run that covers each.
        the plan says so. Top setup at SS with extracted parasitics is the
        measure.
      - Top sign-off slack, flat timing
-     - Passes, +138.8 ps (run ``release``)
+     - Passes, +123.3 ps (run ``release``, third run)
    * - R3-11
      - A plain flop on valid and on ready would break a valid/ready
        handshake.
@@ -324,7 +324,7 @@ the reviewer's, with the response and the run that covers each.
        160 um from the hub.
      - Top setup at SS is the measure.
      - Top sign-off slack
-     - Passes, +138.8 ps (run ``release``)
+     - Passes, +123.3 ps (run ``release``, third run)
    * - R3-13
      - The hand-off from encoder 1 to encoder 2 stays within 150 um a
        segment and about 65 of the 110 allowed cycles.
@@ -345,4 +345,4 @@ the reviewer's, with the response and the run that covers each.
        sources. The drop first read 2.09% and 2.17%, and the M8 and M9
        straps went to half their pitch.
      - Top sign-off ``ir``
-     - Passes, 1.74% (run ``release``)
+     - Passes, 1.75% (run ``release``, third run)
