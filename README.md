@@ -96,11 +96,12 @@ Open:
   row encoder's flow through placement with its integration, floorplan and
   equivalence checks, the own checks' bad-input tests and the early
   sign-off of every level. `.ci/run` from a fresh clone of commit
-  `241e593` passed in 22 min 30 s, and one of `8658bc6` (the same two
-  lanes) in 20 min 8 s, each beside an eight-thread `make signoff` on the
-  same machine. Both are over the 20-minute aim. The top's
-  mutation check alone takes about 17 minutes, because its mutants are
-  proved and run one after another. The equivalence reference still
+  `0d11924`, alone on the machine, passed in 28 min 23 s: the top's lane
+  took 22.7 minutes, and the other lane (flow and early checks 8.8,
+  row encoder 10.5, stream writer 9.0 minutes) 28.4. Earlier commits took
+  20 min 8 s (`8658bc6`) and 22 min 30 s (`241e593`). All are over the
+  20-minute aim. The top's mutation check alone takes about 17 minutes,
+  because its mutants are proved and run one after another. The equivalence reference still
   reports one unknown, so that proof takes the RTL's unknowns as free.
 - Two mutants of the top survive with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
