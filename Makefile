@@ -7,7 +7,7 @@ LEVELS := row_encoder stream_writer cabac_array
 THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test ci-top-lane ci-other-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views
+.PHONY: all test ci-top-lane ci-other-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff
 
 all: test
 
@@ -56,6 +56,14 @@ layout:
 views:
 	$(MAKE) -f flow/Makefile views THREADS=$(THREADS)
 
+# B stepping of every level, by ECO on the routed A databases
+layout-b:
+	$(MAKE) -f flow/Makefile layout-b THREADS=$(THREADS)
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of every level at both steppings
+handoff:
+	$(MAKE) -f flow/Makefile handoff THREADS=$(THREADS)
+
 # Equivalence of a placed level against its RTL
 .PHONY: $(addprefix equiv-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%:
@@ -71,21 +79,29 @@ ci-flow:
 	grep -E "^(constraints|timing setup|macros|supplies):|CHECKS" build/row_encoder/logs/ci_checks.log
 	tests/flow/run_ci_checks_bad.sh
 
-# Every level from RTL to GDS, the sign-off of each, partitions first, and
-# the project's own checks; the release run starts from an empty build folder
+# Every level from RTL to GDS, then the B stepping's ECOs, the sign-off of
+# each level at both steppings, partitions first, and the project's own
+# checks; the release run starts from an empty build folder
 signoff: designs
-	$(MAKE) layout views THREADS=$(THREADS)
+	$(MAKE) layout views layout-b THREADS=$(THREADS)
 	@status=0; \
 	echo "== bump sources of the top"; \
 	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
-	for level in $(LEVELS); do \
-	  echo "== sign-off $$level"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/b/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
+	for config in $(LEVELS) $(addsuffix _b,$(LEVELS)); do \
+	  echo "== sign-off $$config"; \
+	  signoff run signoff/$$config.toml -j $(THREADS) --out build/signoff/$$config || status=1; \
 	done; \
-	echo "== flat timing"; flow/flat_timing.sh || status=1; \
-	for level in $(LEVELS); do $(PYTHON) flow/targets.py --level $$level || status=1; done; \
-	echo "== scan shift"; $(PYTHON) tests/dft/scan_shift.py --level all || status=1; \
-	echo "== four-state reset"; $(PYTHON) tests/dft/four_state.py --level all || status=1; \
+	for stepping in a b; do \
+	  echo "== flat timing, $$stepping stepping"; STEPPING=$$stepping flow/flat_timing.sh || status=1; \
+	done; \
+	for level in $(LEVELS); do $(PYTHON) flow/targets.py --level $$level --eco-def build/$$level/b/6_final.def || status=1; done; \
+	echo "== equivalence, B against A, on a planted fault"; tests/equiv/run_bad_eco.sh || status=1; \
+	for level in $(LEVELS); do echo "== equivalence of $$level, B against A"; tools/equiv_eco.sh $$level || status=1; done; \
+	for stepping in a b; do \
+	  echo "== scan shift, $$stepping stepping"; $(PYTHON) tests/dft/scan_shift.py --level all --stepping $$stepping || status=1; \
+	  echo "== four-state reset, $$stepping stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping $$stepping || status=1; \
+	done; \
 	exit $$status
 
 # Own checks seen to fail on bad inputs: targets and equivalence

@@ -198,6 +198,130 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
 $(foreach stage,cts grt route final,$(BUILD)/cabac_array/stamps/$(stage)): $(CORNER_LIBS_cabac_array)
 
+# B stepping
+# The ECO reads a level's routed A database and writes the B database,
+# netlist, DEF, SPEF, GDS and picture into build/LEVEL/b/. The B top starts
+# from the A top and reads the B partitions' views. The partitions' outlines
+# and pins are frozen, so the top keeps the abstracts of its start.
+B_SDC := $(ROOT)/constraints/b_stepping.sdc
+B_BLOCK_LEF_cabac_array := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/b/$(part).lef)
+B_BLOCK_LIB_cabac_array := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/b/$(part)_SS.lib)
+B_BLOCK_GDS_cabac_array := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/b/6_final.gds)
+B_CORNER_LIBS_cabac_array := $(B_BLOCK_LIB_cabac_array) $(patsubst %_SS.lib,%_FF.lib,$(B_BLOCK_LIB_cabac_array))
+
+.PHONY: layout-b views-b $(foreach target,eco gds-b picture-b layout-b,$(addprefix $(target)-,$(LEVELS))) \
+    $(addprefix views-b-,$(PARTITIONS))
+
+# Every level's B stepping, partitions first
+layout-b: $(addprefix layout-b-,$(LEVELS))
+views-b: $(addprefix views-b-,$(PARTITIONS))
+
+# $(1) level
+define eco_rules
+eco-$(1): $(BUILD)/$(1)/b/6_final.odb
+gds-b-$(1): $(BUILD)/$(1)/b/6_final.gds
+picture-b-$(1): $(BUILD)/$(1)/b/reports/layout.png
+layout-b-$(1): gds-b-$(1) picture-b-$(1)
+
+$(BUILD)/$(1)/b/stamps/eco: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef FORCE
+	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) -- $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
+	    $(PNR_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings/eco_b.tcl \
+	    $(FLOW_DIR)/settings/$(1).tcl $(ROOT)/constraints/$(1).sdc $(B_SDC) $(B_CORNER_LIBS_$(1))
+
+$(BUILD)/$(1)/b/6_final.odb: $(BUILD)/$(1)/b/stamps/eco
+	@mkdir -p $(BUILD)/$(1)/b/logs
+	@echo "== eco $(1)"
+	LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1) SDC_FILE=$(ROOT)/constraints/$(1).sdc B_SDC_FILE=$(B_SDC) \
+	    BLOCK_LEF="$(BLOCK_LEF_$(1))" BLOCK_LIB="$(B_BLOCK_LIB_$(1))" \
+	    $(PNR_RUN) $(FLOW_DIR)/eco.tcl > $(BUILD)/$(1)/b/logs/eco.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/b/logs/eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/$(1)/b/logs/eco.log
+
+$(BUILD)/$(1)/b/6_final.def $(BUILD)/$(1)/b/6_final.spef $(BUILD)/$(1)/b/6_final.v: $(BUILD)/$(1)/b/6_final.odb
+
+# Stream the B database with the cells' and blocks' layouts
+$(BUILD)/$(1)/b/stamps/gds: $(BUILD)/$(1)/b/6_final.def FORCE
+	@sh $(FLOW_DIR)/stamp.sh $$@ -- $(BUILD)/$(1)/b/6_final.def $(FLOW_DIR)/def2gds.py \
+	    $(B_BLOCK_LEF_$(1)) $(B_BLOCK_GDS_$(1))
+
+$(BUILD)/$(1)/b/6_final.gds: $(BUILD)/$(1)/b/stamps/gds
+	@echo "== gds $(1) B stepping"
+	$(PYTHON) $(FLOW_DIR)/def2gds.py --def $(BUILD)/$(1)/b/6_final.def --top $(1) \
+	    $(addprefix --lef ,$(B_BLOCK_LEF_$(1))) $(addprefix --block-gds ,$(B_BLOCK_GDS_$(1))) \
+	    --allow-empty 'fakeram.*' --out $$@ > $(BUILD)/$(1)/b/logs/6_gds.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/b/logs/6_gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/$(1)/b/logs/6_gds.log
+
+# Draw the B database
+$(BUILD)/$(1)/b/reports/layout.png: $(BUILD)/$(1)/b/6_final.def $(FLOW_DIR)/picture.tcl
+	LEVEL=$(1) DEF_FILE=$$< IMAGE_FILE=$$@ BLOCK_LEF="$(B_BLOCK_LEF_$(1))" \
+	    $(VIEWER_RUN) $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/b/logs/picture.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/b/logs/picture.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Views of a partition's B database, for the top and for hand-off
+# $(1) partition
+define eco_view_rules
+views-b-$(1): $(BUILD)/$(1)/b/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/b/$(1)_$(corner).lib)
+
+$(BUILD)/$(1)/b/$(1).lef: $(BUILD)/$(1)/b/6_final.odb $(FLOW_DIR)/abstract.tcl
+	@echo "== abstract $(1) B stepping"
+	LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1)/b SDC_FILE=$(ROOT)/constraints/$(1).sdc \
+	    $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(BUILD)/$(1)/b/logs/abstract.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/b/logs/abstract.log; exit 1; }
+
+$(BUILD)/$(1)/b/$(1)_%.lib: $(BUILD)/$(1)/b/6_final.odb $(BUILD)/$(1)/b/6_final.spef $(FLOW_DIR)/timing_model.tcl \
+    $(FLOW_DIR)/corners.tcl $(ROOT)/constraints/$(1).sdc
+	@echo "== timing model $(1) B stepping $$*"
+	LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1)/b SDC_FILE=$(ROOT)/constraints/$(1).sdc SDC_FOR_VIEWS=1 CORNER=$$* \
+	    $(PNR_RUN) $(FLOW_DIR)/timing_model.tcl > $(BUILD)/$(1)/b/logs/timing_model_$$*.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/b/logs/timing_model_$$*.log; exit 1; }
+	@grep "^timing model:" $(BUILD)/$(1)/b/logs/timing_model_$$*.log
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call eco_view_rules,$(partition))))
+
+# Views of the top, for hand-off
+# $(1) folder under build/cabac_array (empty for A, b/ for B), $(2) its
+# partitions' slow views
+define top_view_rules
+$(BUILD)/cabac_array/$(1)cabac_array.lef: $(BUILD)/cabac_array/$(1)6_final.odb $(FLOW_DIR)/abstract.tcl
+	@echo "== abstract cabac_array $(1)"
+	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array/$(1) SDC_FILE=$(ROOT)/constraints/cabac_array.sdc \
+	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(2)" \
+	    $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(BUILD)/cabac_array/$(1)logs/abstract.log 2>&1 \
+	    || { tail -30 $(BUILD)/cabac_array/$(1)logs/abstract.log; exit 1; }
+
+$(BUILD)/cabac_array/$(1)cabac_array_%.lib: $(BUILD)/cabac_array/$(1)6_final.odb $(BUILD)/cabac_array/$(1)6_final.spef \
+    $(FLOW_DIR)/timing_model.tcl $(FLOW_DIR)/corners.tcl $(ROOT)/constraints/cabac_array.sdc $(2)
+	@echo "== timing model cabac_array $(1) $$*"
+	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array/$(1) SDC_FILE=$(ROOT)/constraints/cabac_array.sdc \
+	    SDC_FOR_VIEWS=1 CORNER=$$* BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(2)" \
+	    $(PNR_RUN) $(FLOW_DIR)/timing_model.tcl > $(BUILD)/cabac_array/$(1)logs/timing_model_$$*.log 2>&1 \
+	    || { tail -30 $(BUILD)/cabac_array/$(1)logs/timing_model_$$*.log; exit 1; }
+endef
+
+$(eval $(call top_view_rules,,$(BLOCK_LIB_cabac_array)))
+$(eval $(call top_view_rules,b/,$(B_BLOCK_LIB_cabac_array)))
+
+.PHONY: handoff
+TOP_VIEWS := cabac_array.lef cabac_array_SS.lib cabac_array_TT.lib cabac_array_FF.lib
+
+# Hand-off views of every level at both steppings
+handoff: layout layout-b $(addprefix $(BUILD)/cabac_array/,$(TOP_VIEWS)) $(addprefix $(BUILD)/cabac_array/b/,$(TOP_VIEWS))
+	@for stepping in a b; do \
+	  for level in $(LEVELS); do \
+	    THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh $$stepping $$level || exit 1; \
+	  done; \
+	done
+
+$(BUILD)/cabac_array/b/stamps/eco: $(B_CORNER_LIBS_cabac_array)
+$(BUILD)/cabac_array/b/stamps/gds: $(B_BLOCK_GDS_cabac_array)
+layout-b-cabac_array: $(addprefix layout-b-,$(PARTITIONS))
+layout-b-row_encoder layout-b-stream_writer: layout-b-%: views-b-%
+
 # The top routes over the partitions' own GDS
 $(BUILD)/cabac_array/stamps/gds: $(BLOCK_GDS_cabac_array)
 layout-cabac_array: $(addprefix layout-,$(PARTITIONS))

@@ -3,7 +3,12 @@
 set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${BUILD:-$ROOT/build}
+STEPPING=${STEPPING:-a}
 OUT=$BUILD/flat
+if [ "$STEPPING" = b ]; then
+    OUT=$BUILD/flat_b
+fi
+export STEPPING
 PNR=${PNR:-$ROOT/tools/pnr}
 JOBS=${JOBS:-4}
 export BUILD
@@ -41,11 +46,12 @@ done
 wait
 
 # Tabulate flat against the top alone
-exec python3 - "$OUT" <<'PYTHON'
+exec python3 - "$OUT" "$STEPPING" <<'PYTHON'
 import os
 import sys
 
 out = sys.argv[1]
+stepping = sys.argv[2].upper()
 failed = 0
 rows = []
 for corner in ("SS", "FF"):
@@ -63,7 +69,7 @@ for corner in ("SS", "FF"):
                 figures[view] = None
         rows.append((corner, mode, figures))
 
-lines = ["Flat timing of cabac_array, in ps (flat: every level's netlist and parasitics;",
+lines = [f"Flat timing of cabac_array at the {stepping} stepping, in ps (flat: every level's netlist and parasitics;",
          "top: the top alone on the partitions' timing views)",
          "",
          f"{'corner':6} {'mode':5} {'flat WNS':>9} {'flat TNS':>9} {'flat hold':>9} "

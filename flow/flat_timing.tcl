@@ -17,7 +17,25 @@ if {[info exists ::env(VIEW)]} {
 if {$corner ni {SS FF} || $mode ni {func shift} || $view ni {flat top}} {
     error "flat_timing: CORNER must be SS or FF, SIGNOFF_MODE func or shift, VIEW flat or top"
 }
+# Select the stepping
+# STEPPING=b reads the B databases and adds the B constraints. DB_STEPPING
+# reads the other stepping's databases, to time the A layout at B limits.
+set stepping a
+if {[info exists ::env(STEPPING)]} {
+    set stepping $::env(STEPPING)
+}
+set db_stepping $stepping
+if {[info exists ::env(DB_STEPPING)]} {
+    set db_stepping $::env(DB_STEPPING)
+}
+if {$stepping ni {a b} || $db_stepping ni {a b}} {
+    error "flat_timing: STEPPING and DB_STEPPING must be a or b"
+}
+set db_folder [expr {$db_stepping eq "b" ? "b/" : ""}]
 set out_dir $build/flat
+if {$stepping eq "b"} {
+    set out_dir $build/flat_b
+}
 file mkdir $out_dir
 set tag ${view}_${corner}_$mode
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -33,7 +51,7 @@ set instances {
 if {[info commands set_thread_count] ne "" && [info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
-puts "flat_timing: $view at $corner in $mode mode"
+puts "flat_timing: $view at $corner in $mode mode, $stepping stepping on the $db_stepping databases"
 
 # Fail on a missing input
 proc need {path} {
@@ -77,15 +95,15 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64 fa
 }
 if {$view eq "top"} {
     foreach partition $partitions {
-        read_liberty [need $build/$partition/${partition}_$corner.lib]
+        read_liberty [need $build/$partition/$db_folder${partition}_$corner.lib]
     }
 }
 
 # Read the netlists and link the top
-read_verilog [need $build/cabac_array/6_final.v]
+read_verilog [need $build/cabac_array/${db_folder}6_final.v]
 if {$view eq "flat"} {
     foreach partition $partitions {
-        read_verilog [need $build/$partition/6_final.v]
+        read_verilog [need $build/$partition/${db_folder}6_final.v]
     }
 }
 # The router flattens the netlist unless told to keep the hierarchy, which
@@ -119,16 +137,19 @@ puts "flat_timing: linked cabac_array, $leaf_count leaf instances"
 # Read the parasitics
 # Each level is extracted once with the kit's single RC set, so one file per
 # level serves both corners.
-read_spef [need $build/cabac_array/6_final.spef]
+read_spef [need $build/cabac_array/${db_folder}6_final.spef]
 if {$view eq "flat"} {
     dict for {instance partition} $instances {
-        read_spef -path $instance [need $build/$partition/6_final.spef]
+        read_spef -path $instance [need $build/$partition/${db_folder}6_final.spef]
     }
 }
 
 # Apply the top's constraints on the built tree
 set ::clock_tree_built 1
 read_sdc [need $root/constraints/cabac_array.sdc]
+if {$stepping eq "b"} {
+    read_sdc [need $root/constraints/b_stepping.sdc]
+}
 set_propagated_clock [all_clocks]
 
 # Check that every loaded net has parasitics

@@ -170,6 +170,31 @@ def check_hold(report, design, sizes, stepping):
                 f"{len(hold)} buffers, {area:.1f} of {total:.1f} um2, {share:.2f}% against {HOLD_LIMIT:.0f}% ({design.path})")
 
 
+# SRAMs and partitions of the B stepping
+# Every macro keeps its master, place and orientation from the A database.
+def check_macros_frozen(report, start, eco):
+    macros = {name: entry for name, entry in start.components.items()
+              if entry[0].startswith("fakeram") or entry[0] in ("row_encoder", "stream_writer")}
+    if not macros:
+        raise Unreadable(f"{start.path}: no SRAM or partition to compare")
+    changed = []
+    for name, (master, location) in sorted(macros.items()):
+        found = eco.components.get(name)
+        if found is None:
+            changed.append(f"{name} missing")
+        elif found != (master, location):
+            changed.append(f"{name} {found[0]} at {found[1]}, was {master} at {location}")
+    extra = [name for name, (master, _) in eco.components.items()
+             if name not in macros and (master.startswith("fakeram") or master in ("row_encoder", "stream_writer"))]
+    changed += [f"{name} added" for name in sorted(extra)]
+    detail = f"{len(macros)} macros of {start.path} against {eco.path}"
+    if changed:
+        detail += ": " + "; ".join(changed[:5])
+    else:
+        detail += ", every place and orientation kept"
+    report.item("macros_frozen_b_stepping", not changed, len(changed), detail)
+
+
 def partition_box(design, sizes, name):
     master, location = design.components[name]
     width, height = sizes[master]
@@ -302,9 +327,11 @@ def main():
 
         if args.eco_def:
             try:
-                check_hold(report, Def(args.eco_def), sizes, "b_stepping")
+                eco = Def(args.eco_def)
+                check_hold(report, eco, sizes, "b_stepping")
+                check_macros_frozen(report, Def(final_def), eco)
             except Unreadable as error:
-                report.item("hold_buffers_b_stepping", False, None, f"unreadable: {error}")
+                report.item("eco_layout", False, None, f"unreadable: {error}")
         else:
             print(f"targets: {level} hold_buffers_b_stepping: no B-stepping database given, not checked")
 

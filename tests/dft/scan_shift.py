@@ -12,6 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build"
 WORK = BUILD / "dft"
+STEPPING_FOLDER = {"a": "", "b": "b"}
+stepping = "a"
 LEVELS = ("row_encoder", "stream_writer", "cabac_array")
 PARTITIONS = ("row_encoder", "stream_writer")
 KIT_LIBS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
@@ -312,13 +314,13 @@ def final_netlist(level, override=None, from_database=False):
         if not path.exists():
             raise Failure(f"missing netlist {path}")
         return path
-    path = BUILD / level / "6_final.v"
+    path = BUILD / level / STEPPING_FOLDER[stepping] / "6_final.v"
     if path.exists() and not from_database:
         return path
-    database = BUILD / level / "6_final.odb"
+    database = BUILD / level / STEPPING_FOLDER[stepping] / "6_final.odb"
     if not database.exists():
         raise Failure(f"missing {path} and {database}")
-    folder = WORK / "netlists" / level
+    folder = WORK / "netlists" / stepping / level
     written = folder / "6_final.v"
     if written.exists() and written.stat().st_mtime > database.stat().st_mtime:
         return written
@@ -534,9 +536,15 @@ def options(description):
                         help="partition netlist for the top")
     parser.add_argument("--from-database", action="store_true",
                         help="write the final netlists from 6_final.odb even where 6_final.v exists")
-    parser.add_argument("--work", default=str(WORK), help="folder for testbenches and logs")
+    parser.add_argument("--stepping", choices=sorted(STEPPING_FOLDER), default="a",
+                        help="test the A databases or the B stepping's ECO databases")
+    parser.add_argument("--work", help="folder for testbenches and logs (default build/dft, build/dft/b for B)")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    global stepping
+    stepping = args.stepping
+    if args.work is None:
+        args.work = str(WORK / STEPPING_FOLDER[stepping])
     args.partition_netlists = dict(item.split("=", 1) for item in args.partition_netlist)
     args.levels = LEVELS if args.level == "all" else (args.level,)
     return args
@@ -551,7 +559,7 @@ def run_levels(check, args, title):
             say(f"{level}: FAIL {error}")
             results[level] = False
     for level, passed in results.items():
-        say(f"{title} {level}: {'PASS' if passed else 'FAIL'}")
+        say(f"{title} {level} {stepping.upper()} stepping: {'PASS' if passed else 'FAIL'}")
     return 0 if all(results.values()) else 1
 
 

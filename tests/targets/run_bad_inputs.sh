@@ -26,11 +26,14 @@ encoder() {
 # Run the checks on the top
 top() {
     final=$FIXTURES/cabac_array_final.def
+    eco=
     for override in "$@"; do
         eval "$override"
     done
+    eco=${eco:-$final}
     python3 "$ROOT/flow/targets.py" --level cabac_array --out "$WORK/out" --final-def "$final" \
-        --lef "$FIXTURES/partitions.lef" --clock-report "$FIXTURES/cabac_array_clock.txt" > "$WORK/log" 2>&1
+        --lef "$FIXTURES/partitions.lef" --clock-report "$FIXTURES/cabac_array_clock.txt" \
+        --eco-def "$eco" > "$WORK/log" 2>&1
 }
 
 # Expect the run to end as wanted, with the named item alone failing
@@ -73,12 +76,17 @@ encoder "final=$WORK/slvt.def"; expect "SLVT-heavy cell list fails the Vt mix" 1
 
 sed 's/- buf_\([0-9]\) /- hold1\1 /' "$FIXTURES/row_encoder_final.def" > "$WORK/hold.def"
 encoder "final=$WORK/hold.def"; expect "hold buffers over 8% fail at the A stepping" 1 hold_buffers_a_stepping row_encoder $?
-encoder "eco=$WORK/hold.def"; expect "hold buffers over 8% fail at the B stepping" 1 hold_buffers_b_stepping row_encoder $?
+sed 's/- buf_\([0-9]\) /- hold2\1 /' "$FIXTURES/cabac_array_final.def" > "$WORK/top_hold.def"
+top "eco=$WORK/top_hold.def"; expect "hold buffers over 8% fail at the B stepping" 1 hold_buffers_b_stepping cabac_array $?
 
 # Move the stream writer and the east edge 6.624 um east, which widens the
 # channel from encoder 2 to the stream writer from 5.4 to 12.0 um.
 sed -e 's/( 158976 4320 )/( 165600 4320 )/' -e 's/292032/298656/g' "$FIXTURES/cabac_array_final.def" > "$WORK/channel.def"
 top "final=$WORK/channel.def"; expect "channel widened to 12 um fails" 1 channel_encoder_2_to_stream_writer cabac_array $?
+
+sed 's/u_row_encoder_1 row_encoder + FIXED ( 91584 185760 ) FN/u_row_encoder_1 row_encoder + FIXED ( 91584 185760 ) N/' \
+    "$FIXTURES/cabac_array_final.def" > "$WORK/turned.def"
+top "eco=$WORK/turned.def"; expect "a partition turned at the B stepping fails" 1 macros_frozen_b_stepping cabac_array $?
 
 encoder "clock=$WORK/missing_clock.txt"; expect "missing clock report fails" 1 clock_report row_encoder $?
 

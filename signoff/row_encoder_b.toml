@@ -1,0 +1,31 @@
+# Row encoder partition, B stepping
+include = ["signoff/row_encoder.limits.toml", "signoff/row_encoder_design.toml"]
+
+[vars]
+start = "build/row_encoder"
+eco = "build/row_encoder/b"
+
+[files]
+synth = "build/row_encoder/1_synth.v"
+def = "$eco/6_final.def"
+gds = "$eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/row_encoder.sdc", "constraints/b_stepping.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/row_encoder.sdc", "constraints/b_stepping.sdc"]
+
+# The ECO starts from the routed A database
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "pins", "outline", "clock_tree", "logic"]
+reason = "the B stepping adds and resizes cells on the routed A database, with the clock tree, SRAMs, ports and outline frozen"
+
+# Moved cells, as a share of the A database's placed cells
+[[goal]]
+figure = "cells_moved_pct"
+value = "100.0 * cells_moved / (placed_cells - cells_added + cells_removed)"
+max = 2.0
