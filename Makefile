@@ -81,7 +81,8 @@ ci-flow:
 
 # Every level from RTL to GDS, then the B stepping's ECOs, the sign-off of
 # each level at both steppings, partitions first, and the project's own
-# checks; the release run starts from an empty build folder
+# checks; the release run starts from an empty build folder, with RELEASE=1
+SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 signoff: designs
 	$(MAKE) layout views layout-b THREADS=$(THREADS)
 	@status=0; \
@@ -90,7 +91,7 @@ signoff: designs
 	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/b/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
 	for config in $(LEVELS) $(addsuffix _b,$(LEVELS)); do \
 	  echo "== sign-off $$config"; \
-	  signoff run signoff/$$config.toml -j $(THREADS) --out build/signoff/$$config || status=1; \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
 	done; \
 	for stepping in a b; do \
 	  echo "== flat timing, $$stepping stepping"; STEPPING=$$stepping flow/flat_timing.sh || status=1; \

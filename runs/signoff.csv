@@ -15,6 +15,23 @@ cabac_array,setup_slack_ns,0.123277
 cabac_array,synth_cells,8825
 cabac_array,timed_endpoints,15326
 cabac_array,wire_length_um,220273
+cabac_array_b,bench_bins_per_cycle,4.6
+cabac_array_b,bench_cycles,42495
+cabac_array_b,bench_handoff_cycles,62
+cabac_array_b,cell_area_um2,2228.04
+cabac_array_b,cells_moved_pct,0
+cabac_array_b,core_area_um2,103575
+cabac_array_b,die_area_um2,104972
+cabac_array_b,excepted_endpoints,964
+cabac_array_b,exceptions,8
+cabac_array_b,hold_slack_ns,0.008809
+cabac_array_b,max_delays_ns,1.25
+cabac_array_b,period_ns,1.25
+cabac_array_b,power_mw,121.647
+cabac_array_b,setup_slack_ns,0.101872
+cabac_array_b,synth_cells,8825
+cabac_array_b,timed_endpoints,15326
+cabac_array_b,wire_length_um,220564
 row_encoder,bench_bins_per_cycle,4.6
 row_encoder,bench_cycles,42495
 row_encoder,bench_handoff_cycles,62
@@ -30,6 +47,22 @@ row_encoder,setup_slack_ns,0.070315
 row_encoder,synth_cells,22795
 row_encoder,timed_endpoints,20250
 row_encoder,wire_length_um,156383
+row_encoder_b,bench_bins_per_cycle,4.6
+row_encoder_b,bench_cycles,42495
+row_encoder_b,bench_handoff_cycles,62
+row_encoder_b,cell_area_um2,4004.56
+row_encoder_b,cells_moved_pct,0
+row_encoder_b,core_area_um2,8852.74
+row_encoder_b,die_area_um2,9306.24
+row_encoder_b,excepted_endpoints,0
+row_encoder_b,exceptions,2
+row_encoder_b,hold_slack_ns,0.003565
+row_encoder_b,period_ns,1.25
+row_encoder_b,power_mw,19.591
+row_encoder_b,setup_slack_ns,0.081807
+row_encoder_b,synth_cells,22934
+row_encoder_b,timed_endpoints,20250
+row_encoder_b,wire_length_um,156971
 stream_writer,bench_bins_per_cycle,4.6
 stream_writer,bench_cycles,42495
 stream_writer,bench_handoff_cycles,62
@@ -45,3 +78,19 @@ stream_writer,setup_slack_ns,0.055513
 stream_writer,synth_cells,17001
 stream_writer,timed_endpoints,18094
 stream_writer,wire_length_um,150647
+stream_writer_b,bench_bins_per_cycle,4.6
+stream_writer_b,bench_cycles,42495
+stream_writer_b,bench_handoff_cycles,62
+stream_writer_b,cell_area_um2,3106.71
+stream_writer_b,cells_moved_pct,0
+stream_writer_b,core_area_um2,11957.8
+stream_writer_b,die_area_um2,12440.1
+stream_writer_b,excepted_endpoints,0
+stream_writer_b,exceptions,2
+stream_writer_b,hold_slack_ns,0.005724
+stream_writer_b,period_ns,1.25
+stream_writer_b,power_mw,26.2726
+stream_writer_b,setup_slack_ns,0.055513
+stream_writer_b,synth_cells,17001
+stream_writer_b,timed_endpoints,18094
+stream_writer_b,wire_length_um,150647
