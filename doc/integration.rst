@@ -234,23 +234,61 @@ smaller one.
 Hand-off views
 --------------
 
-The Makefile builds these views for each level (``row_encoder``,
-``stream_writer`` and ``cabac_array``) at both steppings:
+``make handoff THREADS=8`` builds the views of each level (``row_encoder``,
+``stream_writer`` and ``cabac_array``) at both steppings into
+``build/handoff/STEPPING/LEVEL/``, where STEPPING is ``a`` or ``b``. Use
+8 threads, the count that the release layouts were built with, because a
+layout stage is redone when the thread count changes. None of the views is
+committed. Each folder has a ``MANIFEST`` with the SHA-256 of every file.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 16 60
 
-   * - View
+   * - File
+     - Corner or mode
      - Contents
-   * - GDS
-     - Layout, with the partitions merged into the top
-   * - LEF
-     - Abstract with pins and blockages
-   * - Liberty
-     - Timing view at each corner (SS, TT and FF)
-   * - Netlist
-     - Routed Verilog netlist, with scan
-   * - SPEF
-     - Parasitics at each RC corner
-   * - SDC
-     - Constraints for ``func`` and ``shift``
+   * - ``LEVEL.gds``
+     - none
+     - Layout. The top's GDS holds the partitions of the same stepping,
+       merged from their own GDS. The SRAMs are empty cells with their
+       pins, because the kit has no layout for them.
+   * - ``LEVEL.lef``
+     - none
+     - Abstract: outline, pins, and every layer that the level uses
+       blocked over its whole area
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - SS, TT, FF
+     - Timing model of the routed level on its extracted wires, each
+       written in a session with that corner alone
+   * - ``LEVEL.v``
+     - none
+     - Routed netlist, with scan chains, hold and repair buffers
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - SS, TT, FF
+     - Parasitics of the routed wires. The kit has one set of extraction
+       rules, so the three files hold the same extraction.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - func, shift
+     - The level's constraints in that mode, with the port budgets
+       resolved to delays against the built tree. The B files add 10 ps
+       of hold uncertainty and the 90 ps transition limit.
+
+The B views differ from the A views only where the ECO changed the level:
+the partitions' outlines, pins and abstracts are the same, and their
+timing models differ by the resized drivers.
+
+How the top uses the partitions' views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is placed and routed on each partition's abstract and timed on its
+timing models: SS for synthesis and the slow corner, FF for the fast
+corner. The A top reads the A partitions' models. The B top starts from
+the routed A top, keeps the A abstracts (outline and pins are frozen), and
+is repaired and signed off on the B partitions' models. Sign-off of the
+top reads each partition's GDS, LEF, models and its own sign-off report of
+the same stepping. Flat timing (``flow/flat_timing.sh``, with
+``STEPPING=b`` for the B stepping) times the routed netlists and SPEF of
+all levels together and is the check of hold across the partition
+boundary: the top's ``se_*`` input paths read about 2 ps worse there than
+on the models, so the B top keeps 6 ps of hold in hand.

@@ -1040,6 +1040,32 @@ configuration, which has a ``[frozen]`` table. The A stepping keeps its
 placement density under about 70% everywhere, so that the ECO has room for
 its buffers.
 
+The B constraints (``constraints/b_stepping.sdc``) are read after each
+level's own in every mode. The 90 ps limit is set on the data paths of the
+clocks, so that it leaves the frozen tree at 120 ps. It also covers the
+nets that SRAM outputs drive, which the B stepping does not name, and no
+SRAM pin comes near it.
+
+``flow/eco.tcl`` takes a routed A database to its B database in one
+script:
+
+1. Read the database with its extracted parasitics at SS and FF, in flow
+   mode, so that scan paths are timed too.
+2. Freeze the clock nets and the cells that drive them.
+3. Repair transitions, with 3% of the limit in hand.
+4. Where hold at either corner is under the level's margin, repair hold
+   with delay cells and sizing, at zero setup margin.
+5. Hold every unchanged cell of the start, place the new and resized
+   cells, lay fill again and route the nets that changed.
+6. Save the database, DEF, netlist and SPEF under ``build/LEVEL/b/``.
+
+The margin is 0 ps in the partitions. At the top it is 6 ps, because the
+top's port paths read about 2 ps worse in flat timing than on the
+partitions' timing models: the port budgets count from the mean clock
+arrival over every level's registers. The top's ECO reads the B
+partitions' models, so partitions come first. Run ``b_stepping_eco``
+records the misses by class and the result of each round.
+
 RTL freeze
 ----------
 

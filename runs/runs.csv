@@ -1,39 +1,42 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,start_utilization_pct,placement_density_pct,signoff_utilization_pct,slvt_pct,record
-first_placement,row_encoder,placed,85.5,0.0,,,,3921.4,27293,,59.1,,2.8,first_placement.rst
-first_placement,stream_writer,placed,56.4,0.0,,,,2972.4,20221,,56.1,,8.5,first_placement.rst
-first_placement,cabac_array,placed,96.0,0.0,,,,2062.9,13502,,8.6,,0.1,first_placement.rst
-lvt_base,row_encoder,placed,117.9,0.0,,,,3568.3,23993,,57.9,,0.2,lvt_base.rst
-lvt_base,stream_writer,placed,62.5,0.0,,,,2909.0,19269,,54.9,,1.8,lvt_base.rst
-lvt_base,cabac_array,placed,221.0,0.0,,,,1971.3,12339,,8.6,,0.2,lvt_base.rst
-writer_outline,row_encoder,placed,118.7,0.0,,,,3528.3,23541,,57.8,,0.2,writer_outline.rst
-writer_outline,stream_writer,placed,70.1,0.0,,,,2932.4,19983,,57.6,,5.0,writer_outline.rst
-writer_outline,cabac_array,placed,254.8,0.0,,,,1985.6,12523,,8.9,,0.1,writer_outline.rst
-encoder_growth,row_encoder,placed,101.8,0.0,,,,3876.8,25845,,57.7,,0.2,encoder_growth.rst
-encoder_growth,stream_writer,placed,70.1,0.0,,,,2932.4,19983,,57.6,,5.0,encoder_growth.rst
-encoder_growth,cabac_array,placed,186.7,0.0,,,,2001.4,12942,,8.2,,0.1,encoder_growth.rst
-sram_early_tap,stream_writer,cts,2.8,0.0,7.3,,,,,,,,,sram_early_tap.rst
-sram_early_tap,stream_writer,cts,37.5,0.0,7.1,,,,,,,,,sram_early_tap.rst
-routed_layout,row_encoder,gds,78.9,0.0,10.4,0,0,4015.2,27037,,59.2,,0.3,routed_layout.rst
-routed_layout,stream_writer,gds,42.3,0.0,9.5,4,0,3059.1,20927,,60.1,,1.6,routed_layout.rst
-routed_layout,cabac_array,gds,180.3,0.0,3.2,0,0,2157.0,15153,,8.5,,4.3,routed_layout.rst
-first_signoff,row_encoder,signoff,118.9,0.0,10.1,0,0,4023.7,,,,,,first_signoff.rst
-first_signoff,stream_writer,signoff,57.2,0.0,9.8,0,0,3098.0,,,,,,first_signoff.rst
-first_signoff,cabac_array,signoff,173.1,0.0,4.9,0,16,2218.0,,,,,,first_signoff.rst
-fakeram_pin_spacing,stream_writer,final,48.4,0.0,10.0,2,0,3098.0,21424,52.3,60.2,,,fakeram_pin_spacing.rst
-fakeram_pin_spacing,row_encoder,final,59.4,0.0,6.5,0,0,3995.2,26739,53.5,58.9,,,fakeram_pin_spacing.rst
-release_candidate,row_encoder,signoff,70.3,0.0,6.6,0,0,3995.2,26739,53.5,,65.8,0.2,release_candidate.rst
-release_candidate,stream_writer,signoff,55.5,0.0,10.7,2,0,3106.7,21442,52.3,,76.9,3.3,release_candidate.rst
-release_candidate,cabac_array,signoff,158.2,0.0,6.1,0,0,2210.8,15649,,,,2.9,release_candidate.rst
-keepout_quarter,cabac_array,final,121.2,0.0,8.6,,,2206.7,15917,6.3,8.8,,,keepout_quarter.rst
-keepout_quarter,cabac_array,signoff,,,,,1,,,6.3,,,,keepout_quarter.rst
-bump_sources,cabac_array,final,191.8,0.0,7.1,0,,2271.8,16530,6.3,9.0,,2.6,keepout_quarter.rst
-bump_sources,cabac_array,signoff,211.0,0.0,8.5,0,0,2271.8,16530,6.3,,50.7,2.6,keepout_quarter.rst
-no_sram_straps,cabac_array,final,112.5,0.0,9.3,0,,2206.4,15864,6.3,8.8,,,keepout_quarter.rst
-release,row_encoder,signoff,70.3,0.0,6.6,0,0,3995.2,26739,53.5,,65.8,0.2,release.rst
-release,stream_writer,signoff,55.5,0.0,10.7,28,0,3106.7,21442,52.3,,76.9,3.3,release.rst
-release,cabac_array,signoff,138.8,0.0,6.7,1,0,2206.4,15864,6.3,,50.7,2.9,release.rst
-release_bypass_drain,row_encoder,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,,release.rst
-release_bypass_drain,cabac_array,signoff,97.0,0.0,8.8,,0,2293.3,,6.3,,,,release.rst
-release_clock_branches,row_encoder,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,release.rst
-release_clock_branches,stream_writer,signoff,55.5,0.0,10.7,,0,3106.7,21442,52.3,,76.9,3.3,release.rst
-release_clock_branches,cabac_array,signoff,123.3,0.0,6.4,,0,2194.0,15482,6.3,,50.6,2.6,release.rst
+run,level,stepping,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,start_utilization_pct,placement_density_pct,signoff_utilization_pct,slvt_pct,record
+first_placement,row_encoder,A,placed,85.5,0.0,,,,3921.4,27293,,59.1,,2.8,first_placement.rst
+first_placement,stream_writer,A,placed,56.4,0.0,,,,2972.4,20221,,56.1,,8.5,first_placement.rst
+first_placement,cabac_array,A,placed,96.0,0.0,,,,2062.9,13502,,8.6,,0.1,first_placement.rst
+lvt_base,row_encoder,A,placed,117.9,0.0,,,,3568.3,23993,,57.9,,0.2,lvt_base.rst
+lvt_base,stream_writer,A,placed,62.5,0.0,,,,2909.0,19269,,54.9,,1.8,lvt_base.rst
+lvt_base,cabac_array,A,placed,221.0,0.0,,,,1971.3,12339,,8.6,,0.2,lvt_base.rst
+writer_outline,row_encoder,A,placed,118.7,0.0,,,,3528.3,23541,,57.8,,0.2,writer_outline.rst
+writer_outline,stream_writer,A,placed,70.1,0.0,,,,2932.4,19983,,57.6,,5.0,writer_outline.rst
+writer_outline,cabac_array,A,placed,254.8,0.0,,,,1985.6,12523,,8.9,,0.1,writer_outline.rst
+encoder_growth,row_encoder,A,placed,101.8,0.0,,,,3876.8,25845,,57.7,,0.2,encoder_growth.rst
+encoder_growth,stream_writer,A,placed,70.1,0.0,,,,2932.4,19983,,57.6,,5.0,encoder_growth.rst
+encoder_growth,cabac_array,A,placed,186.7,0.0,,,,2001.4,12942,,8.2,,0.1,encoder_growth.rst
+sram_early_tap,stream_writer,A,cts,2.8,0.0,7.3,,,,,,,,,sram_early_tap.rst
+sram_early_tap,stream_writer,A,cts,37.5,0.0,7.1,,,,,,,,,sram_early_tap.rst
+routed_layout,row_encoder,A,gds,78.9,0.0,10.4,0,0,4015.2,27037,,59.2,,0.3,routed_layout.rst
+routed_layout,stream_writer,A,gds,42.3,0.0,9.5,4,0,3059.1,20927,,60.1,,1.6,routed_layout.rst
+routed_layout,cabac_array,A,gds,180.3,0.0,3.2,0,0,2157.0,15153,,8.5,,4.3,routed_layout.rst
+first_signoff,row_encoder,A,signoff,118.9,0.0,10.1,0,0,4023.7,,,,,,first_signoff.rst
+first_signoff,stream_writer,A,signoff,57.2,0.0,9.8,0,0,3098.0,,,,,,first_signoff.rst
+first_signoff,cabac_array,A,signoff,173.1,0.0,4.9,0,16,2218.0,,,,,,first_signoff.rst
+fakeram_pin_spacing,stream_writer,A,final,48.4,0.0,10.0,2,0,3098.0,21424,52.3,60.2,,,fakeram_pin_spacing.rst
+fakeram_pin_spacing,row_encoder,A,final,59.4,0.0,6.5,0,0,3995.2,26739,53.5,58.9,,,fakeram_pin_spacing.rst
+release_candidate,row_encoder,A,signoff,70.3,0.0,6.6,0,0,3995.2,26739,53.5,,65.8,0.2,release_candidate.rst
+release_candidate,stream_writer,A,signoff,55.5,0.0,10.7,2,0,3106.7,21442,52.3,,76.9,3.3,release_candidate.rst
+release_candidate,cabac_array,A,signoff,158.2,0.0,6.1,0,0,2210.8,15649,,,,2.9,release_candidate.rst
+keepout_quarter,cabac_array,A,final,121.2,0.0,8.6,,,2206.7,15917,6.3,8.8,,,keepout_quarter.rst
+keepout_quarter,cabac_array,A,signoff,,,,,1,,,6.3,,,,keepout_quarter.rst
+bump_sources,cabac_array,A,final,191.8,0.0,7.1,0,,2271.8,16530,6.3,9.0,,2.6,keepout_quarter.rst
+bump_sources,cabac_array,A,signoff,211.0,0.0,8.5,0,0,2271.8,16530,6.3,,50.7,2.6,keepout_quarter.rst
+no_sram_straps,cabac_array,A,final,112.5,0.0,9.3,0,,2206.4,15864,6.3,8.8,,,keepout_quarter.rst
+release,row_encoder,A,signoff,70.3,0.0,6.6,0,0,3995.2,26739,53.5,,65.8,0.2,release.rst
+release,stream_writer,A,signoff,55.5,0.0,10.7,28,0,3106.7,21442,52.3,,76.9,3.3,release.rst
+release,cabac_array,A,signoff,138.8,0.0,6.7,1,0,2206.4,15864,6.3,,50.7,2.9,release.rst
+release_bypass_drain,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,,release.rst
+release_bypass_drain,cabac_array,A,signoff,97.0,0.0,8.8,,0,2293.3,,6.3,,,,release.rst
+release_clock_branches,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,release.rst
+release_clock_branches,stream_writer,A,signoff,55.5,0.0,10.7,,0,3106.7,21442,52.3,,76.9,3.3,release.rst
+release_clock_branches,cabac_array,A,signoff,123.3,0.0,6.4,,0,2194.0,15482,6.3,,50.6,2.6,release.rst
+b_stepping_eco,row_encoder,B,signoff,81.8,0.0,3.6,,0,4004.6,26990,53.5,,65.9,,b_stepping_eco.rst
+b_stepping_eco,stream_writer,B,signoff,55.5,0.0,5.7,,0,3106.7,21442,52.3,,76.9,,b_stepping_eco.rst
+b_stepping_eco,cabac_array,B,signoff,101.9,0.0,8.8,,0,2228.0,15921,6.3,,50.7,,b_stepping_eco.rst
