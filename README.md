@@ -87,9 +87,13 @@ Open:
   length wraps). HEVC levels stop at 32,768, but the record format allows
   more, and the array does not reject such a record.
 - The B stepping (hold at 10 ps of uncertainty, a 90 ps transition limit)
-  is not started: no ECO script exists yet. `signoff/pending` lists its hold
-  buffer checks as not measured. Flat timing puts the top's `se_tdata`
-  input hold at +3.9 ps at FF, which 5 ps more uncertainty would break.
+  is built by `make layout-b`, an ECO on each level's routed A database
+  (`flow/eco.tcl`). On the build of commit `809eb7b` every level's B
+  sign-off gives SIGNOFF PASS, the B netlists are proved equal to the A
+  netlists, and flat timing at the B stepping passes with hold +4.4 ps
+  (run [b_stepping_eco](runs/b_stepping_eco.rst)). Release 1.0, one
+  `make signoff` of both steppings from an empty build folder, has not
+  been recorded yet.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
   in the requirements (review case R3-6).
 - CI runs the function checks with mutants and coverage on every level, the
@@ -125,9 +129,11 @@ command is `make test`, which `.ci/run` calls after installing pytest.
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make designs` | Regenerates the sign-off design descriptions and `tb/rtl.f` |
 | `make bench` | Runs every testbench run on the RTL in both simulators |
-| `make layout THREADS=6` | Builds every level from RTL to GDS under `build/` |
+| `make layout THREADS=8` | Builds every level from RTL to GDS under `build/`; a stage is redone when the thread count changes, and the recorded layouts use 8 |
 | `make views` | Writes the partitions' LEF and Liberty views |
-| `make signoff` | Rebuilds every level and runs the sign-off and the project's own checks |
+| `make layout-b THREADS=8` | Builds the B stepping of every level by ECO on the routed A databases |
+| `make handoff THREADS=8` | Writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level at both steppings into `build/handoff/` |
+| `make signoff THREADS=8` | Rebuilds every level at both steppings and runs the sign-off and the project's own checks (`RELEASE=1` adds the release bars) |
 
 `build/` should be a link to a folder outside the checkout (for example
 under `/var/cache`). Every stage saves its database there and is redone only
