@@ -139,3 +139,37 @@ Not covered
 The lock check is N/A outside the project's home, where the lock files are
 not present. The B stepping's hold-buffer rows stay in ``signoff/pending``
 as not measured.
+
+Release 1.0: both steppings
+---------------------------
+
+``make signoff THREADS=8 RELEASE=1`` ran on a fresh clone of commit
+``576d4ff`` with an empty build folder, and then ``make handoff
+THREADS=8`` in the same clone. Every sign-off ran with ``--release``.
+The make ended with exit 0 after 6,328 s (105 min 28 s). The hand-off
+views took 32 s more, since the layouts were already built.
+
+============== ============= ======== ======= ====== ===================
+Configuration  Verdict       Setup    Hold    IR     Cells added/resized
+============== ============= ======== ======= ====== ===================
+row_encoder    SIGNOFF PASS  +81.8    +8.6    0.47%
+stream_writer  SIGNOFF PASS  +55.5    +10.7   0.33%
+cabac_array    SIGNOFF PASS  +123.3   +6.4    1.75%
+row_encoder_b  SIGNOFF PASS  +81.8    +3.6    0.47%  0 / 2, none moved
+stream_writer_b SIGNOFF PASS +55.5    +5.7    0.33%  0 / 1, none moved
+cabac_array_b  SIGNOFF PASS  +101.9   +8.8    1.75%  439 / 91, none moved
+============== ============= ======== ======= ====== ===================
+
+Slacks are in ps, hold at 5 ps of uncertainty for A and 10 ps for B. The
+lock check is not applicable in a clone that stands alone, and was run in
+the working checkout (every configuration passes it there).
+
+The own checks in the same run all pass:
+
+- Flat timing, A: setup +68.8 ps (SS), hold +11.3 ps (SS) and +3.9 ps (FF).
+  B: setup +68.8 ps, hold +20.3 ps (SS) and +4.4 ps (FF).
+- Target scripts: 7, 7 and 18 items pass. B hold buffers 1.39%, 3.10% and
+  3.75% against 8%. Every SRAM and partition keeps its place.
+- B netlists proved equal to the A netlists at every level, and the proof
+  fails on the planted fault.
+- Scan shift and four-state reset simulations pass at both steppings.

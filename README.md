@@ -18,13 +18,17 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 [design review](doc/design_review.rst). The RTL is frozen (see the plan's
 "RTL freeze" section).
 
-## Targets and results
+## Release 1.0
 
-Figures are from the release run of `make signoff` on a fresh clone of
-commit `59b03b8` with an empty build folder, with the top's recorded
-figures of commit `c55e8a1` (run record [release](runs/release.rst), third
-run), unless the row names another script; those scripts ran in the same
-run. Every level gives SIGNOFF PASS there.
+Release 1.0 is commit `576d4ff`. Its figures come from one `make signoff
+THREADS=8 RELEASE=1` on a fresh clone of that commit with an empty build
+folder (105 min 28 s, run record [release](runs/release.rst), section
+"Release 1.0"). Every level gives SIGNOFF PASS with the release bars at
+both steppings, and the project's own checks below pass in the same run.
+`make handoff` then built the views of both steppings. The tables name
+the script of each figure that the sign-off does not measure.
+
+### A stepping
 
 | Target | Specification | row_encoder | stream_writer | cabac_array |
 |---|---|---|---|---|
@@ -49,6 +53,25 @@ run. Every level gives SIGNOFF PASS there.
 | No unknown control output after reset (tests/dft/four_state.py) | none | PASS | PASS | PASS |
 | Outline, die (um) | from utilization; top box <= 110,000 um2 | 62.0 x 150.1 | 129.1 x 96.4 | 307.6 x 341.3 (104,972 um2), L of 78,729 um2 |
 
+### B stepping
+
+The B stepping is an ECO on each level's routed A database
+(`flow/eco.tcl`, run [b_stepping_eco](runs/b_stepping_eco.rst)).
+
+| Target | Specification | row_encoder | stream_writer | cabac_array |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
+| Setup slack, worst mode and corner | >= 0 | +81.8 ps | +55.5 ps | +101.9 ps |
+| Hold slack, SS and FF, 10 ps uncertainty | >= 0 | +3.6 ps | +5.7 ps | +8.8 ps |
+| Transition on signal nets | <= 90 ps | met | met | met |
+| Flat timing (flow/flat_timing.sh, STEPPING=b) | >= 0 | | | setup +68.8 ps, hold +4.4 ps (FF) |
+| Hold buffers, B netlist (flow/targets.py) | < 8% of cell area | 1.39% | 3.10% | 3.75% |
+| Cells added, resized, moved (sign-off `frozen`) | moved <= 2% | 0, 2, 0 | 0, 1, 0 | 439, 91, 0 |
+| Clock tree, SRAMs, ports, outline | frozen | kept | kept | kept |
+| B netlist equal to A (tools/equiv_eco.sh) | proved | PASS | PASS | PASS |
+| Scan shift and four-state reset (tests/dft) | pass | PASS | PASS | PASS |
+| Static IR drop | as A | 0.47% | 0.33% | 1.75% |
+
 `BYPASS_BINS` is 3: the row encoder synthesized to 22,818 cells at 3 and
 23,209 at 4 (run `bypass_bins` in the plan's open points), and 3 is the
 nearer to the estimate.
@@ -72,11 +95,14 @@ Closed:
 - The top's keep-out is exactly the north-east quarter of the die, and the
   top's IR drop is signed off from the bumps (run
   [keepout_quarter](runs/keepout_quarter.rst)).
-- The A stepping is signed off at commit `59b03b8`, with the figures of
-  `c55e8a1`: `make signoff` from an
-  empty build folder gives SIGNOFF PASS at every level, and flat timing,
-  the target scripts, the scan shift and the four-state simulations pass
-  in the same run ([release](runs/release.rst)).
+- Both steppings are signed off at release 1.0 (commit `576d4ff`): every
+  level gives SIGNOFF PASS with the release bars at A and B, from one
+  `make signoff` of an empty build folder, with flat timing, the target
+  scripts, the B-against-A equivalence, the scan shift and the four-state
+  simulations passing in the same run.
+- The B stepping's ECO scripts, configurations and constraints, and the
+  hand-off views of both steppings (`make handoff`, listed in the
+  integration notes).
 - Long runs of bypass bins no longer hang the row encoder (commit
   `2f0c6e8`, an RTL change after freeze with a failing test as its reason),
   and the top's clock tree buffers its long branches (commit `59b03b8`).
@@ -86,14 +112,8 @@ Open:
 - A coefficient level above about 32,800 is binarized wrongly (the escape
   length wraps). HEVC levels stop at 32,768, but the record format allows
   more, and the array does not reject such a record.
-- The B stepping (hold at 10 ps of uncertainty, a 90 ps transition limit)
-  is built by `make layout-b`, an ECO on each level's routed A database
-  (`flow/eco.tcl`). On the build of commit `809eb7b` every level's B
-  sign-off gives SIGNOFF PASS, the B netlists are proved equal to the A
-  netlists, and flat timing at the B stepping passes with hold +4.4 ps
-  (run [b_stepping_eco](runs/b_stepping_eco.rst)). Release 1.0, one
-  `make signoff` of both steppings from an empty build folder, has not
-  been recorded yet.
+- The row encoder's B hold slack is the thinnest figure of the release,
+  +3.6 ps at sign-off.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
   in the requirements (review case R3-6).
 - CI runs the function checks with mutants and coverage on every level, the
@@ -105,7 +125,9 @@ Open:
   row encoder 10.5, stream writer 9.0 minutes) 28.4. Earlier commits took
   20 min 8 s (`8658bc6`) and 22 min 30 s (`241e593`). All are over the
   20-minute aim. The top's mutation check alone takes about 17 minutes,
-  because its mutants are proved and run one after another. The equivalence reference still
+  because its mutants are proved and run one after another. CI does not
+  run the B configurations' function checks, which test the same RTL and
+  bench; `make signoff` runs them. The equivalence reference still
   reports one unknown, so that proof takes the RTL's unknowns as free.
 - Two mutants of the top survive with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
