@@ -969,48 +969,77 @@ module cabac_array_tb;
     end
   endtask
 
-  task automatic ring_access(input logic [3:0] opcode, input logic [7:0] addr, input logic [31:0] data,
-                             output logic [3:0] answer, output logic [31:0] value, output bit got);
+  // Register agent
+  // Every register access runs in this one process, so that the simulator
+  // builds the ring handshake once rather than at each call. A write or a
+  // read is retried while the core answers that it is in reset.
+  localparam int AGENT_RAW = 0;
+  localparam int AGENT_WRITE = 1;
+  localparam int AGENT_READ = 2;
+  int agent_kind;
+  logic [3:0] agent_opcode;
+  logic [7:0] agent_addr;
+  logic [31:0] agent_data;
+  logic [3:0] agent_answer;
+  logic [31:0] agent_value;
+  bit agent_got;
+  int agent_req = 0;
+  int agent_ack = 0;
+
+  initial begin : register_agent
     logic [47:0] frame;
-    @(posedge ring_clk);
-    ring_send(opcode, addr, data);
-    ring_wait(addr, frame, got);
-    answer = frame[47:44];
-    value = frame[31:0];
+    int tries;
+    forever begin
+      wait (agent_req != agent_ack);
+      tries = 0;
+      do begin
+        @(posedge ring_clk);
+        ring_send(agent_opcode, agent_addr, agent_data);
+        ring_wait(agent_addr, frame, agent_got);
+        agent_answer = frame[47:44];
+        agent_value = frame[31:0];
+        tries = tries + 1;
+      end while (agent_kind != AGENT_RAW && agent_got && tries < 20
+                 && agent_answer == (agent_kind == AGENT_WRITE ? OP_WRITE_ERR : OP_READ_ERR));
+      if (agent_kind == AGENT_WRITE && !agent_got)
+        fail($sformatf("no response to the write of register %02h", agent_addr));
+      else if (agent_kind == AGENT_WRITE && agent_answer != OP_WRITE_OK)
+        fail($sformatf("write of register %02h answered with opcode %0h", agent_addr, agent_answer));
+      else if (agent_kind == AGENT_READ && !agent_got)
+        fail($sformatf("no response to the read of register %02h", agent_addr));
+      else if (agent_kind == AGENT_READ && agent_answer != OP_READ_OK)
+        fail($sformatf("read of register %02h answered with opcode %0h", agent_addr, agent_answer));
+      agent_ack = agent_req;
+    end
+  end
+
+  // Hand one access to the agent and wait for its end
+  task automatic agent_call(input int kind, input logic [3:0] opcode, input logic [7:0] addr, input logic [31:0] data);
+    if (agent_req != agent_ack)
+      fail("a register access started while another was open");
+    agent_kind = kind;
+    agent_opcode = opcode;
+    agent_addr = addr;
+    agent_data = data;
+    agent_req = agent_req + 1;
+    wait (agent_ack == agent_req);
   endtask
 
-  // Access a register, retrying while the core answers that it is in reset
+  task automatic ring_access(input logic [3:0] opcode, input logic [7:0] addr, input logic [31:0] data,
+                             output logic [3:0] answer, output logic [31:0] value, output bit got);
+    agent_call(AGENT_RAW, opcode, addr, data);
+    answer = agent_answer;
+    value = agent_value;
+    got = agent_got;
+  endtask
+
   task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
-    logic [3:0] answer;
-    logic [31:0] value;
-    bit got;
-    int tries;
-    tries = 0;
-    do begin
-      ring_access(OP_WRITE, addr, data, answer, value, got);
-      tries = tries + 1;
-    end while (got && answer == OP_WRITE_ERR && tries < 20);
-    if (!got)
-      fail($sformatf("no response to the write of register %02h", addr));
-    else if (answer != OP_WRITE_OK)
-      fail($sformatf("write of register %02h answered with opcode %0h", addr, answer));
+    agent_call(AGENT_WRITE, OP_WRITE, addr, data);
   endtask
 
   task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
-    logic [3:0] answer;
-    logic [31:0] value;
-    bit got;
-    int tries;
-    tries = 0;
-    do begin
-      ring_access(OP_READ, addr, 32'd0, answer, value, got);
-      tries = tries + 1;
-    end while (got && answer == OP_READ_ERR && tries < 20);
-    data = value;
-    if (!got)
-      fail($sformatf("no response to the read of register %02h", addr));
-    else if (answer != OP_READ_OK)
-      fail($sformatf("read of register %02h answered with opcode %0h", addr, answer));
+    agent_call(AGENT_READ, OP_READ, addr, 32'd0);
+    data = agent_value;
   endtask
 
   task automatic reg_expect(input logic [7:0] addr, input logic [31:0] expected, input string name);
@@ -1062,7 +1091,7 @@ module cabac_array_tb;
     return bytes;
   endfunction
 
-  task automatic load_case(input string name);
+  task automatic load_case_step(input string name);
     string dir;
     int found;
 
@@ -1236,7 +1265,7 @@ module cabac_array_tb;
   endtask
 
   // Compare the memory and the counters once every output has arrived
-  task automatic check_case();
+  task automatic check_case_step();
     int missing;
     int wrong;
     logic [31:0] value;
@@ -1282,13 +1311,54 @@ module cabac_array_tb;
                    case_name, mem_bursts, mem_beats, mem_error_responses, sts_got, ep_got, fail_count));
   endtask
 
+  // Case steps
+  // Loading, running and checking a case run in this one process, so that
+  // the simulator builds each step once rather than at each call.
+  localparam int STEP_LOAD = 0;
+  localparam int STEP_CHECK = 1;
+  localparam int STEP_RUN = 2;
+  int step_kind;
+  string step_name;
+  int step_req = 0;
+  int step_ack = 0;
+
+  initial begin : case_steps
+    forever begin
+      wait (step_req != step_ack);
+      if (step_kind != STEP_CHECK)
+        load_case_step(step_name);
+      if (step_kind == STEP_RUN) begin
+        program_config();
+        check_config("after programming");
+        start_case();
+        wait_complete();
+      end
+      if (step_kind != STEP_LOAD)
+        check_case_step();
+      step_ack = step_req;
+    end
+  end
+
+  // Hand one step to the case process and wait for its end
+  task automatic case_call(input int kind, input string name);
+    if (step_req != step_ack)
+      fail("a case step started while another was open");
+    step_kind = kind;
+    step_name = name;
+    step_req = step_req + 1;
+    wait (step_ack == step_req);
+  endtask
+
+  task automatic load_case(input string name);
+    case_call(STEP_LOAD, name);
+  endtask
+
+  task automatic check_case();
+    case_call(STEP_CHECK, "");
+  endtask
+
   task automatic run_case(input string name);
-    load_case(name);
-    program_config();
-    check_config("after programming");
-    start_case();
-    wait_complete();
-    check_case();
+    case_call(STEP_RUN, name);
   endtask
 
   // ---------------------------------------------------------------------
