@@ -7,23 +7,26 @@ LEVELS := row_encoder stream_writer cabac_array
 THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test ci-top-lane ci-other-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff
+.PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff
 
 all: test
 
 # What CI runs, through .ci/run
-# Two lanes of half the threads each run side by side. The top's function
-# checks take one lane on their own, because its mutants are proved and run
-# one after another for most of the CI time. The other lane runs the flow,
-# equivalence and early checks and the partitions' function checks.
-LANE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+# Every job gets all the threads, and the machine shares them. The top's
+# function checks take the longest, so they run at full priority, and the
+# rest run beside them at a lower one and take the threads that the top
+# leaves idle.
 test:
-	$(MAKE) --no-print-directory -j2 --output-sync=line ci-top-lane ci-other-lane THREADS=$(LANE_THREADS)
+	$(MAKE) --no-print-directory -j2 --output-sync=line ci-first ci-second
 
-ci-top-lane: check-function-cabac_array
-ci-other-lane:
-	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-selftest check-early \
-	    check-function-row_encoder check-function-stream_writer THREADS=$(THREADS)
+ci-first: check-function-cabac_array
+
+ci-second:
+	nice -n 10 $(MAKE) --no-print-directory -j3 --output-sync=line \
+	    ci-flow-lane check-function-row_encoder check-function-stream_writer
+
+ci-flow-lane:
+	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-early
 
 # Reference model and floorplan check self-tests
 model-test:
@@ -97,6 +100,7 @@ signoff: designs
 	  echo "== flat timing, $$stepping stepping"; STEPPING=$$stepping flow/flat_timing.sh || status=1; \
 	done; \
 	for level in $(LEVELS); do $(PYTHON) flow/targets.py --level $$level --eco-def build/$$level/b/6_final.def || status=1; done; \
+	echo "== own checks on bad inputs"; $(MAKE) --no-print-directory check-selftest || status=1; \
 	echo "== equivalence, B against A, on a planted fault"; tests/equiv/run_bad_eco.sh || status=1; \
 	for level in $(LEVELS); do echo "== equivalence of $$level, B against A"; tools/equiv_eco.sh $$level || status=1; done; \
 	for stepping in a b; do \
