@@ -1,0 +1,108 @@
+CI time on four threads
+=======================
+
+CI must finish in 20 minutes on four threads. ``.ci/run`` from a fresh
+clone of commit 0d11924 took 28 min 23 s. That schedule gave the top's
+function checks one lane of two threads, and the flow, the early checks
+and both partitions' function checks the other.
+
+Profile
+-------
+
+Each job of that commit ran alone at four threads, in fresh clones pinned
+to four cores each (three clones side by side on disjoint cores):
+
+========================================== ======== ==========
+Job                                        Wall (s) CPU (s)
+========================================== ======== ==========
+Top, mutants (``--only mutants``)          604      1,888
+Top, lock, design, bench and coverage      138      233
+Row encoder, function checks               386      865
+Stream writer, function checks             363      810
+Early sign-off of every level              190      449
+Own checks' bad inputs                     93       163
+Row encoder to placement, with its checks  22       42
+Equivalence of the placed row encoder      11       23
+Reference model and floorplan self-tests   13       13
+========================================== ======== ==========
+
+The jobs need 4,486 s of CPU, or 18.7 minutes of four threads with no
+thread ever idle, so no schedule alone could reach 20 minutes with any
+margin. Two trial schedules, which gave every job all four threads at once
+and were not committed, took 22 min 29 s (the top at full priority and the rest at a lower
+one) and 22 min 54 s (all at one priority), for 5,240 s of CPU.
+
+Cause
+-----
+
+The function checks build the bench of the whole array in the simulator
+three times a level: for the bench, for coverage and for the mutants.
+Every build held one C++ function of 16.6 MB, because each call of the
+bench's register and case tasks was inlined into the main process: the
+ring handshake was copied hundreds of times, and the whole load, run and
+check sequence of a case 23 times. That one file is compiled by a single
+thread and set the length of every build. The builds took from 109 s
+(the row encoder's bench, alone at four threads) to 12 minutes (the
+stream writer's mutant build, with every job sharing the threads), and
+while they ran a check had fewer jobs than threads.
+
+Fix
+---
+
+- The bench (commit 2cfb28a) runs every register access in one register
+  agent process, and every load, run and check of a case in one case
+  process. A call hands its arguments to the process and waits for its
+  end, so the bodies are built once. The largest generated function fell
+  to 1.7 MB. The top's bench build took 3.6 s to translate, against
+  20.5 s, and 23 s to compile at four threads, against over three
+  minutes.
+- All 12 runs print the same lines as before in Verilator, and pass in
+  both simulators (``make bench``, 24 of 24). Coverage and the mutant
+  counts of every level are unchanged: 99.6%/99.4%, 100%/100% and
+  99.6%/99.3% of lines and branches, and 96.7%/95%, 90%/95% and
+  93.3%/90% of mutants.
+- The agent fails the run if a second access starts while one is open.
+  A scratch copy of the bench with a register write forked beside a case
+  failed on it ("a register access started while another was open").
+- CI (commit 5248194) gives every job all the threads. The top's
+  function checks run at full priority, and the flow, the early checks
+  and the partitions' function checks beside them at a lower one, so
+  that they take the threads that the top leaves idle. A first version
+  with the flow and early checks at full priority took 20 min 12 s alone,
+  because the top then ran longer and left less for the rest to fill.
+- The own checks' bad-input tests moved from CI to ``make signoff``,
+  which runs them at every release. They took 163 s of CPU in CI.
+
+Results
+-------
+
+All runs are ``.ci/run`` or its jobs, on fresh clones pinned to four
+cores. Where the last column says shared, other trials used other cores
+of the machine at the same time.
+
+====================================== ======= =========== ======= ======
+Schedule and bench                     Commit  Wall        CPU (s) Cores
+====================================== ======= =========== ======= ======
+Two lanes, old bench                   0d11924 28 min 23 s         alone
+All at once, top first, old bench      6178fcf 22 min 29 s 5,240   shared
+All at once, one priority, old bench   6178fcf 22 min 54 s 5,227   shared
+Two lanes, new bench                   2cfb28a 26 min 33 s 4,512   shared
+All at once, top first, new bench      2cfb28a 19 min 13 s 4,435   shared
+All at once, one priority, new bench   2cfb28a 20 min 1 s  4,582   shared
+CI as committed                        5248194 19 min 15 s 4,556   alone
+====================================== ======= =========== ======= ======
+
+In the committed run, the top's function checks ended at 13 min 52 s,
+the stream writer's and the row encoder's at 18 min 37 s and 19 min 3 s,
+and the early sign-off of the top last, at 19 min 13 s. Every check
+passed, with the coverage and mutant figures above. The run used 4,556 s
+of CPU, so four threads were busy for 98.6% of it, and a shorter CI now
+needs less work rather than another schedule. The margin under 20
+minutes is 45 s on this machine.
+
+The CPU time is now mostly the mutants: the top's proofs take about 16 s
+each, and every surviving mutant runs the 1 ms slices run, 22 s in the
+mutated build, because its long substream must pass 512 KB to reach bit
+19 of the stream writer's byte count. CI does not run the B
+configurations' function checks, which test the same RTL and bench;
+``make signoff`` runs them.
