@@ -68,19 +68,19 @@ LVT to SLVT), with no cell added.
 Results
 -------
 
-==================================== ================ ================ ================
-Figure (B sign-off, build of 809eb7b) row_encoder     stream_writer    cabac_array
-==================================== ================ ================ ================
-Verdict                              SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
-Setup slack                          +81.8 ps         +55.5 ps         +101.9 ps
-Hold slack, 10 ps uncertainty        +3.6 ps          +5.7 ps          +8.8 ps
-Transition over 90 ps                none             none             none
-Cells added, resized, moved          0, 2, 0          0, 1, 0          439, 91, 0
-Nets rerouted                        1                1                978
-Hold buffers (flow/targets.py)       1.39%            3.10%            3.75%
-SRAMs and partitions in place        3 of 3           5 of 5           9 of 9
-B against A netlist (equiv_eco.sh)   equivalent       equivalent       equivalent
-==================================== ================ ================ ================
+===================================== ================ ================ ================
+Figure (B sign-off, build of 809eb7b)  row_encoder     stream_writer    cabac_array
+===================================== ================ ================ ================
+Verdict                               SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+Setup slack                           +81.8 ps         +55.5 ps         +101.9 ps
+Hold slack, 10 ps uncertainty         +3.6 ps          +5.7 ps          +8.8 ps
+Transition over 90 ps                 none             none             none
+Cells added, resized, moved           0, 2, 0          0, 1, 0          439, 91, 0
+Nets rerouted                         1                1                978
+Hold buffers (flow/targets.py)        1.39%            3.10%            3.75%
+SRAMs and partitions in place         3 of 3           5 of 5           9 of 9
+B against A netlist (equiv_eco.sh)    equivalent       equivalent       equivalent
+===================================== ================ ================ ================
 
 Flat timing at the B stepping on the same build passes: setup +68.8 ps
 (SS), hold +4.4 ps (FF, on ``u_se_distributor``). The scan shift and the

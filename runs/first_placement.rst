@@ -12,13 +12,13 @@ thresholds.
 Results
 -------
 
-============= ============ ========= ======== ========= ============= =========== =====
-Level         Die (um)     Flops     WNS (ps) TNS (ps)  Cells placed  Utilization SLVT
-============= ============ ========= ======== ========= ============= =========== =====
-row_encoder   62.0 x 147.7 4,753     +85.5    0         27,293        59.1%       2.8%
-stream_writer 130.8 x 96.4 4,067     +56.4    0         20,221        56.1%       8.5%
-cabac_array   293.8 x 332.6 3,001    +96.0    0         13,502        8.6%        0.1%
-============= ============ ========= ======== ========= ============= =========== =====
+============= ============= ========= ======== ========= ============= =========== =====
+Level         Die (um)      Flops     WNS (ps) TNS (ps)  Cells placed  Utilization SLVT
+============= ============= ========= ======== ========= ============= =========== =====
+row_encoder   62.0 x 147.7  4,753     +85.5    0         27,293        59.1%       2.8%
+stream_writer 130.8 x 96.4  4,067     +56.4    0         20,221        56.1%       8.5%
+cabac_array   293.8 x 332.6 3,001     +96.0    0         13,502        8.6%        0.1%
+============= ============= ========= ======== ========= ============= =========== =====
 
 What it showed
 --------------

@@ -149,16 +149,16 @@ THREADS=8`` in the same clone. Every sign-off ran with ``--release``.
 The make ended with exit 0 after 6,328 s (105 min 28 s). The hand-off
 views took 32 s more, since the layouts were already built.
 
-============== ============= ======== ======= ====== ===================
-Configuration  Verdict       Setup    Hold    IR     Cells added/resized
-============== ============= ======== ======= ====== ===================
-row_encoder    SIGNOFF PASS  +81.8    +8.6    0.47%
-stream_writer  SIGNOFF PASS  +55.5    +10.7   0.33%
-cabac_array    SIGNOFF PASS  +123.3   +6.4    1.75%
-row_encoder_b  SIGNOFF PASS  +81.8    +3.6    0.47%  0 / 2, none moved
-stream_writer_b SIGNOFF PASS +55.5    +5.7    0.33%  0 / 1, none moved
-cabac_array_b  SIGNOFF PASS  +101.9   +8.8    1.75%  439 / 91, none moved
-============== ============= ======== ======= ====== ===================
+=============== ============= ======== ======= ====== ===================
+Configuration   Verdict       Setup    Hold    IR     Cells added/resized
+=============== ============= ======== ======= ====== ===================
+row_encoder     SIGNOFF PASS  +81.8    +8.6    0.47%
+stream_writer   SIGNOFF PASS  +55.5    +10.7   0.33%
+cabac_array     SIGNOFF PASS  +123.3   +6.4    1.75%
+row_encoder_b   SIGNOFF PASS  +81.8    +3.6    0.47%  0 / 2, none moved
+stream_writer_b SIGNOFF PASS  +55.5    +5.7    0.33%  0 / 1, none moved
+cabac_array_b   SIGNOFF PASS  +101.9   +8.8    1.75%  439 / 91, none moved
+=============== ============= ======== ======= ====== ===================
 
 Slacks are in ps, hold at 5 ps of uncertainty for A and 10 ps for B. The
 lock check is not applicable in a clone that stands alone, and was run in
@@ -173,3 +173,21 @@ The own checks in the same run all pass:
 - B netlists proved equal to the A netlists at every level, and the proof
   fails on the planted fault.
 - Scan shift and four-state reset simulations pass at both steppings.
+
+Sign-off of the new bench and CI schedule
+-----------------------------------------
+
+The bench's register and case tasks moved into one process each (commit
+``2cfb28a``, run ``ci_time``), and the sign-off runs the bench on the
+RTL and on every netlist. ``make signoff THREADS=8 RELEASE=1`` therefore
+ran again on a fresh clone of commit ``5248194`` with an empty build
+folder. The make ended with exit 0 after 5,480 s (91 min 20 s).
+
+Every configuration gave SIGNOFF PASS with ``--release``, and every
+figure of the table above came out the same: setup, hold, IR drop, cell
+counts and the cells added and resized by the ECOs, as well as coverage
+and the mutant counts. The own checks passed as before, with the same
+flat timing figures, and the bad-input tests of the own checks, which
+``make signoff`` now runs in place of CI, passed 11 of 11 and 2 of 2.
+The lock check is not applicable in that clone, and passes in the
+working checkout.

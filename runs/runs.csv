@@ -46,3 +46,9 @@ release_1_0,cabac_array,A,signoff,123.3,0.0,6.4,,0,2194.0,15482,6.3,,50.6,2.6,re
 release_1_0,row_encoder,B,signoff,81.8,0.0,3.6,,0,4004.6,26990,53.5,,65.9,,release.rst
 release_1_0,stream_writer,B,signoff,55.5,0.0,5.7,,0,3106.7,21442,52.3,,76.9,,release.rst
 release_1_0,cabac_array,B,signoff,101.9,0.0,8.8,,0,2228.0,15921,6.3,,50.7,,release.rst
+signoff_5248194,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,release.rst
+signoff_5248194,stream_writer,A,signoff,55.5,0.0,10.7,,0,3106.7,21442,52.3,,76.9,3.3,release.rst
+signoff_5248194,cabac_array,A,signoff,123.3,0.0,6.4,,0,2194.0,15482,6.3,,50.6,2.6,release.rst
+signoff_5248194,row_encoder,B,signoff,81.8,0.0,3.6,,0,4004.6,26990,53.5,,65.9,,release.rst
+signoff_5248194,stream_writer,B,signoff,55.5,0.0,5.7,,0,3106.7,21442,52.3,,76.9,,release.rst
+signoff_5248194,cabac_array,B,signoff,101.9,0.0,8.8,,0,2228.0,15921,6.3,,50.7,,release.rst

@@ -28,6 +28,13 @@ both steppings, and the project's own checks below pass in the same run.
 `make handoff` then built the views of both steppings. The tables name
 the script of each figure that the sign-off does not measure.
 
+The bench changed after the release to shorten CI, so `make signoff
+THREADS=8 RELEASE=1` ran again on a fresh clone of commit `5248194` with
+an empty build folder (91 min 20 s, run record [release](runs/release.rst),
+section "Sign-off of the new bench and CI schedule"). Every configuration
+gave SIGNOFF PASS with the release bars, every own check passed, and
+every figure in the tables below came out the same.
+
 ### A stepping
 
 | Target | Specification | row_encoder | stream_writer | cabac_array |
