@@ -1,26 +1,46 @@
 #!/usr/bin/env bash
-# Equivalence of a B-stepping netlist against its A netlist
+# Equivalence of a later stepping's netlist against an earlier one
 
 set -euo pipefail
 
 TOOLS_DIR=$(cd "$(dirname "$0")" && pwd -P)
 ROOT=$(dirname "$TOOLS_DIR")
 usage() {
-    echo "usage: tools/equiv_eco.sh LEVEL [--b-netlist FILE] [--work DIR]"
+    cat <<EOF
+usage: tools/equiv_eco.sh LEVEL [--from STEP] [--to STEP] [--reference FILE] [--b-netlist FILE] [--work DIR]
+  --from STEP       stepping of the start database, a (default) or b
+  --to STEP         stepping of the database checked, b (default) or c
+  --reference FILE  compare with this synthesized netlist instead of the
+                    start database; the scan outputs leave both sides
+  --b-netlist FILE  check this netlist instead of the database's
+EOF
     exit 3
 }
 [ $# -ge 1 ] || usage
 LEVEL=$1
 shift
 B_NETLIST=
+REFERENCE=
+FROM=a
+TO=b
 WORK=
 while [ $# -gt 0 ]; do
     case $1 in
+        --from) FROM=$2; shift 2 ;;
+        --to) TO=$2; shift 2 ;;
+        --reference) REFERENCE=$(realpath "$2"); shift 2 ;;
         --b-netlist) B_NETLIST=$(realpath "$2"); shift 2 ;;
         --work) WORK=$2; shift 2 ;;
         *) usage ;;
     esac
 done
+step_folder() {
+    case $1 in
+        a) echo "" ;;
+        b|c) echo "$1/" ;;
+        *) usage ;;
+    esac
+}
 PNR=${PNR:-laypnr}
 EQUIV=${EQUIV:-eqcheck}
 EQUIV_THREADS=${EQUIV_THREADS:-4}
@@ -30,23 +50,31 @@ LIB_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 # Resolve the databases
 # The checker refuses any path through a symbolic link, and build/ is one.
 BUILD=$(realpath "$ROOT/build")
-A_ODB=$BUILD/$LEVEL/6_final.odb
-B_ODB=$BUILD/$LEVEL/b/6_final.odb
-WORK=${WORK:-$BUILD/$LEVEL/b/equiv}
+A_ODB=$BUILD/$LEVEL/$(step_folder "$FROM")6_final.odb
+B_ODB=$BUILD/$LEVEL/$(step_folder "$TO")6_final.odb
+FROM_NAME="the $(echo "$FROM" | tr a-c A-C) netlist"
+TO_NAME=$(echo "$TO" | tr a-c A-C)
+WORK=${WORK:-$BUILD/$LEVEL/$(step_folder "$TO")equiv}
 rm -rf "$WORK"
 mkdir -p "$WORK/in" "$WORK/logs"
 WORK=$(realpath "$WORK")
-echo "equiv_eco: $LEVEL, B against A in $WORK"
+SCAN_OUTPUTS=
+if [ -n "$REFERENCE" ]; then
+    A_ODB=$REFERENCE
+    FROM_NAME="the synthesized netlist $REFERENCE"
+    SCAN_OUTPUTS=scan_out
+fi
+echo "equiv_eco: $LEVEL, $TO_NAME against $FROM_NAME in $WORK"
 for odb in "$A_ODB" "$B_ODB"; do
     if [ ! -f "$odb" ]; then
-        echo "equiv_eco: FAIL $LEVEL: no database $odb"
+        echo "equiv_eco: FAIL $LEVEL: no database or netlist $odb"
         exit 3
     fi
 done
 
 # Write both netlists
-# Cells without signal pins are dropped, and the scan ports stay, so the
-# chains are compared too.
+# Cells without signal pins are dropped. The scan ports stay, so the chains
+# are compared too, except against a synthesized netlist, which has none.
 for side in a b; do
     odb=$A_ODB
     [ $side = b ] && odb=$B_ODB
@@ -55,7 +83,11 @@ for side in a b; do
         cp "$B_NETLIST" "$WORK/in/net_b.v"
         continue
     fi
-    ODB_FILE=$odb NETLIST_FILE=$WORK/in/net_$side.v SCAN_OUTPUTS= \
+    verilog=
+    if [ $side = a ] && [ -n "$REFERENCE" ]; then
+        verilog=$REFERENCE
+    fi
+    ODB_FILE=$odb VERILOG_FILE=$verilog TOP=$LEVEL NETLIST_FILE=$WORK/in/net_$side.v SCAN_OUTPUTS=$SCAN_OUTPUTS \
         $PNR -exit "$TOOLS_DIR/equiv_netlist.tcl" > "$WORK/logs/netlist_$side.log" 2>&1 || {
         tail -20 "$WORK/logs/netlist_$side.log"
         echo "equiv_eco: FAIL $LEVEL: the $side netlist could not be written"
@@ -117,7 +149,7 @@ fi
 } > "$WORK/job.yaml"
 
 # Run the proof in the real folder
-echo "equiv_eco: proving $LEVEL B against A, clocks $(echo $CLOCKS)"
+echo "equiv_eco: proving $LEVEL $TO_NAME against $FROM_NAME, clocks $(echo $CLOCKS)"
 START=$(date +%s)
 set +e
 (cd "$WORK" && $EQUIV --config job.yaml) > "$WORK/logs/run.log" 2>&1
@@ -125,8 +157,8 @@ STATUS=$?
 set -e
 grep -h "Verdict:" "$WORK/logs/run.log" | sed 's/^.*Verdict: /equiv_eco: checker: /' | cut -c1-400 || true
 case $STATUS in
-    0) VERDICT="PASS $LEVEL: the B netlist is equivalent to the A netlist" ;;
-    1) VERDICT="FAIL $LEVEL: the B netlist is not equivalent to the A netlist" ;;
+    0) VERDICT="PASS $LEVEL: the $TO_NAME netlist is equivalent to $FROM_NAME" ;;
+    1) VERDICT="FAIL $LEVEL: the $TO_NAME netlist is not equivalent to $FROM_NAME" ;;
     2) VERDICT="FAIL $LEVEL: no answer within the budget" ;;
     *) VERDICT="FAIL $LEVEL: the check could not run (exit $STATUS)" ;;
 esac

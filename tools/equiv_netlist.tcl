@@ -1,6 +1,20 @@
 # Netlist of a layout database for equivalence
 
-read_db $::env(ODB_FILE)
+# Read a layout database, or a synthesized netlist on the kit's views
+if {[info exists ::env(VERILOG_FILE)] && $::env(VERILOG_FILE) ne ""} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64 fakeram7_64x28} {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_verilog $::env(VERILOG_FILE)
+    link_design $::env(TOP)
+} else {
+    read_db $::env(ODB_FILE)
+}
 set block [ord::get_db_block]
 
 # Take the scan outputs off
