@@ -1,0 +1,41 @@
+#!/bin/sh
+# Patched copy of the project for a later stepping
+set -eu
+cd "$(dirname "$0")/.."
+
+# Check the arguments
+if [ $# -ne 2 ]; then
+    echo "usage: eco/make_copy.sh STEPPING DEST (for example: eco/make_copy.sh c build/c/src)"
+    exit 2
+fi
+patches=eco/${1}_stepping
+dest=$2
+if [ ! -d "$patches" ] || [ -z "$(ls "$patches"/*.patch 2>/dev/null)" ]; then
+    echo "make_copy: FAIL no patches in $patches"
+    exit 1
+fi
+
+# Keep the copy while its sources and patches are unchanged
+# The hash covers every tracked file of the working tree and the patches, so
+# an uncommitted change to the release sources also makes a new copy.
+hash=$( { git ls-files -z | xargs -0 sha256sum; sha256sum "$patches"/*.patch; } | sha256sum | cut -d' ' -f1)
+if [ -f "$dest/.copy_stamp" ] && [ "$(cat "$dest/.copy_stamp")" = "$hash" ]; then
+    echo "make_copy: $dest is up to date"
+    exit 0
+fi
+
+# Copy the tracked files
+rm -rf "$dest"
+mkdir -p "$dest"
+git ls-files -z | grep -z -v '^eco/' | xargs -0 cp --parents -t "$dest"
+echo "make_copy: copied $(git ls-files | grep -c -v '^eco/') files to $dest"
+
+# Apply the stepping's patches in order
+for patch_file in "$patches"/*.patch; do
+    if ! patch -p1 -s -N -d "$dest" --no-backup-if-mismatch -r - < "$patch_file"; then
+        echo "make_copy: FAIL $patch_file does not apply"
+        exit 1
+    fi
+    echo "make_copy: applied $patch_file"
+done
+echo "$hash" > "$dest/.copy_stamp"
