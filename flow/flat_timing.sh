@@ -5,8 +5,8 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${BUILD:-$ROOT/build}
 STEPPING=${STEPPING:-a}
 OUT=$BUILD/flat
-if [ "$STEPPING" = b ]; then
-    OUT=$BUILD/flat_b
+if [ "$STEPPING" != a ]; then
+    OUT=$BUILD/flat_$STEPPING
 fi
 export STEPPING
 PNR=${PNR:-$ROOT/tools/pnr}

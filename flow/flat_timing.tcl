@@ -18,8 +18,9 @@ if {$corner ni {SS FF} || $mode ni {func shift} || $view ni {flat top}} {
     error "flat_timing: CORNER must be SS or FF, SIGNOFF_MODE func or shift, VIEW flat or top"
 }
 # Select the stepping
-# STEPPING=b reads the B databases and adds the B constraints. DB_STEPPING
-# reads the other stepping's databases, to time the A layout at B limits.
+# STEPPING=b or c reads that stepping's databases and adds the B
+# constraints, which the C stepping keeps. DB_STEPPING reads another
+# stepping's databases, to time the A layout at B limits.
 set stepping a
 if {[info exists ::env(STEPPING)]} {
     set stepping $::env(STEPPING)
@@ -28,13 +29,13 @@ set db_stepping $stepping
 if {[info exists ::env(DB_STEPPING)]} {
     set db_stepping $::env(DB_STEPPING)
 }
-if {$stepping ni {a b} || $db_stepping ni {a b}} {
-    error "flat_timing: STEPPING and DB_STEPPING must be a or b"
+if {$stepping ni {a b c} || $db_stepping ni {a b c}} {
+    error "flat_timing: STEPPING and DB_STEPPING must be a, b or c"
 }
-set db_folder [expr {$db_stepping eq "b" ? "b/" : ""}]
+set db_folder [expr {$db_stepping eq "a" ? "" : "$db_stepping/"}]
 set out_dir $build/flat
-if {$stepping eq "b"} {
-    set out_dir $build/flat_b
+if {$stepping ne "a"} {
+    set out_dir $build/flat_$stepping
 }
 file mkdir $out_dir
 set tag ${view}_${corner}_$mode
@@ -147,7 +148,7 @@ if {$view eq "flat"} {
 # Apply the top's constraints on the built tree
 set ::clock_tree_built 1
 read_sdc [need $root/constraints/cabac_array.sdc]
-if {$stepping eq "b"} {
+if {$stepping ne "a"} {
     read_sdc [need $root/constraints/b_stepping.sdc]
 }
 set_propagated_clock [all_clocks]

@@ -7,8 +7,8 @@ PNR=${PNR:-$ROOT/tools/pnr}
 STEPPING=$1
 LEVEL=$2
 SOURCE=$BUILD/$LEVEL
-if [ "$STEPPING" = b ]; then
-    SOURCE=$BUILD/$LEVEL/b
+if [ "$STEPPING" != a ]; then
+    SOURCE=$BUILD/$LEVEL/$STEPPING
 fi
 OUT=$BUILD/handoff/$STEPPING/$LEVEL
 rm -rf "$OUT"
@@ -18,7 +18,7 @@ echo "handoff: $LEVEL, $STEPPING stepping, from $SOURCE"
 # Read the partitions' views of the same stepping at the top
 if [ "$LEVEL" = cabac_array ]; then
     folder=
-    [ "$STEPPING" = b ] && folder=b/
+    [ "$STEPPING" != a ] && folder=$STEPPING/
     BLOCK_LEF="$BUILD/row_encoder/${folder}row_encoder.lef $BUILD/stream_writer/${folder}stream_writer.lef"
     BLOCK_LIB="$BUILD/row_encoder/${folder}row_encoder_SS.lib $BUILD/stream_writer/${folder}stream_writer_SS.lib"
     export BLOCK_LEF BLOCK_LIB
@@ -46,7 +46,7 @@ done
 
 # Write the constraints of each mode
 SDC_FILES=$ROOT/constraints/$LEVEL.sdc
-if [ "$STEPPING" = b ]; then
+if [ "$STEPPING" != a ]; then
     SDC_FILES="$SDC_FILES $ROOT/constraints/b_stepping.sdc"
 fi
 for mode in func shift; do

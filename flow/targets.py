@@ -13,6 +13,8 @@ UTILIZATION_TOLERANCE = 2.0
 SLVT_LIMIT = 25.0
 CHANNEL_LIMIT = 10.0
 HOLD_LIMIT = 8.0
+SPARE_REACH = 40.0
+SPARE_SHARE = (1.0, 2.0)
 CLOCKS = {"row_encoder": ["core_clk"], "stream_writer": ["core_clk"], "cabac_array": ["core_clk", "ring_clk"]}
 ENCODERS = ["u_row_encoder_0", "u_row_encoder_1", "u_row_encoder_2", "u_row_encoder_3"]
 PARTITIONS = ENCODERS + ["u_stream_writer"]
@@ -170,9 +172,9 @@ def check_hold(report, design, sizes, stepping):
                 f"{len(hold)} buffers, {area:.1f} of {total:.1f} um2, {share:.2f}% against {HOLD_LIMIT:.0f}% ({design.path})")
 
 
-# SRAMs and partitions of the B stepping
-# Every macro keeps its master, place and orientation from the A database.
-def check_macros_frozen(report, start, eco):
+# SRAMs and partitions of a later stepping
+# Every macro keeps its master, place and orientation from the start database.
+def check_macros_frozen(report, start, eco, stepping="b_stepping"):
     macros = {name: entry for name, entry in start.components.items()
               if entry[0].startswith("fakeram") or entry[0] in ("row_encoder", "stream_writer")}
     if not macros:
@@ -192,7 +194,60 @@ def check_macros_frozen(report, start, eco):
         detail += ": " + "; ".join(changed[:5])
     else:
         detail += ", every place and orientation kept"
-    report.item("macros_frozen_b_stepping", not changed, len(changed), detail)
+    report.item(f"macros_frozen_{stepping}", not changed, len(changed), detail)
+
+
+# Spare cells of the C stepping
+# Every standard cell must lie within reach of a spare cell, centre to
+# centre, so that a metal fix finds one nearby.
+def check_spares(report, design, sizes):
+    cells = standard_cells(design, sizes)
+    spares = [(name, master, area) for name, master, area in cells if name.startswith("spare_")]
+    logic = [(name, master, area) for name, master, area in cells if not name.startswith("spare_")]
+    if not spares or not logic:
+        report.item("spares", False, None, f"{len(spares)} spare cells and {len(logic)} other cells in {design.path}")
+        return
+    kinds = {}
+    for _, master, _ in spares:
+        kinds[master] = kinds.get(master, 0) + 1
+    spare_area = sum(area for _, _, area in spares)
+    logic_area = sum(area for _, _, area in logic)
+    share = 100.0 * spare_area / logic_area
+    report.item("spare_count", True, len(spares),
+                f"{len(spares)} cells: " + ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())))
+    report.item("spare_area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1], round(share, 3),
+                f"{spare_area:.1f} um2, {share:.2f}% of {logic_area:.1f} um2 of other cells, "
+                f"against {SPARE_SHARE[0]:.0f} to {SPARE_SHARE[1]:.0f}%")
+
+    # Find each cell's nearest spare in buckets of the reach
+    def centre(name):
+        master, (x, y, orient) = design.components[name][0], design.components[name][1]
+        width, height = sizes[master]
+        return (x + width / 2.0, y + height / 2.0)
+
+    buckets = {}
+    for name, _, _ in spares:
+        x, y = centre(name)
+        buckets.setdefault((int(x // SPARE_REACH), int(y // SPARE_REACH)), []).append((x, y))
+    worst = 0.0
+    worst_cell = None
+    for name, _, _ in logic:
+        x, y = centre(name)
+        column, row = int(x // SPARE_REACH), int(y // SPARE_REACH)
+        best = None
+        ring = 1
+        while best is None or ring * SPARE_REACH < best + SPARE_REACH:
+            for i in range(column - ring, column + ring + 1):
+                for j in range(row - ring, row + ring + 1):
+                    for sx, sy in buckets.get((i, j), ()):
+                        distance = ((sx - x) ** 2 + (sy - y) ** 2) ** 0.5
+                        if best is None or distance < best:
+                            best = distance
+            ring += 1
+        if best > worst:
+            worst, worst_cell = best, name
+    report.item("spare_reach", worst <= SPARE_REACH, round(worst, 2),
+                f"largest cell-to-spare distance {worst:.1f} um ({worst_cell}) against {SPARE_REACH:.0f} um")
 
 
 def partition_box(design, sizes, name):
@@ -283,6 +338,7 @@ def main():
     parser.add_argument("--floorplan-log")
     parser.add_argument("--final-def")
     parser.add_argument("--eco-def", help="routed DEF of the B stepping, where it has been built")
+    parser.add_argument("--c-def", help="routed DEF of the C stepping, where it has been built")
     parser.add_argument("--clock-report")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the partitions (default their routed views)")
     args = parser.parse_args()
@@ -334,6 +390,15 @@ def main():
                 report.item("eco_layout", False, None, f"unreadable: {error}")
         else:
             print(f"targets: {level} hold_buffers_b_stepping: no B-stepping database given, not checked")
+
+        if args.c_def:
+            try:
+                stepping_c = Def(args.c_def)
+                check_hold(report, stepping_c, sizes, "c_stepping")
+                check_macros_frozen(report, Def(args.eco_def or final_def), stepping_c, "c_stepping")
+                check_spares(report, stepping_c, sizes)
+            except Unreadable as error:
+                report.item("c_layout", False, None, f"unreadable: {error}")
 
     check_clock(report, level, args.clock_report or os.path.join(level_build, "reports", "clock.txt"))
 

@@ -12,7 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build"
 WORK = BUILD / "dft"
-STEPPING_FOLDER = {"a": "", "b": "b"}
+STEPPING_FOLDER = {"a": "", "b": "b", "c": "c"}
 stepping = "a"
 LEVELS = ("row_encoder", "stream_writer", "cabac_array")
 PARTITIONS = ("row_encoder", "stream_writer")
@@ -537,8 +537,8 @@ def options(description):
     parser.add_argument("--from-database", action="store_true",
                         help="write the final netlists from 6_final.odb even where 6_final.v exists")
     parser.add_argument("--stepping", choices=sorted(STEPPING_FOLDER), default="a",
-                        help="test the A databases or the B stepping's ECO databases")
-    parser.add_argument("--work", help="folder for testbenches and logs (default build/dft, build/dft/b for B)")
+                        help="test the A databases or a later stepping's ECO databases")
+    parser.add_argument("--work", help="folder for testbenches and logs (default build/dft, build/dft/STEPPING for a later stepping)")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     global stepping

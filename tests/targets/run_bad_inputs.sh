@@ -15,12 +15,13 @@ encoder() {
     final=$FIXTURES/row_encoder_final.def
     clock=$FIXTURES/row_encoder_clock.txt
     eco=
+    c=
     for override in "$@"; do
         eval "$override"
     done
     python3 "$ROOT/flow/targets.py" --level row_encoder --out "$WORK/out" \
         --floorplan-def "$floorplan" --floorplan-log "$FIXTURES/row_encoder_floorplan.log" \
-        --final-def "$final" --clock-report "$clock" ${eco:+--eco-def "$eco"} > "$WORK/log" 2>&1
+        --final-def "$final" --clock-report "$clock" ${eco:+--eco-def "$eco"} ${c:+--c-def "$c"} > "$WORK/log" 2>&1
 }
 
 # Run the checks on the top
@@ -94,6 +95,37 @@ sed 's/^core_clk   ss .*/core_clk   ss   4905   157.9   n\/a/' "$FIXTURES/row_en
 encoder "clock=$WORK/clock.txt"; expect "unparsed clock line fails" 1 clock_report row_encoder $?
 
 encoder "final=$WORK/missing_final.def"; expect "missing routed DEF fails" 1 final_layout row_encoder $?
+
+# Write a C-stepping row encoder: inverters every 2 um over 60 x 150 um,
+# an SRAM, and spare inverters on a 20 um grid, which come to about 1% of
+# the area. The second argument drops the spares at or above that height,
+# the third sets the spares in each cluster.
+spares_def() {
+    python3 - "$1" "$2" "$3" <<'PYTHON'
+import sys
+out, keep_below, per_cluster = sys.argv[1], float(sys.argv[2]), int(sys.argv[3])
+cells = ["- u_sram fakeram7_256x32 + FIXED ( 0 150000 ) N"]
+for i in range(30):
+    for j in range(75):
+        cells.append(f"- inv_{i}_{j} INVx1_ASAP7_75t_L + PLACED ( {i * 2000} {j * 2000} ) N")
+for i in range(3):
+    for j in range(8):
+        for k in range(per_cluster if j * 20 + 10 < keep_below else 0):
+            cells.append(f"- spare_{i}_{j}_inv{k} INVx1_ASAP7_75t_L + FIRM ( {i * 20000 + 10000 + k * 500} {j * 20000 + 10000} ) N")
+with open(out, "w") as handle:
+    handle.write("VERSION 5.8 ;\nDESIGN row_encoder ;\nUNITS DISTANCE MICRONS 1000 ;\n")
+    handle.write("DIEAREA ( 0 0 ) ( 62000 160000 ) ;\n")
+    handle.write(f"COMPONENTS {len(cells)} ;\n")
+    handle.write("".join(f"    {cell} ;\n" for cell in cells))
+    handle.write("END COMPONENTS\nEND DESIGN\n")
+PYTHON
+}
+spares_def "$WORK/c_good.def" 1000 1
+spares_def "$WORK/c_south.def" 60 3
+spares_def "$WORK/c_start.def" 0 0
+encoder "final=$WORK/c_start.def" "c=$WORK/c_good.def"; expect "spares on a 20 um grid pass" 0 - row_encoder $?
+encoder "final=$WORK/c_start.def" "c=$WORK/c_south.def"; expect "spares only in the south fail the reach" 1 spare_reach row_encoder $?
+encoder "final=$WORK/c_start.def" "c=$WORK/c_start.def"; expect "no spares fail" 1 spares row_encoder $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
