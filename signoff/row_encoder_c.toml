@@ -22,7 +22,8 @@ sdc = ["constraints/row_encoder.sdc", "constraints/b_stepping.sdc"]
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
-reason = "the C stepping patches the binarizer's level limit into the routed B database and seeds spare cells, with the clock tree, SRAMs, ports and outline frozen; the logic and placement change where the function does"
+except = ["spare_*_sdfh*"]
+reason = "the C stepping patches the binarizer's level limit into the routed B database and seeds spare cells, with the clock tree, SRAMs, ports and outline frozen; the logic and placement change where the function does. The spare flops are listed under except: their clock and inputs are tied low, so they join no clock tree, chain or logic until a metal fix uses them"
 
 # Moved cells, as a share of the B database's placed cells
 [[goal]]

@@ -22,7 +22,8 @@ sdc = ["constraints/stream_writer.sdc", "constraints/b_stepping.sdc"]
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "logic", "placement"]
-reason = "the C stepping only seeds spare cells in free sites of the routed B database, so the logic and every placed cell stay as at B"
+except = ["spare_*_sdfh*"]
+reason = "the C stepping only seeds spare cells in free sites of the routed B database, so the logic and every placed cell stay as at B. The spare flops are listed under except: their clock and inputs are tied low, so they join no clock tree, chain or logic until a metal fix uses them"
 
 # Moved cells, as a share of the B database's placed cells
 [[goal]]
