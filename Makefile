@@ -7,7 +7,8 @@ LEVELS := row_encoder stream_writer cabac_array
 THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
-.PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff
+.PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff \
+    c-source layout-c check-function-c bench-c signoff-c
 
 all: test
 
@@ -23,7 +24,7 @@ ci-first: check-function-cabac_array
 
 ci-second:
 	nice -n 10 $(MAKE) --no-print-directory -j3 --output-sync=line \
-	    ci-flow-lane check-function-row_encoder check-function-stream_writer
+	    ci-flow-lane check-function-row_encoder check-function-stream_writer bench-c
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-early
@@ -51,6 +52,23 @@ $(addprefix check-function-,$(LEVELS)): check-function-%:
 	@echo "== $*: lock, design, bench, mutants, coverage"
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$*.function
 
+# Patched copy of the project for the C stepping, under build/c/src
+c-source:
+	eco/make_copy.sh c build/c/src
+
+# Reference model and testbench of the C stepping, on the patched copy
+bench-c: c-source
+	@echo "== C stepping: model and bench on the patched copy"
+	cd build/c/src && $(PYTHON) -m pytest -q tests/test_model.py
+	signoff run signoff/row_encoder_c.toml --only bench -j $(THREADS) --out build/signoff/row_encoder_c.bench
+
+# Sign-off function checks of every level at the C stepping
+.PHONY: $(addprefix check-function-c-,$(LEVELS))
+check-function-c: $(addprefix check-function-c-,$(LEVELS))
+$(addprefix check-function-c-,$(LEVELS)): check-function-c-%: c-source
+	@echo "== $* C stepping: design, bench, mutants, coverage"
+	signoff run signoff/$*_c.toml --only design,bench,mutants,coverage -j $(THREADS) --out build/signoff/$*_c.function
+
 # Every level from synthesis to GDS, partitions first
 layout:
 	$(MAKE) -f flow/Makefile layout THREADS=$(THREADS)
@@ -63,7 +81,11 @@ views:
 layout-b:
 	$(MAKE) -f flow/Makefile layout-b THREADS=$(THREADS)
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of every level at both steppings
+# C stepping of every level, by ECO on the routed B databases
+layout-c:
+	$(MAKE) -f flow/Makefile layout-c THREADS=$(THREADS)
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping
 handoff:
 	$(MAKE) -f flow/Makefile handoff THREADS=$(THREADS)
 
@@ -82,9 +104,10 @@ ci-flow:
 	grep -E "^(constraints|timing setup|macros|supplies):|CHECKS" build/row_encoder/logs/ci_checks.log
 	tests/flow/run_ci_checks_bad.sh
 
-# Every level from RTL to GDS, then the B stepping's ECOs, the sign-off of
-# each level at both steppings, partitions first, and the project's own
-# checks; the release run starts from an empty build folder, with RELEASE=1
+# Every level from RTL to GDS, then the B and C steppings' ECOs, the
+# sign-off of each level at every stepping, partitions first, and the
+# project's own checks; the release run starts from an empty build folder,
+# with RELEASE=1
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 signoff: designs
 	$(MAKE) layout views layout-b THREADS=$(THREADS)
@@ -107,12 +130,54 @@ signoff: designs
 	  echo "== scan shift, $$stepping stepping"; $(PYTHON) tests/dft/scan_shift.py --level all --stepping $$stepping || status=1; \
 	  echo "== four-state reset, $$stepping stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping $$stepping || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-c THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-# Own checks seen to fail on bad inputs: targets and equivalence
-check-selftest:
+# The C stepping's part of the sign-off
+# The row encoder's B netlist must differ from the patched RTL's netlist,
+# which shows that the equivalence check sees the function change.
+signoff-c: designs c-source
+	$(MAKE) layout-c THREADS=$(THREADS)
+	@status=0; \
+	echo "== bump sources of the top, C stepping"; \
+	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/c/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
+	for config in $(addsuffix _c,$(LEVELS)); do \
+	  echo "== sign-off $$config"; \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
+	done; \
+	echo "== flat timing, c stepping"; STEPPING=c flow/flat_timing.sh || status=1; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) flow/targets.py --level $$level --eco-def build/$$level/b/6_final.def --c-def build/$$level/c/6_final.def \
+	      --out build/targets_c || status=1; \
+	done; \
+	echo "== equivalence of row_encoder, C against the patched RTL's netlist"; \
+	tools/equiv_eco.sh row_encoder --from b --to c --reference build/row_encoder/c/1_synth.v || status=1; \
+	for level in stream_writer cabac_array; do \
+	  echo "== equivalence of $$level, C against B"; tools/equiv_eco.sh $$level --from b --to c || status=1; \
+	done; \
+	echo "== equivalence of row_encoder, B against the patched RTL's netlist, which must fail"; \
+	tools/equiv_eco.sh row_encoder --from b --to b --reference build/row_encoder/c/1_synth.v \
+	    --work build/row_encoder/c/equiv_b_against_patched; found=$$?; \
+	if [ $$found -eq 1 ]; then \
+	  echo "equivalence: PASS the B netlist differs from the patched RTL's netlist, as it must"; \
+	else \
+	  echo "equivalence: FAIL the check of the B netlist against the patched RTL's netlist gave exit $$found, not a difference"; status=1; \
+	fi; \
+	echo "== C stepping's cases on release 1.0's RTL, which must fail"; tests/eco/release_rtl.sh || status=1; \
+	echo "== scan shift, c stepping"; $(PYTHON) tests/dft/scan_shift.py --level all --stepping c || status=1; \
+	echo "== four-state reset, c stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping c || status=1; \
+	exit $$status
+
+# Own checks seen to fail on bad inputs: targets, equivalence, and the C
+# stepping's cases on the RTL that passes them
+check-selftest: c-source
 	tests/targets/run_bad_inputs.sh
 	tests/equiv/run_bad_input.sh
+	@if tests/eco/release_rtl.sh --keep-copy-rtl; then \
+	  echo "check-selftest: FAIL the release-RTL check passed on the C RTL"; exit 1; \
+	else \
+	  echo "check-selftest: PASS the release-RTL check fails on the C RTL, as it must"; \
+	fi
 
 # Constraints of every level before routing: the placed row encoder, the
 # synthesized stream writer and top

@@ -309,9 +309,10 @@ $(eval $(call top_view_rules,b/,$(B_BLOCK_LIB_cabac_array)))
 .PHONY: handoff
 TOP_VIEWS := cabac_array.lef cabac_array_SS.lib cabac_array_TT.lib cabac_array_FF.lib
 
-# Hand-off views of every level at both steppings
-handoff: layout layout-b $(addprefix $(BUILD)/cabac_array/,$(TOP_VIEWS)) $(addprefix $(BUILD)/cabac_array/b/,$(TOP_VIEWS))
-	@for stepping in a b; do \
+# Hand-off views of every level at every stepping
+handoff: layout layout-b layout-c $(addprefix $(BUILD)/cabac_array/,$(TOP_VIEWS)) $(addprefix $(BUILD)/cabac_array/b/,$(TOP_VIEWS)) \
+    $(addprefix $(BUILD)/cabac_array/c/,$(TOP_VIEWS))
+	@for stepping in a b c; do \
 	  for level in $(LEVELS); do \
 	    THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh $$stepping $$level || exit 1; \
 	  done; \
@@ -330,3 +331,142 @@ layout-row_encoder layout-stream_writer: layout-%: views-%
 # The top starts from the partitions' views
 $(BUILD)/cabac_array/stamps/synth: $(BLOCK_LIB_cabac_array)
 $(BUILD)/cabac_array/stamps/floorplan: $(BLOCK_LEF_cabac_array)
+
+# C stepping
+# The RTL, model and bench changes are patches in eco/c_stepping/, which a
+# copy of the project under build/c/src takes. The ECO reads a level's routed
+# B database and writes the C database into build/LEVEL/c/. The row encoder
+# also takes a function patch, made from the patched RTL's netlist. Every
+# level gets spare cells. The C top starts from the B top and reads the C
+# partitions' views.
+C_SRC := $(BUILD)/c/src
+# The patches change files and add none, so the copy's file list follows
+# the release's, which make reads before the copy exists.
+C_RTL_row_encoder := $(patsubst $(ROOT)/%,$(C_SRC)/%,$(RTL_row_encoder))
+C_BLOCK_LIB_cabac_array := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/c/$(part)_SS.lib)
+C_BLOCK_GDS_cabac_array := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/c/6_final.gds)
+C_CORNER_LIBS_cabac_array := $(C_BLOCK_LIB_cabac_array) $(patsubst %_SS.lib,%_FF.lib,$(C_BLOCK_LIB_cabac_array))
+C_FUNCTION_PATCH_row_encoder := $(BUILD)/row_encoder/c/function_patch.tcl
+C_SCRIPTS := $(FLOW_DIR)/eco_c.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/function_patch.tcl \
+    $(FLOW_DIR)/settings/eco_c.tcl $(FLOW_DIR)/settings/spares.tcl
+
+.PHONY: c-source layout-c views-c synth-c-row_encoder patch-c-row_encoder \
+    $(foreach target,eco-c gds-c picture-c layout-c,$(addprefix $(target)-,$(LEVELS))) \
+    $(addprefix views-c-,$(PARTITIONS))
+
+# Every level's C stepping, partitions first
+layout-c: $(addprefix layout-c-,$(LEVELS))
+views-c: $(addprefix views-c-,$(PARTITIONS))
+
+# Make the patched copy
+c-source:
+	@sh $(ROOT)/eco/make_copy.sh c $(C_SRC)
+
+# Synthesize the patched row encoder
+synth-c-row_encoder: $(BUILD)/row_encoder/c/1_synth.v
+
+$(BUILD)/row_encoder/c/stamps/synth: c-source FORCE
+	@sh $(FLOW_DIR)/stamp.sh $@ $(THREADS) -- $(C_RTL_row_encoder) \
+	    $(ROOT)/constraints/row_encoder.sdc $(SYNTH_SCRIPT)
+
+$(BUILD)/row_encoder/c/1_synth.v: $(BUILD)/row_encoder/c/stamps/synth
+	@mkdir -p $(BUILD)/row_encoder/c/logs
+	@echo "== synth row_encoder C stepping"
+	DESIGN=row_encoder RTL_FILES="$(C_RTL_row_encoder)" BLACKBOXES= BLOCK_LIBS= \
+	    SDC_FILE=$(ROOT)/constraints/row_encoder.sdc OUT_DIR=$(BUILD)/row_encoder/c/synth \
+	    $(SYNTH_RUN) > $(BUILD)/row_encoder/c/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/row_encoder/c/logs/1_synth.log; exit 1; }
+	cp $(BUILD)/row_encoder/c/synth/synth.v $@
+	@grep -E "^(cells|registers|area|worst slack)" $(BUILD)/row_encoder/c/logs/1_synth.log
+
+# Find the changed registers and write their cones as a patch
+# The cells' functions come from the slow corner's Liberty of every flavour.
+# The scan outputs stay as in the start, because the synthesized netlist has
+# no chains.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PATCH_LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+        $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
+patch-c-row_encoder: $(C_FUNCTION_PATCH_row_encoder)
+
+$(C_FUNCTION_PATCH_row_encoder): $(BUILD)/row_encoder/b/6_final.v $(BUILD)/row_encoder/c/1_synth.v $(FLOW_DIR)/function_patch.py
+	@echo "== function patch row_encoder"
+	@mkdir -p $(BUILD)/row_encoder/c/logs $(BUILD)/row_encoder/c/reports
+	$(PYTHON) $(FLOW_DIR)/function_patch.py --start $(BUILD)/row_encoder/b/6_final.v \
+	    --new $(BUILD)/row_encoder/c/1_synth.v --liberty $(PATCH_LIBERTY) --patch $@ --keep 'scan_out*' \
+	    --report $(BUILD)/row_encoder/c/reports/function_patch.txt \
+	    > $(BUILD)/row_encoder/c/logs/function_patch.log 2>&1 \
+	    || { tail -30 $(BUILD)/row_encoder/c/logs/function_patch.log; exit 1; }
+	@grep "^function_patch:" $(BUILD)/row_encoder/c/logs/function_patch.log | tail -n 8
+
+# $(1) level
+define c_rules
+eco-c-$(1): $(BUILD)/$(1)/c/6_final.odb
+gds-c-$(1): $(BUILD)/$(1)/c/6_final.gds
+picture-c-$(1): $(BUILD)/$(1)/c/reports/layout.png
+layout-c-$(1): gds-c-$(1) picture-c-$(1)
+
+$(BUILD)/$(1)/c/stamps/eco: $(BUILD)/$(1)/b/6_final.odb $(BUILD)/$(1)/b/6_final.spef $(C_FUNCTION_PATCH_$(1)) FORCE
+	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) -- $(BUILD)/$(1)/b/6_final.odb $(BUILD)/$(1)/b/6_final.spef \
+	    $(PNR_COMMON) $(C_SCRIPTS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings/$(1).tcl \
+	    $(ROOT)/constraints/$(1).sdc $(B_SDC) $(C_FUNCTION_PATCH_$(1)) $(C_CORNER_LIBS_$(1))
+
+$(BUILD)/$(1)/c/6_final.odb: $(BUILD)/$(1)/c/stamps/eco
+	@mkdir -p $(BUILD)/$(1)/c/logs
+	@echo "== eco $(1) C stepping"
+	LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1) SDC_FILE=$(ROOT)/constraints/$(1).sdc B_SDC_FILE=$(B_SDC) \
+	    BLOCK_LEF="$(BLOCK_LEF_$(1))" BLOCK_LIB="$(C_BLOCK_LIB_$(1))" FUNCTION_PATCH=$(C_FUNCTION_PATCH_$(1)) \
+	    $(PNR_RUN) $(FLOW_DIR)/eco_c.tcl > $(BUILD)/$(1)/c/logs/eco.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/c/logs/eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/$(1)/c/logs/eco.log
+
+$(BUILD)/$(1)/c/6_final.def $(BUILD)/$(1)/c/6_final.spef $(BUILD)/$(1)/c/6_final.v: $(BUILD)/$(1)/c/6_final.odb
+
+# Stream the C database with the cells' and blocks' layouts
+$(BUILD)/$(1)/c/stamps/gds: $(BUILD)/$(1)/c/6_final.def FORCE
+	@sh $(FLOW_DIR)/stamp.sh $$@ -- $(BUILD)/$(1)/c/6_final.def $(FLOW_DIR)/def2gds.py \
+	    $(BLOCK_LEF_$(1)) $(C_BLOCK_GDS_$(1))
+
+$(BUILD)/$(1)/c/6_final.gds: $(BUILD)/$(1)/c/stamps/gds
+	@echo "== gds $(1) C stepping"
+	$(PYTHON) $(FLOW_DIR)/def2gds.py --def $(BUILD)/$(1)/c/6_final.def --top $(1) \
+	    $(addprefix --lef ,$(BLOCK_LEF_$(1))) $(addprefix --block-gds ,$(C_BLOCK_GDS_$(1))) \
+	    --allow-empty 'fakeram.*' --out $$@ > $(BUILD)/$(1)/c/logs/6_gds.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/c/logs/6_gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/$(1)/c/logs/6_gds.log
+
+# Draw the C database
+$(BUILD)/$(1)/c/reports/layout.png: $(BUILD)/$(1)/c/6_final.def $(FLOW_DIR)/picture.tcl
+	LEVEL=$(1) DEF_FILE=$$< IMAGE_FILE=$$@ BLOCK_LEF="$(BLOCK_LEF_$(1))" \
+	    $(VIEWER_RUN) $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/c/logs/picture.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/c/logs/picture.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call c_rules,$(level))))
+
+# Views of a partition's C database, for the top and for hand-off
+# $(1) partition
+define c_view_rules
+views-c-$(1): $(BUILD)/$(1)/c/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/c/$(1)_$(corner).lib)
+
+$(BUILD)/$(1)/c/$(1).lef: $(BUILD)/$(1)/c/6_final.odb $(FLOW_DIR)/abstract.tcl
+	@echo "== abstract $(1) C stepping"
+	LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1)/c SDC_FILE=$(ROOT)/constraints/$(1).sdc \
+	    $(PNR_RUN) $(FLOW_DIR)/abstract.tcl > $(BUILD)/$(1)/c/logs/abstract.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/c/logs/abstract.log; exit 1; }
+
+$(BUILD)/$(1)/c/$(1)_%.lib: $(BUILD)/$(1)/c/6_final.odb $(BUILD)/$(1)/c/6_final.spef $(FLOW_DIR)/timing_model.tcl \
+    $(FLOW_DIR)/corners.tcl $(ROOT)/constraints/$(1).sdc
+	@echo "== timing model $(1) C stepping $$*"
+	LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1)/c SDC_FILE=$(ROOT)/constraints/$(1).sdc SDC_FOR_VIEWS=1 CORNER=$$* \
+	    $(PNR_RUN) $(FLOW_DIR)/timing_model.tcl > $(BUILD)/$(1)/c/logs/timing_model_$$*.log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/c/logs/timing_model_$$*.log; exit 1; }
+	@grep "^timing model:" $(BUILD)/$(1)/c/logs/timing_model_$$*.log
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call c_view_rules,$(partition))))
+$(eval $(call top_view_rules,c/,$(C_BLOCK_LIB_cabac_array)))
+
+$(BUILD)/cabac_array/c/stamps/eco: $(C_CORNER_LIBS_cabac_array)
+$(BUILD)/cabac_array/c/stamps/gds: $(C_BLOCK_GDS_cabac_array)
+layout-c-cabac_array: $(addprefix layout-c-,$(PARTITIONS))
+layout-c-row_encoder layout-c-stream_writer: layout-c-%: views-c-%

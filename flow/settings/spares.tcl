@@ -1,0 +1,42 @@
+# Spare cell settings
+
+# Cluster mix
+# The library has no 2:1 mux, so AO22 stands in for one, with a spare
+# inverter on its select. XOR2x2 is narrower than XOR2x1.
+set spare_mix {
+    INVx1_ASAP7_75t_L 4
+    BUFx2_ASAP7_75t_L 2
+    NAND2x1_ASAP7_75t_L 2
+    NOR2x1_ASAP7_75t_L 2
+    AOI21x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1
+    AOI22x1_ASAP7_75t_L 1
+    OAI22x1_ASAP7_75t_L 1
+    XOR2x2_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 1
+}
+
+# Tie cells
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 8
+
+# Reach and pitch
+# A cluster takes 2.07 um2 with its ties. The partitions' pitches give about
+# 1.5% of their cell area in spares, as near as whole grid points allow. The
+# top's cells lie thinly along channels, so its pitch is the largest that
+# keeps a cell midway between four points in reach (40 um times root 2),
+# which comes to about 2%.
+set spare_reach 40.0
+set spare_pitch [dict create row_encoder 20.0 stream_writer 24.0 cabac_array 56.0]
+
+# Holes
+# A cell farther than the patch reach from every spare gets a cluster of its
+# own, which keeps a margin under the reach at the edges and beside blocks.
+set spare_patch_reach 36.0
+set spare_patch_limit 4
+
+# Windows of one cluster, width in um by rows
+# A cluster takes the first window that holds it. The taller ones fit the
+# narrow channels between SRAMs, where the first is too full.
+set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
