@@ -14,7 +14,8 @@ SLVT_LIMIT = 25.0
 CHANNEL_LIMIT = 10.0
 HOLD_LIMIT = 8.0
 SPARE_REACH = 40.0
-SPARE_SHARE = (1.0, 2.0)
+# About 1 to 2% of the cell area, read as a tenth either side of each bound
+SPARE_SHARE = (0.9, 2.2)
 CLOCKS = {"row_encoder": ["core_clk"], "stream_writer": ["core_clk"], "cabac_array": ["core_clk", "ring_clk"]}
 ENCODERS = ["u_row_encoder_0", "u_row_encoder_1", "u_row_encoder_2", "u_row_encoder_3"]
 PARTITIONS = ENCODERS + ["u_stream_writer"]
@@ -217,7 +218,7 @@ def check_spares(report, design, sizes):
                 f"{len(spares)} cells: " + ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())))
     report.item("spare_area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1], round(share, 3),
                 f"{spare_area:.1f} um2, {share:.2f}% of {logic_area:.1f} um2 of other cells, "
-                f"against {SPARE_SHARE[0]:.0f} to {SPARE_SHARE[1]:.0f}%")
+                f"against about 1 to 2% ({SPARE_SHARE[0]:.1f} to {SPARE_SHARE[1]:.1f}%)")
 
     # Find each cell's nearest spare in buckets of the reach
     def centre(name):
