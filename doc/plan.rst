@@ -1066,6 +1066,125 @@ arrival over every level's registers. The top's ECO reads the B
 partitions' models, so partitions come first. Run ``b_stepping_eco``
 records the misses by class and the result of each round.
 
+C stepping
+----------
+
+The C stepping is a functional ECO of the row encoder and a seeding of spare
+cells in every level, each made by a script on the level's routed B
+database. Release 1.0's sources, constraints and scripts stay as they are,
+and ``make`` still builds the A and B databases from them.
+
+Function
+~~~~~~~~
+
+HEVC without extended precision bounds every coefficient to -32,768 to
+32,767 (Recommendation H.265, residual coding semantics), so an absolute
+level above 32,768 can only come from a fault upstream. At the A and B
+steppings such a level was binarized wrongly, because the escape length of
+``coeff_abs_level_remaining`` needs a fifth bit once the escaped value
+reaches 32,768. At the C stepping a level above 32,768 in an LVL record is
+coded as 32,768, the record's other levels are coded as given, and the row
+encoder pulses ``rec_error`` once for the record, so the top counts it in
+RECORD_ERRORS. The substream stays decodable and in step with the records.
+A level of 32,768 or less is coded exactly as before.
+
+The change is two registers' next-state logic in the binarizer: the level
+that enters ``s1_level`` in ``re_bz_levels`` is limited, and ``rec_error``
+in ``re_binarizer`` also pulses for such a record. The RTL, the reference
+model, the interface document and the testbench take it as patches in
+``eco/c_stepping/``, which ``eco/make_copy.sh`` applies to a copy of the
+project under ``build/c/src``. Every function check of the C stepping
+(bench, gate simulation, coverage and mutants) runs on that copy, through
+the C configurations' design descriptions ``designs/LEVEL_c.json``.
+
+Building the C databases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the row encoder's is made from the
+patched RTL's netlist:
+
+1. Synthesize the patched row encoder with the release's script and
+   settings (``build/row_encoder/c/1_synth.v``). This netlist is the
+   synthesized netlist of the C sign-off.
+2. ``flow/function_patch.py`` simulates the B netlist and the new netlist
+   with the same random values on their registers, ports and SRAM pins,
+   and finds the registers whose next state differs. It copies each one's
+   fan-in cone from the new netlist, reusing every existing net that
+   already carries a cone's function, and lists the gates that the
+   rewired registers leave dead.
+3. ``flow/eco_c.tcl`` applies that patch to the routed B database, places
+   the new cells beside the logic they join with every unchanged cell
+   held, repairs transitions and hold as the B stepping does, adds the
+   spare cells, and routes the changed nets.
+
+The stream writer and the top run the same script without a function
+patch, so they only gain spares and, at the top, what the C partitions'
+timing models call for. Each level has a C sign-off configuration
+(``signoff/LEVEL_c.toml``) on the B constraints, whose ``[frozen]`` table
+starts from the routed B database. It keeps the ports, pins, outline and
+clock tree at every level, and the logic and placement too in the stream
+writer and the top. At most 2% of a level's B standard cells may move.
+
+The equivalence checker proves the row encoder's C netlist equal to the
+patched RTL's netlist, and the stream writer's and the top's C netlists
+equal to their B netlists. The row encoder's B netlist must fail against
+the patched RTL's netlist, and ``make signoff`` checks that it does.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level gets clusters of spare cells, so that a later fix can be made
+in metal alone. A cluster holds cells from which a metal fix can build most
+small changes:
+
+============================ ===== =========================================
+Cell                         Count Use
+============================ ===== =========================================
+INVx1                        4     Inversion, and the select of a mux
+BUFx2                        2     Buffering, delay
+NAND2x1, NOR2x1              2, 2  Two-input gates, and larger ones in pairs
+AOI21x1, OAI21x1             1, 1  And-or and or-and terms
+AOI22x1, OAI22x1             1, 1  Wider terms
+XOR2x2                       1     Parity, comparisons, a changed inversion
+AO22x1                       1     A 2:1 mux with an inverter on the select
+SDFHx1                       1     A register, which a fix can chain for scan
+TIELOx1                      5     Ties every spare input low
+============================ ===== =========================================
+
+The kit has no 2:1 mux cell, so AO22 with a spare inverter stands in for
+one. A cluster takes 2.07 um2. Every input is tied low through the
+cluster's tie cells (at most eight inputs a tie), every output is left
+open, and the spare cells and their nets are marked dont_touch, so that no
+repair step removes or sizes them. The spare flop is left without that mark,
+because a dont_touch flop stops the clock tree builder. Its clock, data,
+scan input and scan enable are tied low, so it is neither on a scan chain
+nor on the clock tree.
+
+``flow/spares.tcl`` lays the clusters on a grid over the level and places
+each cluster's cells in free sites near its grid point, in the orientation
+of their row, without moving any placed cell. A point whose surroundings
+are full moves to the nearest window that holds the whole cluster, and a
+point with no standard cell within reach is left out. A cell left farther
+than 36 um from every spare gets a cluster of its own. The reach is 40 um
+from any standard cell's centre to the nearest spare cell's centre, which
+keeps a metal fix's new wires short. The pitch follows from the reach and
+from the area that spares should take, about 1 to 2% of a level's cell
+area:
+
+============== ========= ======================================================
+Level          Pitch     Reason
+============== ========= ======================================================
+row_encoder    20 um     About 1.5% of the cell area, as near as whole points allow
+stream_writer  24 um     The same aim
+cabac_array    56 um     The largest pitch that keeps a cell midway between four
+                         points in reach (40 um times root 2). The top's cells lie
+                         thinly along its channels, so even this takes about 2%.
+============== ========= ======================================================
+
+The spares' count, area share and largest cell-to-spare distance of each
+level are reported by ``flow/targets.py`` on the C database and recorded in
+run ``c_stepping``.
+
 RTL freeze
 ----------
 
@@ -1077,7 +1196,8 @@ reason from a sign-off report, a review finding or a failing test. Two
 have been made: the stream writer's ``done_error`` is qualified by the
 completion it goes with (from the four-state report), and the bin grouper
 drains long bypass runs (a test of back-to-back BYP records hung the row
-encoder). The
+encoder). The C stepping's level limit (from the open point on large
+levels) is a patch to a copy, so the frozen RTL itself is unchanged. The
 outlines that the floorplan scripts compute from the starting utilization,
 on the synthesized scan netlists of the frozen RTL, are these (figures of
 the routed layouts, run ``routed_layout`` and later):
@@ -1116,10 +1236,13 @@ Open points
 * The ring node drops the frames of the first three ring clock cycles after
   a ring reset ends, because the ring has no ready. The ring must wait.
 * The array does not check that a substream fits within the stride.
-* A coefficient level above 32,768 plus a small offset is binarized
-  wrongly, because the escape length of ``coeff_abs_level_remaining`` wraps
-  at 15 in the level binarizer. HEVC levels stop at 32,768, but the record
-  format allows values up to 0xFFFF, and the array does not reject them.
+* Closed at the C stepping by commits 350bacb (the patch) and 56937ba
+  (the databases): at the A and B steppings a coefficient level above
+  32,768 plus a small offset is binarized wrongly, because the escape
+  length of ``coeff_abs_level_remaining`` wraps at 15 in the level
+  binarizer, and the array does not count such a record. HEVC levels stop
+  at 32,768, but the record format allows values up to 0xFFFF. See
+  `C stepping`_.
 * The vertical spine is 42 um wide south of the hub, against about 25 um in
   the requirements, because the south half is 18 um narrower than the die
   once the keep-out is the north-east quarter (see `Floorplan`_).

@@ -32,6 +32,23 @@ cabac_array_b,setup_slack_ns,0.101872
 cabac_array_b,synth_cells,8825
 cabac_array_b,timed_endpoints,15326
 cabac_array_b,wire_length_um,220564
+cabac_array_c,bench_bins_per_cycle,4.6
+cabac_array_c,bench_cycles,42495
+cabac_array_c,bench_handoff_cycles,62
+cabac_array_c,cell_area_um2,2273.59
+cabac_array_c,cells_moved_pct,0
+cabac_array_c,core_area_um2,103575
+cabac_array_c,die_area_um2,104972
+cabac_array_c,excepted_endpoints,964
+cabac_array_c,exceptions,8
+cabac_array_c,hold_slack_ns,0.008809
+cabac_array_c,max_delays_ns,1.25
+cabac_array_c,period_ns,1.25
+cabac_array_c,power_mw,121.66
+cabac_array_c,setup_slack_ns,0.101872
+cabac_array_c,synth_cells,8825
+cabac_array_c,timed_endpoints,15326
+cabac_array_c,wire_length_um,220803
 row_encoder,bench_bins_per_cycle,4.6
 row_encoder,bench_cycles,42495
 row_encoder,bench_handoff_cycles,62
@@ -63,6 +80,22 @@ row_encoder_b,setup_slack_ns,0.081807
 row_encoder_b,synth_cells,22934
 row_encoder_b,timed_endpoints,20250
 row_encoder_b,wire_length_um,156971
+row_encoder_c,bench_bins_per_cycle,4.6
+row_encoder_c,bench_cycles,42495
+row_encoder_c,bench_handoff_cycles,62
+row_encoder_c,cell_area_um2,4061.32
+row_encoder_c,cells_moved_pct,0.0111152
+row_encoder_c,core_area_um2,8852.74
+row_encoder_c,die_area_um2,9306.24
+row_encoder_c,excepted_endpoints,0
+row_encoder_c,exceptions,2
+row_encoder_c,hold_slack_ns,0.003604
+row_encoder_c,period_ns,1.25
+row_encoder_c,power_mw,19.5942
+row_encoder_c,setup_slack_ns,0.068674
+row_encoder_c,synth_cells,23040
+row_encoder_c,timed_endpoints,20250
+row_encoder_c,wire_length_um,158624
 stream_writer,bench_bins_per_cycle,4.6
 stream_writer,bench_cycles,42495
 stream_writer,bench_handoff_cycles,62
@@ -94,3 +127,19 @@ stream_writer_b,setup_slack_ns,0.055513
 stream_writer_b,synth_cells,17001
 stream_writer_b,timed_endpoints,18094
 stream_writer_b,wire_length_um,150647
+stream_writer_c,bench_bins_per_cycle,4.6
+stream_writer_c,bench_cycles,42495
+stream_writer_c,bench_handoff_cycles,62
+stream_writer_c,cell_area_um2,3156.4
+stream_writer_c,cells_moved_pct,0
+stream_writer_c,core_area_um2,11957.8
+stream_writer_c,die_area_um2,12440.1
+stream_writer_c,excepted_endpoints,0
+stream_writer_c,exceptions,2
+stream_writer_c,hold_slack_ns,0.005728
+stream_writer_c,period_ns,1.25
+stream_writer_c,power_mw,26.273
+stream_writer_c,setup_slack_ns,0.055521
+stream_writer_c,synth_cells,17001
+stream_writer_c,timed_endpoints,18094
+stream_writer_c,wire_length_um,151036
