@@ -79,6 +79,36 @@ The B stepping is an ECO on each level's routed A database
 | Scan shift and four-state reset (tests/dft) | pass | PASS | PASS | PASS |
 | Static IR drop | as A | 0.47% | 0.33% | 1.75% |
 
+### C stepping
+
+The C stepping limits coefficient levels in the row encoder and seeds
+spare cells in every level, each by a script on the level's routed B
+database (plan, section "C stepping"; run
+[c_stepping](runs/c_stepping.rst)). Its RTL, model and bench changes are
+patches in `eco/c_stepping/`, applied to a copy of the project under
+`build/c/src`, so release 1.0's sources are unchanged. Its figures come
+from the working checkout's build at commit `aa26760`, with SIGNOFF PASS
+for every C configuration. They are not yet a release: release 1.1, one
+`make signoff` of a fresh clone, has not been run.
+
+| Target | Specification | row_encoder | stream_writer | cabac_array |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
+| Setup slack, worst mode and corner | >= 0 | +68.7 ps | +55.5 ps | +101.9 ps |
+| Hold slack, SS and FF, 10 ps uncertainty | >= 0 | +3.6 ps | +5.7 ps | +8.8 ps |
+| Flat timing (flow/flat_timing.sh, STEPPING=c) | >= 0 | | | setup +55.2 ps, hold +4.5 ps (FF) |
+| Level limit cases (`level_limit`) | fail on release 1.0, pass at C | BENCH FAIL on release 1.0 (tests/eco/release_rtl.sh), PASS at C | | |
+| Function patch (flow/function_patch.py) | changed registers only | 16 registers, 66 cells added, 17 removed | none | none |
+| Cells added, resized, moved (sign-off `frozen`) | moved <= 2% of B cells | 621, 14, 3 | 528, 0, 0 | 484, 0, 0 |
+| Spare cells, share of cell area (flow/targets.py) | about 1 to 2% | 528, 1.24% | 528, 1.60% | 484, 2.04% |
+| Largest cell-to-spare distance (flow/targets.py) | about 40 um | 28.2 um | 14.9 um | 33.5 um |
+| Hold buffers, C netlist (flow/targets.py) | < 8% of cell area | 1.37% | 3.06% | 3.67% |
+| Equivalence (tools/equiv_eco.sh) | proved | C = patched netlist; B against it fails | C = B | C = B |
+| Coverage, lines and branches (patched copy) | >= 90% | 99.6%, 99.4% | 100%, 100% | 99.6%, 99.3% |
+| Mutants caught, all and control (patched copy) | >= 85% and 70% | 96.7%, 95% | 90%, 95% | 93.3%, 90% |
+| Scan shift and four-state reset (tests/dft) | pass | PASS | PASS | PASS |
+| Static IR drop | as A | 0.47% | 0.33% | 1.75% |
+
 `BYPASS_BINS` is 3: the row encoder synthesized to 22,818 cells at 3 and
 23,209 at 4 (run `bypass_bins` in the plan's open points), and 3 is the
 nearer to the estimate.
@@ -124,11 +154,23 @@ Closed:
   shares the four threads, the top's function checks at full priority.
   The own checks' bad-input tests run in `make signoff`.
 
+- The C stepping is built and signed off in the working checkout: a
+  level above 32,768 is coded as 32,768 and counted in RECORD_ERRORS, by
+  a functional ECO of the row encoder's routed B database that the
+  equivalence checker proves equal to the patched RTL's netlist, and
+  every level has spare cells within 40 um of every cell (run
+  [c_stepping](runs/c_stepping.rst)). `make signoff` builds and signs off
+  all three steppings, and CI also runs the model tests and the bench on
+  the patched copy.
+
 Open:
 
-- A coefficient level above about 32,800 is binarized wrongly (the escape
-  length wraps). HEVC levels stop at 32,768, but the record format allows
-  more, and the array does not reject such a record.
+- Release 1.1 has not been made: no `make signoff` of a fresh clone has
+  run with the C stepping yet. At release 1.0 (A and B) a coefficient
+  level above about 32,800 is still binarized wrongly, which the C
+  stepping fixes.
+- The row encoder's C setup slack is 13 ps lower than at B (+68.7 ps
+  against +81.8 ps), through the level limit logic.
 - The row encoder's B hold slack is the thinnest figure of the release,
   +3.6 ps at sign-off.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
@@ -164,8 +206,9 @@ command is `make test`, which `.ci/run` calls after installing pytest.
 | `make layout THREADS=8` | Builds every level from RTL to GDS under `build/`; a stage is redone when the thread count changes, and the recorded layouts use 8 |
 | `make views` | Writes the partitions' LEF and Liberty views |
 | `make layout-b THREADS=8` | Builds the B stepping of every level by ECO on the routed A databases |
-| `make handoff THREADS=8` | Writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level at both steppings into `build/handoff/` |
-| `make signoff THREADS=8` | Rebuilds every level at both steppings and runs the sign-off and the project's own checks (`RELEASE=1` adds the release bars) |
+| `make layout-c THREADS=8` | Builds the C stepping of every level by ECO on the routed B databases, with the patched copy in `build/c/src` |
+| `make handoff THREADS=8` | Writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping into `build/handoff/` |
+| `make signoff THREADS=8` | Rebuilds every level at every stepping and runs the sign-off and the project's own checks (`RELEASE=1` adds the release bars) |
 
 `build/` should be a link to a folder outside the checkout (for example
 under `/var/cache`). Every stage saves its database there and is redone only
