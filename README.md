@@ -177,10 +177,12 @@ Open:
   in the requirements (review case R3-6).
 - The equivalence reference still reports one unknown, so the proof of
   the placed row encoder takes the RTL's unknowns as free.
-- CI finishes 45 s under its 20 minutes on this machine, with four
-  threads busy for 98.6% of the run, so any check added to it must come
-  with a saving. CI does not run the B configurations' function checks,
-  which test the same RTL and bench; `make signoff` runs them.
+- CI now also runs the model tests and the bench on the patched copy.
+  `.ci/run` from a fresh clone of commit `aa26760`, pinned to four cores,
+  passed in 15 min 32 s, against 19 min 15 s at `5248194`; the cause of
+  the difference was not measured, so the margin under 20 minutes is taken
+  as uncertain. CI does not run the B or C configurations' full function
+  checks; `make signoff` runs them.
 - Two mutants of the top survive with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
   legal reset, and bit 16 of the stream writer's row register (#12), which
