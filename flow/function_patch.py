@@ -2,6 +2,7 @@
 # Functional patch between two netlists
 
 import argparse
+import copy
 import fnmatch
 import gzip
 import random
@@ -447,8 +448,6 @@ class Netlist:
 # Simulation
 
 class Model:
-    """Connectivity and simulation of one netlist cut at its registers"""
-
     def __init__(self, netlist, cells, scan_enable):
         self.netlist = netlist
         self.cells = cells
@@ -483,8 +482,8 @@ class Model:
                         raise PatchError(f"{netlist.path}: {net} has two drivers")
                     self.driver[net] = (name, pin)
 
+    # Key the sources of the cut netlist alike in both netlists
     def cut_points(self):
-        """Sources of the cut netlist, keyed so that both netlists share the keys"""
         sources = {}
         for port, direction in self.netlist.ports.items():
             if direction == 'input':
@@ -501,8 +500,8 @@ class Model:
                         sources[net] = (kind, name, pin)
         return sources
 
+    # List the pins whose functions must agree
     def compare_points(self):
-        """Pins whose function the two netlists must share"""
         points = {}
         for port, direction in self.netlist.ports.items():
             if direction == 'output':
@@ -526,7 +525,6 @@ class Model:
         return points
 
     def simulate(self, values, mask):
-        """Signatures of every net, from values of the cut points keyed as cut_points() gives"""
         netlist = self.netlist
         signature = {'<0>': 0, '<1>': mask}
         sources = self.cut_points()
@@ -542,6 +540,7 @@ class Model:
             if master not in flops:
                 flops[master] = flop_model(cell, self.scan_enable)
             state, state_inverse, polarity = flops[master]
+            # Hold the value of D in the cut point, whichever polarity the cell stores
             held = values[('register', name)]
             stored = held if polarity == 'true' else mask ^ held
             states = {state: stored}
@@ -638,8 +637,10 @@ class Model:
         return signature, floating
 
 
+# Draw one word per cut point
+# Each segment of the word has its own density of ones, so that conditions
+# over many bits (all low, or one high among many low) are met often.
 def random_values(keys, patterns, seed):
-    """One word per cut point, in segments of a different density of ones"""
     generator = random.Random(seed)
     densities = [(1, 0), (2, 'and'), (2, 'or'), (4, 'and'), (4, 'or'), (6, 'and'), (6, 'or'), (1, 0)]
     length = patterns // len(densities)
@@ -658,7 +659,6 @@ def random_values(keys, patterns, seed):
 
 
 def compare(start, new, start_model, new_model, patterns, seed, keep):
-    """Signatures of both netlists, and the compare points whose functions differ"""
     start_sources = start_model.cut_points()
     new_sources = new_model.cut_points()
     keys = set(start_sources.values()) | set(new_sources.values())
@@ -674,7 +674,7 @@ def compare(start, new, start_model, new_model, patterns, seed, keep):
     for key in sorted(set(start_points) & set(new_points), key=repr):
         if key[0] == 'port' and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in keep):
             continue
-        if start_signature[start_points[key]] != new_signature[new_points[key]]:
+        if start_signature.get(start_points[key], 0) != new_signature.get(new_points[key], 0):
             changed.append(key)
     unmatched = {
         'start': sorted(set(start_points) - set(new_points), key=repr),
@@ -696,7 +696,6 @@ def point_name(key):
 
 
 def cone_sources(model, net, sources):
-    """Cut points in the fan-in cone of a net"""
     found = set()
     seen = set()
     stack = [net]
@@ -721,12 +720,15 @@ def cone_sources(model, net, sources):
 # Patch
 
 class Patch:
-    def __init__(self, start_model, new_model, result, cells, inverter, prefix):
+    def __init__(self, start_model, new_model, result, cells, inverter, buffer, fanout, prefix):
         self.start = start_model
         self.new = new_model
         self.result = result
         self.cells = cells
         self.inverter = inverter
+        self.buffer = buffer
+        self.fanout = fanout
+        self.buffered = 0
         self.prefix = prefix
         self.added = {}
         self.nets = []
@@ -801,8 +803,8 @@ class Patch:
         self.added[name] = (master, pins)
         return name
 
+    # Find or build the start net of a new net's function
     def map(self, root):
-        """Start net that carries the function of a net of the new netlist"""
         new = self.new
         signature = self.result['new_signature']
         mask = self.result['mask']
@@ -812,7 +814,7 @@ class Patch:
             net, expanded = stack.pop()
             if net in self.mapped:
                 continue
-            value = signature[net]
+            value = signature.get(net, 0)
             if not expanded:
                 if value in self.candidates:
                     target = self.pick(self.candidates[value])
@@ -889,7 +891,6 @@ class Patch:
         self.copies[instance] = (name, outputs)
 
     def build(self, changed):
-        start = self.start
         new_points = self.result['new_points']
         start_points = self.result['start_points']
         for key in changed:
@@ -908,7 +909,38 @@ class Patch:
                         if self.start.direction(master, pin) != 'input' and net not in used]:
                 del pins[pin]
         self.nets = [net for net in self.nets if net in used]
+        self.buffer_loads()
         self.sweep()
+
+    # Buffer the reused nets that would gain many loads
+    # The new loads of such a net hang on one added buffer, which keeps the
+    # slew of the old paths through it as it was.
+    def buffer_loads(self):
+        if self.fanout <= 0:
+            return
+        gained = defaultdict(list)
+        for name, (master, pins) in self.added.items():
+            for pin, net in pins.items():
+                if self.start.direction(master, pin) == 'input' and not net.startswith(self.prefix):
+                    gained[net].append((name, pin))
+        for index, (_, _, _, target) in enumerate(self.reconnect):
+            if not target.startswith(self.prefix):
+                gained[target].append((None, index))
+        cell = self.cells[self.buffer]
+        source = next(pin for pin, attributes in cell.pins.items() if attributes.get('direction') == 'input')
+        drain = next(pin for pin, attributes in cell.pins.items() if attributes.get('direction') == 'output')
+        for net, users in sorted(gained.items()):
+            if len(users) <= self.fanout:
+                continue
+            output = self.new_net()
+            self.new_instance(self.buffer, {source: net, drain: output})
+            self.buffered += 1
+            for name, pin in users:
+                if name is None:
+                    instance, changed_pin, old, _ = self.reconnect[pin]
+                    self.reconnect[pin] = (instance, changed_pin, old, output)
+                else:
+                    self.added[name][1][pin] = output
 
     def sweep(self):
         start = self.start
@@ -946,7 +978,6 @@ class Patch:
                         work.append(input_net)
 
     def apply(self, netlist):
-        """Give an in-memory netlist the patch, for the check"""
         for name in self.removed:
             del netlist.instances[name]
         for instance, pin, _, target in self.reconnect:
@@ -995,6 +1026,9 @@ def main():
                         help="output ports left as in the start (glob, such as scan_out*)")
     parser.add_argument('--scan-enable', default='SE', help="scan enable pin of the flops")
     parser.add_argument('--inverter', default='INVx1_ASAP7_75t_L')
+    parser.add_argument('--buffer', default='BUFx2_ASAP7_75t_L')
+    parser.add_argument('--fanout', type=int, default=0,
+                        help="new loads that a reused net takes before they get a buffer (0 adds none)")
     parser.add_argument('--prefix', default='eco_c_')
     arguments = parser.parse_args()
     if not arguments.check and not arguments.patch:
@@ -1063,17 +1097,23 @@ def run(arguments):
     ports = [key for key in result['changed'] if key[0] == 'port']
 
     # Build the patch
+    for role, master, function in (('inverter', arguments.inverter, '!'), ('buffer', arguments.buffer, '')):
+        cell = cells.get(master)
+        outputs = [] if cell is None else [pin for pin in cell.pins.values() if pin.get('direction') == 'output']
+        inputs = [] if cell is None else [name for name, pin in cell.pins.items() if pin.get('direction') == 'input']
+        if len(outputs) != 1 or len(inputs) != 1 or outputs[0].get('function', '').replace(' ', '') != function + inputs[0]:
+            raise PatchError(f"{master} is not a usable {role} in the Liberty files")
     begin = time.time()
-    patch = Patch(start_model, new_model, result, cells, arguments.inverter, arguments.prefix)
+    patch = Patch(start_model, new_model, result, cells, arguments.inverter, arguments.buffer,
+                  arguments.fanout, arguments.prefix)
     patch.build(result['changed'])
-    say(f"patch: {len(patch.added)} cells and {len(patch.nets)} nets added, {len(patch.reconnect)} pins "
-        f"reconnected, {len(patch.removed)} cells removed, {len(patch.reused)} nets reused "
+    say(f"patch: {len(patch.added)} cells and {len(patch.nets)} nets added ({patch.buffered} buffers), "
+        f"{len(patch.reconnect)} pins reconnected, {len(patch.removed)} cells removed, {len(patch.reused)} nets reused "
         f"({time.time() - begin:.1f} s)")
 
     # Check the patched netlist with other patterns
     begin = time.time()
-    patched = Netlist.__new__(Netlist)
-    patched.__dict__.update(start.__dict__)
+    patched = copy.copy(start)
     patched.instances = {name: (master, dict(pins)) for name, (master, pins) in start.instances.items()}
     patched.path = f"{start.path} patched"
     patch.apply(patched)
@@ -1126,7 +1166,8 @@ def write_patch_report(arguments, result, patch):
         for side in ('start', 'new'):
             for key in result['unmatched'][side]:
                 handle.write(f"Only in the {side} netlist (a cut point, not patched): {point_name(key)}\n")
-        handle.write(f"\nCells added: {len(patch.added)} ({patch.inverted} inverters for inverted matches)\n")
+        handle.write(f"\nCells added: {len(patch.added)} ({patch.inverted} inverters for inverted matches, "
+                     f"{patch.buffered} buffers for reused nets that gained many loads)\n")
         for master, count in sorted(added.items()):
             handle.write(f"  {master:28s} {count}\n")
         handle.write(f"Cells removed: {len(patch.removed)}\n")
