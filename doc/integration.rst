@@ -235,8 +235,10 @@ Hand-off views
 --------------
 
 ``make handoff THREADS=8`` builds the views of each level (``row_encoder``,
-``stream_writer`` and ``cabac_array``) at both steppings into
-``build/handoff/STEPPING/LEVEL/``, where STEPPING is ``a`` or ``b``. Use
+``stream_writer`` and ``cabac_array``) at every stepping into
+``build/handoff/STEPPING/LEVEL/``, where STEPPING is ``a``, ``b`` or ``c``.
+The C stepping's row encoder holds the level limit; its views replace the
+B views where the array takes the C function. Use
 8 threads, the count that the release layouts were built with, because a
 layout stage is redone when the thread count changes. None of the views is
 committed. Each folder has a ``MANIFEST`` with the SHA-256 of every file.

@@ -105,9 +105,10 @@ mutants 96.7% and 95%, 90% and 95%, 93.3% and 90%.
 Not done or not checked
 -----------------------
 
-* Release 1.1 has not been made: no ``make signoff`` of a fresh clone has
-  run with the C stepping, so the C figures come from the working
-  checkout's build.
+* These figures came from the working checkout's build. Release 1.1, one
+  ``make signoff`` of a fresh clone of commit ``f3deaee``, later gave the
+  same figures (run record ``release``, section "Release 1.1: three
+  steppings").
 * The spare cells have not been used by a metal-only fix, so their
   routability for one is untried.
 * The top's spare share (2.04%) is read against about 1 to 2%, not a

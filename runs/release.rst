@@ -191,3 +191,96 @@ flat timing figures, and the bad-input tests of the own checks, which
 ``make signoff`` now runs in place of CI, passed 11 of 11 and 2 of 2.
 The lock check is not applicable in that clone, and passes in the
 working checkout.
+
+Release 1.1: three steppings
+----------------------------
+
+``make signoff THREADS=8 RELEASE=1`` ran on a fresh clone of commit
+``f3deaee`` with an empty build folder, and then ``make handoff
+THREADS=8`` in the same clone. The clone stood beside the specification's
+lock files, so the sign-off's lock check applied to every configuration
+this time (at release 1.0 it was not applicable). Every sign-off ran with
+``--release``. The make ended with exit 0 after 8,618 s (143 min 38 s):
+the A and B part as before, then the C stepping's layout, sign-off and
+own checks. ``make handoff`` took 60 s more, and wrote 11 files for each
+level at each stepping (GDS, LEF, netlist, Liberty and SPEF at SS, TT and
+FF, and the SDC of both modes).
+
+=============== ============= ======== ======= ====== ============================
+Configuration   Verdict       Setup    Hold    IR     Cells added/resized/moved
+=============== ============= ======== ======= ====== ============================
+row_encoder     SIGNOFF PASS  +81.8    +8.6    0.47%
+stream_writer   SIGNOFF PASS  +55.5    +10.7   0.33%
+cabac_array     SIGNOFF PASS  +123.3   +6.4    1.75%
+row_encoder_b   SIGNOFF PASS  +81.8    +3.6    0.47%  0 / 2 / 0
+stream_writer_b SIGNOFF PASS  +55.5    +5.7    0.33%  0 / 1 / 0
+cabac_array_b   SIGNOFF PASS  +101.9   +8.8    1.75%  439 / 91 / 0
+row_encoder_c   SIGNOFF PASS  +68.7    +3.6    0.47%  621 / 14 / 3 (0.011%)
+stream_writer_c SIGNOFF PASS  +55.5    +5.7    0.33%  528 / 0 / 0
+cabac_array_c   SIGNOFF PASS  +101.9   +8.8    1.75%  484 / 0 / 0
+=============== ============= ======== ======= ====== ============================
+
+Slacks are in ps, hold at 5 ps of uncertainty for A and 10 ps for B and
+C. Every figure equals the one recorded before for the same
+configuration (release 1.0 for A and B, run ``c_stepping`` for C), and
+each report's ``record`` check passed against ``runs/signoff.csv``. Cells
+added at C are the spares (528, 528 and 484) and, in the row encoder, 66
+cells of the function patch and 27 repair buffers.
+
+Excerpt of the top's C report::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  frozen       7 of 7 items passed, 88 s
+          note: clock_tree: frozen.except allows 22 changes
+          note: logic: frozen.except allows 22 changes
+  PASS  equiv        6 of 6 items passed, 79 s
+  PASS  slack        36 of 36 items passed, 72 s
+  PASS  ir           2 of 2 items passed, 566 s
+  PASS  mutants      2 of 2 items passed, 1368 s
+  PASS  drc          3 of 3 items passed, 1528 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS cabac_array_c: 31 passed; not applicable: antenna, rebuilt, faults
+
+The other verdict lines::
+
+  SIGNOFF PASS row_encoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stream_writer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cabac_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS row_encoder_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stream_writer_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS cabac_array_b: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS row_encoder_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stream_writer_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks in the same run all pass:
+
+- Flat timing at C, in ps::
+
+    corner mode   flat WNS  flat TNS flat hold   top WNS   top TNS  top hold  verdict
+    SS     func       55.2       0.0      20.4      99.7       0.0      26.4  PASS
+    SS     shift     444.8       0.0      20.4     444.8       0.0      26.4  PASS
+    FF     func      352.8       0.0       4.5     352.0       0.0       9.2  PASS
+    FF     shift     827.6       0.0       4.5     827.6       0.0       9.2  PASS
+
+  At A and B, flat timing passed with the figures of release 1.0.
+- Target scripts with the C databases: 12, 12 and 23 items pass. Hold
+  buffers at C are 1.37%, 3.06% and 3.67% against 8%. Every SRAM and
+  partition keeps its place from A to B and from B to C. Spares: 528
+  (1.24%, largest distance 28.2 um), 528 (1.60%, 14.9 um) and 484 (2.04%,
+  33.5 um).
+- Equivalence: the B netlists equal the A netlists at every level, and
+  the proof fails on the planted fault. The row encoder's C netlist
+  equals the patched RTL's netlist (9 s), the stream writer's and the
+  top's C netlists equal their B netlists (1 s each), and the row
+  encoder's B netlist against the patched RTL's netlist gives
+  NOT-EQUIVALENT (12 s), as it must.
+- ``tests/eco/release_rtl.sh``: the level_limit case fails on release
+  1.0's RTL, and no case before it.
+- Scan shift and four-state reset simulations pass at A, B and C.
+- The bad-input tests of the own checks pass: targets 14 of 14,
+  equivalence 2 of 2, and the release-RTL check fails on the C RTL as it
+  must.
+
+The top's C mutant run left the same survivors as the working
+checkout's C run: #6 and #12 (all), #91 and #109 (control), 28 of 30
+and 18 of 20 caught.

@@ -18,22 +18,51 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 [design review](doc/design_review.rst). The RTL is frozen (see the plan's
 "RTL freeze" section).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `576d4ff`. Its figures come from one `make signoff
-THREADS=8 RELEASE=1` on a fresh clone of that commit with an empty build
-folder (105 min 28 s, run record [release](runs/release.rst), section
-"Release 1.0"). Every level gives SIGNOFF PASS with the release bars at
-both steppings, and the project's own checks below pass in the same run.
-`make handoff` then built the views of both steppings. The tables name
-the script of each figure that the sign-off does not measure.
+Release 1.1 is commit `f3deaee`. It adds the C stepping to release 1.0's
+A and B steppings: a coefficient level above 32,768 is coded as 32,768
+and counted in RECORD_ERRORS, and every level has spare cells for
+metal-only fixes. Its figures come from one `make signoff THREADS=8
+RELEASE=1` on a fresh clone of that commit with an empty build folder,
+placed so that the sign-off's lock check applies (143 min 38 s, run record
+[release](runs/release.rst), section "Release 1.1: three steppings").
+Every level gives SIGNOFF PASS with the release bars at A, B and C, and
+the project's own checks below pass in the same run. `make handoff
+THREADS=8` then wrote the views of all three steppings.
 
-The bench changed after the release to shorten CI, so `make signoff
-THREADS=8 RELEASE=1` ran again on a fresh clone of commit `5248194` with
-an empty build folder (91 min 20 s, run record [release](runs/release.rst),
-section "Sign-off of the new bench and CI schedule"). Every configuration
-gave SIGNOFF PASS with the release bars, every own check passed, and
-every figure in the tables below came out the same.
+| Configuration | Verdict | Setup (ps) | Hold (ps) | IR drop | Cells added / resized / moved | Equivalence |
+|---|---|---|---|---|---|---|
+| row_encoder | SIGNOFF PASS | +81.8 | +8.6 | 0.47% | | to RTL (sign-off) |
+| stream_writer | SIGNOFF PASS | +55.5 | +10.7 | 0.33% | | to RTL (sign-off) |
+| cabac_array | SIGNOFF PASS | +123.3 | +6.4 | 1.75% | | to RTL (sign-off) |
+| row_encoder_b | SIGNOFF PASS | +81.8 | +3.6 | 0.47% | 0 / 2 / 0 | B = A |
+| stream_writer_b | SIGNOFF PASS | +55.5 | +5.7 | 0.33% | 0 / 1 / 0 | B = A |
+| cabac_array_b | SIGNOFF PASS | +101.9 | +8.8 | 1.75% | 439 / 91 / 0 | B = A |
+| row_encoder_c | SIGNOFF PASS | +68.7 | +3.6 | 0.47% | 621 / 14 / 3 | C = patched netlist; B against it fails |
+| stream_writer_c | SIGNOFF PASS | +55.5 | +5.7 | 0.33% | 528 / 0 / 0 | C = B |
+| cabac_array_c | SIGNOFF PASS | +101.9 | +8.8 | 1.75% | 484 / 0 / 0 | C = B |
+
+Hold is at 5 ps of uncertainty for A and 10 ps for B and C. Flat timing
+across the hierarchy: setup +68.8, +68.8 and +55.2 ps, hold at FF +3.9,
++4.4 and +4.5 ps, at A, B and C. The tables below give every figure by
+stepping, and name the script of each that the sign-off does not measure.
+
+Closed at release 1.1: the function, layout, sign-off and hand-off of
+every level at A, B and C, with the lock check applied. Open: the row
+encoder's C setup slack, 13 ps below B; the thin hold slack of the row
+encoder at B and C (+3.6 ps); the top's spare share of 2.04% against
+about 1 to 2%; the spine width (review case R3-6) and chip-level spacing
+at encoder 1's corner (R3-8); one unknown in the equivalence reference;
+two surviving top mutants with no legal test; and the margin of CI under
+20 minutes. The section "Status" below gives each item in full.
+
+Release 1.0 was commit `576d4ff`, with the A and B steppings, from one
+`make signoff THREADS=8 RELEASE=1` on a fresh clone (105 min 28 s). The
+bench changed after it to shorten CI, and the same make on a fresh clone
+of commit `5248194` (91 min 20 s) gave the same figures. Release 1.1
+gives the A and B figures of release 1.0 unchanged (run record
+[release](runs/release.rst)).
 
 ### A stepping
 
@@ -87,9 +116,8 @@ database (plan, section "C stepping"; run
 [c_stepping](runs/c_stepping.rst)). Its RTL, model and bench changes are
 patches in `eco/c_stepping/`, applied to a copy of the project under
 `build/c/src`, so release 1.0's sources are unchanged. Its figures come
-from the working checkout's build at commit `aa26760`, with SIGNOFF PASS
-for every C configuration. They are not yet a release: release 1.1, one
-`make signoff` of a fresh clone, has not been run.
+from release 1.1 (commit `f3deaee`), and equal those of the working
+checkout's build at commit `aa26760`.
 
 | Target | Specification | row_encoder | stream_writer | cabac_array |
 |---|---|---|---|---|
@@ -132,14 +160,17 @@ Closed:
 - The top's keep-out is exactly the north-east quarter of the die, and the
   top's IR drop is signed off from the bumps (run
   [keepout_quarter](runs/keepout_quarter.rst)).
-- Both steppings are signed off at release 1.0 (commit `576d4ff`): every
-  level gives SIGNOFF PASS with the release bars at A and B, from one
-  `make signoff` of an empty build folder, with flat timing, the target
-  scripts, the B-against-A equivalence, the scan shift and the four-state
-  simulations passing in the same run.
-- The B stepping's ECO scripts, configurations and constraints, and the
-  hand-off views of both steppings (`make handoff`, listed in the
-  integration notes).
+- All three steppings are signed off at release 1.1 (commit `f3deaee`):
+  every level gives SIGNOFF PASS with the release bars at A, B and C,
+  with the lock check applied, from one `make signoff` of an empty build
+  folder, with flat timing, the target scripts, the equivalence runs, the
+  level limit cases on release 1.0's RTL, the scan shift and the
+  four-state simulations passing in the same run. Release 1.0 (commit
+  `576d4ff`) signed off A and B the same way.
+- The B and C steppings' ECO scripts, configurations and constraints,
+  and the hand-off views of all three steppings (`make handoff`, listed
+  in the integration notes; run in the release 1.1 clone, 11 files a
+  level and stepping).
 - Long runs of bypass bins no longer hang the row encoder (commit
   `2f0c6e8`, an RTL change after freeze with a failing test as its reason),
   and the top's clock tree buffers its long branches (commit `59b03b8`).
@@ -154,27 +185,30 @@ Closed:
   shares the four threads, the top's function checks at full priority.
   The own checks' bad-input tests run in `make signoff`.
 
-- The C stepping is built and signed off in the working checkout: a
-  level above 32,768 is coded as 32,768 and counted in RECORD_ERRORS, by
-  a functional ECO of the row encoder's routed B database that the
-  equivalence checker proves equal to the patched RTL's netlist, and
-  every level has spare cells within 40 um of every cell (run
-  [c_stepping](runs/c_stepping.rst)). `make signoff` builds and signs off
-  all three steppings, and CI also runs the model tests and the bench on
-  the patched copy.
+- The C stepping: a level above 32,768 is coded as 32,768 and counted in
+  RECORD_ERRORS, by a functional ECO of the row encoder's routed B
+  database that the equivalence checker proves equal to the patched RTL's
+  netlist, and every level has spare cells within 40 um of every cell
+  (run [c_stepping](runs/c_stepping.rst)). `make signoff` builds and
+  signs off all three steppings, and CI also runs the model tests and the
+  bench on the patched copy.
 
 Open:
 
-- Release 1.1 has not been made: no `make signoff` of a fresh clone has
-  run with the C stepping yet. At release 1.0 (A and B) a coefficient
-  level above about 32,800 is still binarized wrongly, which the C
-  stepping fixes.
+- Release 1.0 (A and B) still binarizes a coefficient level above about
+  32,800 wrongly; only the C stepping fixes it.
 - The row encoder's C setup slack is 13 ps lower than at B (+68.7 ps
   against +81.8 ps), through the level limit logic.
-- The row encoder's B hold slack is the thinnest figure of the release,
+- The row encoder's B and C hold slack is the thinnest figure of the release,
   +3.6 ps at sign-off.
+- The top's spare cells take 2.04% of its cell area, read against "about
+  1 to 2%"; the partitions' take 1.24% and 1.60%. The spares have not
+  yet served a metal-only fix, so their routability for one is untried.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
   in the requirements (review case R3-6).
+- Spacing across the boundary between encoder 1 and the keep-out (0.22 um
+  apart) rests on the reconstruction buffer's own edge; chip-level DRC at
+  integration has not been run here (review case R3-8).
 - The equivalence reference still reports one unknown, so the proof of
   the placed row encoder takes the RTL's unknowns as free.
 - CI now also runs the model tests and the bench on the patched copy.
