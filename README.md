@@ -212,11 +212,12 @@ Open:
 - The equivalence reference still reports one unknown, so the proof of
   the placed row encoder takes the RTL's unknowns as free.
 - CI now also runs the model tests and the bench on the patched copy.
-  `.ci/run` from a fresh clone of commit `aa26760`, pinned to four cores,
-  passed in 15 min 32 s, against 19 min 15 s at `5248194`; the cause of
-  the difference was not measured, so the margin under 20 minutes is taken
-  as uncertain. CI does not run the B or C configurations' full function
-  checks; `make signoff` runs them.
+  `.ci/run` from a fresh clone of commit `9d101ae`, alone on four pinned
+  cores with an empty HOME, passed in 19 min 49 s with 4,657 s of CPU, so
+  the margin under the 20-minute aim is 11 s on this machine (run
+  [ci_time](runs/ci_time.rst)). An earlier run at `aa26760` took
+  15 min 32 s, and that was not reproduced. CI does not run the B or C
+  configurations' full function checks; `make signoff` runs them.
 - Two mutants of the top survive with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
   legal reset, and bit 16 of the stream writer's row register (#12), which
