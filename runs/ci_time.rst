@@ -90,7 +90,7 @@ Two lanes, new bench                   2cfb28a 26 min 33 s 4,512   shared
 All at once, top first, new bench      2cfb28a 19 min 13 s 4,435   shared
 All at once, one priority, new bench   2cfb28a 20 min 1 s  4,582   shared
 CI as committed                        5248194 19 min 15 s 4,556   alone
-CI with the C stepping's bench         aa26760 15 min 32 s         shared
+CI with the C stepping's bench         aa26760 15 min 32 s         unknown
 CI with the C stepping's bench         9d101ae 19 min 49 s 4,657   alone
 ====================================== ======= =========== ======= ======
 
@@ -114,14 +114,13 @@ C stepping's bench in CI
 
 CI also runs the model tests and the bench on the patched copy (the
 C stepping), which adds 17 s for the model tests and 44 s for the bench
-sign-off. ``.ci/run`` from a fresh clone of commit ``aa26760`` passed in
-15 min 32 s with other work on the machine's other cores; its CPU time
-was not recorded. A fresh clone of commit ``9d101ae``, which differs from aa26760
-only in documents and in the function patch script, which CI does not
-run, ran alone
-with an empty HOME, pinned to cores 0 to 3, and passed in 19 min 49 s
-(1,189 s) with 4,657 s of CPU (391% of four cores). The 15 min 32 s is
-therefore not reproduced, and its cause was not found. The margin under
-20 minutes is 11 s on this machine, and the longest jobs are again the
-row encoder's and stream writer's mutants (1,143 s and 1,120 s of their
-sign-off runs).
+sign-off. ``.ci/run`` from a fresh clone of commit ``aa26760``, pinned to
+four cores, passed in 15 min 32 s; its CPU time and the machine's other
+load were not recorded. A fresh clone of commit ``9d101ae``, which
+differs from aa26760 only in documents and in the function patch script
+(which CI does not run), then ran alone with an empty HOME, pinned to
+cores 0 to 3, and passed in 19 min 49 s (1,189 s) with 4,657 s of CPU
+(391% of four cores). The 15 min 32 s is therefore not reproduced, and
+its cause was not found. The margin under 20 minutes is 11 s on this
+machine, and the longest jobs are again the row encoder's and stream
+writer's mutants (1,143 s and 1,120 s of their sign-off runs).
