@@ -8,11 +8,12 @@ ROOT=$(dirname "$TOOLS_DIR")
 usage() {
     cat <<EOF
 usage: tools/equiv_eco.sh LEVEL [--from STEP] [--to STEP] [--reference FILE] [--b-netlist FILE] [--work DIR]
-  --from STEP       stepping of the start database, a (default) or b
-  --to STEP         stepping of the database checked, b (default) or c
+  --from STEP       stepping of the start database, a (default), b or c
+  --to STEP         stepping of the database checked, b (default), c or d
   --reference FILE  compare with this synthesized netlist instead of the
                     start database; the scan outputs leave both sides
   --b-netlist FILE  check this netlist instead of the database's
+  --b-database FILE check this layout database instead of the stepping's
 EOF
     exit 3
 }
@@ -20,6 +21,7 @@ EOF
 LEVEL=$1
 shift
 B_NETLIST=
+B_DATABASE=
 REFERENCE=
 FROM=a
 TO=b
@@ -30,6 +32,7 @@ while [ $# -gt 0 ]; do
         --to) TO=$2; shift 2 ;;
         --reference) REFERENCE=$(realpath "$2"); shift 2 ;;
         --b-netlist) B_NETLIST=$(realpath "$2"); shift 2 ;;
+        --b-database) B_DATABASE=$(realpath "$2"); shift 2 ;;
         --work) WORK=$2; shift 2 ;;
         *) usage ;;
     esac
@@ -37,7 +40,7 @@ done
 step_folder() {
     case $1 in
         a) echo "" ;;
-        b|c) echo "$1/" ;;
+        b|c|d) echo "$1/" ;;
         *) usage ;;
     esac
 }
@@ -52,8 +55,9 @@ LIB_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 BUILD=$(realpath "$ROOT/build")
 A_ODB=$BUILD/$LEVEL/$(step_folder "$FROM")6_final.odb
 B_ODB=$BUILD/$LEVEL/$(step_folder "$TO")6_final.odb
-FROM_NAME="the $(echo "$FROM" | tr a-c A-C) netlist"
-TO_NAME=$(echo "$TO" | tr a-c A-C)
+[ -n "$B_DATABASE" ] && B_ODB=$B_DATABASE
+FROM_NAME="the $(echo "$FROM" | tr a-d A-D) netlist"
+TO_NAME=$(echo "$TO" | tr a-d A-D)
 WORK=${WORK:-$BUILD/$LEVEL/$(step_folder "$TO")equiv}
 rm -rf "$WORK"
 mkdir -p "$WORK/in" "$WORK/logs"
@@ -87,7 +91,11 @@ for side in a b; do
     if [ $side = a ] && [ -n "$REFERENCE" ]; then
         verilog=$REFERENCE
     fi
-    ODB_FILE=$odb VERILOG_FILE=$verilog TOP=$LEVEL NETLIST_FILE=$WORK/in/net_$side.v SCAN_OUTPUTS=$SCAN_OUTPUTS \
+    BLOCK_LEF=
+    if [ "$LEVEL" = cabac_array ]; then
+        BLOCK_LEF="$BUILD/row_encoder/row_encoder.lef $BUILD/stream_writer/stream_writer.lef"
+    fi
+    BLOCK_LEF=$BLOCK_LEF ODB_FILE=$odb VERILOG_FILE=$verilog TOP=$LEVEL NETLIST_FILE=$WORK/in/net_$side.v SCAN_OUTPUTS=$SCAN_OUTPUTS \
         $PNR -exit "$TOOLS_DIR/equiv_netlist.tcl" > "$WORK/logs/netlist_$side.log" 2>&1 || {
         tail -20 "$WORK/logs/netlist_$side.log"
         echo "equiv_eco: FAIL $LEVEL: the $side netlist could not be written"

@@ -10,6 +10,11 @@ if {[info exists ::env(VERILOG_FILE)] && $::env(VERILOG_FILE) ne ""} {
     foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64 fakeram7_64x28} {
         read_lef $platform/lef/$macro.lef
     }
+    if {[info exists ::env(BLOCK_LEF)]} {
+        foreach lef $::env(BLOCK_LEF) {
+            read_lef $lef
+        }
+    }
     read_verilog $::env(VERILOG_FILE)
     link_design $::env(TOP)
 } else {

@@ -23,3 +23,7 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit
 
 # Equivalence
 EQUIV ?= eqcheck
+
+# Synthesis of a metal-only patch onto the spare cell types
+SPARES_SYNTH_SCRIPT ?= $(TOOLS_DIR)/synth_spares.tcl
+SPARES_SYNTH_RUN = $(SYNTH) $(SPARES_SYNTH_SCRIPT)
