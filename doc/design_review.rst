@@ -346,3 +346,109 @@ the reviewer's, with the response and the run that covers each.
        straps went to half their pitch.
      - Top sign-off ``ir``
      - Passes, 1.75% (run ``release``, third run)
+
+Review of the D stepping
+------------------------
+
+Before the D patch was written, one reviewer who had no part in it read
+the requirements, the interface as it would read at the D stepping and the
+plan's D stepping section, and no RTL, bench or script. The cases worked
+were a clear in every cycle position of a burst of events for each counter
+with 0 to 4 events in the commit cycle, a clear of a saturated counter, a
+write to HANDOFF_MAX against a new maximum, commits at and around a core
+reset, and reads and writes of 0x30 to 0x34 during and after core and ring
+resets. Each finding was fixed in the interface or the plan before the RTL
+patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-D1
+     - A D part answers a read of 0x30 with an error in four cases (a
+       second request in flight, a core reset, the ring cycles after a core
+       reset ends, a read in flight when a core reset starts), so the rule
+       "an error from 0x30 means an earlier stepping" could take a D part
+       for A to C.
+     - High
+     - The interface tells you to read ID and then REVISION, one access at
+       a time, and says that a single error response on its own identifies
+       no stepping. The integration notes repeat the procedure.
+     - Top bench (every run but ``reset_min``): ID, then REVISION reads 3
+     - Passes on the D RTL, fails on the C RTL (run ``d_stepping``)
+   * - R-D2
+     - A read just after ``core_rst_n`` rises can get data or an error, and
+       a write committed at the edge before a core reset can be answered
+       either way. The interface did not say so.
+     - Medium
+     - The interface lists the ring cycles around the end of a core reset
+       among the cases in which any read can get an error. No register
+       changes, so this is a statement of existing behaviour.
+     - The interface text only. The ``core_reset`` and ``reset_min`` runs
+       access registers after a reset but do not aim at this window.
+     - Not tested
+   * - R-D3
+     - The interface counted only skipped records in the clear cycle, while
+       its register table and the C stepping count a limited level too.
+     - Medium
+     - The text counts each row encoder's record error pulse, from a
+       skipped record or a limited level.
+     - Register cases ``clear_record_errors_*`` (``tests/eco/d_cases.sh``),
+       which count the block's record error pulses whatever their source
+     - Passes
+   * - R-D4
+     - The plan changed only bits 0 and 1 of the read holding register,
+       which gives 3 only if the C netlist loads 0 for a read of 0x30.
+     - Medium
+     - The plan says that at the C stepping 0x30 loads 0 into the holding
+       register (the read decoder's default), so only bits 0 and 1 change.
+       The function patch found exactly the eight registers of the plan.
+     - Equivalence of the D netlist with the D RTL's netlist; top bench
+       reads ID and then REVISION and expects 0x00000003
+     - Passes
+   * - R-D5
+     - The ports show neither the commit point nor the edge at which an
+       event counts, so a port-level test cannot place a clear exactly on
+       an event.
+     - Low
+     - The interface states that the order of a clear and a close event is
+       free, and that no event is lost. Exact placement is tested at the
+       register block's ports.
+     - Top bench ``write_errors`` run (order-free bounds), register cases
+     - Passes
+   * - R-D6
+     - "The events it would have added" gave 0 for a saturated counter.
+     - Low
+     - The text says the value is the cycle's event count itself, whatever
+       the count was, saturated or not.
+     - Register cases ``clear_*_saturated_events0`` to ``events4``
+     - Passes
+   * - R-D7
+     - RW1C could be read as write-one-to-clear per bit for HANDOFF_MAX, and
+       its width was unstated.
+     - Low
+     - The interface says any write clears an RW1C register, whatever its
+       data, and that HANDOFF_MAX is 16 bits wide and saturates.
+     - Register case ``handoff_clear_meets_maximum``, which checks that every
+       write to 0x2C pulses the clear to the hand-off monitor
+     - Passes
+   * - R-D8
+     - Whether 0x31 to 0x33 alias REVISION was unstated.
+     - Low
+     - Addresses must be multiples of 4, and 0x31 to 0x33 are not listed at
+       any stepping.
+     - Top bench reads 0x31 to 0x33 and expects read errors; register case
+       ``revision_and_unlisted``
+     - Passes
+   * - R-D9
+     - The plan's single ``clear & event`` term did not say how a count of 2
+       to 4 reaches bits 0 to 2 of RECORD_ERRORS.
+     - Low
+     - The plan takes bit k of the registered event count for bit k.
+     - Register cases ``clear_record_errors_*_events2`` to ``events4``
+     - Passes

@@ -231,14 +231,48 @@ IR drop is within 3% per rail, of which 1% lies in the partitions and 2% in
 the top. SRAM power is taken as 2 mW per 256-word macro and 0.8 mW per
 smaller one.
 
+Steppings
+---------
+
+Every stepping has the same ports, pins, outlines and partition abstracts,
+so one floorplan serves them all. They differ as follows:
+
+========= ================================================================
+Stepping  Differences in function and layout
+========= ================================================================
+A         The first release
+B         Timing only: hold and transition met at 10 ps of hold
+          uncertainty and a 90 ps transition limit. No function changes.
+C         The row encoder codes a coefficient level above 32,768 as
+          32,768 and counts the record in RECORD_ERRORS. Every level
+          carries spare cells.
+D         A clearing write to WRITE_ERRORS, ORDER_ERRORS or RECORD_ERRORS
+          keeps the events of its own cycle, and REVISION (0x30) reads 3.
+          The top alone changes, and the partitions are those of C.
+========= ================================================================
+
+Software can tell D and later steppings from earlier ones, but not A, B
+and C from each other, since their registers are the same. Read ID and then
+REVISION, one access at a time and with the core out of reset. Read data
+from ID shows that the core answers. Read data from REVISION then gives the
+stepping (3 for D), and a read error response from REVISION shows A, B or
+C. A single error response from REVISION on its own identifies nothing,
+because any read can get one while the core is in reset, in the ring cycles
+around the end of a core reset, or when a second request reaches the node
+before the first has been answered. If software must know whether the
+level limit is present (C against A or B), it must take that from the
+part's marking, not from a register.
+
 Hand-off views
 --------------
 
 ``make handoff THREADS=8`` builds the views of each level (``row_encoder``,
 ``stream_writer`` and ``cabac_array``) at every stepping into
-``build/handoff/STEPPING/LEVEL/``, where STEPPING is ``a``, ``b`` or ``c``.
-The C stepping's row encoder holds the level limit; its views replace the
-B views where the array takes the C function. Use
+``build/handoff/STEPPING/LEVEL/``, where STEPPING is ``a``, ``b``, ``c`` or
+``d``. The C stepping's row encoder holds the level limit; its views replace
+the B views where the array takes the C function. The D stepping changes
+the top alone, so ``build/handoff/d/`` holds only ``cabac_array``, whose GDS
+merges the C partitions: use the C partitions' views with the D top. Use
 8 threads, the count that the release layouts were built with, because a
 layout stage is redone when the thread count changes. None of the views is
 committed. Each folder has a ``MANIFEST`` with the SHA-256 of every file.

@@ -1185,6 +1185,94 @@ The spares' count, area share and largest cell-to-spare distance of each
 level are reported by ``flow/targets.py`` on the C database and recorded in
 run ``c_stepping``.
 
+D stepping
+----------
+
+The D stepping is a metal-only fix of the top's own logic, built from the
+spare cells that the C stepping seeded. The partitions stay at the C
+stepping, and their C views serve the D top. Releases 1.0 and 1.1 stay
+buildable and unchanged, and ``make`` still builds the A, B and C databases
+from their sources.
+
+Function
+~~~~~~~~
+
+Two changes, both in ``cfg_regs``:
+
+* Error counters. At the A to C steppings, a clearing write to
+  WRITE_ERRORS, ORDER_ERRORS or RECORD_ERRORS whose commit point meets an
+  increment wins, so that cycle's events are lost and a count read later
+  is up to four short. At the D stepping such a write leaves the counter
+  at that cycle's event count: 0 or 1 for WRITE_ERRORS and ORDER_ERRORS,
+  0 to 4 for RECORD_ERRORS (one for each encoder's ``rec_error`` pulse in
+  the cycle). "That cycle's events" are the events that the counter would
+  have added at the commit edge had there been no write. The value after
+  the clear is the event count itself, whatever the count was before, so a
+  clear of a saturated counter leaves 0 to 4 too. Reset still clears every
+  counter, and wins over events. Saturation is unchanged: a counter at
+  0xFFFF stays there until a clear or a reset. HANDOFF_MAX keeps its rule:
+  a clearing write wins over a new longest hand-off in the same cycle.
+* Revision. A read-only REVISION register at 0x30 reads the stepping's
+  number: 3 at the D stepping (A is 0, B 1, C 2). A write to it gets a
+  write error response, as at ID and STATUS, and changes nothing. At the A
+  to C steppings 0x30 is unlisted, so a read of it gets a read error
+  response; software that reads 0x30 therefore tells D and later apart
+  from earlier steppings by the response alone. A read during a core
+  reset gets an error response, as every core register's does.
+
+In the netlist the change is the next state of eight registers: bit 0 of
+WRITE_ERRORS and ORDER_ERRORS, bits 0 to 2 of RECORD_ERRORS (the higher
+bits already clear to 0, which is the new value too), and, for REVISION,
+bits 0 and 1 of the crossing's read holding register and its error flag.
+No register is added: the revision is a constant of the read decoder. The
+RTL, model, interface and bench changes are patches in
+``eco/d_stepping/``, which ``eco/make_copy.sh`` applies after the C
+stepping's patches to a copy of its own under ``build/d/src``. The D
+function checks (bench, gate simulation, coverage and mutants) run on that
+copy through ``designs/cabac_array_d.json``.
+
+Building the D database
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The D top is built by script from the top's routed C database, and no cell
+is added, removed, moved or resized:
+
+1. Synthesize the D top with the release's script and settings
+   (``build/cabac_array/d/1_synth.v``), the D sign-off's synthesized
+   netlist.
+2. Write the change as logic on the C netlist: each changed register's new
+   next state as a function of its present next-state net and of existing
+   registers (``flow/d_patch.sv``). A clear with events becomes
+   ``next | (clear & event)``, since the present next state is 0 in a
+   clearing cycle; the revision read becomes ``next | (commit & select)``
+   on the two read-data bits and ``next & !(commit & select & read)`` on
+   the error flag. Keeping the present next-state nets as inputs leaves no
+   gate dead and touches none of the counters' other logic.
+3. Synthesize that logic onto the spare cell types alone, and map each gate
+   to a free spare nearest its fan-in and fan-out
+   (``flow/spare_patch.py``). Spares are found by region queries over a bin
+   index, as the region queries of "ClipGraphExtract" (Implementation
+   Details) do with an R-tree. A gate that no free spare of its type within
+   reach can take is a miss, which the run record lists by type.
+4. ``flow/eco_d.tcl`` takes the chosen spares' inputs off their tie nets,
+   connects them, moves each changed register's D pin to its new net,
+   destroys the wires of the nets whose pins changed and reroutes only
+   those. Transition and hold are met by routing or with spare buffers,
+   never with a new cell.
+
+The D sign-off configuration (``signoff/cabac_array_d.toml``) reads the B
+constraints, names the D database, the D RTL and the D netlist, and takes
+the C partitions as its macros. Its ``[frozen]`` table starts from the
+routed C database and keeps the ports, pins, outline, clock tree and base
+layers, and every metal and via layer that the fix does not need. The
+equivalence checker proves the D netlist equal to the D RTL's netlist in
+the functional mode, and the C netlist must fail against it.
+
+If the spares within reach cannot build the change, the run record gives
+the cells needed by type against the spares free within reach, the change
+is built as a functional ECO the way the C stepping's was, and the miss is
+listed as pending. Cells are never added to a metal-only database.
+
 RTL freeze
 ----------
 
