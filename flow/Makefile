@@ -310,13 +310,14 @@ $(eval $(call top_view_rules,b/,$(B_BLOCK_LIB_cabac_array)))
 TOP_VIEWS := cabac_array.lef cabac_array_SS.lib cabac_array_TT.lib cabac_array_FF.lib
 
 # Hand-off views of every level at every stepping
-handoff: layout layout-b layout-c $(addprefix $(BUILD)/cabac_array/,$(TOP_VIEWS)) $(addprefix $(BUILD)/cabac_array/b/,$(TOP_VIEWS)) \
-    $(addprefix $(BUILD)/cabac_array/c/,$(TOP_VIEWS))
+handoff: layout layout-b layout-c layout-d $(addprefix $(BUILD)/cabac_array/,$(TOP_VIEWS)) $(addprefix $(BUILD)/cabac_array/b/,$(TOP_VIEWS)) \
+    $(addprefix $(BUILD)/cabac_array/c/,$(TOP_VIEWS)) $(addprefix $(BUILD)/cabac_array/d/,$(TOP_VIEWS))
 	@for stepping in a b c; do \
 	  for level in $(LEVELS); do \
 	    THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh $$stepping $$level || exit 1; \
 	  done; \
 	done
+	THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh d cabac_array
 
 $(BUILD)/cabac_array/b/stamps/eco: $(B_CORNER_LIBS_cabac_array)
 $(BUILD)/cabac_array/b/stamps/gds: $(B_BLOCK_GDS_cabac_array)
@@ -470,3 +471,154 @@ $(BUILD)/cabac_array/c/stamps/eco: $(C_CORNER_LIBS_cabac_array)
 $(BUILD)/cabac_array/c/stamps/gds: $(C_BLOCK_GDS_cabac_array)
 layout-c-cabac_array: $(addprefix layout-c-,$(PARTITIONS))
 layout-c-row_encoder layout-c-stream_writer: layout-c-%: views-c-%
+
+# D stepping
+# A metal-only change of the top's own logic. The RTL, model and bench
+# changes are patches in eco/d_stepping/, which a copy under build/d/src
+# takes after the C stepping's. The change is written as logic on the C
+# netlist (d_patch.sv), synthesized onto the spare cell types and mapped to
+# free spares of the routed C top. The partitions stay at the C stepping.
+D_SRC := $(BUILD)/d/src
+D_RTL_cabac_array := $(patsubst $(ROOT)/%,$(D_SRC)/%,$(RTL_cabac_array))
+D_DIR := $(BUILD)/cabac_array/d
+D_SCRIPTS := $(FLOW_DIR)/eco_d.tcl $(FLOW_DIR)/settings/eco_d.tcl
+
+.PHONY: d-source synth-d-cabac_array patch-d-cabac_array layout-d layout-d-cabac_array eco-d-cabac_array \
+    gds-d-cabac_array picture-d-cabac_array
+
+layout-d: layout-d-cabac_array
+layout-d-cabac_array: gds-d-cabac_array picture-d-cabac_array
+picture-d-cabac_array: $(D_DIR)/reports/layout.png
+eco-d-cabac_array: $(D_DIR)/6_final.odb
+gds-d-cabac_array: $(D_DIR)/6_final.gds
+picture-d-cabac_array: $(D_DIR)/reports/layout.png
+
+# Make the patched copy
+d-source:
+	@sh $(ROOT)/eco/make_copy.sh d $(D_SRC)
+
+# Synthesize the D top, the D sign-off's synthesized netlist
+synth-d-cabac_array: $(D_DIR)/1_synth.v
+
+$(D_DIR)/stamps/synth: d-source $(C_BLOCK_LIB_cabac_array) FORCE
+	@sh $(FLOW_DIR)/stamp.sh $@ $(THREADS) row_encoder stream_writer -- $(D_RTL_cabac_array) \
+	    $(ROOT)/constraints/cabac_array.sdc $(SYNTH_SCRIPT) $(C_BLOCK_LIB_cabac_array)
+
+$(D_DIR)/1_synth.v: $(D_DIR)/stamps/synth
+	@mkdir -p $(D_DIR)/logs
+	@echo "== synth cabac_array D stepping"
+	DESIGN=cabac_array RTL_FILES="$(D_RTL_cabac_array)" BLACKBOXES="$(BLACKBOXES_cabac_array)" \
+	    BLOCK_LIBS="$(C_BLOCK_LIB_cabac_array)" SDC_FILE=$(ROOT)/constraints/cabac_array.sdc \
+	    OUT_DIR=$(D_DIR)/synth \
+	    $(SYNTH_RUN) > $(D_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(D_DIR)/logs/1_synth.log; exit 1; }
+	cp $(D_DIR)/synth/synth.v $@
+	@grep -E "^(cells|registers|area|worst slack)" $(D_DIR)/logs/1_synth.log
+
+# Find the changed registers and write their cones as a patch
+# Random values seldom meet the full address decode of a register write, so
+# the comparison holds the cases of d_patch.json in slices of its patterns.
+D_LIBERTY := $(PATCH_LIBERTY) $(C_BLOCK_LIB_cabac_array)
+D_FUNCTION_PATCH := $(D_DIR)/function_patch.tcl
+patch-d-cabac_array: $(D_FUNCTION_PATCH)
+
+$(D_FUNCTION_PATCH): $(BUILD)/cabac_array/c/6_final.v $(D_DIR)/1_synth.v $(FLOW_DIR)/function_patch.py \
+    $(FLOW_DIR)/settings/d_patch.json
+	@echo "== function patch cabac_array D stepping"
+	@mkdir -p $(D_DIR)/logs $(D_DIR)/reports
+	$(PYTHON) $(FLOW_DIR)/function_patch.py --start $(BUILD)/cabac_array/c/6_final.v \
+	    --new $(D_DIR)/1_synth.v --liberty $(D_LIBERTY) --patch $@ --keep 'scan_out*' --prefix eco_d_ \
+	    --cases $(FLOW_DIR)/settings/d_patch.json --report $(D_DIR)/reports/function_patch.txt \
+	    > $(D_DIR)/logs/function_patch.log 2>&1 || { tail -30 $(D_DIR)/logs/function_patch.log; exit 1; }
+	@grep "^function_patch:" $(D_DIR)/logs/function_patch.log | tail -n 5
+
+# Build the change from spare cells alone, on the routed C top
+# The result lands in build/cabac_array/d/spares/ and its transition misses
+# in reports/eco.txt there; the D database is the functional build below.
+SPARE_LEF := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_CELLS := BUFx2_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L \
+    OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L
+SPARE_ARGS = --start $(BUILD)/cabac_array/c/6_final.v --new $(D_DIR)/1_synth.v --def $(BUILD)/cabac_array/c/6_final.def \
+    --lef $(SPARE_LEF) --liberty $(D_LIBERTY) --settings $(FLOW_DIR)/settings/d_patch.json \
+    --binding $(D_DIR)/spares/binding.json
+.PHONY: spares-d-cabac_array
+spares-d-cabac_array: $(D_DIR)/spares/reports/eco.txt
+
+$(D_DIR)/spares/reports/eco.txt: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.v $(D_DIR)/1_synth.v \
+    $(FLOW_DIR)/spare_patch.py $(FLOW_DIR)/function_patch.py $(FLOW_DIR)/d_patch.sv $(FLOW_DIR)/settings/d_patch.json \
+    $(FLOW_DIR)/eco_d_spares.tcl $(FLOW_DIR)/settings/eco_d.tcl $(SPARES_SYNTH_SCRIPT)
+	@echo "== cabac_array D stepping from spare cells alone"
+	@mkdir -p $(D_DIR)/spares/logs $(D_DIR)/spares/reports
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py bind $(SPARE_ARGS) --wrapper $(D_DIR)/spares/d_patch_bound.sv \
+	    > $(D_DIR)/spares/logs/bind.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/bind.log; exit 1; }
+	OUT_DIR=$(D_DIR)/spares/synth PATCH_TOP=d_patch_bound \
+	    PATCH_FILES="$(FLOW_DIR)/d_patch.sv $(D_DIR)/spares/d_patch_bound.sv" SPARE_CELLS="$(SPARE_CELLS)" \
+	    $(SPARES_SYNTH_RUN) > $(D_DIR)/spares/logs/synth.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/synth.log; exit 1; }
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(SPARE_ARGS) --patch-netlist $(D_DIR)/spares/synth/patch.v \
+	    --tcl $(D_DIR)/spares/patch.tcl --report $(D_DIR)/spares/reports/map.txt \
+	    > $(D_DIR)/spares/logs/map.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/map.log; exit 1; }
+	@# Map again within the distance that a spare drives within the transition
+	@# limit, for the record of which types run short; a miss there is expected
+	-$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(SPARE_ARGS) --reach 20 --patch-netlist $(D_DIR)/spares/synth/patch.v \
+	    --tcl $(D_DIR)/spares/patch_20um.tcl --report $(D_DIR)/spares/reports/map_20um.txt \
+	    > $(D_DIR)/spares/logs/map_20um.log 2>&1; grep -E "miss|FAIL|mapped" $(D_DIR)/spares/logs/map_20um.log | tail -n 8
+	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array SDC_FILE=$(ROOT)/constraints/cabac_array.sdc B_SDC_FILE=$(B_SDC) \
+	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(C_BLOCK_LIB_cabac_array)" SPARE_PATCH=$(D_DIR)/spares/patch.tcl \
+	    $(PNR_RUN) $(FLOW_DIR)/eco_d_spares.tcl > $(D_DIR)/spares/logs/eco.log 2>&1 \
+	    || { tail -30 $(D_DIR)/spares/logs/eco.log; exit 1; }
+	@grep "^eco:" $(D_DIR)/spares/logs/eco.log | grep -v "nets rerouted"
+
+# Build the D database from the routed C top, as the C stepping's function
+# patch was built
+$(D_DIR)/stamps/eco: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.spef $(D_FUNCTION_PATCH) FORCE
+	@sh $(FLOW_DIR)/stamp.sh $@ $(THREADS) -- $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.spef \
+	    $(PNR_COMMON) $(D_SCRIPTS) $(FLOW_DIR)/function_patch.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings/cabac_array.tcl \
+	    $(ROOT)/constraints/cabac_array.sdc $(B_SDC) $(D_FUNCTION_PATCH) $(C_CORNER_LIBS_cabac_array)
+
+$(D_DIR)/6_final.odb: $(D_DIR)/stamps/eco
+	@mkdir -p $(D_DIR)/logs
+	@echo "== eco cabac_array D stepping"
+	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array SDC_FILE=$(ROOT)/constraints/cabac_array.sdc B_SDC_FILE=$(B_SDC) \
+	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(C_BLOCK_LIB_cabac_array)" FUNCTION_PATCH=$(D_FUNCTION_PATCH) \
+	    $(PNR_RUN) $(FLOW_DIR)/eco_d.tcl > $(D_DIR)/logs/eco.log 2>&1 \
+	    || { tail -30 $(D_DIR)/logs/eco.log; exit 1; }
+	@grep "^eco:" $(D_DIR)/logs/eco.log
+
+$(D_DIR)/6_final.def $(D_DIR)/6_final.spef $(D_DIR)/6_final.v: $(D_DIR)/6_final.odb
+
+# Stream the D database with the C partitions' layouts
+$(D_DIR)/stamps/gds: $(D_DIR)/6_final.def $(C_BLOCK_GDS_cabac_array) FORCE
+	@sh $(FLOW_DIR)/stamp.sh $@ -- $(D_DIR)/6_final.def $(FLOW_DIR)/def2gds.py \
+	    $(BLOCK_LEF_cabac_array) $(C_BLOCK_GDS_cabac_array)
+
+$(D_DIR)/6_final.gds: $(D_DIR)/stamps/gds
+	@echo "== gds cabac_array D stepping"
+	$(PYTHON) $(FLOW_DIR)/def2gds.py --def $(D_DIR)/6_final.def --top cabac_array \
+	    $(addprefix --lef ,$(BLOCK_LEF_cabac_array)) $(addprefix --block-gds ,$(C_BLOCK_GDS_cabac_array)) \
+	    --allow-empty 'fakeram.*' --out $@ > $(D_DIR)/logs/6_gds.log 2>&1 \
+	    || { tail -30 $(D_DIR)/logs/6_gds.log; exit 1; }
+	@grep "^gds:" $(D_DIR)/logs/6_gds.log
+
+# Draw the D database
+$(D_DIR)/reports/layout.png: $(D_DIR)/6_final.def $(FLOW_DIR)/picture.tcl
+	LEVEL=cabac_array DEF_FILE=$< IMAGE_FILE=$@ BLOCK_LEF="$(BLOCK_LEF_cabac_array)" \
+	    $(VIEWER_RUN) $(FLOW_DIR)/picture.tcl > $(D_DIR)/logs/picture.log 2>&1 \
+	    || { tail -30 $(D_DIR)/logs/picture.log; exit 1; }
+
+# Draw close-ups of the D change and of the build from spares
+PYTHON_EXE ?= python3
+CLOSEUP = $(PYTHON_EXE) $(FLOW_DIR)/closeup.py --lef $(SPARE_LEF)
+picture-d-cabac_array: $(D_DIR)/reports/closeup.png $(D_DIR)/spares/reports/closeup.png
+
+$(D_DIR)/reports/closeup.png: $(D_DIR)/6_final.def $(BUILD)/cabac_array/c/6_final.def $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
+	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/6_final.def \
+	    --report $(D_DIR)/reports/layers.txt --marks $(D_DIR)/reports/marks.txt > /dev/null
+	$(CLOSEUP) --def $(D_DIR)/6_final.def --marks $(D_DIR)/reports/marks.txt --out $@
+
+$(D_DIR)/spares/reports/closeup.png: $(D_DIR)/spares/reports/eco.txt $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
+	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/spares/6_final.def \
+	    --report $(D_DIR)/spares/reports/layers.txt --marks $(D_DIR)/spares/reports/marks.txt > /dev/null
+	$(CLOSEUP) --def $(D_DIR)/spares/6_final.def --marks $(D_DIR)/spares/reports/marks.txt --out $@
+
+# Views of the D top, for hand-off; the C partitions' views serve it
+$(eval $(call top_view_rules,d/,$(C_BLOCK_LIB_cabac_array)))
+layout-d-cabac_array: layout-c-cabac_array spares-d-cabac_array

@@ -18,8 +18,8 @@ if {$corner ni {SS FF} || $mode ni {func shift} || $view ni {flat top}} {
     error "flat_timing: CORNER must be SS or FF, SIGNOFF_MODE func or shift, VIEW flat or top"
 }
 # Select the stepping
-# STEPPING=b or c reads that stepping's databases and adds the B
-# constraints, which the C stepping keeps. DB_STEPPING reads another
+# STEPPING=b, c or d reads that stepping's databases and adds the B
+# constraints, which the C and D steppings keep. DB_STEPPING reads another
 # stepping's databases, to time the A layout at B limits.
 set stepping a
 if {[info exists ::env(STEPPING)]} {
@@ -29,10 +29,13 @@ set db_stepping $stepping
 if {[info exists ::env(DB_STEPPING)]} {
     set db_stepping $::env(DB_STEPPING)
 }
-if {$stepping ni {a b c} || $db_stepping ni {a b c}} {
-    error "flat_timing: STEPPING and DB_STEPPING must be a, b or c"
+if {$stepping ni {a b c d} || $db_stepping ni {a b c d}} {
+    error "flat_timing: STEPPING and DB_STEPPING must be a, b, c or d"
 }
 set db_folder [expr {$db_stepping eq "a" ? "" : "$db_stepping/"}]
+
+# Read the C partitions under the D top, which changes the top alone
+set part_folder [expr {$db_stepping eq "d" ? "c/" : $db_folder}]
 set out_dir $build/flat
 if {$stepping ne "a"} {
     set out_dir $build/flat_$stepping
@@ -96,7 +99,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64 fa
 }
 if {$view eq "top"} {
     foreach partition $partitions {
-        read_liberty [need $build/$partition/$db_folder${partition}_$corner.lib]
+        read_liberty [need $build/$partition/$part_folder${partition}_$corner.lib]
     }
 }
 
@@ -104,7 +107,7 @@ if {$view eq "top"} {
 read_verilog [need $build/cabac_array/${db_folder}6_final.v]
 if {$view eq "flat"} {
     foreach partition $partitions {
-        read_verilog [need $build/$partition/${db_folder}6_final.v]
+        read_verilog [need $build/$partition/${part_folder}6_final.v]
     }
 }
 # The router flattens the netlist unless told to keep the hierarchy, which
@@ -141,7 +144,7 @@ puts "flat_timing: linked cabac_array, $leaf_count leaf instances"
 read_spef [need $build/cabac_array/${db_folder}6_final.spef]
 if {$view eq "flat"} {
     dict for {instance partition} $instances {
-        read_spef -path $instance [need $build/$partition/${db_folder}6_final.spef]
+        read_spef -path $instance [need $build/$partition/${part_folder}6_final.spef]
     }
 }
 

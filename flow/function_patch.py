@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import json
 import fnmatch
 import gzip
 import random
@@ -54,8 +55,11 @@ def unquote(value):
 
 def read_liberty(paths):
     cells = {}
-    types = {}
     for path in paths:
+        # Bus types belong to their file, since two views may give one name
+        # different widths
+        types = {}
+        first = len(cells)
         opener = gzip.open if path.endswith('.gz') else open
         with opener(path, 'rt') as handle:
             text = handle.read()
@@ -116,8 +120,8 @@ def read_liberty(paths):
                     cell = None
         if stack:
             raise PatchError(f"{path}: {len(stack)} groups left open")
-    for cell in cells.values():
-        classify(cell, types)
+        for cell in list(cells.values())[first:]:
+            classify(cell, types)
     return cells
 
 
@@ -541,7 +545,7 @@ class Model:
                 flops[master] = flop_model(cell, self.scan_enable)
             state, state_inverse, polarity = flops[master]
             # Hold the value of D in the cut point, whichever polarity the cell stores
-            held = values[('register', name)]
+            held = values.get(('register', name), 0)
             stored = held if polarity == 'true' else mask ^ held
             states = {state: stored}
             if state_inverse:
@@ -658,11 +662,52 @@ def random_values(keys, patterns, seed):
     return values, mask
 
 
-def compare(start, new, start_model, new_model, patterns, seed, keep):
+# Find a register instance by its RTL name
+def find_register(netlist, name, model):
+    pattern = re.escape(name.replace('[', '\\[').replace(']', '\\]'))
+    matches = [inst for inst, (master, _) in netlist.instances.items()
+               if master != '<assign>' and model.kind(master) == 'flop' and re.fullmatch(pattern + r'(\$\S*)?', inst)]
+    if len(matches) != 1:
+        raise PatchError(f"register {name}: {len(matches)} instances match in {netlist.path}")
+    return matches[0]
+
+
+# Expand the registers of directed cases, a vector as NAME[N:0] = value
+def expand_cases(cases):
+    expanded_cases = []
+    for case in cases:
+        expanded = {}
+        for name, value in case.items():
+            match = re.fullmatch(r'(.*)\[(\d+):0\]', name)
+            if match:
+                for bit in range(int(match.group(2)) + 1):
+                    expanded[f"{match.group(1)}[{bit}]"] = (int(value, 0) >> bit) & 1
+            else:
+                expanded[name] = int(value, 0)
+        expanded_cases.append(expanded)
+    return expanded_cases
+
+
+# Hold the registers of each directed case in a slice of the patterns
+# Random values seldom meet a full address decode, so each case gets a
+# slice of its own, and the rest of the patterns stay random.
+def hold_cases(values, mask, cases, netlist, model):
+    slice_width = mask.bit_length() // (2 * max(1, len(cases)))
+    for number, case in enumerate(cases):
+        part = ((1 << slice_width) - 1) << (number * slice_width)
+        for register, value in case.items():
+            key = ('register', find_register(netlist, register, model))
+            if key not in values:
+                raise PatchError(f"case register {register} is no source of the comparison")
+            values[key] = (values[key] | part) if value else (values[key] & ~part)
+
+
+def compare(start, new, start_model, new_model, patterns, seed, keep, cases=()):
     start_sources = start_model.cut_points()
     new_sources = new_model.cut_points()
     keys = set(start_sources.values()) | set(new_sources.values())
     values, mask = random_values(keys, patterns, seed)
+    hold_cases(values, mask, cases, start, start_model)
     start_signature, start_floating = start_model.simulate(values, mask)
     new_signature, new_floating = new_model.simulate(values, mask)
     for label, floating in (('start', start_floating), ('new', new_floating)):
@@ -1030,6 +1075,7 @@ def main():
     parser.add_argument('--fanout', type=int, default=0,
                         help="new loads that a reused net takes before they get a buffer (0 adds none)")
     parser.add_argument('--prefix', default='eco_c_')
+    parser.add_argument('--cases', help="JSON file whose 'cases' hold registers at given values in slices of the patterns")
     arguments = parser.parse_args()
     if not arguments.check and not arguments.patch:
         parser.error("give --patch, or --check")
@@ -1067,7 +1113,11 @@ def run(arguments):
 
     # Compare the functions
     begin = time.time()
-    result = compare(start, new, start_model, new_model, arguments.patterns, arguments.seed, arguments.keep)
+    cases = []
+    if arguments.cases:
+        with open(arguments.cases) as handle:
+            cases = expand_cases(json.load(handle).get('cases', []))
+    result = compare(start, new, start_model, new_model, arguments.patterns, arguments.seed, arguments.keep, cases)
     say(f"simulated {arguments.patterns} patterns on both netlists in {time.time() - begin:.1f} s")
     for side in ('start', 'new'):
         for key in result['unmatched'][side]:

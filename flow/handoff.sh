@@ -19,6 +19,8 @@ echo "handoff: $LEVEL, $STEPPING stepping, from $SOURCE"
 if [ "$LEVEL" = cabac_array ]; then
     folder=
     [ "$STEPPING" != a ] && folder=$STEPPING/
+    # The D stepping changes the top alone, so the C partitions serve it
+    [ "$STEPPING" = d ] && folder=c/
     BLOCK_LEF="$BUILD/row_encoder/${folder}row_encoder.lef $BUILD/stream_writer/${folder}stream_writer.lef"
     BLOCK_LIB="$BUILD/row_encoder/${folder}row_encoder_SS.lib $BUILD/stream_writer/${folder}stream_writer_SS.lib"
     export BLOCK_LEF BLOCK_LIB

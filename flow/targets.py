@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Targets of a level that sign-off does not measure."""
 import argparse
+from collections import Counter
 import glob
 import json
 import os
@@ -330,6 +331,43 @@ def check_clock(report, level, path):
                     f"{figures['timer_skew_ps']:.1f} ps over {figures['registers']} registers (recorded)")
 
 
+# Count the spare cells that a later stepping connected
+# A spare is used when any of its pins is on a net other than its cluster's
+# tie nets.
+def check_spare_use(report, path, label):
+    text = open(path).read()
+    nets = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        raise Unreadable(f"{path}: no NETS section")
+    design = Def(path)
+    spares = {name: master for name, (master, _) in design.components.items()
+              if name.startswith("spare_") and not master.startswith("TIELO")}
+    used = set()
+    for entry in nets.group(1).split(";"):
+        found = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+        if not found:
+            continue
+        net = found.group(1)
+        if re.fullmatch(r"spare_\d+_net\d+", net):
+            continue
+        for instance in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", found.group(2).split("+")[0]):
+            instance = instance.replace("\\", "")
+            if instance in spares:
+                used.add(instance)
+    by_type = Counter(spares[name] for name in used)
+    by_cluster = Counter(re.match(r"(spare_\d+)_", name).group(1) for name in used)
+    left = Counter(master for name, master in spares.items() if name not in used)
+    report.item(f"spares_used_{label}", True, len(used),
+                f"{len(used)} of {len(spares)} spare cells used; by type: "
+                + (", ".join(f"{count} {master}" for master, count in sorted(by_type.items())) or "none")
+                + "; by cluster: " + (", ".join(f"{count} in {cluster}" for cluster, count
+                                                 in sorted(by_cluster.items(), key=lambda item: int(item[0][6:]))) or "none")
+                + " (recorded)")
+    report.item(f"spares_left_{label}", True, len(spares) - len(used),
+                f"{len(spares) - len(used)} left: " + ", ".join(f"{count} {master}" for master, count in sorted(left.items()))
+                + " (recorded)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(CLOCKS))
@@ -340,6 +378,8 @@ def main():
     parser.add_argument("--final-def")
     parser.add_argument("--eco-def", help="routed DEF of the B stepping, where it has been built")
     parser.add_argument("--c-def", help="routed DEF of the C stepping, where it has been built")
+    parser.add_argument("--d-def", help="routed DEF of the D stepping, where it has been built")
+    parser.add_argument("--d-spares-def", help="routed DEF of the D stepping's build from spare cells alone")
     parser.add_argument("--clock-report")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the partitions (default their routed views)")
     args = parser.parse_args()
@@ -400,6 +440,17 @@ def main():
                 check_spares(report, stepping_c, sizes)
             except Unreadable as error:
                 report.item("c_layout", False, None, f"unreadable: {error}")
+
+        if args.d_def:
+            try:
+                stepping_d = Def(args.d_def)
+                check_hold(report, stepping_d, sizes, "d_stepping")
+                check_macros_frozen(report, Def(args.c_def or final_def), stepping_d, "d_stepping")
+                check_spare_use(report, args.d_def, "d_stepping")
+                if args.d_spares_def:
+                    check_spare_use(report, args.d_spares_def, "d_spares_build")
+            except Unreadable as error:
+                report.item("d_layout", False, None, f"unreadable: {error}")
 
     check_clock(report, level, args.clock_report or os.path.join(level_build, "reports", "clock.txt"))
 

@@ -12,7 +12,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = ROOT / "build"
 WORK = BUILD / "dft"
-STEPPING_FOLDER = {"a": "", "b": "b", "c": "c"}
+STEPPING_FOLDER = {"a": "", "b": "b", "c": "c", "d": "d"}
+# The D stepping changes the top alone, over the C partitions
+PARTITION_STEPPING = {"d": "c"}
 stepping = "a"
 LEVELS = ("row_encoder", "stream_writer", "cabac_array")
 PARTITIONS = ("row_encoder", "stream_writer")
@@ -314,13 +316,14 @@ def final_netlist(level, override=None, from_database=False):
         if not path.exists():
             raise Failure(f"missing netlist {path}")
         return path
-    path = BUILD / level / STEPPING_FOLDER[stepping] / "6_final.v"
+    level_stepping = stepping if level == "cabac_array" else PARTITION_STEPPING.get(stepping, stepping)
+    path = BUILD / level / STEPPING_FOLDER[level_stepping] / "6_final.v"
     if path.exists() and not from_database:
         return path
-    database = BUILD / level / STEPPING_FOLDER[stepping] / "6_final.odb"
+    database = BUILD / level / STEPPING_FOLDER[level_stepping] / "6_final.odb"
     if not database.exists():
         raise Failure(f"missing {path} and {database}")
-    folder = WORK / "netlists" / stepping / level
+    folder = WORK / "netlists" / level_stepping / level
     written = folder / "6_final.v"
     if written.exists() and written.stat().st_mtime > database.stat().st_mtime:
         return written

@@ -1,0 +1,679 @@
+#!/usr/bin/env python3
+# Metal-only patch from spare cells
+
+import argparse
+import json
+import math
+import re
+import sys
+import time
+from collections import Counter, defaultdict
+
+from function_patch import (Model, Netlist, PatchError, compare, expand_cases, find_register, point_name,
+                            read_liberty)
+
+
+def say(text):
+    print(f"spare_patch: {text}", flush=True)
+
+
+# Placement of the start database
+
+COMPONENT = re.compile(r'-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)', re.S)
+
+
+class Placement:
+    def __init__(self, path, sizes):
+        with open(path) as handle:
+            text = handle.read()
+        self.dbu = int(re.search(r'UNITS\s+DISTANCE\s+MICRONS\s+(\d+)', text).group(1))
+        start = text.index('COMPONENTS')
+        end = text.index('END COMPONENTS')
+        self.centre = {}
+        self.master = {}
+        for record in text[start:end].split(';')[1:]:
+            match = COMPONENT.search(record)
+            if not match:
+                continue
+            name, master, x, y, _ = match.groups()
+            width, height = sizes.get(master, (0.0, 0.0))
+            self.centre[name] = (int(x) / self.dbu + width / 2, int(y) / self.dbu + height / 2)
+            self.master[name] = master
+
+
+def read_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r'MACRO\s+(\S+)(.*?)END\s+\1', text, re.S):
+            size = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def split_bit(port):
+    match = re.fullmatch(r'(\w+)\[(\d+)\]', port)
+    return (match.group(1), int(match.group(2))) if match else (port, None)
+
+
+def distance(a, b):
+    return math.hypot(a[0] - b[0], a[1] - b[1])
+
+
+# Spare types that can stand in for a gate, with their pins
+# A gate of another type takes its place with inputs joined: a two-input
+# gate with both inputs on one net inverts, and a 22 gate with both inputs
+# of one pair joined is the matching 21 gate. An XOR whose other input keeps
+# its tie low is a buffer of twice the spare buffer's drive.
+SUBSTITUTES = {
+    'INVx1': [('NAND2x1', {'A': 'A', 'B': 'A'}), ('NOR2x1', {'A': 'A', 'B': 'A'})],
+    'NAND2x1': [('OAI22x1', {'A1': 'A', 'A2': 'A', 'B1': 'B', 'B2': 'B'})],
+    'NOR2x1': [('AOI22x1', {'A1': 'A', 'A2': 'A', 'B1': 'B', 'B2': 'B'})],
+    'AOI21x1': [('AOI22x1', {'A1': 'A1', 'A2': 'A2', 'B1': 'B', 'B2': 'B'})],
+    'OAI21x1': [('OAI22x1', {'A1': 'A1', 'A2': 'A2', 'B1': 'B', 'B2': 'B'})],
+    'BUFx2': [('XOR2x2', {'A': 'A'}), ('AO22x1', {'A1': 'A', 'A2': 'A', 'B1': 'A', 'B2': 'A'})],
+}
+
+
+def stand_ins(master, penalty):
+    match = re.fullmatch(r'(\w+?x\d+)(_\w+)', master)
+    if not match:
+        return [(master, None, 0.0)]
+    kind, suffix = match.groups()
+    return [(master, None, 0.0)] + [(other + suffix, pins, penalty) for other, pins in SUBSTITUTES.get(kind, [])]
+
+
+# Spare cells, binned for region queries
+# Each spare is filed under the bin of its centre, and a query visits rings
+# of bins around a point until no nearer spare can lie outside them, as the
+# region queries of "ClipGraphExtract" (Implementation Details) do with an
+# R-tree.
+class SpareIndex:
+    def __init__(self, spares, placement, size):
+        self.size = size
+        self.bins = defaultdict(list)
+        self.master = {}
+        self.centre = {}
+        for name, master in spares:
+            centre = placement.centre[name]
+            self.master[name] = master
+            self.centre[name] = centre
+            self.bins[self.bin(centre)].append(name)
+        self.taken = set()
+
+    def bin(self, point):
+        return (int(point[0] // self.size), int(point[1] // self.size))
+
+    def nearest(self, choices, point, reach):
+        centre_bin = self.bin(point)
+        best = None
+        rings = int(reach // self.size) + 2
+        for ring in range(rings + 1):
+            for i in range(centre_bin[0] - ring, centre_bin[0] + ring + 1):
+                for j in range(centre_bin[1] - ring, centre_bin[1] + ring + 1):
+                    if max(abs(i - centre_bin[0]), abs(j - centre_bin[1])) != ring:
+                        continue
+                    for name in self.bins.get((i, j), ()):
+                        if name in self.taken:
+                            continue
+                        for master, pins, penalty in choices:
+                            if self.master[name] != master:
+                                continue
+                            gap = distance(point, self.centre[name])
+                            if best is None or gap + penalty < best[0] + best[3]:
+                                best = (gap, name, pins, penalty)
+            if best is not None and best[0] <= ring * self.size:
+                break
+        return best
+
+
+
+FAR = 1.0e9
+
+
+# Least-cost assignment of rows to distinct columns (Hungarian method)
+def least_cost_assignment(costs):
+    rows = len(costs)
+    columns = len(costs[0]) if rows else 0
+    if rows > columns:
+        raise PatchError(f"{rows} gates for {columns} spares")
+    u = [0.0] * (rows + 1)
+    v = [0.0] * (columns + 1)
+    match = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        match[0] = row
+        column0 = 0
+        least = [math.inf] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column0] = True
+            row0 = match[column0]
+            delta = math.inf
+            column1 = 0
+            for column in range(1, columns + 1):
+                if not used[column]:
+                    current = costs[row0 - 1][column - 1] - u[row0] - v[column]
+                    if current < least[column]:
+                        least[column] = current
+                        way[column] = column0
+                    if least[column] < delta:
+                        delta = least[column]
+                        column1 = column
+            for column in range(columns + 1):
+                if used[column]:
+                    u[match[column]] += delta
+                    v[column] -= delta
+                else:
+                    least[column] -= delta
+            column0 = column1
+            if match[column0] == 0:
+                break
+        while True:
+            column1 = way[column0]
+            match[column0] = match[column1]
+            column0 = column1
+            if column0 == 0:
+                break
+    result = [0] * rows
+    for column in range(1, columns + 1):
+        if match[column]:
+            result[match[column] - 1] = column - 1
+    return result
+
+
+def load(arguments):
+    begin = time.time()
+    # Read each library alone, since bus types of one name differ between
+    # the partitions' views
+    cells = {}
+    for path in arguments.liberty:
+        cells.update(read_liberty([path]))
+    start = Netlist(arguments.start)
+    new = Netlist(arguments.new)
+    for netlist in (start, new):
+        netlist.bind(cells)
+
+    # Leave out spare flops, whose outputs are open
+    for name in [name for name, (master, pins) in start.instances.items()
+                 if name.startswith('spare_') and master in cells and cells[master].kind == 'flop'
+                 and not any(cells[master].pins[pin]['direction'] != 'input' for pin in pins)]:
+        del start.instances[name]
+    start_model = Model(start, cells, 'SE')
+    new_model = Model(new, cells, 'SE')
+    placement = Placement(arguments.def_file, read_sizes(arguments.lef))
+    say(f"read {len(start.instances)} and {len(new.instances)} cells, "
+        f"{len(placement.centre)} placed components in {time.time() - begin:.1f} s")
+    with open(arguments.settings) as handle:
+        settings = json.load(handle)
+    return cells, start, new, start_model, new_model, placement, settings
+
+
+# Compare two netlists on random patterns and on directed slices
+def compare_cases(start, new, start_model, new_model, patterns, seed, cases):
+    return compare(start, new, start_model, new_model, patterns, seed, ['scan_out*'], cases)
+
+
+def expand_settings_cases(settings):
+    return expand_cases(settings.get('cases', []))
+
+
+# Signature of a sum of products over registers
+def terms_signature(terms, values, mask, netlist, model):
+    total = 0
+    for term in expand_cases(terms):
+        product = mask
+        for register, value in term.items():
+            bits = values[('register', find_register(netlist, register, model))]
+            product &= bits if value else mask ^ bits
+        total |= product
+    return total
+
+
+def terms_text(terms):
+    return " | ".join("(" + " & ".join(f"{name}={value}" for name, value in term.items()) + ")" for term in terms)
+
+
+def changed_registers(arguments, start, new, start_model, new_model, settings):
+    result = compare_cases(start, new, start_model, new_model, arguments.patterns, arguments.seed,
+                           expand_settings_cases(settings))
+    for side in ('start', 'new'):
+        for key in result['unmatched'][side]:
+            if key[0] != 'register':
+                say(f"only in the {side} netlist: {point_name(key)}")
+    return result
+
+
+# Bind the change's inputs to nets of the start
+def bind(arguments):
+    cells, start, new, start_model, new_model, placement, settings = load(arguments)
+    result = changed_registers(arguments, start, new, start_model, new_model, settings)
+    changed = sorted(key[1] for key in result['changed'] if key[0] == 'register')
+    others = [key for key in result['changed'] if key[0] != 'register']
+    say(f"{len(changed)} registers change between the start and the new netlist")
+    for key in others:
+        say(f"changed: {point_name(key)}")
+    if others:
+        raise PatchError(f"{len(others)} points besides registers change, which the patch does not cover")
+
+    # Check that the patch drives exactly the changed registers
+    outputs = {}
+    for port, register in settings['outputs'].items():
+        outputs[port] = find_register(start, register, start_model)
+    if sorted(outputs.values()) != changed:
+        missing = sorted(set(changed) - set(outputs.values()))
+        extra = sorted(set(outputs.values()) - set(changed))
+        raise PatchError(f"the patch's outputs differ from the changed registers: missing {missing}, extra {extra}")
+    say(f"the patch's {len(outputs)} outputs are the changed registers")
+
+    # Anchor the search at the changed registers
+    anchor = [sum(placement.centre[name][axis] for name in changed) / len(changed) for axis in (0, 1)]
+    signature = result['start_signature']
+    mask = result['mask']
+    by_signature = defaultdict(list)
+    for net, value in signature.items():
+        if net.startswith('<') or net.startswith('clknet') or net.startswith('spare_'):
+            continue
+        by_signature[value].append(net)
+
+    def driver_point(net):
+        driver = start_model.driver.get(net)
+        if driver is None or driver[0] == '<port>':
+            return None
+        return placement.centre.get(driver[0])
+
+    # Find the net of a signature nearest a point
+    def nearest_net(value, point):
+        best = None
+        for net in by_signature.get(value, ()):
+            place = driver_point(net)
+            if place is not None and (best is None or distance(place, point) < best[0]):
+                best = (distance(place, point), net)
+        return best
+
+    # Pick the nearest net of either polarity for each input
+    bindings = []
+    for port, source in settings['inputs'].items():
+        if 'next_state' in source:
+            register = find_register(start, source['next_state'], start_model)
+            net = start.instances[register][1]['D']
+            inverse = nearest_net(mask ^ signature[net], placement.centre[register])
+            bindings.append({'port': port, 'net': net, 'invert': False, 'distance': 0.0,
+                             'source': f"next state of {register}",
+                             'inverse': inverse[1] if inverse and inverse[0] <= arguments.reach else None})
+            continue
+        wanted = terms_signature(source['terms'], result['values'], mask, start, start_model)
+        label = terms_text(source['terms'])
+        best = None
+        for invert, target in ((False, wanted), (True, mask ^ wanted)):
+            for net in by_signature.get(target, ()):
+                point = driver_point(net)
+                if point is None:
+                    continue
+                cost = distance(point, anchor) + (arguments.inversion_cost if invert else 0.0)
+                if best is None or cost < best[0]:
+                    best = (cost, net, invert, distance(point, anchor))
+        if best is None:
+            raise PatchError(f"no net carries {label} or its inverse")
+        _, net, invert, gap = best
+        point = driver_point(net)
+        inverse = nearest_net(signature[net] ^ mask, point)
+        bindings.append({'port': port, 'net': net, 'invert': invert, 'distance': round(gap, 1),
+                         'source': label,
+                         'inverse': inverse[1] if inverse and inverse[0] <= arguments.reach else None})
+        say(f"input {port}: {'inverse of ' if invert else ''}{net}, {gap:.1f} um from the changed registers")
+
+    # Write the wrapper that the synthesis of the patch reads
+    lines = ["// Generated by flow/spare_patch.py bind: the change's inputs in the polarity",
+             "// of the nets that carry them", "module d_patch_bound ("]
+    ports = [f"  input  logic in_{index}" for index in range(len(bindings))]
+    ports += [f"  output logic out_{index}" for index in range(len(outputs))]
+    lines.append(",\n".join(ports))
+    lines.append(");")
+    # Join the bits of each vector port, highest first
+    groups = defaultdict(dict)
+    for index, binding in enumerate(bindings):
+        base, bit = split_bit(binding['port'])
+        groups[base][bit] = f"{'~' if binding['invert'] else ''}in_{index}"
+    for index, port in enumerate(outputs):
+        base, bit = split_bit(port)
+        groups[base][bit] = f"out_{index}"
+    connections = []
+    for base, bits in groups.items():
+        if list(bits) == [None]:
+            connections.append(f"    .{base}({bits[None]})")
+        else:
+            connections.append(f"    .{base}({{" + ", ".join(bits[bit] for bit in sorted(bits, reverse=True)) + "})")
+    lines.append(f"  {settings['module']} u_patch (\n" + ",\n".join(connections) + "\n  );")
+    lines.append("endmodule")
+    with open(arguments.wrapper, 'w') as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(arguments.binding, 'w') as handle:
+        json.dump({'inputs': bindings, 'outputs': [{'port': port, 'register': register}
+                                                   for port, register in outputs.items()],
+                   'anchor': anchor}, handle, indent=1)
+    say(f"wrote {arguments.wrapper} and {arguments.binding}")
+    return 0
+
+
+# Map the synthesized patch onto free spares and check the result
+def map_patch(arguments):
+    cells, start, new, start_model, new_model, placement, settings = load(arguments)
+    with open(arguments.binding) as handle:
+        binding = json.load(handle)
+    patch = Netlist(arguments.patch_netlist)
+    patch.bind(cells)
+
+    # Resolve the patch's nets to start nets or new ones
+    alias = {}
+    for index, item in enumerate(binding['inputs']):
+        alias[f"in_{index}"] = item['net']
+    output_registers = {f"out_{index}": item['register'] for index, item in enumerate(binding['outputs'])}
+    assigns = [(pins['A'], pins['Y']) for name, (master, pins) in patch.instances.items() if master == '<assign>']
+    gates = {name: (master, pins) for name, (master, pins) in patch.instances.items() if master != '<assign>'}
+    new_nets = {}
+
+    def resolve(net):
+        seen = set()
+        while net not in alias and net not in seen:
+            seen.add(net)
+            source = next((a for a, y in assigns if y == net), None)
+            if source is None:
+                break
+            net = source
+        if net in alias:
+            return alias[net]
+        if net in ('<0>', '<1>') or re.fullmatch(r"1'b[01]", net):
+            raise PatchError(f"the patch ties a pin to a constant ({net}), which needs a tie cell")
+        if net not in new_nets:
+            new_nets[net] = f"{arguments.prefix}{len(new_nets)}"
+        return new_nets[net]
+
+    # Take an inverter of an input off where the start has the inverse net
+    # within reach
+    inverse_of = {f"in_{index}": item['inverse'] for index, item in enumerate(binding['inputs']) if item.get('inverse')}
+    absorbed = []
+    for name, (master, pins) in list(gates.items()):
+        if master != arguments.inverter or len(pins) != 2:
+            continue
+        source, output = pins.get('A'), pins.get('Y')
+        if source in inverse_of and output not in alias:
+            alias[output] = inverse_of[source]
+            absorbed.append(name)
+            del gates[name]
+    if absorbed:
+        say(f"{len(absorbed)} inverters taken by nets of the start that carry the inverse")
+
+    gate_pins = {name: {pin: resolve(net) for pin, net in pins.items()} for name, (master, pins) in gates.items()}
+    register_nets = {register: resolve(port) for port, register in output_registers.items()}
+    counts = Counter(master for master, _ in gates.values())
+    say(f"the patch has {len(gates)} gates: " + ", ".join(f"{count} {master}" for master, count in sorted(counts.items())))
+
+    # Collect the free spares
+    spares = []
+    for name, (master, pins) in start.instances.items():
+        if not name.startswith('spare_') or master == '<assign>' or start_model.kind(master) != 'logic':
+            continue
+        outputs = [pin for pin in pins if start_model.direction(master, pin) != 'input']
+        if outputs:
+            continue
+        spares.append((name, master))
+    index = SpareIndex(spares, placement, arguments.bin)
+    say(f"{len(spares)} free spare gates")
+
+    # Place each fixed pin of the patch
+    fixed = defaultdict(list)
+    registers = {item['register'] for item in binding['outputs']}
+    for register in registers:
+        fixed[register_nets[register]].append(placement.centre[register])
+    for net in set(alias.values()):
+        driver = start_model.driver.get(net)
+        if driver and driver[0] != '<port>':
+            fixed[net].append(placement.centre[driver[0]])
+        for sink, _ in start_model.loads.get(net, ()):
+            if sink in registers:
+                fixed[net].append(placement.centre[sink])
+
+    # Spread the gates to the centres of what they join
+    nets_of = {name: set(pins.values()) for name, pins in gate_pins.items()}
+    members = defaultdict(set)
+    for name, nets in nets_of.items():
+        for net in nets:
+            members[net].add(name)
+    anchor = tuple(binding['anchor'])
+    where = {name: anchor for name in gates}
+    assigned = {}
+
+    def target(name):
+        points = []
+        for net in nets_of[name]:
+            points.extend(fixed.get(net, ()))
+            for other in members[net]:
+                if other != name:
+                    points.append(where[other])
+        if not points:
+            return anchor
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    for _ in range(30):
+        for name in gates:
+            if name not in assigned:
+                where[name] = target(name)
+
+    # Assign every gate at once at the least total distance
+    # The gates' places follow the spares that their neighbours took, so the
+    # assignment is solved again until it settles.
+    names = sorted(gates)
+    candidates = sorted(index.centre)
+    assigned = {}
+    misses = []
+    # Cost a spare by the wire to every point that the gate joins, and keep
+    # it within reach of their centre
+    def joined(name):
+        points = []
+        for net in nets_of[name]:
+            points.extend(fixed.get(net, ()))
+            points.extend(where[other] for other in members[net] if other != name)
+        return points or [anchor]
+
+    for _ in range(6):
+        points = {name: target(name) for name in names}
+        stars = {name: joined(name) for name in names}
+        costs = []
+        for name in names:
+            choices = stand_ins(gates[name][0], arguments.substitute_cost)
+            row = []
+            for spare in candidates:
+                cost = FAR
+                for master, pins, penalty in choices:
+                    if index.master[spare] == master:
+                        gap = distance(points[name], index.centre[spare])
+                        if gap <= arguments.reach:
+                            wire = sum(distance(point, index.centre[spare]) for point in stars[name])
+                            cost = min(cost, wire + penalty)
+                row.append(cost)
+            costs.append(row)
+        columns = least_cost_assignment(costs)
+        misses = [name for name, column in zip(names, columns) if costs[names.index(name)][column] >= FAR]
+        result = {}
+        for name, column in zip(names, columns):
+            spare = candidates[column]
+            for master, pins, penalty in stand_ins(gates[name][0], arguments.substitute_cost):
+                if index.master[spare] == master:
+                    result[name] = (spare, distance(points[name], index.centre[spare]), points[name], pins)
+                    break
+        if result == assigned:
+            break
+        assigned = result
+        for name, (spare, _, _, _) in assigned.items():
+            where[name] = index.centre[spare]
+    for name in misses:
+        point = target(name)
+        say(f"miss: {name} ({gates[name][0]}) has no free spare within {arguments.reach:.0f} um of "
+            f"({point[0]:.1f}, {point[1]:.1f})")
+        assigned.pop(name, None)
+    for name, (spare, gap, point, pins) in list(assigned.items()):
+        index.taken.add(spare)
+        if pins is not None:
+            old = gate_pins[name]
+            gate_pins[name] = {spare_pin: old[gate_pin] for spare_pin, gate_pin in pins.items()}
+            gate_pins[name].update({pin: net for pin, net in old.items() if pin not in pins.values()})
+        assigned[name] = (spare, gap, point)
+
+    # Buffer long nets with spare buffers beside their drivers
+    # The spares are the weakest of their kind, so a net that runs farther
+    # than the buffer length from its driver gets a spare buffer, which then
+    # drives the patch's loads of that net.
+    buffers = []
+    if not misses:
+        drivers = {}
+        for name, pins in gate_pins.items():
+            master = index.master[assigned[name][0]]
+            for pin, net in pins.items():
+                if start_model.direction(master, pin) != 'input':
+                    drivers[net] = index.centre[assigned[name][0]]
+        loads = defaultdict(list)
+        for name, pins in gate_pins.items():
+            master = index.master[assigned[name][0]]
+            for pin, net in pins.items():
+                if start_model.direction(master, pin) == 'input':
+                    loads[net].append(('gate', name, pin, index.centre[assigned[name][0]]))
+        for register, net in register_nets.items():
+            loads[net].append(('register', register, 'D', placement.centre[register]))
+        for net in sorted(loads):
+            source = drivers.get(net)
+            if source is None:
+                driver = start_model.driver.get(net)
+                if driver is None or driver[0] == '<port>':
+                    continue
+                source = placement.centre[driver[0]]
+            far = max(distance(source, point) for _, _, _, point in loads[net])
+            if far <= arguments.buffer_length:
+                continue
+            choices = [(master, pins, 0.0 if master.startswith('XOR2x2') else penalty)
+                       for master, pins, penalty in stand_ins(arguments.buffer, arguments.substitute_cost)]
+            found = index.nearest(choices, source, arguments.reach)
+            if found is None or found[0] > arguments.reach:
+                say(f"no free spare buffer within reach of the driver of {net} ({far:.1f} um long)")
+                continue
+            spare = found[1]
+            index.taken.add(spare)
+            buffered = f"{arguments.prefix}{len(new_nets)}"
+            new_nets[f"<buffer {net}>"] = buffered
+            for kind, name, pin, _ in loads[net]:
+                if kind == 'gate':
+                    gate_pins[name][pin] = buffered
+                else:
+                    register_nets[name] = buffered
+            pins = {'A': net, 'Y': buffered} if found[2] is None else \
+                {**{spare_pin: net for spare_pin in found[2]}, 'Y': buffered}
+            name = f"<buffer {net}>"
+            gate_pins[name] = pins
+            gates[name] = (arguments.buffer, {})
+            assigned[name] = (spare, found[0], source)
+            buffers.append((net, spare, far))
+            say(f"buffer: {net} reaches {far:.1f} um from its driver, so {spare} drives its patch loads")
+
+    # Report the needs against the spares within reach when any gate missed
+    report = [f"# Generated by flow/spare_patch.py map from {arguments.patch_netlist}",
+              f"gates {len(gates)}, mapped {len(assigned)}, missed {len(misses)}"]
+    if misses:
+        # Count each type's free spares within reach of a gate of that type
+        needed = Counter(gates[name][0] for name in gates)
+        report.append(f"needed against free spares of the type within {arguments.reach:.0f} um of a gate of the type:")
+        for master in sorted(needed):
+            points = [target(name) for name in gates if gates[name][0] == master and name in nets_of]
+            free = sum(1 for spare, centre in index.centre.items() if index.master[spare] == master
+                       and any(distance(point, centre) <= arguments.reach for point in points))
+            report.append(f"  {master}: {needed[master]} needed, {free} free")
+    report.append("gate  cell  spare  distance_um  (to the centre of what it joins)")
+    for name in sorted(assigned, key=lambda n: assigned[n][0]):
+        spare, gap, point = assigned[name]
+        report.append(f"{name}  {gates[name][0]}  {spare} ({index.master[spare]})  "
+                      f"{distance(index.centre[spare], target(name)) if name in nets_of else gap:.1f}")
+    with open(arguments.report, 'w') as handle:
+        handle.write("\n".join(report) + "\n")
+    if misses:
+        say(f"FAIL {len(misses)} gates have no free spare within reach; see {arguments.report}")
+        return 1
+
+    # Splice the patch into the start netlist and compare with the new netlist
+    connections = []
+    for name, (spare, _, _) in assigned.items():
+        master, pins = start.instances[spare]
+        new_pins = dict(pins)
+        for pin, net in gate_pins[name].items():
+            new_pins[pin] = net
+            connections.append((spare, pin, net))
+        start.instances[spare] = (master, new_pins)
+    for register, net in register_nets.items():
+        master, pins = start.instances[register]
+        pins = dict(pins)
+        pins['D'] = net
+        start.instances[register] = (master, pins)
+        connections.append((register, 'D', net))
+    patched_model = Model(start, cells, 'SE')
+    result = compare_cases(start, new, patched_model, new_model, arguments.patterns, arguments.seed + 1,
+                           expand_settings_cases(settings))
+    left = result['changed']
+    for key in left:
+        say(f"still differs: {point_name(key)}")
+    if left:
+        say(f"FAIL {len(left)} points differ after the patch")
+        return 1
+    say(f"the patched netlist matches the new netlist on {arguments.patterns} random patterns")
+
+    # Write the connections for the router
+    with open(arguments.tcl, 'w') as handle:
+        handle.write(f"# Generated by flow/spare_patch.py map: {len(assigned)} spare gates and "
+                     f"{len(register_nets)} register inputs\n")
+        handle.write("set patch_nets {" + " ".join(sorted(new_nets.values())) + "}\n")
+        handle.write("set patch_connections {\n")
+        for instance, pin, net in connections:
+            handle.write(f"    {{{{{instance}}} {pin} {{{net}}}}}\n")
+        handle.write("}\n")
+    say(f"mapped {len(assigned)} gates; wrote {arguments.tcl} and {arguments.report}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build a netlist change from spare cells")
+    parser.add_argument('step', choices=['bind', 'map'])
+    parser.add_argument('--start', required=True, help="netlist of the routed start")
+    parser.add_argument('--new', required=True, help="synthesized netlist of the new RTL")
+    parser.add_argument('--def', dest='def_file', required=True, help="DEF of the routed start")
+    parser.add_argument('--lef', nargs='+', required=True, help="LEF files with the cells' sizes")
+    parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--settings', required=True, help="the change's inputs and outputs (JSON)")
+    parser.add_argument('--binding', required=True, help="chosen nets, written by bind and read by map")
+    parser.add_argument('--wrapper', help="wrapper for the synthesis of the patch (bind)")
+    parser.add_argument('--patch-netlist', help="synthesized patch (map)")
+    parser.add_argument('--tcl', help="connections for the router (map)")
+    parser.add_argument('--report', help="mapping report (map)")
+    parser.add_argument('--reach', type=float, default=40.0, help="largest distance of a spare from what it joins, um")
+    parser.add_argument('--bin', type=float, default=10.0)
+    parser.add_argument('--inversion-cost', type=float, default=5.0)
+    parser.add_argument('--patterns', type=int, default=16384)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--prefix', default='eco_d_')
+    parser.add_argument('--inverter', default='INVx1_ASAP7_75t_L')
+    parser.add_argument('--buffer', default='BUFx2_ASAP7_75t_L')
+    parser.add_argument('--buffer-length', type=float, default=20.0,
+                        help="distance from a driver beyond which its patch loads get a spare buffer, um")
+    parser.add_argument('--substitute-cost', type=float, default=5.0,
+                        help="distance in um that a stand-in of another type must save")
+    arguments = parser.parse_args()
+    begin = time.time()
+    try:
+        status = bind(arguments) if arguments.step == 'bind' else map_patch(arguments)
+    except PatchError as error:
+        say(f"FAIL {error}")
+        return 1
+    say(f"done in {time.time() - begin:.1f} s")
+    return status
+
+
+if __name__ == '__main__':
+    sys.exit(main())
