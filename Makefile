@@ -8,7 +8,7 @@ THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff \
-    c-source layout-c check-function-c bench-c signoff-c
+    c-source layout-c check-function-c bench-c signoff-c d-source layout-d check-function-d bench-d signoff-d
 
 all: test
 
@@ -24,7 +24,7 @@ ci-first: check-function-cabac_array
 
 ci-second:
 	nice -n 10 $(MAKE) --no-print-directory -j3 --output-sync=line \
-	    ci-flow-lane check-function-row_encoder check-function-stream_writer bench-c
+	    ci-flow-lane check-function-row_encoder check-function-stream_writer bench-d
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-early
@@ -62,6 +62,23 @@ bench-c: c-source
 	cd build/c/src && $(PYTHON) -m pytest -q tests/test_model.py
 	signoff run signoff/row_encoder_c.toml --only bench -j $(THREADS) --out build/signoff/row_encoder_c.bench
 
+# Patched copy of the project for the D stepping, under build/d/src
+d-source:
+	eco/make_copy.sh d build/d/src
+
+# Model, bench and the directed register cases of the D stepping
+bench-d: d-source c-source
+	@echo "== D stepping: model, bench and register cases on the patched copy"
+	cd build/d/src && $(PYTHON) -m pytest -q tests/test_model.py
+	signoff run signoff/cabac_array_d.toml --only bench -j $(THREADS) --out build/signoff/cabac_array_d.bench
+	tests/eco/d_cases.sh
+
+# Sign-off function checks of the top at the D stepping
+check-function-d: d-source
+	@echo "== cabac_array D stepping: design, bench, mutants, coverage"
+	signoff run signoff/cabac_array_d.toml --only design,bench,mutants,coverage -j $(THREADS) \
+	    --out build/signoff/cabac_array_d.function
+
 # Sign-off function checks of every level at the C stepping
 .PHONY: $(addprefix check-function-c-,$(LEVELS))
 check-function-c: $(addprefix check-function-c-,$(LEVELS))
@@ -84,6 +101,11 @@ layout-b:
 # C stepping of every level, by ECO on the routed B databases
 layout-c:
 	$(MAKE) -f flow/Makefile layout-c THREADS=$(THREADS)
+
+# D stepping of the top, on the routed C top, and its build from spare
+# cells alone
+layout-d:
+	$(MAKE) -f flow/Makefile layout-d THREADS=$(THREADS)
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping
 handoff:
@@ -131,6 +153,7 @@ signoff: designs
 	  echo "== four-state reset, $$stepping stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping $$stepping || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-c THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-d THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # The C stepping's part of the sign-off
@@ -168,15 +191,59 @@ signoff-c: designs c-source
 	echo "== four-state reset, c stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping c || status=1; \
 	exit $$status
 
-# Own checks seen to fail on bad inputs: targets, equivalence, and the C
-# stepping's cases on the RTL that passes them
-check-selftest: c-source
+# The D stepping's part of the sign-off
+# The D top is built on the routed C top. Its build from spare cells alone
+# runs too, and its transition misses are reported, not judged. The C
+# netlist must differ from the D RTL's netlist, which shows that the
+# equivalence check sees the function change.
+signoff-d: designs d-source c-source
+	$(MAKE) layout-d THREADS=$(THREADS)
+	@status=0; \
+	echo "== bump sources of the top, D stepping"; \
+	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/d/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
+	echo "== sign-off cabac_array_d"; \
+	signoff run signoff/cabac_array_d.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cabac_array_d || status=1; \
+	echo "== flat timing, d stepping"; STEPPING=d flow/flat_timing.sh || status=1; \
+	$(PYTHON) flow/targets.py --level cabac_array --eco-def build/cabac_array/b/6_final.def \
+	    --c-def build/cabac_array/c/6_final.def --d-def build/cabac_array/d/6_final.def \
+	    --d-spares-def build/cabac_array/d/spares/6_final.def --out build/targets_d || status=1; \
+	echo "== wiring changed by layer, C to D"; \
+	$(PYTHON) flow/layer_changes.py --start build/cabac_array/c/6_final.def --final build/cabac_array/d/6_final.def \
+	    --report build/cabac_array/d/reports/layers.txt > /dev/null && grep -v "^#" build/cabac_array/d/reports/layers.txt || status=1; \
+	echo "== equivalence of cabac_array, D against the D RTL's netlist"; \
+	tools/equiv_eco.sh cabac_array --from c --to d --reference build/cabac_array/d/1_synth.v || status=1; \
+	echo "== equivalence of cabac_array, C against the D RTL's netlist, which must fail"; \
+	tools/equiv_eco.sh cabac_array --from c --to c --reference build/cabac_array/d/1_synth.v \
+	    --work build/cabac_array/d/equiv_c_against_d; found=$$?; \
+	if [ $$found -eq 1 ]; then \
+	  echo "equivalence: PASS the C netlist differs from the D RTL's netlist, as it must"; \
+	else \
+	  echo "equivalence: FAIL the check of the C netlist against the D RTL's netlist gave exit $$found, not a difference"; status=1; \
+	fi; \
+	echo "== D stepping's register cases, on the D and C RTL"; tests/eco/d_cases.sh || status=1; \
+	echo "== scan shift, d stepping"; $(PYTHON) tests/dft/scan_shift.py --level all --stepping d || status=1; \
+	echo "== four-state reset, d stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping d || status=1; \
+	exit $$status
+
+# Own checks seen to fail on bad inputs: targets, equivalence, the C
+# stepping's cases on the RTL that passes them, and the D stepping's
+# register cases on a D RTL with a planted fault
+check-selftest: c-source d-source
 	tests/targets/run_bad_inputs.sh
 	tests/equiv/run_bad_input.sh
 	@if tests/eco/release_rtl.sh --keep-copy-rtl; then \
 	  echo "check-selftest: FAIL the release-RTL check passed on the C RTL"; exit 1; \
 	else \
 	  echo "check-selftest: PASS the release-RTL check fails on the C RTL, as it must"; \
+	fi
+	@rm -rf build/d/bad_copy && cp -r build/d/src build/d/bad_copy && \
+	  sed -i "s/REVISION_VALUE = 32'd3;/REVISION_VALUE = 32'd2;/" build/d/bad_copy/rtl/top/cfg_regs.sv && \
+	  grep -q "REVISION_VALUE = 32'd2;" build/d/bad_copy/rtl/top/cfg_regs.sv || \
+	  { echo "check-selftest: FAIL the bad copy's revision could not be planted"; exit 1; }
+	@if COPY_D=build/d/bad_copy WORK=build/d/d_cases_bad tests/eco/d_cases.sh; then \
+	  echo "check-selftest: FAIL the register cases passed on a D RTL whose revision reads 2"; exit 1; \
+	else \
+	  echo "check-selftest: PASS the register cases fail on a D RTL whose revision reads 2, as they must"; \
 	fi
 
 # Constraints of every level before routing: the placed row encoder, the
