@@ -611,12 +611,13 @@ picture-d-cabac_array: $(D_DIR)/reports/closeup.png $(D_DIR)/spares/reports/clos
 
 $(D_DIR)/reports/closeup.png: $(D_DIR)/6_final.def $(BUILD)/cabac_array/c/6_final.def $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
 	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/6_final.def \
-	    --report $(D_DIR)/reports/layers.txt --marks $(D_DIR)/reports/marks.txt > /dev/null
+	    --report $(D_DIR)/reports/layers.txt --marks $(D_DIR)/reports/marks.txt --lengths $(D_DIR)/reports/lengths.txt > /dev/null
 	$(CLOSEUP) --def $(D_DIR)/6_final.def --marks $(D_DIR)/reports/marks.txt --out $@
 
 $(D_DIR)/spares/reports/closeup.png: $(D_DIR)/spares/reports/eco.txt $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
 	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/spares/6_final.def \
-	    --report $(D_DIR)/spares/reports/layers.txt --marks $(D_DIR)/spares/reports/marks.txt > /dev/null
+	    --report $(D_DIR)/spares/reports/layers.txt --marks $(D_DIR)/spares/reports/marks.txt \
+	    --lengths $(D_DIR)/spares/reports/lengths.txt > /dev/null
 	$(CLOSEUP) --def $(D_DIR)/spares/6_final.def --marks $(D_DIR)/spares/reports/marks.txt --out $@
 
 # Views of the D top, for hand-off; the C partitions' views serve it
