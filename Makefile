@@ -212,6 +212,9 @@ signoff-d: designs d-source c-source
 	    --report build/cabac_array/d/reports/layers.txt > /dev/null && grep -v "^#" build/cabac_array/d/reports/layers.txt || status=1; \
 	echo "== equivalence of cabac_array, D against the D RTL's netlist"; \
 	tools/equiv_eco.sh cabac_array --from c --to d --reference build/cabac_array/d/1_synth.v || status=1; \
+	echo "== equivalence of the build from spares against the D RTL's netlist"; \
+	tools/equiv_eco.sh cabac_array --from c --to d --reference build/cabac_array/d/1_synth.v \
+	    --b-database build/cabac_array/d/spares/6_final.odb --work build/cabac_array/d/spares/equiv || status=1; \
 	echo "== equivalence of cabac_array, C against the D RTL's netlist, which must fail"; \
 	tools/equiv_eco.sh cabac_array --from c --to c --reference build/cabac_array/d/1_synth.v \
 	    --work build/cabac_array/d/equiv_c_against_d; found=$$?; \

@@ -362,13 +362,14 @@ patch was written.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 38 9 28 18
+   :widths: 7 34 8 25 17 9
 
    * - Finding
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R-D1
      - A D part answers a read of 0x30 with an error in four cases (a
        second request in flight, a core reset, the ring cycles after a core

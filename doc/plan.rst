@@ -1254,11 +1254,35 @@ is added, removed, moved or resized:
    index, as the region queries of "ClipGraphExtract" (Implementation
    Details) do with an R-tree. A gate that no free spare of its type within
    reach can take is a miss, which the run record lists by type.
-4. ``flow/eco_d.tcl`` takes the chosen spares' inputs off their tie nets,
-   connects them, moves each changed register's D pin to its new net,
-   destroys the wires of the nets whose pins changed and reroutes only
-   those. Transition and hold are met by routing or with spare buffers,
-   never with a new cell.
+4. ``flow/eco_d_spares.tcl`` takes the chosen spares' inputs off their
+   tie nets, connects them, moves each changed register's D pin to its new
+   net, destroys the wires of the nets whose pins changed and reroutes only
+   those, on M2 to M5. Transition and hold are met by routing or with spare
+   buffers, never with a new cell: a patch net that runs more than 20 um
+   from its driver gets a free spare buffer (or an XOR2 or AO22 spare wired
+   as one) beside the driver. The script stops if any cell is added,
+   removed, moved or resized.
+
+Why these choices:
+
+* The change keeps the present next-state nets as inputs, so no existing
+  gate is left dead and none is rewired, and the patch is small (25 gates
+  after synthesis onto the spare types).
+* The patch's inputs are bound to existing nets by their function under
+  random and directed simulation, not by name, because synthesis renames
+  nets from one run to the next.
+* Synthesis sees only the spare cell types, so every gate has a spare of
+  its type. A spare of another type stands in where it saves at least the
+  wire it costs: a NAND2 or NOR2 with its inputs tied together for an
+  inverter, a 22-gate for a 21-gate, an XOR2 or AO22 for a buffer. A
+  stand-in is charged 5 um of wire in the assignment, so it is taken only
+  where it saves more.
+* Gates are assigned all at once by a least-cost assignment on the wire
+  to what each joins, within a reach of 40 um, and solved again as the
+  gates' places settle, so that no gate takes a spare that another needs
+  more.
+* Rerouting stays on M2 to M5, so that the grid on M6 to M9 is not touched
+  and the wiring of the other nets moves as little as possible.
 
 The D sign-off configuration (``signoff/cabac_array_d.toml``) reads the B
 constraints, names the D database, the D RTL and the D netlist, and takes
@@ -1272,6 +1296,32 @@ If the spares within reach cannot build the change, the run record gives
 the cells needed by type against the spares free within reach, the change
 is built as a functional ECO the way the C stepping's was, and the miss is
 listed as pending. Cells are never added to a metal-only database.
+
+Result
+~~~~~~
+
+The spares could not build the change within the transition limit (run
+``d_stepping``). The build from spares took 37 spare cells of clusters 11,
+15 and 16 (25 gates and 12 as buffers), routed with no violation, left
+every cell in place and setup and hold as at C, but left 18 pins over the
+90 ps limit, the worst at 145.8 ps: the x1 spares drive up to 52 um of
+wire, because the counters sit in the channel between the partitions and
+only clusters 15 and 16 lie near them. Within 20 um, the length beyond
+which the script buffers a patch net, 5 of the 25 gates find no free
+spare (AOI21: 2 needed, 1 free; NAND2: 6 needed, 4 free; NOR2: 3 needed,
+2 free; OAI21: 4 needed, 2 free). The D database is therefore built by
+``flow/eco_d.tcl`` as a functional ECO of the routed C top, as the C
+stepping's row encoder was: the function patch copies the eight changed
+registers' cones (40 cells), transition repair buffers them, and the
+cells that the patch leaves dead are removed. The miss is listed in
+``signoff/pending`` under ``cabac_array_d:frozen:base_layers``, and the
+metal-only build still runs in ``make layout-d`` for the record.
+
+Two details that the review asked for (findings R-D4 and R-D9): at the C
+stepping a read of 0x30 loads 0 into the crossing's read holding register
+and sets its error flag, so only bits 0 and 1 and the flag change; and bit
+k of RECORD_ERRORS takes ``clear & event_count[k]``, the registered count
+of the cycle's record error pulses, for k = 0 to 2.
 
 RTL freeze
 ----------
