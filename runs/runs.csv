@@ -64,3 +64,6 @@ release_1_1,cabac_array,B,signoff,101.9,0.0,8.8,,0,2228.0,15921,6.3,,50.7,,relea
 release_1_1,row_encoder,C,signoff,68.7,0.0,3.6,,0,4061.3,27594,53.5,,66.5,,release.rst
 release_1_1,stream_writer,C,signoff,55.5,0.0,5.7,,0,3156.4,21970,52.3,,77.3,,release.rst
 release_1_1,cabac_array,C,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,release.rst
+d_stepping_spares,cabac_array,D,final,91.7,0.0,9.2,,,2273.6,16405,6.3,,,,d_stepping.rst
+d_stepping,cabac_array,D,final,91.7,0.0,10.4,,,2278.6,16470,6.3,,,,d_stepping.rst
+d_stepping,cabac_array,D,signoff,101.9,0.0,10.3,,0,2278.6,16470,6.3,,50.7,,d_stepping.rst

@@ -137,6 +137,39 @@ checkout's build at commit `aa26760`.
 | Scan shift and four-state reset (tests/dft) | pass | PASS | PASS | PASS |
 | Static IR drop | as A | 0.47% | 0.33% | 1.75% |
 
+### D stepping
+
+The D stepping changes the top's own logic alone: a clearing write to
+WRITE_ERRORS, ORDER_ERRORS or RECORD_ERRORS keeps the events of its own
+cycle, and a read-only REVISION register at 0x30 reads 3 (plan, section
+"D stepping"; run [d_stepping](runs/d_stepping.rst)). The partitions stay
+at C, and their C views serve the D top. The RTL, model and bench changes
+are patches in `eco/d_stepping/`, applied after the C patches to a copy
+under `build/d/src`. The change was first built from the C top's spare
+cells alone, with no cell added, removed, moved or resized; that build
+left 18 pins over the 90 ps transition limit, so the D database is a
+functional ECO of the routed C top, and the D configuration stays open
+on `frozen` `base_layers` (`signoff/pending`). Figures from the working
+checkout's build at commit `0f7103b`.
+
+| Target | Specification | cabac_array |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: `frozen` `base_layers`, 756 changes (pending); 29 checks pass |
+| Setup slack, worst mode and corner | >= 0 | +101.9 ps |
+| Hold slack, SS and FF, 10 ps uncertainty | >= 0 | +30.3 ps, +10.3 ps |
+| Flat timing (flow/flat_timing.sh, STEPPING=d) | >= 0 | setup +55.2 ps, hold +4.5 ps (FF) |
+| Register cases (tests/eco/d_cases.sh) | fail on C, pass on D | C fails 30 of 48, all 19 new ones; D PASS |
+| Build from spares alone (flow/spare_patch.py, flow/eco_d_spares.tcl) | no cell changed; limits met | 37 spares, 0 cells changed, 0 router violations; 18 pins over 90 ps, worst 145.8 ps: missed |
+| Cells added, resized, moved, removed in the D database (sign-off `frozen`) | metal only | 86, 9, 3, 21 |
+| Layers with changed wiring (flow/layer_changes.py) | V7 to M9 kept | M1 to M7; V7, M8, V8, M9 unchanged (`layers` passes) |
+| Hold buffers, D netlist (flow/targets.py) | < 8% of cell area | 3.66% |
+| Spares used (flow/targets.py) | recorded | 0 of 374 in the D database; 37 in the build from spares |
+| Equivalence (tools/equiv_eco.sh) | proved | D = D RTL's netlist; C against it fails; build from spares = D RTL's netlist |
+| Coverage, lines and branches (patched copy) | >= 90% | 99.6%, 99.3% |
+| Mutants caught, all and control (patched copy) | >= 85% and 70% | 96.7%, 90% |
+| Scan shift and four-state reset (tests/dft) | pass | PASS |
+| Static IR drop | as A | 1.75% |
+
 `BYPASS_BINS` is 3: the row encoder synthesized to 22,818 cells at 3 and
 23,209 at 4 (run `bypass_bins` in the plan's open points), and 3 is the
 nearer to the estimate.
@@ -193,8 +226,31 @@ Closed:
   signs off all three steppings, and CI also runs the model tests and the
   bench on the patched copy.
 
+- The D stepping's function: a clearing write keeps its cycle's error
+  events, and REVISION at 0x30 reads 3. The 48 register cases pass on the
+  D RTL and fail on the C RTL (30 cases, all 19 new ones), the top bench
+  passes on the D copy, an independent review's nine findings (R-D1 to
+  R-D9) are in the design review, and the integration notes say how
+  software tells D from earlier steppings. The top's D database is built
+  by script from its routed C database, proved equal to the D RTL's
+  netlist, and signed off with its own configuration, which is open only
+  on the item below (run [d_stepping](runs/d_stepping.rst)).
+
 Open:
 
+- The D stepping is not metal-only. Built from the C top's spare cells
+  alone, the change used 37 spares and changed no cell, but left 18 pins
+  over the 90 ps transition limit (worst 145.8 ps): the spares near the
+  counters are too few and too weak for the 50 um they must drive, and
+  within 20 um 5 of its 25 gates find no free spare. The D database is
+  therefore a functional ECO (86 cells added, 9 resized, 3 moved, 21
+  removed), and `cabac_array_d` stays SIGNOFF OPEN on `frozen`
+  `base_layers` (`signoff/pending`). V7 to M9 are unchanged.
+- Review finding R-D2 (a read just after a core reset ends may get data
+  or an error) is stated in the interface and not tested.
+- The top bench's check of a clear during an error burst uses order-free
+  bounds and passes on the C RTL too; only the register cases see C's lost
+  event.
 - Release 1.0 (A and B) still binarizes a coefficient level above about
   32,800 wrongly; only the C stepping fixes it.
 - The row encoder's C setup slack is 13 ps lower than at B (+68.7 ps
@@ -202,8 +258,8 @@ Open:
 - The row encoder's B and C hold slack is the thinnest figure of the release,
   +3.6 ps at sign-off.
 - The top's spare cells take 2.04% of its cell area, read against "about
-  1 to 2%"; the partitions' take 1.24% and 1.60%. The spares have not
-  yet served a metal-only fix, so their routability for one is untried.
+  1 to 2%"; the partitions' take 1.24% and 1.60%. Their first use, the D
+  change, showed them too sparse near the top's register block (above).
 - The vertical spine is 42 um wide south of the hub, against about 25 um
   in the requirements (review case R3-6).
 - Spacing across the boundary between encoder 1 and the keep-out (0.22 um
@@ -244,6 +300,7 @@ command is `make test`, which `.ci/run` calls after installing pytest.
 | `make views` | Writes the partitions' LEF and Liberty views |
 | `make layout-b THREADS=8` | Builds the B stepping of every level by ECO on the routed A databases |
 | `make layout-c THREADS=8` | Builds the C stepping of every level by ECO on the routed B databases, with the patched copy in `build/c/src` |
+| `make layout-d THREADS=8` | Builds the top's D stepping on the routed C top, from spare cells alone and as the functional ECO that is the D database, with the patched copy in `build/d/src` |
 | `make handoff THREADS=8` | Writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping into `build/handoff/` |
 | `make signoff THREADS=8` | Rebuilds every level at every stepping and runs the sign-off and the project's own checks (`RELEASE=1` adds the release bars) |
 
