@@ -350,9 +350,10 @@ the reviewer's, with the response and the run that covers each.
 Review of the D stepping
 ------------------------
 
-Before the D patch was written, one reviewer who had no part in it read
-the requirements, the interface as it would read at the D stepping and the
-plan's D stepping section, and no RTL, bench or script. The cases worked
+Before the D patch was written, an independent review, with no part in
+the patch, read the requirements, the interface as it would read at the D
+stepping and the plan's D stepping section, and no RTL, bench or script.
+It reported only faults shown by a failing case. The cases worked
 were a clear in every cycle position of a burst of events for each counter
 with 0 to 4 events in the commit cycle, a clear of a saturated counter, a
 write to HANDOFF_MAX against a new maximum, commits at and around a core
