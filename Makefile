@@ -8,7 +8,7 @@ THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff \
-    c-source layout-c check-function-c bench-c signoff-c d-source layout-d check-function-d bench-d signoff-d
+    c-source layout-c check-function-c bench-c signoff-c d-source layout-d check-function-d bench-d signoff-d unit unit-top
 
 all: test
 
@@ -152,8 +152,25 @@ signoff: designs
 	  echo "== scan shift, $$stepping stepping"; $(PYTHON) tests/dft/scan_shift.py --level all --stepping $$stepping || status=1; \
 	  echo "== four-state reset, $$stepping stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping $$stepping || status=1; \
 	done; \
+	echo "== unit benches"; $(MAKE) --no-print-directory unit || status=1; \
 	$(MAKE) --no-print-directory signoff-c THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-d THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# Unit benches of the blocks, in both simulators, on the RTL of the A and B
+# steppings, and the top's unit bench
+UNIT_BENCHES := re_se_fifo re_front re_back row_encoder bypass_records stream_writer
+unit: unit-top
+	@status=0; \
+	for bench in $(UNIT_BENCHES); do echo "== unit bench $$bench"; tb/unit/run_$$bench.sh || status=1; done; \
+	exit $$status
+
+# The top's unit bench, with stand-ins for the partitions, in both simulators:
+# on the top RTL of the A to C steppings, which is one RTL, and on the D copy
+unit-top: d-source
+	@status=0; \
+	echo "== top unit bench, A to C steppings"; tb/unit/run_top.sh || status=1; \
+	echo "== top unit bench, D stepping"; build/d/src/tb/unit/run_top.sh || status=1; \
 	exit $$status
 
 # The C stepping's part of the sign-off
@@ -230,7 +247,8 @@ signoff-d: designs d-source c-source
 
 # Own checks seen to fail on bad inputs: targets, equivalence, the C
 # stepping's cases on the RTL that passes them, and the D stepping's
-# register cases on a D RTL with a planted fault
+# register cases on a D RTL with a planted fault, and the top unit bench on a
+# D RTL whose ring node takes requests while the core is in reset
 check-selftest: c-source d-source
 	tests/targets/run_bad_inputs.sh
 	tests/equiv/run_bad_input.sh
@@ -247,6 +265,17 @@ check-selftest: c-source d-source
 	  echo "check-selftest: FAIL the register cases passed on a D RTL whose revision reads 2"; exit 1; \
 	else \
 	  echo "check-selftest: PASS the register cases fail on a D RTL whose revision reads 2, as they must"; \
+	fi
+	@rm -rf build/d/unit_bad && cp -r build/d/src build/d/unit_bad && \
+	  sed -i "s/assign core_in_reset = core_reset_sync;/assign core_in_reset = 1'b0;/" build/d/unit_bad/rtl/top/ring_crossing.sv && \
+	  grep -q "assign core_in_reset = 1'b0;" build/d/unit_bad/rtl/top/ring_crossing.sv || \
+	  { echo "check-selftest: FAIL the unit bench's fault could not be planted"; exit 1; }
+	@if build/d/unit_bad/tb/unit/run_top.sh > build/d/unit_bad.log 2>&1; then \
+	  echo "check-selftest: FAIL the top unit bench passed on a D RTL that takes requests during a core reset"; exit 1; \
+	elif grep -q "FAIL.*the reads did not meet both sides of the end of the core reset" build/d/unit_bad/build/top/sim.log; then \
+	  echo "check-selftest: PASS the top unit bench fails on a D RTL that takes requests during a core reset, as it must"; \
+	else \
+	  echo "check-selftest: FAIL the top unit bench failed on the planted fault, but not in its reads around a core reset"; exit 1; \
 	fi
 
 # Constraints of every level before routing: the placed row encoder, the

@@ -391,9 +391,19 @@ patch was written.
      - The interface lists the ring cycles around the end of a core reset
        among the cases in which any read can get an error. No register
        changes, so this is a statement of existing behaviour.
-     - The interface text only. The ``core_reset`` and ``reset_min`` runs
-       access registers after a reset but do not aim at this window.
-     - Not tested
+     - Top unit bench, test "reads around the end of a core reset"
+       (``make unit-top``): 64 reads, the release in each of the eight
+       core-clock phases of a ring cycle and the read 0 to 7 ring cycles
+       after it, each answered once with its register's data or a read
+       error, with REVISION among them on the D copy. Writes hit by a core
+       reset at 48 offsets are the same bench's test "core reset in
+       mid-access". The sign-off bench's ``core_reset`` and ``reset_min``
+       runs do not aim at this window.
+     - Passes on the A to C RTL and on the D copy: 60 reads with data and 4
+       with an error, all at 0 ring cycles after the release. Fails, as it
+       must, on a planted fault that lets the ring node take requests during
+       a core reset (``make check-selftest``). Added after release 1.2's
+       commit, so not part of that run
    * - R-D3
      - The interface counted only skipped records in the clear cycle, while
        its register table and the C stepping count a limited level too.

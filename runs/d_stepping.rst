@@ -261,5 +261,39 @@ What failed or went unchecked
   router's check and the equivalence checker judged it.
 * The top bench cannot see C's lost event at its ports; the register
   cases at the register block's ports do.
-* Review finding R-D2 (a read just after a core reset ends) is stated in
-  the interface and not tested.
+* Review finding R-D2 (a read just after a core reset ends) was stated in
+  the interface and not tested in this run. It is tested since, by the top
+  unit bench (below), after release 1.2's commit.
+
+Reads around the end of a core reset
+------------------------------------
+
+The top unit bench (``tb/unit/top_tb.sv``, partitions as stand-ins) gained
+the test "reads around the end of a core reset" after release 1.2's
+commit; the D copy's version (``eco/d_stepping/3_unit_bench.patch``) also
+reads REVISION in it and expects the D rules in the bench's register and
+counter tests. ``make unit`` in the working checkout, both simulators:
+
+================================================== =========================
+Run                                                Result
+================================================== =========================
+Top unit bench, A to C RTL                         PASS: 60 reads with data,
+                                                   4 with a read error, the
+                                                   errors all 0 ring cycles
+                                                   after the release
+Top unit bench, D copy                             PASS, the same counts
+Planted fault: the ring node takes requests while  FAIL, as it must: all 64
+the core is in reset (``make check-selftest``)     reads get data, so the
+                                                   sweep no longer meets
+                                                   the window
+================================================== =========================
+
+Two more faults were planted by hand in the ring crossing, once each, and
+neither the unit bench nor this test fails on them: the crossing armed at
+reset (``armed`` reset to 1), and its acknowledge left out of the core
+reset. Each guards against a request that is still high when the core
+leaves reset; whether the minimum reset length makes them unreachable was
+not analysed. Before this change the top and stream writer unit benches
+were run by no make target, and their lint failed on the scan inputs that
+the layout flow stitches (now waived in the lint configuration by name).
+

@@ -8,7 +8,7 @@ mkdir -p "$build"
 status=0
 
 echo "lint: verilator -Wall"
-if verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl/common \
+if verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl/common tb/unit/stream_writer_lint.vlt \
     $(grep -v '^tb/' tb/unit/stream_writer_tb.f) --top-module stream_writer > "$build/lint.log" 2>&1; then
   echo "lint: clean"
 else

@@ -871,6 +871,51 @@ module top_tb;
     add_raster(70, 73, 2);
     run_stream("after drain", 4, 0);
 
+    // Reads that start in the ring cycles after a core reset ends get their
+    // register's data or a read error, one response each. The release falls
+    // in each of the eight core-clock phases of a ring cycle, and the read
+    // starts 0 to 7 ring cycles after it. ID and AXI_CTRL (0xF after reset)
+    // alternate, so that a response left over from an earlier read shows.
+    $display("TEST reads around the end of a core reset");
+    begin
+      int data_count;
+      int error_count;
+      int latest_error;
+      data_count = 0;
+      error_count = 0;
+      latest_error = -1;
+      for (int offset = 0; offset < 64; offset++) begin
+        logic [7:0] addr;
+        logic [31:0] expected;
+        addr = offset % 2 == 0 ? ID : AXI_CTRL;
+        expected = offset % 2 == 0 ? 32'h43414241 : 32'hF;
+        @(posedge ring_clk);
+        #0.1;
+        core_rst_n = 1'b0;
+        ring_cycles(5);
+        #(1.25 * (offset % 8));
+        core_rst_n = 1'b1;
+        ring_cycles(offset / 8);
+        ring_access(OP_READ, addr, 32'h0, response);
+        if (response[47:44] == OP_READ_RESPONSE) begin
+          data_count++;
+          check(response[31:0] == expected, $sformatf("read of %h %0d ring cycles after a core reset gives %h, expected %h",
+                                                      addr, offset / 8, response[31:0], expected));
+        end else begin
+          error_count++;
+          latest_error = offset / 8;
+          check(response[47:44] == OP_READ_ERROR, $sformatf("read of %h after a core reset answered with opcode %h", addr, response[47:44]));
+        end
+        ring_cycles(8);
+        check(responses.size() == 0, "a second response to a read after a core reset");
+        responses.delete();
+      end
+      check(data_count > 0 && error_count > 0, "the reads did not meet both sides of the end of the core reset");
+      $display("reads after a core reset: %0d with data, %0d with an error, the latest error %0d ring cycles after the release",
+               data_count, error_count, latest_error);
+      ring_check_read(ID, 32'h43414241);
+    end
+
     // Core and ring reset together, then traffic at once
     $display("TEST both resets");
     fork
