@@ -158,11 +158,15 @@ signoff: designs
 	exit $$status
 
 # Unit benches of the blocks, in both simulators, on the RTL of the A and B
-# steppings, and the top's unit bench
-UNIT_BENCHES := re_se_fifo re_front re_back row_encoder bypass_records stream_writer
-unit: unit-top
+# steppings, the row encoder's also on the C copy, and the top's unit bench
+ROW_ENCODER_BENCHES := re_se_fifo re_front re_back row_encoder bypass_records
+UNIT_BENCHES := $(ROW_ENCODER_BENCHES) stream_writer
+unit: unit-top c-source
 	@status=0; \
 	for bench in $(UNIT_BENCHES); do echo "== unit bench $$bench"; tb/unit/run_$$bench.sh || status=1; done; \
+	for bench in $(ROW_ENCODER_BENCHES); do \
+	  echo "== unit bench $$bench, C stepping"; build/c/src/tb/unit/run_$$bench.sh || status=1; \
+	done; \
 	exit $$status
 
 # The top's unit bench, with stand-ins for the partitions, in both simulators:

@@ -92,6 +92,7 @@ All at once, one priority, new bench   2cfb28a 20 min 1 s  4,582   shared
 CI as committed                        5248194 19 min 15 s 4,556   alone
 CI with the C stepping's bench         aa26760 15 min 32 s         unknown
 CI with the C stepping's bench         9d101ae 19 min 49 s 4,657   alone
+CI with the D stepping's bench         9d00730 12 min 17 s         beside
 ====================================== ======= =========== ======= ======
 
 In the committed run, the top's function checks ended at 13 min 52 s,
@@ -124,3 +125,21 @@ cores 0 to 3, and passed in 19 min 49 s (1,189 s) with 4,657 s of CPU
 its cause was not found. The margin under 20 minutes is 11 s on this
 machine, and the longest jobs are again the row encoder's and stream
 writer's mutants (1,143 s and 1,120 s of their sign-off runs).
+
+D stepping's bench in CI
+------------------------
+
+From commit ``0f7103b`` the D copy's model tests, bench sign-off and
+register cases (``make bench-d``, which also builds the C copy for the
+cases' C side) take the place of the C copy's in CI, since the D copy
+carries the C patch. A fresh clone of ``9d00730`` ran ``.ci/run`` with an
+empty HOME, pinned to cores 11 to 14, beside release 1.2's ``make
+signoff`` pinned to cores 0 to 10, and passed in 12 min 17 s (737 s); its
+CPU time was not recorded. The two partitions' mutant sign-off runs took
+706 s and 723 s, against 1,143 s and 1,120 s at ``9d101ae``, so this
+machine ran the same work about 1.6 times as fast as the one that
+measured 19 min 49 s, and the two times do not compare. On the slower
+machine the D bench adds about 26 s of CPU over the C bench (``make
+bench-c`` 103 s, ``make bench-d`` 129 s, measured there), which the 11 s
+margin would not have covered at full load.
+

@@ -292,8 +292,12 @@ Two more faults were planted by hand in the ring crossing, once each, and
 neither the unit bench nor this test fails on them: the crossing armed at
 reset (``armed`` reset to 1), and its acknowledge left out of the core
 reset. Each guards against a request that is still high when the core
-leaves reset; whether the minimum reset length makes them unreachable was
-not analysed. Before this change the top and stream writer unit benches
-were run by no make target, and their lint failed on the scan inputs that
-the layout flow stitches (now waived in the lint configuration by name).
+leaves reset, the same guard as the top's surviving mutant #6, which has
+no legal test because the ring withdraws its request within 31 ns of a
+legal reset; for these two that reasoning was not worked through again. Before this change no make target ran the unit benches under
+``tb/unit``, and the top's and the stream writer's lint failed on the scan
+inputs that the layout flow stitches (now waived in the lint configuration
+by name). ``make unit``, which ``make signoff`` now runs, passed every
+unit bench in the working checkout at commit ``3d063e5`` with the row
+encoder's benches also on the C copy (1 min 39 s on four cores).
 

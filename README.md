@@ -296,7 +296,7 @@ command is `make test`, which `.ci/run` calls after installing pytest.
 | `make cases` | Regenerates the testbench cases in `tests/cases/` from the reference model |
 | `make designs` | Regenerates the sign-off design descriptions and `tb/rtl.f` |
 | `make bench` | Runs every testbench run on the RTL in both simulators |
-| `make unit` | Runs the unit benches of the blocks in both simulators on the A and B RTL, and the top's unit bench also on the D copy (`make unit-top` for the top's alone); `make signoff` runs it |
+| `make unit` | Runs the unit benches of the blocks in both simulators on the A and B RTL, the row encoder's also on the C copy and the top's also on the D copy (`make unit-top` for the top's alone); `make signoff` runs it |
 | `make layout THREADS=8` | Builds every level from RTL to GDS under `build/`; a stage is redone when the thread count changes, and the recorded layouts use 8 |
 | `make views` | Writes the partitions' LEF and Liberty views |
 | `make layout-b THREADS=8` | Builds the B stepping of every level by ECO on the routed A databases |
