@@ -298,6 +298,6 @@ legal reset; for these two that reasoning was not worked through again. Before t
 ``tb/unit``, and the top's and the stream writer's lint failed on the scan
 inputs that the layout flow stitches (now waived in the lint configuration
 by name). ``make unit``, which ``make signoff`` now runs, passed every
-unit bench in the working checkout at commit ``3d063e5`` with the row
+unit bench in the working checkout at commit ``5fcfd63``, with the row
 encoder's benches also on the C copy (1 min 39 s on four cores).
 
