@@ -235,6 +235,13 @@ Closed:
   by script from its routed C database, proved equal to the D RTL's
   netlist, and signed off with its own configuration, which is open only
   on the item below (run [d_stepping](runs/d_stepping.rst)).
+- Review finding R-D2 (a read just after a core reset ends may get data
+  or an error) is tested by the top unit bench since commit `3d063e5`:
+  64 reads over the reset's release, each answered once with its
+  register's data or an error, on the A to C RTL and on the D copy, and
+  the test fails on a planted fault. `make unit` runs every unit bench
+  under `tb/unit`, which no make target ran before, and `make signoff`
+  runs it.
 
 Open:
 
@@ -246,8 +253,6 @@ Open:
   therefore a functional ECO (86 cells added, 9 resized, 3 moved, 21
   removed), and `cabac_array_d` stays SIGNOFF OPEN on `frozen`
   `base_layers` (`signoff/pending`). V7 to M9 are unchanged.
-- Review finding R-D2 (a read just after a core reset ends may get data
-  or an error) is stated in the interface and not tested.
 - The top bench's check of a clear during an error burst uses order-free
   bounds and passes on the C RTL too; only the register cases see C's lost
   event.
@@ -267,13 +272,15 @@ Open:
   integration has not been run here (review case R3-8).
 - The equivalence reference still reports one unknown, so the proof of
   the placed row encoder takes the RTL's unknowns as free.
-- CI now also runs the model tests and the bench on the patched copy.
-  `.ci/run` from a fresh clone of commit `9d101ae`, alone on four pinned
-  cores with an empty HOME, passed in 19 min 49 s with 4,657 s of CPU, so
-  the margin under the 20-minute aim is 11 s on this machine (run
-  [ci_time](runs/ci_time.rst)). An earlier run at `aa26760` took
-  15 min 32 s, and that was not reproduced. CI does not run the B or C
-  configurations' full function checks; `make signoff` runs them.
+- CI's margin under 20 minutes depends on the machine. CI runs the D
+  copy's model tests, bench and register cases in place of the C copy's.
+  `.ci/run` from a fresh clone of commit `9d00730`, pinned to four cores
+  beside the release 1.2 run, passed in 12 min 17 s; the same work ran
+  about 1.6 times slower on the machine that measured 19 min 49 s (4,657 s
+  of CPU) at `9d101ae`, an 11 s margin that the D bench's 26 s of extra
+  CPU would not cover there (run [ci_time](runs/ci_time.rst)). CI does not
+  run the B, C or D configurations' full function checks, nor the unit
+  benches; `make signoff` runs them.
 - Two mutants of the top survive with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
   legal reset, and bit 16 of the stream writer's row register (#12), which
