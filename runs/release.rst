@@ -284,3 +284,120 @@ The own checks in the same run all pass:
 The top's C mutant run left the same survivors as the working
 checkout's C run: #6 and #12 (all), #91 and #109 (control), 28 of 30
 and 18 of 20 caught.
+
+Release 1.2: four steppings
+---------------------------
+
+``make signoff THREADS=8 RELEASE=1`` ran on a fresh clone of commit
+``43a4e96`` with an empty build folder, beside the specification's lock files
+so that the lock check applied to every configuration, and then ``make
+handoff THREADS=8`` in the same clone. Every sign-off ran with
+``--release``. The make ended after 5,944 s (99 min 4 s) with exit 2, from the D
+configuration alone: the A, B and C part as at release 1.1, then the D
+top's layout, sign-off and own checks. ``make handoff`` wrote 11 files
+for each level at A, B and C, and for the top at D (33 s).
+
+A first run of the same make on a fresh clone of commit ``9d00730``,
+which lacks only the unit benches' make target, the test of review
+finding R-D2 and documents, ended the same way after 6,193 s (103 min
+13 s), with every verdict and figure below and the same checks passed in
+each report; ``make handoff`` took 31 s there.
+
+=============== ====================== ======== ======= ====== ============================
+Configuration   Verdict                Setup    Hold    IR     Cells added/resized/moved
+=============== ====================== ======== ======= ====== ============================
+row_encoder     SIGNOFF PASS           +81.8    +8.6    0.47%
+stream_writer   SIGNOFF PASS           +55.5    +10.7   0.33%
+cabac_array     SIGNOFF PASS           +123.3   +6.4    1.75%
+row_encoder_b   SIGNOFF PASS           +81.8    +3.6    0.47%  0 / 2 / 0
+stream_writer_b SIGNOFF PASS           +55.5    +5.7    0.33%  0 / 1 / 0
+cabac_array_b   SIGNOFF PASS           +101.9   +8.8    1.75%  439 / 91 / 0
+row_encoder_c   SIGNOFF PASS           +68.7    +3.6    0.47%  621 / 14 / 3 (0.011%)
+stream_writer_c SIGNOFF PASS           +55.5    +5.7    0.33%  528 / 0 / 0
+cabac_array_c   SIGNOFF PASS           +101.9   +8.8    1.75%  484 / 0 / 0
+cabac_array_d   SIGNOFF FAIL (frozen)  +101.9   +10.3   1.75%  86 / 9 / 3, and 21 removed
+=============== ====================== ======== ======= ====== ============================
+
+Slacks are in ps: hold at 5 ps of uncertainty for A and 10 ps for B to D,
+the worst of SS and FF. Every figure equals the one recorded before for
+the same configuration (release 1.1 for A to C, run ``d_stepping`` for
+D), and each report's ``record`` check passed against
+``runs/signoff.csv``, the D report's too (18 of 18 items).
+
+``cabac_array_d`` is the remaining miss. Its one failing check is
+``frozen``, item ``base_layers``: 756 changes against the routed C top
+(the first of them decap and filler cells taken out to make room). The D
+top is a functional ECO of the routed C top, because the change built
+from spare cells alone left 18 pins over the 90 ps transition limit, the
+worst at 145.8 ps: the spares near the counters are x1 cells in clusters
+47 to 70 um apart (run ``d_stepping``). The item is listed in
+``signoff/pending``, so the working checkout's sign-off reads SIGNOFF
+OPEN; with ``--release`` a pending item fails. Every other check of the D
+configuration passed, among them ``frozen``'s ports, pins, outline,
+clock tree and the layers V7, M8, V8 and M9.
+
+Excerpt of the top's D report::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 25 s
+  PASS  equiv        6 of 6 items passed, 30 s
+  FAIL  frozen       8 of 9 items passed, 36 s
+          fail base_layers: 756 changes: FILLER_419_4035 (DECAPx6_ASAP7_75t_L gone from 218.97 114.21 MX), ... and 751 more
+  PASS  rtl          6 of 6 items passed, 44 s
+  PASS  bench        16 of 16 items passed, 96 s
+  PASS  gatesim      24 of 24 items passed, 163 s
+  PASS  lvs          7 of 7 items passed, 199 s
+  PASS  ir           2 of 2 items passed, 242 s
+  PASS  mutants      2 of 2 items passed, 642 s
+  PASS  drc          3 of 3 items passed, 658 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL cabac_array_d (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The other verdict lines are those of release 1.1, word for word::
+
+  SIGNOFF PASS row_encoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stream_writer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cabac_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS row_encoder_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stream_writer_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS cabac_array_b: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS row_encoder_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS stream_writer_c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS cabac_array_c: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own checks at D in the same run all pass:
+
+- Flat timing at D, in ps (the D top with the C partitions' netlists and
+  parasitics)::
+
+    corner mode   flat WNS  flat TNS flat hold   top WNS   top TNS  top hold  verdict
+    SS     func       55.2       0.0      20.4      99.4       0.0      31.2  PASS
+    SS     shift     382.0       0.0      20.4     382.0       0.0      31.2  PASS
+    FF     func      351.7       0.0       4.5     351.9       0.0      10.4  PASS
+    FF     shift     795.6       0.0       4.5     795.6       0.0      10.4  PASS
+
+- Target script with the D databases: hold buffers 3.66% of cell area
+  against 8%, every SRAM and partition in its C place, 0 of 374 spares
+  used in the D database, and 37 used (337 left) in the build from spares,
+  by type and cluster as in run ``d_stepping``.
+- Equivalence: the D netlist equals the D RTL's netlist (4 s), the build
+  from spares equals it too (4 s), and the C netlist against it gives
+  NOT-EQUIVALENT (8 s), as it must.
+- Register cases: the D ``cfg_regs`` passes all 48; the C ``cfg_regs``
+  fails 30, all 19 new clear and revision cases among them, and none of
+  the 18 unchanged ones.
+- Scan shift and four-state reset simulations pass at D, as at A to C.
+- The bad-input tests of the own checks pass: targets 14 of 14,
+  equivalence 2 of 2, the release-RTL check fails on the C RTL, and the
+  register cases fail on a D RTL whose REVISION reads 2.
+- The unit benches (``make unit``) pass in both simulators: every bench
+  under ``tb/unit`` on the A and B RTL, the row encoder's also on the C
+  copy, and the top's on the D copy. The top's reads around the end of a
+  core reset (review finding R-D2) gave 60 with data and 4 with an error
+  on both RTLs, and the top unit bench fails on a D RTL that takes
+  requests during a core reset, as it must.
+
+The build from spares, which the D sign-off does not judge, gave in the
+same run what run ``d_stepping`` records: 37 spares, 0 cells changed, 0
+router violations, and 5 of 25 gates without a free spare within 20 um.

@@ -67,3 +67,13 @@ release_1_1,cabac_array,C,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,relea
 d_stepping_spares,cabac_array,D,final,91.7,0.0,9.2,,,2273.6,16405,6.3,,,,d_stepping.rst
 d_stepping,cabac_array,D,final,91.7,0.0,10.4,,,2278.6,16470,6.3,,,,d_stepping.rst
 d_stepping,cabac_array,D,signoff,101.9,0.0,10.3,,0,2278.6,16470,6.3,,50.7,,d_stepping.rst
+release_1_2,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,release.rst
+release_1_2,stream_writer,A,signoff,55.5,0.0,10.7,,0,3106.7,21442,52.3,,76.9,3.3,release.rst
+release_1_2,cabac_array,A,signoff,123.3,0.0,6.4,,0,2194.0,15482,6.3,,50.6,2.6,release.rst
+release_1_2,row_encoder,B,signoff,81.8,0.0,3.6,,0,4004.6,26990,53.5,,65.9,,release.rst
+release_1_2,stream_writer,B,signoff,55.5,0.0,5.7,,0,3106.7,21442,52.3,,76.9,,release.rst
+release_1_2,cabac_array,B,signoff,101.9,0.0,8.8,,0,2228.0,15921,6.3,,50.7,,release.rst
+release_1_2,row_encoder,C,signoff,68.7,0.0,3.6,,0,4061.3,27594,53.5,,66.5,,release.rst
+release_1_2,stream_writer,C,signoff,55.5,0.0,5.7,,0,3156.4,21970,52.3,,77.3,,release.rst
+release_1_2,cabac_array,C,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,release.rst
+release_1_2,cabac_array,D,signoff,101.9,0.0,10.3,,0,2278.6,16470,6.3,,50.7,,release.rst

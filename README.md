@@ -18,18 +18,25 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 [design review](doc/design_review.rst). The RTL is frozen (see the plan's
 "RTL freeze" section).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `f3deaee`. It adds the C stepping to release 1.0's
-A and B steppings: a coefficient level above 32,768 is coded as 32,768
-and counted in RECORD_ERRORS, and every level has spare cells for
-metal-only fixes. Its figures come from one `make signoff THREADS=8
-RELEASE=1` on a fresh clone of that commit with an empty build folder,
-placed so that the sign-off's lock check applies (143 min 38 s, run record
-[release](runs/release.rst), section "Release 1.1: three steppings").
-Every level gives SIGNOFF PASS with the release bars at A, B and C, and
-the project's own checks below pass in the same run. `make handoff
-THREADS=8` then wrote the views of all three steppings.
+Release 1.2 is commit `43a4e96`. It adds the top's D stepping to release
+1.1's A, B and C: a clearing write to an error counter keeps the events
+of its own cycle, and a read-only REVISION register at 0x30 reads 3. Its
+figures come from one `make signoff THREADS=8 RELEASE=1` on a fresh clone
+of that commit with an empty build folder, placed so that the sign-off's
+lock check applies (99 min 4 s, run record [release](runs/release.rst),
+section "Release 1.2: four steppings"). `make handoff THREADS=8` then
+wrote the views of all four steppings.
+
+Nine of the ten configurations give SIGNOFF PASS with the release bars.
+`cabac_array_d` gives SIGNOFF FAIL on one item, `frozen` `base_layers`
+(756 changes against the routed C top), which `signoff/pending` lists:
+the D change could not be built from the C top's spare cells within the
+90 ps transition limit (18 pins over it, worst 145.8 ps), so the D top is
+a functional ECO and not metal-only. Every other check of the D
+configuration passes, and so do the project's own checks at every
+stepping in the same run.
 
 | Configuration | Verdict | Setup (ps) | Hold (ps) | IR drop | Cells added / resized / moved | Equivalence |
 |---|---|---|---|---|---|---|
@@ -42,27 +49,31 @@ THREADS=8` then wrote the views of all three steppings.
 | row_encoder_c | SIGNOFF PASS | +68.7 | +3.6 | 0.47% | 621 / 14 / 3 | C = patched netlist; B against it fails |
 | stream_writer_c | SIGNOFF PASS | +55.5 | +5.7 | 0.33% | 528 / 0 / 0 | C = B |
 | cabac_array_c | SIGNOFF PASS | +101.9 | +8.8 | 1.75% | 484 / 0 / 0 | C = B |
+| cabac_array_d | SIGNOFF FAIL: `frozen` `base_layers` (pending) | +101.9 | +10.3 | 1.75% | 86 / 9 / 3, 21 removed | D = D RTL's netlist; C against it fails |
 
-Hold is at 5 ps of uncertainty for A and 10 ps for B and C. Flat timing
-across the hierarchy: setup +68.8, +68.8 and +55.2 ps, hold at FF +3.9,
-+4.4 and +4.5 ps, at A, B and C. The tables below give every figure by
-stepping, and name the script of each that the sign-off does not measure.
+Hold is at 5 ps of uncertainty for A and 10 ps for B to D. Flat timing
+across the hierarchy: setup +68.8, +68.8, +55.2 and +55.2 ps, hold at FF
++3.9, +4.4, +4.5 and +4.5 ps, at A, B, C and D. The tables below give
+every figure by stepping, and name the script of each that the sign-off
+does not measure.
 
-Closed at release 1.1: the function, layout, sign-off and hand-off of
-every level at A, B and C, with the lock check applied. Open: the row
+Closed at release 1.2: the function, layout, sign-off and hand-off of
+every level at A, B and C, with the lock check applied; the top's D
+function, layout, equivalence runs and hand-off, with every sign-off check
+passing but the pending one; the D stepping's register cases and review
+findings, R-D2 among them. Open: the D top is not metal-only (above); the row
 encoder's C setup slack, 13 ps below B; the thin hold slack of the row
 encoder at B and C (+3.6 ps); the top's spare share of 2.04% against
-about 1 to 2%; the spine width (review case R3-6) and chip-level spacing
-at encoder 1's corner (R3-8); one unknown in the equivalence reference;
-two surviving top mutants with no legal test; and the margin of CI under
-20 minutes. The section "Status" below gives each item in full.
+about 1 to 2%, and the spares' reach near the register block; the spine
+width (review case R3-6) and chip-level spacing at encoder 1's corner
+(R3-8); one unknown in the equivalence reference; two surviving top
+mutants with no legal test; and CI's margin under 20 minutes on a slower
+machine. The section "Status" below gives each item in full.
 
-Release 1.0 was commit `576d4ff`, with the A and B steppings, from one
-`make signoff THREADS=8 RELEASE=1` on a fresh clone (105 min 28 s). The
-bench changed after it to shorten CI, and the same make on a fresh clone
-of commit `5248194` (91 min 20 s) gave the same figures. Release 1.1
-gives the A and B figures of release 1.0 unchanged (run record
-[release](runs/release.rst)).
+Release 1.1 was commit `f3deaee`, with A, B and C, from one `make signoff
+THREADS=8 RELEASE=1` on a fresh clone (143 min 38 s), and release 1.0 was
+commit `576d4ff`, with A and B (105 min 28 s). Release 1.2 gives their
+figures unchanged (run record [release](runs/release.rst)).
 
 ### A stepping
 
@@ -150,11 +161,12 @@ cells alone, with no cell added, removed, moved or resized; that build
 left 18 pins over the 90 ps transition limit, so the D database is a
 functional ECO of the routed C top, and the D configuration stays open
 on `frozen` `base_layers` (`signoff/pending`). Figures from the working
-checkout's build at commit `0f7103b`.
+checkout's build at commit `0f7103b`; release 1.2 (commit `43a4e96`) gave
+the same.
 
 | Target | Specification | cabac_array |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: `frozen` `base_layers`, 756 changes (pending); 29 checks pass |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN in the working checkout: `frozen` `base_layers`, 756 changes (pending); 29 checks pass. With `--release` (release 1.2): SIGNOFF FAIL on the same item alone, 30 checks pass |
 | Setup slack, worst mode and corner | >= 0 | +101.9 ps |
 | Hold slack, SS and FF, 10 ps uncertainty | >= 0 | +30.3 ps, +10.3 ps |
 | Flat timing (flow/flat_timing.sh, STEPPING=d) | >= 0 | setup +55.2 ps, hold +4.5 ps (FF) |
@@ -193,6 +205,13 @@ Closed:
 - The top's keep-out is exactly the north-east quarter of the die, and the
   top's IR drop is signed off from the bumps (run
   [keepout_quarter](runs/keepout_quarter.rst)).
+- Release 1.2 (commit `43a4e96`): one `make signoff THREADS=8 RELEASE=1`
+  of a fresh clone, with the lock check applied, gave SIGNOFF PASS for
+  all nine configurations of A, B and C and SIGNOFF FAIL for
+  `cabac_array_d` on the pending `base_layers` item alone, and every own
+  check at every stepping passed in the same run, the unit benches
+  included. `make handoff` in that clone wrote the views of all four
+  steppings, the top's alone at D (run record [release](runs/release.rst)).
 - All three steppings are signed off at release 1.1 (commit `f3deaee`):
   every level gives SIGNOFF PASS with the release bars at A, B and C,
   with the lock check applied, from one `make signoff` of an empty build
@@ -252,7 +271,8 @@ Open:
   within 20 um 5 of its 25 gates find no free spare. The D database is
   therefore a functional ECO (86 cells added, 9 resized, 3 moved, 21
   removed), and `cabac_array_d` stays SIGNOFF OPEN on `frozen`
-  `base_layers` (`signoff/pending`). V7 to M9 are unchanged.
+  `base_layers` (`signoff/pending`), and SIGNOFF FAIL with `--release` in
+  release 1.2. V7 to M9 are unchanged.
 - The top bench's check of a clear during an error burst uses order-free
   bounds and passes on the C RTL too; only the register cases see C's lost
   event.
