@@ -93,6 +93,7 @@ CI as committed                        5248194 19 min 15 s 4,556   alone
 CI with the C stepping's bench         aa26760 15 min 32 s         unknown
 CI with the C stepping's bench         9d101ae 19 min 49 s 4,657   alone
 CI with the D stepping's bench         9d00730 12 min 17 s         beside
+CI with the D stepping's bench         b698ed1 11 min 14 s 2,624   alone
 ====================================== ======= =========== ======= ======
 
 In the committed run, the top's function checks ended at 13 min 52 s,
@@ -142,4 +143,12 @@ measured 19 min 49 s, and the two times do not compare. On the slower
 machine the D bench adds about 26 s of CPU over the C bench (``make
 bench-c`` 103 s, ``make bench-d`` 129 s, measured there), which the 11 s
 margin would not have covered at full load.
+
+A fresh clone of ``b698ed1`` (whose CI work equals ``9d00730``'s; only
+documents and ``make signoff``'s unit benches changed) then ran ``.ci/run``
+alone on the machine, pinned to cores 11 to 14 with an empty HOME, and
+passed in 11 min 14 s (674 s) with 2,624 s of CPU (389% of four cores).
+The same CI work with the C bench took 4,657 s of CPU at ``9d101ae`` on
+the earlier machine, 1.8 times as much, so the margin under 20 minutes
+here says nothing of a machine as slow as that one.
 

@@ -295,10 +295,11 @@ Open:
 - CI's margin under 20 minutes depends on the machine. CI runs the D
   copy's model tests, bench and register cases in place of the C copy's.
   `.ci/run` from a fresh clone of commit `9d00730`, pinned to four cores
-  beside the release 1.2 run, passed in 12 min 17 s; the same work ran
-  about 1.6 times slower on the machine that measured 19 min 49 s (4,657 s
-  of CPU) at `9d101ae`, an 11 s margin that the D bench's 26 s of extra
-  CPU would not cover there (run [ci_time](runs/ci_time.rst)). CI does not
+  beside the release 1.2 run, passed in 12 min 17 s, and from one of
+  `b698ed1`, alone, in 11 min 14 s with 2,624 s of CPU. The machine that
+  measured 19 min 49 s at `9d101ae` ran the C bench's CI work 1.6 to 1.8
+  times slower (4,657 s of CPU), an 11 s margin that the D bench's 26 s
+  of extra CPU would not cover there (run [ci_time](runs/ci_time.rst)). CI does not
   run the B, C or D configurations' full function checks, nor the unit
   benches; `make signoff` runs them.
 - Two mutants of the top survive with no legal test: the ring crossing's
