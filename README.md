@@ -191,7 +191,8 @@ nearer to the estimate.
 Closed:
 
 - Specification, interface, context table, integration notes and the review
-  table, with every finding of the three reviews covered by a named run.
+  table, with every finding of the four reviews covered by a named run or
+  test.
 - Reference model, test cases, the RTL of all three levels at full size,
   and the self-checking testbench: 12 runs pass in Verilator (14.2 s
   together), including every reset run and directed cases for the mutants
