@@ -9,7 +9,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Clocks
-set core_period [expr {$mode eq "shift" ? 10000 : 1250}]
+# The functional core period is 1250 ps for the 800 MHz part. The 900 MHz
+# grade sets CORE_PERIOD_PS to 1111; the ring clock and the port budgets
+# outside the block stay as they are.
+set func_period 1250
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+}
+set core_period [expr {$mode eq "shift" ? 10000 : $func_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -117,7 +124,7 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 # Bound each asynchronous reset to one core period. Every reset port meets a
 # two-flop synchronizer in its own domain, so only the wire to the first
 # stages is timed, and they all see the reset within a cycle of each other.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n ring_rst_n}]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n ring_rst_n}]
 # Drop hold on the asynchronous resets, which only reach synchronizers.
 set_false_path -hold -from [get_ports {core_rst_n noc_rst_n ring_rst_n}]
 
@@ -126,10 +133,10 @@ set_false_path -hold -from [get_ports {core_rst_n noc_rst_n ring_rst_n}]
 # registers exchange a request and an acknowledge through two-flop
 # synchronizers, and the data beside them is held until the other side has
 # synchronized the request, which takes two core cycles at least.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Bound the core-to-ring paths alike. The acknowledge and read data are held
 # until the ring node has synchronized the acknowledge.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Drop hold from ring to core, since the clocks are asynchronous.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Drop hold from core to ring, since the clocks are asynchronous.

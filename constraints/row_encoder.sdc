@@ -9,7 +9,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Clock
-set period [expr {$mode eq "shift" ? 10000 : 1250}]
+# The functional period is 1250 ps for the 800 MHz part. The 900 MHz grade
+# sets CORE_PERIOD_PS to 1111, and its port budgets below follow the period.
+set func_period 1250
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set func_period $::env(CORE_PERIOD_PS)
+}
+set period [expr {$mode eq "shift" ? 10000 : $func_period}]
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
@@ -55,7 +61,7 @@ set core_ref [at_mean_arrival core_clk]
 # crosses one top route at most. Of the period, 40% is kept for the far
 # side's flop and wire, 20% for the top's route and 40% for this side's wire
 # and flop. Each port therefore sees 60% of the period outside (750 ps in
-# func, 6 ns in shift).
+# func at 800 MHz, 666.6 ps at 900 MHz, 6 ns in shift).
 set outside [expr {0.6 * $period}]
 
 # Put both delays on a group of ports

@@ -15,12 +15,30 @@ STAGES := synth floorplan pdn scan place stitch placed cts grt route final
 PARTITIONS := row_encoder stream_writer
 PYTHON ?= python3
 
+# A grade of the part
+# The 800 MHz part leaves these empty. A grade builds every level in a build
+# folder of its own (BUILD), from the RTL under RTL_ROOT, with the settings
+# in GRADE_SETTINGS read over the level's own, the constraints in EXTRA_SDC
+# read after the level's, and the functional core period CORE_PERIOD_PS.
+RTL_ROOT ?= $(ROOT)
+GRADE_SETTINGS ?=
+EXTRA_SDC ?=
+CORE_PERIOD_PS ?=
+export GRADE_SETTINGS
+export EXTRA_SDC_FILE := $(EXTRA_SDC)
+ifneq ($(CORE_PERIOD_PS),)
+export CORE_PERIOD_PS
+endif
+# Words and files that a grade adds to each stage's stamp
+GRADE_WORDS := $(CORE_PERIOD_PS)
+grade_files = $(if $(GRADE_SETTINGS),$(GRADE_SETTINGS)/$(1).tcl $(GRADE_SETTINGS)/spares.tcl) $(EXTRA_SDC)
+
 # Sources of each level
-COMMON_RTL := $(ROOT)/rtl/common/cabac_pkg.sv $(filter-out %/cabac_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/common/*.sv)))
-RTL_row_encoder := $(COMMON_RTL) $(sort $(wildcard $(ROOT)/rtl/row_encoder/*.sv))
-RTL_stream_writer := $(COMMON_RTL) $(sort $(wildcard $(ROOT)/rtl/stream_writer/*.sv))
-RTL_cabac_array := $(COMMON_RTL) $(sort $(wildcard $(ROOT)/rtl/top/*.sv)) \
-    $(ROOT)/rtl/row_encoder/row_encoder.sv $(ROOT)/rtl/stream_writer/stream_writer.sv
+COMMON_RTL := $(RTL_ROOT)/rtl/common/cabac_pkg.sv $(filter-out %/cabac_pkg.sv,$(sort $(wildcard $(RTL_ROOT)/rtl/common/*.sv)))
+RTL_row_encoder := $(COMMON_RTL) $(sort $(wildcard $(RTL_ROOT)/rtl/row_encoder/*.sv))
+RTL_stream_writer := $(COMMON_RTL) $(sort $(wildcard $(RTL_ROOT)/rtl/stream_writer/*.sv))
+RTL_cabac_array := $(COMMON_RTL) $(sort $(wildcard $(RTL_ROOT)/rtl/top/*.sv)) \
+    $(RTL_ROOT)/rtl/row_encoder/row_encoder.sv $(RTL_ROOT)/rtl/stream_writer/stream_writer.sv
 BLACKBOXES_cabac_array := row_encoder stream_writer
 
 # Views of the partitions, for the top
@@ -85,7 +103,7 @@ check-$(1): $(BUILD)/$(1)/3_3_placed.def
 	$(PYTHON) $(FLOW_DIR)/check_targets.py --level $(1) --def $$< --settings $(FLOW_DIR)/settings/$(1).tcl
 
 $(BUILD)/$(1)/stamps/synth: FORCE
-	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) $(BLACKBOXES_$(1)) -- $(RTL_$(1)) \
+	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) $(GRADE_WORDS) $(BLACKBOXES_$(1)) -- $(RTL_$(1)) \
 	    $(ROOT)/constraints/$(1).sdc $(SYNTH_SCRIPT) $(BLOCK_LIB_$(1))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
@@ -103,7 +121,7 @@ $(call stage_rule,$(1),pdn,2_2_pdn,2_1_floorplan.odb,pdn.tcl settings/$(1).tcl)
 $(call stage_rule,$(1),scan,2_3_scan,2_2_pdn.odb,scan.tcl)
 $(call stage_rule,$(1),place,3_1_place,2_3_scan.odb,place.tcl settings/$(1).tcl)
 $(call stage_rule,$(1),stitch,3_2_stitch,3_1_place.odb,stitch.tcl settings/$(1).tcl)
-$(call stage_rule,$(1),placed,3_3_placed,3_2_stitch.odb,placed.tcl settings/$(1).tcl)
+$(call stage_rule,$(1),placed,3_3_placed,3_2_stitch.odb,placed.tcl spares.tcl settings/spares.tcl settings/$(1).tcl)
 $(call stage_rule,$(1),cts,4_cts,3_3_placed.odb,cts.tcl corners.tcl settings/$(1).tcl $(ROOT)/constraints/$(1).sdc $(CORNER_LIBS_$(1)))
 $(call stage_rule,$(1),grt,5_1_grt,4_cts.odb,grt.tcl corners.tcl settings/$(1).tcl $(CORNER_LIBS_$(1)))
 $(call stage_rule,$(1),route,5_2_route,5_1_grt.odb,route.tcl corners.tcl settings/$(1).tcl $(CORNER_LIBS_$(1)))
@@ -147,8 +165,8 @@ endef
 # $(1) level, $(2) stage, $(3) output, $(4) input, $(5) scripts and settings
 define stage_rule
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(4) FORCE
-	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) -- $(BUILD)/$(1)/$(4) $(PNR_COMMON) \
-	    $(addprefix $(FLOW_DIR)/,$(filter-out /%,$(5))) $(filter /%,$(5))
+	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) $(GRADE_WORDS) -- $(BUILD)/$(1)/$(4) $(PNR_COMMON) \
+	    $(addprefix $(FLOW_DIR)/,$(filter-out /%,$(5))) $(filter /%,$(5)) $(call grade_files,$(1))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/$(2)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -318,6 +336,13 @@ handoff: layout layout-b layout-c layout-d $(addprefix $(BUILD)/cabac_array/,$(T
 	  done; \
 	done
 	THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh d cabac_array
+
+# Hand-off views of every level of a grade, from its own BUILD
+.PHONY: handoff-grade
+handoff-grade: layout $(addprefix $(BUILD)/cabac_array/,$(TOP_VIEWS))
+	@for level in $(LEVELS); do \
+	  THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh g900 $$level || exit 1; \
+	done
 
 $(BUILD)/cabac_array/b/stamps/eco: $(B_CORNER_LIBS_cabac_array)
 $(BUILD)/cabac_array/b/stamps/gds: $(B_BLOCK_GDS_cabac_array)
@@ -623,3 +648,37 @@ $(D_DIR)/spares/reports/closeup.png: $(D_DIR)/spares/reports/eco.txt $(FLOW_DIR)
 # Views of the D top, for hand-off; the C partitions' views serve it
 $(eval $(call top_view_rules,d/,$(C_BLOCK_LIB_cabac_array)))
 layout-d-cabac_array: layout-c-cabac_array spares-d-cabac_array
+
+# Trial of the D change on a grade's spares
+# The D change's patch, synthesized onto the D stepping's spare types, is
+# mapped onto the free spares of the grade's routed top, which already holds
+# the D function, within 20 um of what each gate joins. Its nets are then
+# estimated in a router session that writes nothing back, so the database
+# stays as routed.
+TRIAL_DIR := $(BUILD)/cabac_array/spare_trial
+TRIAL_ARGS = --start $(BUILD)/cabac_array/6_final.v --new $(BUILD)/cabac_array/1_synth.v \
+    --def $(BUILD)/cabac_array/6_final.def --lef $(SPARE_LEF) --liberty $(PATCH_LIBERTY) $(BLOCK_LIB_cabac_array) \
+    --settings $(FLOW_DIR)/settings/d_patch.json --binding $(TRIAL_DIR)/binding.json
+.PHONY: spare-trial
+spare-trial: $(TRIAL_DIR)/reports/trial.txt
+
+$(TRIAL_DIR)/reports/trial.txt: $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_array/6_final.v $(BUILD)/cabac_array/1_synth.v \
+    $(FLOW_DIR)/spare_patch.py $(FLOW_DIR)/function_patch.py $(FLOW_DIR)/d_patch.sv $(FLOW_DIR)/settings/d_patch.json \
+    $(FLOW_DIR)/spare_trial.tcl $(SPARES_SYNTH_SCRIPT)
+	@echo "== the D change on the spares of $(BUILD)"
+	@mkdir -p $(TRIAL_DIR)/logs $(TRIAL_DIR)/reports
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py bind --trial $(TRIAL_ARGS) --wrapper $(TRIAL_DIR)/d_patch_bound.sv \
+	    > $(TRIAL_DIR)/logs/bind.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/bind.log; exit 1; }
+	OUT_DIR=$(TRIAL_DIR)/synth PATCH_TOP=d_patch_bound \
+	    PATCH_FILES="$(FLOW_DIR)/d_patch.sv $(TRIAL_DIR)/d_patch_bound.sv" SPARE_CELLS="$(SPARE_CELLS)" \
+	    $(SPARES_SYNTH_RUN) > $(TRIAL_DIR)/logs/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/synth.log; exit 1; }
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(TRIAL_ARGS) --reach 20 --buffer BUFx4_ASAP7_75t_L \
+	    --patch-netlist $(TRIAL_DIR)/synth/patch.v --tcl $(TRIAL_DIR)/patch.tcl --report $(TRIAL_DIR)/reports/map.txt \
+	    > $(TRIAL_DIR)/logs/map.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/map.log; exit 1; }
+	@grep -E "^spare_patch: (the patch has|mapped|buffer|the patched)" $(TRIAL_DIR)/logs/map.log
+	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array SDC_FILE=$(ROOT)/constraints/cabac_array.sdc \
+	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(BLOCK_LIB_cabac_array)" SPARE_PATCH=$(TRIAL_DIR)/patch.tcl \
+	    TRIAL_REPORT=$(TRIAL_DIR)/reports/trial.txt \
+	    $(PNR_RUN) $(FLOW_DIR)/spare_trial.tcl > $(TRIAL_DIR)/logs/trial.log 2>&1 \
+	    || { tail -30 $(TRIAL_DIR)/logs/trial.log; exit 1; }
+	@grep "^spare_trial:" $(TRIAL_DIR)/logs/trial.log

@@ -6,6 +6,11 @@ set level $::env(LEVEL)
 set build $::env(LEVEL_BUILD)
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings/$level.tcl
+# A grade's settings, read over the level's own: GRADE_SETTINGS names the
+# folder that holds them (the 900 MHz grade's is settings/grade_900)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)/$level.tcl
+}
 
 set_thread_count $::env(THREADS)
 
@@ -50,6 +55,15 @@ proc block_views {kind} {
     return $views
 }
 
+# Read the level's constraints, and then EXTRA_SDC_FILE where it is set: the
+# 900 MHz grade adds the B stepping's limits from its first stage
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    if {[info exists ::env(EXTRA_SDC_FILE)] && $::env(EXTRA_SDC_FILE) ne ""} {
+        read_sdc $::env(EXTRA_SDC_FILE)
+    }
+}
+
 # Set wire values and cell choices
 proc set_parasitics_and_cells {} {
     global platform
@@ -71,7 +85,7 @@ proc load_stage {name} {
     read_physical
     read_timing
     read_db $build/$name.odb
-    read_sdc $::env(SDC_FILE)
+    read_constraints
     set_parasitics_and_cells
 }
 

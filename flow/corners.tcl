@@ -48,7 +48,7 @@ proc load_stage_corners {name {tree_built 1}} {
     read_corners {ss SS ff FF}
     read_db $build/$name.odb
     set ::clock_tree_built $tree_built
-    read_sdc $::env(SDC_FILE)
+    read_constraints
     set_parasitics_and_cells
 }
 

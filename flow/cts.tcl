@@ -190,7 +190,7 @@ foreach row $tap_report {
 }
 
 # Read the constraints again on the built tree
-read_sdc $::env(SDC_FILE)
+read_constraints
 estimate_parasitics -placement
 report_figures cts_tree [corner_figures]
 report_clock_skew > $build/reports/4_cts_skew_before_repair.rpt

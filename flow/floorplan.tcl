@@ -6,7 +6,7 @@ read_physical
 read_timing
 read_verilog $build/1_synth.v
 link_design $level
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_parasitics_and_cells
 
 set db [ord::get_db]

@@ -25,6 +25,10 @@ foreach inst $srams {
 set core_width [snap_up [expr {$sram_row + $east_margin}] $site_width]
 set core_height [snap_up [expr {($cell_area / $utilization + $blocked) / $core_width}] $row_height]
 set core_height [expr {max($core_height, [snap_up [expr {2 * $sram_height}] $row_height])}]
+# A grade keeps the 800 MHz part's core, which its settings give as core_size
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 
 # Keep the mirrored copies' pins on the top's M4 tracks
 # An MX or R180 copy at a y origin on the M4 grid puts a pin at the origin

@@ -31,6 +31,10 @@ if {$core_width < $sram_row + $east_strip} {
     set core_width [snap_up [expr {$sram_row + $east_strip}] $site_width]
     set core_height [snap_up [expr {$needed / $core_width}] $row_height]
 }
+# A grade keeps the 800 MHz part's core, which its settings give as core_size
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: stream writer die %.3f x %.3f um, core %.3f x %.3f um" \

@@ -30,8 +30,10 @@ if {$level ne "cabac_array"} {
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 1.0
     # M8 and M9 carry only power, at half the M7 pitch, because lateral spread
     # on them from the bumps 50 um apart set most of the top's drop.
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $upper_strap_pitch -offset 2.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $upper_strap_pitch -offset 2.0
+    add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -spacing $upper_strap_spacing \
+        -pitch $upper_strap_pitch -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -spacing $upper_strap_spacing \
+        -pitch $upper_strap_pitch -offset 2.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}

@@ -17,7 +17,7 @@ read_db $build/6_final.odb
 # The SDC is read with SDC_FOR_VIEWS set, so without driving cells, which
 # the model would otherwise count into every arc.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_parasitics_and_cells
 read_spef $build/6_final.spef
 

@@ -12,6 +12,8 @@ set keepout_quarter north_east
 # Power grid
 set strap_pitch 10.8
 set upper_strap_pitch 5.4
+set upper_strap_width 1.6
+set upper_strap_spacing 1.0
 
 # Scan
 set scan_chains 8
