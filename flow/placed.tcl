@@ -32,6 +32,20 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 
+# Seed spare cells in the free sites
+# A grade carries spares from its first build, with the mix, pitches and
+# regions of its own settings. The steppings' databases seed them at C.
+if {[info exists grade_spare_mix]} {
+    source $flow_dir/settings/spares.tcl
+    source $flow_dir/spares.tcl
+    set spare_mix $grade_spare_mix
+    set spare_pitch [dict create $level $grade_spare_pitch]
+    set spare_regions $grade_spare_regions
+    set spare_report $build/reports/spares.txt
+    add_spares
+    check_placement
+}
+
 # Report the placed figures
 estimate_parasitics -placement
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -67,13 +67,17 @@ def distance(a, b):
 # gate with both inputs on one net inverts, and a 22 gate with both inputs
 # of one pair joined is the matching 21 gate. An XOR whose other input keeps
 # its tie low is a buffer of twice the spare buffer's drive.
+# The x2 gates of the grade's clusters stand in for the x1 ones.
 SUBSTITUTES = {
-    'INVx1': [('NAND2x1', {'A': 'A', 'B': 'A'}), ('NOR2x1', {'A': 'A', 'B': 'A'})],
-    'NAND2x1': [('OAI22x1', {'A1': 'A', 'A2': 'A', 'B1': 'B', 'B2': 'B'})],
-    'NOR2x1': [('AOI22x1', {'A1': 'A', 'A2': 'A', 'B1': 'B', 'B2': 'B'})],
+    'INVx1': [('INVx2', {'A': 'A'}), ('NAND2x1', {'A': 'A', 'B': 'A'}), ('NOR2x1', {'A': 'A', 'B': 'A'})],
+    'NAND2x1': [('NAND2x2', {'A': 'A', 'B': 'B'}), ('OAI22x1', {'A1': 'A', 'A2': 'A', 'B1': 'B', 'B2': 'B'})],
+    'NOR2x1': [('NOR2x2', {'A': 'A', 'B': 'B'}), ('AOI22x1', {'A1': 'A', 'A2': 'A', 'B1': 'B', 'B2': 'B'})],
     'AOI21x1': [('AOI22x1', {'A1': 'A1', 'A2': 'A2', 'B1': 'B', 'B2': 'B'})],
     'OAI21x1': [('OAI22x1', {'A1': 'A1', 'A2': 'A2', 'B1': 'B', 'B2': 'B'})],
-    'BUFx2': [('XOR2x2', {'A': 'A'}), ('AO22x1', {'A1': 'A', 'A2': 'A', 'B1': 'A', 'B2': 'A'})],
+    'BUFx2': [('BUFx4', {'A': 'A'}), ('XOR2x2', {'A': 'A'}),
+              ('AO22x1', {'A1': 'A', 'A2': 'A', 'B1': 'A', 'B2': 'A'})],
+    'BUFx4': [('BUFx2', {'A': 'A'}), ('XOR2x2', {'A': 'A'}),
+              ('AO22x1', {'A1': 'A', 'A2': 'A', 'B1': 'A', 'B2': 'A'})],
 }
 
 
@@ -259,10 +263,16 @@ def bind(arguments):
         raise PatchError(f"{len(others)} points besides registers change, which the patch does not cover")
 
     # Check that the patch drives exactly the changed registers
+    # A trial maps the change onto a start that already holds it, such as
+    # a grade's top built from the new RTL, so nothing may differ there.
     outputs = {}
     for port, register in settings['outputs'].items():
         outputs[port] = find_register(start, register, start_model)
-    if sorted(outputs.values()) != changed:
+    if arguments.trial:
+        if changed:
+            raise PatchError(f"a trial needs a start that holds the change, but {len(changed)} registers differ")
+        say(f"trial: the start holds the change, so the patch drives the {len(outputs)} registers that the settings name")
+    elif sorted(outputs.values()) != changed:
         missing = sorted(set(changed) - set(outputs.values()))
         extra = sorted(set(outputs.values()) - set(changed))
         raise PatchError(f"the patch's outputs differ from the changed registers: missing {missing}, extra {extra}")
@@ -662,6 +672,8 @@ def main():
     parser.add_argument('--buffer', default='BUFx2_ASAP7_75t_L')
     parser.add_argument('--buffer-length', type=float, default=20.0,
                         help="distance from a driver beyond which its patch loads get a spare buffer, um")
+    parser.add_argument('--trial', action='store_true',
+                        help="map the change onto a start that already holds it, to try its spares")
     parser.add_argument('--substitute-cost', type=float, default=5.0,
                         help="distance in um that a stand-in of another type must save")
     arguments = parser.parse_args()

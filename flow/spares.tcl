@@ -312,7 +312,7 @@ proc spares::farthest {cells bin rings} {
 # Add spare cell clusters in the free sites of a placed level
 proc add_spares {} {
     global level spare_pitch spare_mix spare_tie spare_tie_fanout spare_reach spare_windows \
-        spare_patch_reach spare_patch_limit spare_report
+        spare_patch_reach spare_patch_limit spare_report spare_regions
     set started [clock milliseconds]
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -520,6 +520,66 @@ proc add_spares {} {
     }
     set grid_clusters $spares::clusters
 
+    # Place clusters over the regions where late fixes land
+    # A region is the box of the cells whose names match its patterns, with a
+    # grid of its own pitch over it. A point with none of those cells within
+    # the pitch is left out, so that an L-shaped region gets no cluster in
+    # its empty corner.
+    set region_lines {}
+    foreach {region patterns region_pitch} $spare_regions {
+        set step [expr {round($region_pitch * $dbu)}]
+        set members {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set box [$inst getBBox]
+                    lappend members [$box xCenter] [$box yCenter]
+                    break
+                }
+            }
+        }
+        if {![llength $members]} {
+            error "spares: no cell of region $region ($patterns) in $level"
+        }
+        set xs [lsort -integer [lmap {x y} $members {set x}]]
+        set ys [lsort -integer [lmap {x y} $members {set y}]]
+        set x0 [lindex $xs 0]
+        set x1 [lindex $xs end]
+        set y0 [lindex $ys 0]
+        set y1 [lindex $ys end]
+        set region_columns [expr {max(1, int(ceil(double($x1 - $x0) / $step)))}]
+        set region_rows [expr {max(1, int(ceil(double($y1 - $y0) / $step)))}]
+        set before $spares::clusters
+        set region_empty 0
+        for {set column 0} {$column < $region_columns} {incr column} {
+            for {set line 0} {$line < $region_rows} {incr line} {
+                set gx [expr {round($x0 + ($column + 0.5) * double($x1 - $x0) / $region_columns)}]
+                set gy [expr {round($y0 + ($line + 0.5) * double($y1 - $y0) / $region_rows)}]
+                set near 0
+                foreach {x y} $members {
+                    if {hypot($x - $gx, $y - $gy) <= $step} {
+                        set near 1
+                        break
+                    }
+                }
+                if {!$near} {
+                    incr region_empty
+                    continue
+                }
+                if {[spares::place_cluster $gx $gy] eq {}} {
+                    puts [format "spares: no room near the point at %.1f %.1f of region %s" \
+                        {*}[spares::microns [list $gx $gy] $dbu] $region]
+                    incr unplaced
+                }
+            }
+        }
+        lappend region_lines [format "region %s: %d clusters at a %.1f um pitch over %.1f x %.1f um (%d cells), %d points without its cells" \
+            $region [expr {$spares::clusters - $before}] $region_pitch [expr {($x1 - $x0) / double($dbu)}] \
+            [expr {($y1 - $y0) / double($dbu)}] [expr {[llength $members] / 2}] $region_empty]
+    }
+    set region_clusters [expr {$spares::clusters - $grid_clusters}]
+
     # Patch the holes
     # The cell farthest from every spare gets a cluster of its own, until all
     # are within the patch reach or the patches run out.
@@ -537,7 +597,7 @@ proc add_spares {} {
         }
         set farthest [spares::farthest $cells $pitch $rings]
     }
-    set patches [expr {$spares::clusters - $grid_clusters}]
+    set patches [expr {$spares::clusters - $grid_clusters - $region_clusters}]
 
     # Measure the spare area
     set spare_area 0.0
@@ -553,6 +613,7 @@ proc add_spares {} {
         [dict get $spare_pitch $level] $patches]
     lappend lines_out [format "points: %d without cells in reach, %d more with an empty square, %d moved, %d without room" \
         $skipped $empty $moved $unplaced]
+    lappend lines_out {*}$region_lines
     set by_type {}
     dict for {name count} $spares::counts {
         lappend by_type "$name $count"

@@ -40,3 +40,8 @@ set spare_patch_limit 4
 # A cluster takes the first window that holds it. The taller ones fit the
 # narrow channels between SRAMs, where the first is too full.
 set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
+
+# Regions with clusters of their own
+# Each entry is a name, a list of instance name patterns and a pitch in um.
+# The steppings' databases have none.
+set spare_regions {}
