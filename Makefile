@@ -7,6 +7,7 @@ LEVELS := row_encoder stream_writer cabac_array
 THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
+.PHONY: layout-900 check-early-900 signoff-900 spares-900
 .PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff \
     c-source layout-c check-function-c bench-c signoff-c d-source layout-d check-function-d bench-d signoff-d unit unit-top
 
@@ -23,11 +24,12 @@ test:
 ci-first: check-function-cabac_array
 
 ci-second:
+	$(MAKE) --no-print-directory c-source d-source
 	nice -n 10 $(MAKE) --no-print-directory -j3 --output-sync=line \
 	    ci-flow-lane check-function-row_encoder check-function-stream_writer bench-d
 
 ci-flow-lane:
-	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-early
+	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-early check-early-900
 
 # Reference model and floorplan check self-tests
 model-test:
@@ -108,8 +110,10 @@ layout-d:
 	$(MAKE) -f flow/Makefile layout-d THREADS=$(THREADS)
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping
-handoff:
+# and of the 900 MHz grade
+handoff: d-source
 	$(MAKE) -f flow/Makefile handoff THREADS=$(THREADS)
+	$(MAKE) -f flow/Makefile handoff-grade $(GRADE_900) THREADS=$(THREADS)
 
 # Equivalence of a placed level against its RTL
 .PHONY: $(addprefix equiv-,$(LEVELS))
@@ -248,6 +252,51 @@ signoff-d: designs d-source c-source
 	echo "== scan shift, d stepping"; $(PYTHON) tests/dft/scan_shift.py --level all --stepping d || status=1; \
 	echo "== four-state reset, d stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping d || status=1; \
 	exit $$status
+
+# 900 MHz grade
+# The D stepping's function built afresh from RTL at every level, with a
+# core period of 1,111 ps and the B stepping's limits, in the 800 MHz part's
+# outlines, pins, macro places and channels, under build/g900
+GRADE_BUILD := $(CURDIR)/build/g900
+GRADE_900 = BUILD=$(GRADE_BUILD) RTL_ROOT=$(CURDIR)/build/d/src GRADE_SETTINGS=$(CURDIR)/flow/settings/grade_900 \
+    EXTRA_SDC=$(CURDIR)/constraints/b_stepping.sdc CORE_PERIOD_PS=1111
+GRADE_CONFIGS := $(addsuffix _900,$(LEVELS))
+
+# Every level of the grade from RTL to GDS, with the partitions' views
+layout-900: d-source
+	$(MAKE) -f flow/Makefile layout views $(GRADE_900) THREADS=$(THREADS)
+
+# The grade's row encoder through placement, with its early sign-off
+check-early-900: d-source
+	$(MAKE) -f flow/Makefile placed-row_encoder $(GRADE_900) THREADS=$(THREADS)
+	signoff run signoff/row_encoder_900.toml --early $(GRADE_BUILD)/row_encoder/3_3_placed.def -j $(THREADS) \
+	    --out build/signoff/row_encoder_900.early
+
+# The grade's part of the sign-off, with its own checks
+signoff-900: designs d-source
+	$(MAKE) layout-900 THREADS=$(THREADS)
+	@status=0; \
+	echo "== bump sources of the grade's top"; \
+	$(PYTHON) flow/bump_sources.py --check --def $(GRADE_BUILD)/cabac_array/6_final.def \
+	    --out signoff/cabac_array_900_bumps.toml || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	  echo "== sign-off $$config"; \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
+	done; \
+	echo "== flat timing, 900 MHz grade"; BUILD=$(GRADE_BUILD) STEPPING=g900 flow/flat_timing.sh || status=1; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) flow/targets.py --level $$level --build $(GRADE_BUILD) --grade-reference build || status=1; \
+	done; \
+	echo "== the D change mapped onto the grade's spares"; $(MAKE) --no-print-directory spares-900 || status=1; \
+	echo "== scan shift, 900 MHz grade"; $(PYTHON) tests/dft/scan_shift.py --level all --build $(GRADE_BUILD) || status=1; \
+	echo "== four-state reset, 900 MHz grade"; $(PYTHON) tests/dft/four_state.py --level all --build $(GRADE_BUILD) || status=1; \
+	echo "== testbench at the grade's clock ratio"; tests/grade/run_bench_900.sh || status=1; \
+	exit $$status
+
+# The D change mapped onto the grade's spares, within 20 um of what each
+# gate joins, without changing the database
+spares-900: d-source
+	$(MAKE) -f flow/Makefile spare-trial $(GRADE_900) THREADS=$(THREADS)
 
 # Own checks seen to fail on bad inputs: targets, equivalence, the C
 # stepping's cases on the RTL that passes them, and the D stepping's

@@ -9,7 +9,8 @@ Also writes the later steppings' descriptions, designs/LEVEL_S.json, whose
 sources, bench, model and cases lie in the patched copy under build/S/src,
 and signoff/LEVEL_design_S.toml, the design part of each such configuration,
 from signoff/LEVEL_design.toml: every level at the C stepping, and the top
-at the D stepping.
+at the D stepping, and the 900 MHz grade's designs/LEVEL_900.json and
+signoff/LEVEL_design_900.toml, on the D stepping's copy.
 """
 import json
 import pathlib
@@ -119,6 +120,33 @@ def design_part_copy(level, stepping):
 # Levels that each later stepping changes
 COPIES = {"c": list(LEVEL_FOLDERS), "d": ["cabac_array"]}
 
+# The 900 MHz grade builds every level from the D stepping's copy, at a
+# core period of 1.111 ns with the B stepping's limits in the flow
+GRADE_PERIOD_NS = 1.111
+
+
+def describe_grade(level):
+    design = describe_copy(level, "d")
+    for clock in design["clocks"]:
+        if clock["port"] == "core_clk":
+            clock["period_ns"] = GRADE_PERIOD_NS
+            clock["target_ns"] = GRADE_PERIOD_NS
+    design["flow"]["sdc"] = [f"constraints/{level}.sdc", "constraints/b_stepping.sdc"]
+    return design
+
+
+# The partitions' port budgets are 60% of the period outside, as at 800 MHz
+def design_part_grade(level):
+    text = design_part_copy(level, "d").replace(f"designs/{level}_d.json", f"designs/{level}_900.json")
+    text = text.replace("the D\n# stepping's design part, with the patched copy's design description",
+                        "the 900 MHz\n# grade's design part, with the D stepping's copy and the grade's period")
+    budget = round(0.6 * GRADE_PERIOD_NS, 4)
+    if level != "cabac_array":
+        if text.count("_ns = [0.0, 0.75]") != 2:
+            raise SystemExit(f"gen_designs: no functional port budget of 0.75 ns in signoff/{level}_design.toml")
+        text = text.replace("_ns = [0.0, 0.75]", f"_ns = [0.0, {budget}]")
+    return text
+
 
 for name in LEVEL_FOLDERS:
     out = ROOT / "designs" / f"{name}.json"
@@ -133,6 +161,13 @@ for name in LEVEL_FOLDERS:
         out = ROOT / "signoff" / f"{name}_design_{stepping}.toml"
         out.write_text(design_part_copy(name, stepping))
         print(f"wrote {out.relative_to(ROOT)}")
+
+    out = ROOT / "designs" / f"{name}_900.json"
+    out.write_text(json.dumps(describe_grade(name), indent=2) + "\n")
+    print(f"wrote {out.relative_to(ROOT)}")
+    out = ROOT / "signoff" / f"{name}_design_900.toml"
+    out.write_text(design_part_grade(name))
+    print(f"wrote {out.relative_to(ROOT)}")
 
 # File list of the whole RTL for the testbench scripts
 rtl_list = ROOT / "tb" / "rtl.f"

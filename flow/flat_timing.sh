@@ -9,6 +9,9 @@ if [ "$STEPPING" != a ]; then
     OUT=$BUILD/flat_$STEPPING
 fi
 export STEPPING
+if [ "$STEPPING" = g900 ]; then
+    export CORE_PERIOD_PS=1111
+fi
 PNR=${PNR:-$ROOT/tools/pnr}
 JOBS=${JOBS:-4}
 export BUILD
@@ -69,7 +72,8 @@ for corner in ("SS", "FF"):
                 figures[view] = None
         rows.append((corner, mode, figures))
 
-lines = [f"Flat timing of cabac_array at the {stepping} stepping, in ps (flat: every level's netlist and parasitics;",
+where = "the 900 MHz grade" if stepping == "G900" else f"the {stepping} stepping"
+lines = [f"Flat timing of cabac_array at {where}, in ps (flat: every level's netlist and parasitics;",
          "top: the top alone on the partitions' timing views)",
          "",
          f"{'corner':6} {'mode':5} {'flat WNS':>9} {'flat TNS':>9} {'flat hold':>9} "

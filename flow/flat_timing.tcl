@@ -20,7 +20,9 @@ if {$corner ni {SS FF} || $mode ni {func shift} || $view ni {flat top}} {
 # Select the stepping
 # STEPPING=b, c or d reads that stepping's databases and adds the B
 # constraints, which the C and D steppings keep. DB_STEPPING reads another
-# stepping's databases, to time the A layout at B limits.
+# stepping's databases, to time the A layout at B limits. STEPPING=g900
+# reads a grade's databases, which lie where the A stepping's do in the
+# grade's own BUILD, with the B constraints at the grade's period.
 set stepping a
 if {[info exists ::env(STEPPING)]} {
     set stepping $::env(STEPPING)
@@ -29,10 +31,13 @@ set db_stepping $stepping
 if {[info exists ::env(DB_STEPPING)]} {
     set db_stepping $::env(DB_STEPPING)
 }
-if {$stepping ni {a b c d} || $db_stepping ni {a b c d}} {
-    error "flat_timing: STEPPING and DB_STEPPING must be a, b, c or d"
+if {$stepping ni {a b c d g900} || $db_stepping ni {a b c d g900}} {
+    error "flat_timing: STEPPING and DB_STEPPING must be a, b, c, d or g900"
 }
-set db_folder [expr {$db_stepping eq "a" ? "" : "$db_stepping/"}]
+if {$stepping eq "g900" && (![info exists ::env(CORE_PERIOD_PS)] || $::env(CORE_PERIOD_PS) != 1111)} {
+    error "flat_timing: the g900 grade needs CORE_PERIOD_PS=1111"
+}
+set db_folder [expr {$db_stepping in {a g900} ? "" : "$db_stepping/"}]
 
 # Read the C partitions under the D top, which changes the top alone
 set part_folder [expr {$db_stepping eq "d" ? "c/" : $db_folder}]

@@ -7,8 +7,12 @@ PNR=${PNR:-$ROOT/tools/pnr}
 STEPPING=$1
 LEVEL=$2
 SOURCE=$BUILD/$LEVEL
-if [ "$STEPPING" != a ]; then
+# A grade's databases lie where the A stepping's do, in the grade's BUILD
+if [ "$STEPPING" != a ] && [ "$STEPPING" != g900 ]; then
     SOURCE=$BUILD/$LEVEL/$STEPPING
+fi
+if [ "$STEPPING" = g900 ]; then
+    export CORE_PERIOD_PS=1111
 fi
 OUT=$BUILD/handoff/$STEPPING/$LEVEL
 rm -rf "$OUT"
@@ -18,7 +22,7 @@ echo "handoff: $LEVEL, $STEPPING stepping, from $SOURCE"
 # Read the partitions' views of the same stepping at the top
 if [ "$LEVEL" = cabac_array ]; then
     folder=
-    [ "$STEPPING" != a ] && folder=$STEPPING/
+    [ "$STEPPING" != a ] && [ "$STEPPING" != g900 ] && folder=$STEPPING/
     # The D stepping changes the top alone, so the C partitions serve it
     [ "$STEPPING" = d ] && folder=c/
     BLOCK_LEF="$BUILD/row_encoder/${folder}row_encoder.lef $BUILD/stream_writer/${folder}stream_writer.lef"

@@ -79,6 +79,13 @@ class Def:
             self.components[name.replace("\\", "")] = (master, location)
         if len(self.components) != int(components.group(1)):
             raise Unreadable(f"{path}: {len(self.components)} components read, {components.group(1)} declared")
+        self.pins = {}
+        pins = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.M | re.S)
+        if pins:
+            for entry in pins.group(1).split(";"):
+                found = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+                if found:
+                    self.pins[found.group(1).replace("\\", "")] = " ".join(found.group(2).split())
         self.placement_blockages = []
         blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END BLOCKAGES", text, re.M | re.S)
         if blockages:
@@ -117,7 +124,7 @@ class Report:
 # Floorplan utilization
 # The floorplan counts each plain flop at the size of the scan flop that
 # replaces it, and leaves the taps out.
-def check_utilization(report, level, floorplan_def, floorplan_log, sizes):
+def check_utilization(report, level, floorplan_def, floorplan_log, sizes, judged=True):
     target = UTILIZATION[level]
     try:
         design = Def(floorplan_def)
@@ -146,6 +153,10 @@ def check_utilization(report, level, floorplan_def, floorplan_log, sizes):
                 report.item("utilization", False, share, f"{detail}, but the floorplan log says {logged:.1f}%")
                 return
             detail += f", floorplan log {logged:.1f}%"
+        if not judged:
+            report.item("utilization", True, round(share, 2),
+                        f"{share:.1f}% ({area:.1f} um2 of cells over {rows:.1f} um2 of rows) in the kept outline (recorded)")
+            return
         report.item("utilization", abs(share - target) <= UTILIZATION_TOLERANCE, round(share, 2), detail)
     except Unreadable as error:
         report.item("utilization", False, None, f"unreadable: {error}")
@@ -297,6 +308,26 @@ def check_channels(report, design, sizes):
           f"{vertical_south:.2f} um south of it, horizontal {horizontal:.2f} um")
 
 
+# Outline, pins and macro places of a grade
+# A grade drops into the 800 MHz part's slot, so its die, every pin's
+# layer, shape and place, and every SRAM's and partition's place must equal
+# the 800 MHz part's.
+def check_grade_outline(report, reference, design):
+    report.item("grade_die", design.die == reference.die, list(design.die),
+                f"die {design.die} against the 800 MHz part's {reference.die}")
+    if not reference.pins:
+        raise Unreadable(f"{reference.path}: no pins")
+    changed = [name for name in sorted(set(reference.pins) | set(design.pins))
+               if reference.pins.get(name) != design.pins.get(name)]
+    detail = f"{len(design.pins)} pins against the 800 MHz part's {len(reference.pins)}"
+    if changed:
+        detail += ", differing: " + ", ".join(changed[:5]) + (f" and {len(changed) - 5} more" if len(changed) > 5 else "")
+    else:
+        detail += ", every layer, shape and place equal"
+    report.item("grade_pins", not changed, len(changed), detail)
+    check_macros_frozen(report, reference, design, "grade")
+
+
 # Clock insertion delay and skew
 def check_clock(report, level, path):
     if not os.path.isfile(path):
@@ -382,6 +413,9 @@ def main():
     parser.add_argument("--d-spares-def", help="routed DEF of the D stepping's build from spare cells alone")
     parser.add_argument("--clock-report")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the partitions (default their routed views)")
+    parser.add_argument("--grade-reference", help="build folder of the 800 MHz part, when BUILD holds a grade: the "
+                        "outline, pins and macro places are compared with its routed level, the utilization is "
+                        "recorded against the kept outline, and the spares are checked on the grade's own layout")
     args = parser.parse_args()
 
     level = args.level
@@ -410,15 +444,19 @@ def main():
             if floorplan_log is None and not args.floorplan_def:
                 floorplan_log = os.path.join(level_build, "logs", "2_1_floorplan.log")
             check_utilization(report, level, args.floorplan_def or os.path.join(level_build, "2_1_floorplan.def"),
-                              floorplan_log, sizes)
+                              floorplan_log, sizes, judged=not args.grade_reference)
 
         final_def = args.final_def or os.path.join(level_build, "6_final.def")
         try:
             design = Def(final_def)
             check_slvt(report, design, sizes)
-            check_hold(report, design, sizes, "a_stepping")
+            check_hold(report, design, sizes, "grade" if args.grade_reference else "a_stepping")
             if level == "cabac_array":
                 check_channels(report, design, sizes)
+            if args.grade_reference:
+                check_spares(report, design, sizes)
+                check_grade_outline(report, Def(os.path.join(os.path.abspath(args.grade_reference), level,
+                                                             "6_final.def")), design)
         except Unreadable as error:
             report.item("final_layout", False, None, f"unreadable: {error}")
 

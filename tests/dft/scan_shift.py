@@ -543,9 +543,13 @@ def options(description):
                         help="test the A databases or a later stepping's ECO databases")
     parser.add_argument("--work", help="folder for testbenches and logs (default build/dft, build/dft/STEPPING for a later stepping)")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--build", help="build folder to test (default build; the 900 MHz grade's is build/g900)")
     args = parser.parse_args()
-    global stepping
+    global stepping, BUILD, WORK
     stepping = args.stepping
+    if args.build:
+        BUILD = Path(args.build).resolve()
+        WORK = BUILD / "dft"
     if args.work is None:
         args.work = str(WORK / STEPPING_FOLDER[stepping])
     args.partition_netlists = dict(item.split("=", 1) for item in args.partition_netlist)
