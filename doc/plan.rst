@@ -1323,6 +1323,208 @@ and sets its error flag, so only bits 0 and 1 and the flag change; and bit
 k of RECORD_ERRORS takes ``clear & event_count[k]``, the registered count
 of the cycle's record error pulses, for k = 0 to 2.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is the D stepping's function (the C and D patches on the
+release RTL) built afresh from RTL at every level with a core clock of
+1,111 ps at SS, 0.63 V and 100 C, in the 800 MHz part's outlines, pins,
+macro places, power grid and channels, so that it drops into the same slot
+on the chip. It is a new base-layer implementation, not an ECO, and its
+databases lie in a build folder of their own (``build/g900``). Releases 1.0
+to 1.2 and the four steppings build as before. The grade's limits are the
+specification's: 35 ps of setup and 10 ps of hold uncertainty on every
+clock and mode and the 90 ps transition limit, both from the B stepping's
+findings and both applied from the grade's first stage, the ring clock and
+scan shift at 10 ns, the top's port budgets outside the block unchanged in
+picoseconds, and SRAM power scaled with the clock (2.25 mW per 256-word
+macro, 0.9 mW per smaller one).
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The release's scripts build the grade with four settings: the RTL of the
+D stepping's copy, the functional period (``CORE_PERIOD_PS`` = 1111, which
+each level's constraints read), the B stepping's limits read after each
+level's constraints in every stage, and a folder of settings read over
+each level's own (``flow/settings/grade_900``). The floorplan scripts size
+a partition's core from its synthesized scan netlist; the grade's settings
+give the 800 MHz part's cores instead (59.832 x 147.960 um and 126.900 x
+94.230 um), so that the outline does not follow the grade's netlist. The
+top's outline, channels and macro places follow from the partitions'
+outlines as before.
+
+What the period leaves
+~~~~~~~~~~~~~~~~~~~~~~
+
+The regular-bin loop of `Regular-bin loop`_, at 1,111 ps with the same
+estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - Range register, clock to output
+     - 70
+   * - Forwarding mux, LPS lookup ahead, subtract, MPS or LPS select,
+       renormalization shift
+     - 400
+   * - Wire, about ten nets in the coder's region
+     - 100
+   * - 5% late derate
+     - 29
+   * - Setup of the range register, setup uncertainty
+     - 70
+   * - Total
+     - 669
+   * - Margin in 1,111 ps
+     - 442
+
+The range loop itself keeps a wide margin. The regular-bin update also adds
+the scaled range into the low register, and that adder is the update's
+longest path in the layout. The routed 800 MHz databases, timed at the
+grade's constraints by ``flow/grade_probe.tcl`` before any repair (run
+``grade_900``, section "Probe of the 800 MHz layouts"), show which paths
+the grade must shorten. The row encoder's and stream writer's figures are
+of the C databases, the top's of the D database:
+
+============== ============================================= ==========
+Level          Endpoints                                     Worst (ps)
+============== ============================================= ==========
+row_encoder    binarizer (prefetch head to the sign bits)    -83.8
+row_encoder    syntax-element FIFO (binarizer to se_ready)   -37.4
+row_encoder    regular-bin update, low register's adder      -18.5
+row_encoder    byte packer and row control                   -10.7
+row_encoder    context file                                  +14.4
+stream_writer  line-address arithmetic (planner's multiply)  -69.4
+stream_writer  staging byte count                            -38.5
+stream_writer  AXI port (m_axi_awready in)                   -0.3
+stream_writer  completion (synchronous reset path)           +1.0
+cabac_array    flow mode, free scan_en to the ring node      -47.3
+cabac_array    distributor (se_tvalid to the skid buffer)    -44.2
+cabac_array    scoreboard and queues                         +48.9
+cabac_array    register block (read multiplexer, counters)   +85.3
+============== ============================================= ==========
+
+The low register's adder runs through a ripple of full adders (22 of the
+path's 37 cells) and the binarizer's sign path through 37 cells, mostly
+LVT. The 800 MHz layouts met 1,250 ps with 0.2% SLVT cells in the row
+encoder, so the grade's 84 ps come from SLVT on these cones and from
+sizing, not from a new cycle.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partitions' budgets are derived as at 800 MHz (`Partition ports`_):
+40% of the period for this side, 20% for the top's route and 40% for the
+far side. At 1,111 ps that is 444 ps for this side, 222 ps for the top's
+route and 444 ps for the far side, so each partition port has an input or
+output delay of 666.6 ps against the mean clock arrival at its registers
+(the constraints compute 0.6 times the period). The 35 ps of uncertainty
+and the 5% derates come out of this side's 444 ps, which leaves about
+385 ps for a clock-to-output (about 70 ps at SS) and the wire to the pin.
+The 222 ps for the top's route covers 150 um with two LVT repeaters (about
+60 ps each with their wire at SS) and the top's own register stage beyond.
+The stream writer's AXI and entry-point ports go straight to the top's
+east and south edges, where the top's budgets outside are 500 ps in, 625 ps
+out and 440 ps; 666.6 ps is the tighter bound, as 750 ps was.
+
+The top's budgets outside the block stay in picoseconds, so the top keeps
+less of its period at each edge:
+
+=========================== ============ ============== ==============
+Ports                       Outside (ps) Inside, 800 MHz Inside, 900 MHz
+=========================== ============ ============== ==============
+se_* (west)                 560          690            551
+m_axi_* in (east)           500          750            611
+m_axi_* out (east)          625          625            486
+ep_*, seq_*, scan (south)   440          810            671
+ring_in_*, ring_out_*       4,000        6,000 (ring)   6,000 (ring)
+=========================== ============ ============== ==============
+
+The asynchronous resets and the ring-to-core crossing are bounded to one
+core period, 1,111 ps, as they were to 1,250 ps.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+LVT stays the base flavour, for flops, clock buffers and logic, and RVT
+stays barred. Synthesis and timing repair take SLVT only on a path that
+misses the period. In the kit's SS libraries an SLVT NAND2x1 is about 15%
+faster than the LVT one (32 ps against 38 ps at 40 ps input slew and
+5.8 fF), and at TT it leaks about ten times as much (10.1 nW against
+0.98 nW). The cones of the table above hold some hundreds of cells in each
+level, so the grade's SLVT share is expected at 3 to 10% of cells,
+against the specification's 25%. Flops and the clock tree stay LVT, since
+a faster clock-to-output eats the hold margin that the 10 ps uncertainty
+already narrows, and SLVT clock buffers would change the insertion that
+the partitions' and the top's trees are balanced to. ``flow/targets.py``
+reports each level's share, and the grade's table names it.
+
+Hold
+~~~~
+
+The 10 ps hold uncertainty is in every stage from the first, so the flow
+repairs hold against it on top of each level's hold margin (5 or 6 ps).
+SLVT cells shorten the short paths they sit on, so the repair may need
+more delay cells than at B, where hold buffers took 1.39%, 3.10% and
+3.75% of cell area. The allowance of `Hold buffers`_ (8% in all) stands.
+The SRAMs' early clock taps and the scan chains stitched by location are
+as at 800 MHz. Flat timing across the levels read hold inside a block 4 to
+6 ps worse than the block alone, so the partitions keep that margin.
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+The grid is the 800 MHz part's. Dynamic power scales with the clock, by
+1.125, and the SRAMs' power is given at 900 MHz. Leakage was 0.42, 0.68
+and 0.55 mW at TT in the three levels at 800 MHz (2 to 3% of their power);
+at a 10% SLVT share it about doubles, which adds less than 1% of a level's
+power. The drops therefore scale by about 1.13: 0.47% to 0.53% in the row
+encoder, 0.33% to 0.38% in the stream writer, and 1.75% to about 1.98% at
+the top, where the limit is 2%. The top's drop is in M8 and M9, between
+the bumps and the M7 stacks over the partitions, so the grade widens the
+top's M8 and M9 straps from 1.6 to 2.0 um at the same pitch, which cuts
+their resistance by a fifth. The partitions' grids stay as they are.
+
+Spares
+~~~~~~
+
+The D stepping showed that the top's spares were too few, too weak and 47
+to 70 um apart near the register block (`D stepping`_, Result). The grade
+keeps the partitions' grids of clusters and changes the mix and the top's
+placement:
+
+* Every cluster holds several cells of each of the D change's gate types:
+  INV, NAND2, NOR2, OAI21 and AOI21, with x2 drives of INV, NAND2 and NOR2
+  and a BUFx4 for long nets, beside the mux, XOR and register spares.
+* The top's clusters stand where late fixes land: over the register block
+  (``u_cfg_regs``, ``u_ring_crossing``, ``u_ring_node``,
+  ``u_handoff_monitor``) and along the channels that hold the top's own
+  logic, at a pitch of about 16 um there, instead of a 56 um grid over
+  the whole level.
+* The aim is 1 to 2% of each level's cell area.
+
+The check is the D change itself: its 25-gate patch is mapped by
+``flow/spare_patch.py`` onto the grade's routed top around the counters,
+without changing the database, and every gate must find a free spare of
+its type within 20 um. The run record gives the mapped nets' lengths and
+what their drivers would see against 90 ps.
+
+Closure order
+~~~~~~~~~~~~~
+
+Implementation comes first: Vt choice, sizing, placement, useful skew, and
+register and SRAM placement along the data flow. The regular-bin update
+stays one cycle. An RTL change is made only where a timing report shows
+that implementation cannot close a path; it is then a patch for the
+grade's copy, keeps the bench's cycle figures and is named in the run
+record. Each idea is judged at placement or global route, and each run
+that decided something gets a short record with its figures before and
+after and the Vt mix of each level.
+
 RTL freeze
 ----------
 
