@@ -36,6 +36,11 @@ set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* SDF* ICG* *x1p*_ASAP7* *x
 # path needs it. Left free, RVT becomes nine cells in ten, flops included.
 set_dont_use {*_ASAP7_75t_R}
 
+# Bar what the caller lists, such as a grade's SLVT flops
+if {[info exists ::env(EXTRA_DONT_USE)] && [string trim $::env(EXTRA_DONT_USE)] ne ""} {
+    set_dont_use $::env(EXTRA_DONT_USE)
+}
+
 # Keep registers as written
 # Both settings must come before the design is linked (read_sdc links). They
 # keep constant and equal registers, which the rtl check pairs by name.
