@@ -259,7 +259,8 @@ signoff-d: designs d-source c-source
 # outlines, pins, macro places and channels, under build/g900
 GRADE_BUILD := $(CURDIR)/build/g900
 GRADE_900 = BUILD=$(GRADE_BUILD) RTL_ROOT=$(CURDIR)/build/d/src GRADE_SETTINGS=$(CURDIR)/flow/settings/grade_900 \
-    EXTRA_SDC=$(CURDIR)/constraints/b_stepping.sdc CORE_PERIOD_PS=1111
+    EXTRA_SDC="$(CURDIR)/constraints/b_stepping.sdc $(CURDIR)/constraints/grade_900.sdc" CORE_PERIOD_PS=1111 \
+    EXTRA_DONT_USE="DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL"
 GRADE_CONFIGS := $(addsuffix _900,$(LEVELS))
 
 # Every level of the grade from RTL to GDS, with the partitions' views

@@ -83,7 +83,8 @@
     "config": "flow/Makefile",
     "sdc": [
       "constraints/cabac_array.sdc",
-      "constraints/b_stepping.sdc"
+      "constraints/b_stepping.sdc",
+      "constraints/grade_900.sdc"
     ]
   },
   "goal": {

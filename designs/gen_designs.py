@@ -131,7 +131,7 @@ def describe_grade(level):
         if clock["port"] == "core_clk":
             clock["period_ns"] = GRADE_PERIOD_NS
             clock["target_ns"] = GRADE_PERIOD_NS
-    design["flow"]["sdc"] = [f"constraints/{level}.sdc", "constraints/b_stepping.sdc"]
+    design["flow"]["sdc"] = [f"constraints/{level}.sdc", "constraints/b_stepping.sdc", "constraints/grade_900.sdc"]
     return design
 
 

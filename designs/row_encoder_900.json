@@ -57,7 +57,8 @@
     "config": "flow/Makefile",
     "sdc": [
       "constraints/row_encoder.sdc",
-      "constraints/b_stepping.sdc"
+      "constraints/b_stepping.sdc",
+      "constraints/grade_900.sdc"
     ]
   },
   "goal": {

@@ -44,7 +44,8 @@
     "config": "flow/Makefile",
     "sdc": [
       "constraints/stream_writer.sdc",
-      "constraints/b_stepping.sdc"
+      "constraints/b_stepping.sdc",
+      "constraints/grade_900.sdc"
     ]
   },
   "goal": {

@@ -18,19 +18,20 @@ PYTHON ?= python3
 # A grade of the part
 # The 800 MHz part leaves these empty. A grade builds every level in a build
 # folder of its own (BUILD), from the RTL under RTL_ROOT, with the settings
-# in GRADE_SETTINGS read over the level's own, the constraints in EXTRA_SDC
-# read after the level's, and the functional core period CORE_PERIOD_PS.
+# in GRADE_SETTINGS read over the level's own, the constraints that EXTRA_SDC
+# lists read after the level's, and the functional core period CORE_PERIOD_PS.
 RTL_ROOT ?= $(ROOT)
 GRADE_SETTINGS ?=
 EXTRA_SDC ?=
 CORE_PERIOD_PS ?=
-export GRADE_SETTINGS
+EXTRA_DONT_USE ?=
+export GRADE_SETTINGS EXTRA_DONT_USE
 export EXTRA_SDC_FILE := $(EXTRA_SDC)
 ifneq ($(CORE_PERIOD_PS),)
 export CORE_PERIOD_PS
 endif
 # Words and files that a grade adds to each stage's stamp
-GRADE_WORDS := $(CORE_PERIOD_PS)
+GRADE_WORDS := $(CORE_PERIOD_PS) $(EXTRA_DONT_USE)
 grade_files = $(if $(GRADE_SETTINGS),$(GRADE_SETTINGS)/$(1).tcl $(GRADE_SETTINGS)/spares.tcl) $(EXTRA_SDC)
 
 # Sources of each level
@@ -103,7 +104,7 @@ check-$(1): $(BUILD)/$(1)/3_3_placed.def
 	$(PYTHON) $(FLOW_DIR)/check_targets.py --level $(1) --def $$< --settings $(FLOW_DIR)/settings/$(1).tcl
 
 $(BUILD)/$(1)/stamps/synth: FORCE
-	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) $(GRADE_WORDS) $(BLACKBOXES_$(1)) -- $(RTL_$(1)) \
+	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) "$(GRADE_WORDS)" $(BLACKBOXES_$(1)) -- $(RTL_$(1)) \
 	    $(ROOT)/constraints/$(1).sdc $(SYNTH_SCRIPT) $(BLOCK_LIB_$(1))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
@@ -165,7 +166,7 @@ endef
 # $(1) level, $(2) stage, $(3) output, $(4) input, $(5) scripts and settings
 define stage_rule
 $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(4) FORCE
-	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) $(GRADE_WORDS) -- $(BUILD)/$(1)/$(4) $(PNR_COMMON) \
+	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) "$(GRADE_WORDS)" -- $(BUILD)/$(1)/$(4) $(PNR_COMMON) \
 	    $(addprefix $(FLOW_DIR)/,$(filter-out /%,$(5))) $(filter /%,$(5)) $(call grade_files,$(1))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/stamps/$(2)

@@ -55,12 +55,14 @@ proc block_views {kind} {
     return $views
 }
 
-# Read the level's constraints, and then EXTRA_SDC_FILE where it is set: the
-# 900 MHz grade adds the B stepping's limits from its first stage
+# Read the level's constraints, and then those that EXTRA_SDC_FILE lists: the
+# 900 MHz grade adds the B stepping's limits and its own from its first stage
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
-    if {[info exists ::env(EXTRA_SDC_FILE)] && $::env(EXTRA_SDC_FILE) ne ""} {
-        read_sdc $::env(EXTRA_SDC_FILE)
+    if {[info exists ::env(EXTRA_SDC_FILE)]} {
+        foreach file $::env(EXTRA_SDC_FILE) {
+            read_sdc $file
+        }
     }
 }
 
@@ -72,6 +74,10 @@ proc set_parasitics_and_cells {} {
     # platform's mean of 51 ohm/um.
     set_wire_rc -clock -layer M5
     set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
+    # Bar the cells that EXTRA_DONT_USE lists, such as a grade's SLVT flops
+    if {[info exists ::env(EXTRA_DONT_USE)] && [string trim $::env(EXTRA_DONT_USE)] ne ""} {
+        set_dont_use $::env(EXTRA_DONT_USE)
+    }
 
     # Give M8 and M9 the extraction rules' resistance, which the platform
     # leaves out and without which grid analysis stops (PSM-0021).

@@ -159,6 +159,9 @@ read_sdc [need $root/constraints/cabac_array.sdc]
 if {$stepping ne "a"} {
     read_sdc [need $root/constraints/b_stepping.sdc]
 }
+if {$stepping eq "g900"} {
+    read_sdc [need $root/constraints/grade_900.sdc]
+}
 set_propagated_clock [all_clocks]
 
 # Check that every loaded net has parasitics

@@ -22,6 +22,7 @@ read_spef -corner ss $build/6_final.spef
 # Endpoint groups of each level, by register name
 set groups {
     row_encoder {
+        "range register of the regular-bin loop" {u_back.u_coder.range*}
         "regular-bin loop (coder)" {u_back.u_coder.* u_back.u_low.*}
         "context file" {u_back.u_ctx_file.*}
         "binarizer" {u_binarizer.*}
@@ -38,9 +39,9 @@ set groups {
     cabac_array {
         "register block (read multiplexer and counters)" {u_cfg_regs.*}
         "ring node and crossing" {u_ring_node.* u_ring_crossing.*}
-        "distributor" {u_se_distributor.* u_bs_word.*}
+        "distributor and substream routes" {u_se_distributor.* *u_bs_word.*}
         "scoreboard and queues" {u_dep_scoreboard.* u_row_queue.* u_status_queue.*}
-        "snapshot path" {u_snapshot_store.* u_to_encoder.* u_from_encoder.* u_handoff_monitor.*}
+        "snapshot path" {*u_snapshot_store.* *u_to_encoder.* *u_from_encoder.* u_handoff_monitor.*}
     }
 }
 

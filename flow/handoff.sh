@@ -55,6 +55,9 @@ SDC_FILES=$ROOT/constraints/$LEVEL.sdc
 if [ "$STEPPING" != a ]; then
     SDC_FILES="$SDC_FILES $ROOT/constraints/b_stepping.sdc"
 fi
+if [ "$STEPPING" = g900 ]; then
+    SDC_FILES="$SDC_FILES $ROOT/constraints/grade_900.sdc"
+fi
 for mode in func shift; do
     LEVEL=$LEVEL LEVEL_BUILD=$SOURCE SDC_FILES=$SDC_FILES SIGNOFF_MODE=$mode \
         OUT_FILE=$OUT/${LEVEL}_$mode.sdc THREADS=${THREADS:-4} \

@@ -41,6 +41,7 @@ if {[info exists grade_spare_mix]} {
     set spare_mix $grade_spare_mix
     set spare_pitch [dict create $level $grade_spare_pitch]
     set spare_regions $grade_spare_regions
+    set spare_region_mix $grade_spare_region_mix
     set spare_report $build/reports/spares.txt
     add_spares
     check_placement

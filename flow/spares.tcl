@@ -309,10 +309,55 @@ proc spares::farthest {cells bin rings} {
     return [list $largest {*}$farthest]
 }
 
+# Take a cluster mix: its cells, then enough tie cells for their inputs
+proc spares::use_mix {mix tie} {
+    variable masters
+    variable kinds
+    variable widths
+    variable counts
+    variable fanout
+    set db [ord::get_db]
+    set masters {}
+    set kinds {}
+    set widths {}
+    set input_count 0
+    foreach {name count} $mix {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            error "spares: no master $name"
+        }
+        if {![regexp {^(.*?)x[0-9]} $name -> kind]} {
+            error "spares: no drive strength in $name"
+        }
+        if {![dict exists $counts $name]} {
+            dict set counts $name 0
+        }
+        for {set copy 0} {$copy < $count} {incr copy} {
+            lappend masters $master
+            lappend kinds [string tolower $kind]
+            lappend widths [$master getWidth]
+            incr input_count [llength [inputs $master]]
+        }
+    }
+    set tie_master [$db findMaster $tie]
+    if {$tie_master eq "NULL"} {
+        error "spares: no master $tie"
+    }
+    if {![dict exists $counts $tie]} {
+        dict set counts $tie 0
+    }
+    set tie_count [expr {($input_count + $fanout - 1) / $fanout}]
+    for {set copy 0} {$copy < $tie_count} {incr copy} {
+        lappend masters $tie_master
+        lappend kinds tie
+        lappend widths [$tie_master getWidth]
+    }
+}
+
 # Add spare cell clusters in the free sites of a placed level
 proc add_spares {} {
     global level spare_pitch spare_mix spare_tie spare_tie_fanout spare_reach spare_windows \
-        spare_patch_reach spare_patch_limit spare_report spare_regions
+        spare_patch_reach spare_patch_limit spare_report spare_regions spare_region_mix
     set started [clock milliseconds]
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -327,37 +372,7 @@ proc add_spares {} {
     set spares::clusters 0
 
     # Check the masters of the mix
-    set spares::masters {}
-    set spares::kinds {}
-    set spares::widths {}
-    set input_count 0
-    foreach {name count} $spare_mix {
-        set master [$db findMaster $name]
-        if {$master eq "NULL"} {
-            error "spares: no master $name"
-        }
-        if {![regexp {^(.*?)x[0-9]} $name -> kind]} {
-            error "spares: no drive strength in $name"
-        }
-        dict set spares::counts $name 0
-        for {set copy 0} {$copy < $count} {incr copy} {
-            lappend spares::masters $master
-            lappend spares::kinds [string tolower $kind]
-            lappend spares::widths [$master getWidth]
-            incr input_count [llength [spares::inputs $master]]
-        }
-    }
-    set tie_master [$db findMaster $spare_tie]
-    if {$tie_master eq "NULL"} {
-        error "spares: no master $spare_tie"
-    }
-    dict set spares::counts $spare_tie 0
-    set tie_count [expr {($input_count + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-    for {set copy 0} {$copy < $tie_count} {incr copy} {
-        lappend spares::masters $tie_master
-        lappend spares::kinds tie
-        lappend spares::widths [$tie_master getWidth]
-    }
+    spares::use_mix $spare_mix $spare_tie
 
     # Index the rows
     set spares::row_height {}
@@ -526,6 +541,9 @@ proc add_spares {} {
     # the pitch is left out, so that an L-shaped region gets no cluster in
     # its empty corner.
     set region_lines {}
+    if {[llength $spare_regions] && [llength $spare_region_mix]} {
+        spares::use_mix $spare_region_mix $spare_tie
+    }
     foreach {region patterns region_pitch} $spare_regions {
         set step [expr {round($region_pitch * $dbu)}]
         set members {}
@@ -579,6 +597,7 @@ proc add_spares {} {
             [expr {($y1 - $y0) / double($dbu)}] [expr {[llength $members] / 2}] $region_empty]
     }
     set region_clusters [expr {$spares::clusters - $grid_clusters}]
+    spares::use_mix $spare_mix $spare_tie
 
     # Patch the holes
     # The cell farthest from every spare gets a cluster of its own, until all

@@ -6,13 +6,13 @@ synth = "build/g900/stream_writer/1_synth.v"
 def = "build/g900/stream_writer/6_final.def"
 gds = "build/g900/stream_writer/6_final.gds"
 
-# The grade's period and the B stepping's limits, in both modes
+# The grade's period, the B stepping's limits and the grade's own, in both modes
 [[mode]]
 name = "func"
-sdc = ["constraints/stream_writer.sdc", "constraints/b_stepping.sdc"]
+sdc = ["constraints/stream_writer.sdc", "constraints/b_stepping.sdc", "constraints/grade_900.sdc"]
 vars = { CORE_PERIOD_PS = "1111" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/stream_writer.sdc", "constraints/b_stepping.sdc"]
+sdc = ["constraints/stream_writer.sdc", "constraints/b_stepping.sdc", "constraints/grade_900.sdc"]
 vars = { CORE_PERIOD_PS = "1111" }

@@ -43,5 +43,7 @@ set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
 
 # Regions with clusters of their own
 # Each entry is a name, a list of instance name patterns and a pitch in um.
-# The steppings' databases have none.
+# A region's clusters take the region mix where one is given. The steppings'
+# databases have no region.
 set spare_regions {}
+set spare_region_mix {}

@@ -1,15 +1,14 @@
 # Array top settings, 900 MHz grade
 
-# Power grid
-# Widen the M8 and M9 straps at the same pitch for the higher current
-set upper_strap_width 2.0
-set upper_strap_spacing 0.6
-
 # Spares
-# A sparse grid over the channels, and a dense one over the register block
-# and ring node, where the D change landed
+# The top's cells lie thinly along its channels, so a light grid at the C
+# stepping's pitch keeps every cell within reach, and full clusters at a
+# 14 um pitch stand over the counters, read multiplexer and held read data,
+# where the D change landed.
 source [file dirname [info script]]/spares.tcl
-set grade_spare_pitch 64.0
+set grade_spare_pitch 56.0
 set grade_spare_regions {
-    registers {u_cfg_regs.* u_ring_crossing.* u_ring_node.* u_handoff_monitor.*} 14.0
+    registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 14.0
 }
+set grade_spare_region_mix $grade_spare_mix
+set grade_spare_mix $grade_spare_light_mix

@@ -5,10 +5,9 @@
 set core_size {59.832 147.960}
 
 # Spares
-# A grid over the level, and a denser one over the row control and the
-# FIFO's control, where the steppings' fixes landed
+# The grid of the C stepping, with the grade's mix. At 20 um every cell,
+# the row control's and the FIFO's included, lies within 14 um of a cluster.
 source [file dirname [info script]]/spares.tcl
-set grade_spare_pitch 22.0
-set grade_spare_regions {
-    control {u_back.u_row_ctrl.* u_se_fifo.*} 12.0
-}
+set grade_spare_pitch 20.0
+set grade_spare_regions {}
+set grade_spare_region_mix {}

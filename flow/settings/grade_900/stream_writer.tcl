@@ -5,10 +5,9 @@
 set core_size {126.900 94.230}
 
 # Spares
-# A grid over the level, and a denser one over the completion and AXI
-# control
+# The grid of the C stepping, with the grade's mix. At 24 um every cell,
+# the completion's and the AXI port's included, lies within 17 um of a cluster.
 source [file dirname [info script]]/spares.tcl
-set grade_spare_pitch 26.0
-set grade_spare_regions {
-    control {u_completion.* u_axi_port.*} 12.0
-}
+set grade_spare_pitch 24.0
+set grade_spare_regions {}
+set grade_spare_region_mix {}
