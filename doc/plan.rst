@@ -1345,9 +1345,14 @@ How the grade is built
 
 The release's scripts build the grade with four settings: the RTL of the
 D stepping's copy, the functional period (``CORE_PERIOD_PS`` = 1111, which
-each level's constraints read), the B stepping's limits read after each
-level's constraints in every stage, and a folder of settings read over
-each level's own (``flow/settings/grade_900``). The floorplan scripts size
+each level's constraints read), the B stepping's limits and the grade's own
+(``constraints/grade_900.sdc``) read after each level's constraints in
+every stage, and a folder of settings read over each level's own
+(``flow/settings/grade_900``). The grade's constraints put the 90 ps
+transition limit on the whole design, clock trees included, because the
+grade builds its trees afresh and the specification's limit is on every
+net. At the B stepping it covered the data paths only, to leave the frozen
+tree as it was. The floorplan scripts size
 a partition's core from its synthesized scan netlist; the grade's settings
 give the 800 MHz part's cores instead (59.832 x 147.960 um and 126.900 x
 94.230 um), so that the outline does not follow the grade's netlist. The
@@ -1357,38 +1362,26 @@ outlines as before.
 What the period leaves
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The regular-bin loop of `Regular-bin loop`_, at 1,111 ps with the same
-estimates:
+The regular-bin loop's estimate in `Regular-bin loop`_ (669 ps) is low.
+In the routed C row encoder the range loop runs from ``range[7]`` back to
+``range[1]`` through 28 cells, all LVT, in 1,014 ps from clock to data
+pin, against about 570 ps estimated: the LPS range select is a 12-to-1
+AND-OR tree behind the quarter decode (about 320 ps), the 9-bit subtract a
+seven-stage ripple (about 320 ps), and the MPS or LPS and renormalization
+select another AND-OR tree (about 340 ps). At 800 MHz that left 177 ps, and
+at 1,111 ps it leaves 38 ps before any repair. SLVT takes about 0.82 of the
+LVT delay on such cells, so the loop can gain about 180 ps, and the grade
+puts it among the cones below. The regular-bin update stays one cycle.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Step
-     - ps
-   * - Range register, clock to output
-     - 70
-   * - Forwarding mux, LPS lookup ahead, subtract, MPS or LPS select,
-       renormalization shift
-     - 400
-   * - Wire, about ten nets in the coder's region
-     - 100
-   * - 5% late derate
-     - 29
-   * - Setup of the range register, setup uncertainty
-     - 70
-   * - Total
-     - 669
-   * - Margin in 1,111 ps
-     - 442
-
-The range loop itself keeps a wide margin. The regular-bin update also adds
-the scaled range into the low register, and that adder is the update's
-longest path in the layout. The routed 800 MHz databases, timed at the
-grade's constraints by ``flow/grade_probe.tcl`` before any repair (run
-``grade_900``, section "Probe of the 800 MHz layouts"), show which paths
-the grade must shorten. The row encoder's and stream writer's figures are
-of the C databases, the top's of the D database:
+The regular-bin update also adds the scaled range into the low register,
+and that adder is the update's longest path in the layout. The routed
+800 MHz databases, timed at the grade's constraints by
+``flow/grade_probe.tcl`` before any repair (run ``grade_900``, section
+"Probe of the 800 MHz layouts"), show which paths the grade must
+shorten. The row encoder's and stream writer's figures are of the C
+databases, the top's of the D database. The top's groups name the
+substream and snapshot route registers by their generate blocks
+(``g_route``, ``g_snapshot``), which the first probe missed:
 
 ============== ============================================= ==========
 Level          Endpoints                                     Worst (ps)
@@ -1396,23 +1389,41 @@ Level          Endpoints                                     Worst (ps)
 row_encoder    binarizer (prefetch head to the sign bits)    -83.8
 row_encoder    syntax-element FIFO (binarizer to se_ready)   -37.4
 row_encoder    regular-bin update, low register's adder      -18.5
+row_encoder    regular-bin update, range register            +38.1
 row_encoder    byte packer and row control                   -10.7
 row_encoder    context file                                  +14.4
 stream_writer  line-address arithmetic (planner's multiply)  -69.4
 stream_writer  staging byte count                            -38.5
 stream_writer  AXI port (m_axi_awready in)                   -0.3
 stream_writer  completion (synchronous reset path)           +1.0
-cabac_array    flow mode, free scan_en to the ring node      -47.3
-cabac_array    distributor (se_tvalid to the skid buffer)    -44.2
+cabac_array    distributor and substream route registers     -44.2
 cabac_array    scoreboard and queues                         +48.9
 cabac_array    register block (read multiplexer, counters)   +85.3
+cabac_array    snapshot and route registers                  +89.1
 ============== ============================================= ==========
 
 The low register's adder runs through a ripple of full adders (22 of the
 path's 37 cells) and the binarizer's sign path through 37 cells, mostly
-LVT. The 800 MHz layouts met 1,250 ps with 0.2% SLVT cells in the row
-encoder, so the grade's 84 ps come from SLVT on these cones and from
-sizing, not from a new cycle.
+LVT, so SLVT and sizing can give the row encoder's 84 ps: an SLVT cell
+takes about 0.82 of its LVT twin's delay on these paths, which is about
+96 ps on the low adder and 158 ps on the binarizer.
+
+The stream writer's planner is different. Its line address accumulates a
+shift-and-add multiply through a 36-bit ripple of full adders, and 38 of
+the path's 44 cells are SLVT already, so SLVT gains about 22 ps and the
+kit's single full adder (FAx1) cannot be sized. That path needs its adder
+built another way: synthesis at 1,111 ps maps the accumulate with a faster
+adder structure first, and only if the timing report shows that this
+cannot close it does the grade's copy get an RTL patch that splits the
+accumulate with a registered carry (one more cycle a row start, which
+changes no bench figure).
+
+The top loses its port paths' margin at the south edge too. With scan_en
+and test_mode free in the flow, their input delay on the core clock
+started paths into the ring node under the core-to-ring bound of one core
+period, with only 275 ps left for a 330 um tree. Those inputs switch only
+in shift mode, where both clocks run at 10 ns and sign-off times them, so
+the grade's constraints bound them by the shift period in the flow.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1452,12 +1463,15 @@ Threshold voltages
 
 LVT stays the base flavour, for flops, clock buffers and logic, and RVT
 stays barred. Synthesis and timing repair take SLVT only on a path that
-misses the period. In the kit's SS libraries an SLVT NAND2x1 is about 15%
+misses the period, and the grade bars SLVT flops in synthesis and in every
+repair step (the 800 MHz repair had put three SLVT flops into the D top). In the kit's SS libraries an SLVT NAND2x1 is about 15%
 faster than the LVT one (32 ps against 38 ps at 40 ps input slew and
 5.8 fF), and at TT it leaks about ten times as much (10.1 nW against
 0.98 nW). The cones of the table above hold some hundreds of cells in each
 level, so the grade's SLVT share is expected at 3 to 10% of cells,
-against the specification's 25%. Flops and the clock tree stay LVT, since
+against the specification's 25%. The top's IR drop (below) sets a tighter
+bound of its own, of about 10 to 15% in the row encoders, because SLVT
+leaks about ten times as much. Flops and the clock tree stay LVT, since
 a faster clock-to-output eats the hold margin that the 10 ps uncertainty
 already narrows, and SLVT clock buffers would change the insertion that
 the partitions' and the top's trees are balanced to. ``flow/targets.py``
@@ -1480,32 +1494,46 @@ Grid and IR drop
 
 The grid is the 800 MHz part's. Dynamic power scales with the clock, by
 1.125, and the SRAMs' power is given at 900 MHz. Leakage was 0.42, 0.68
-and 0.55 mW at TT in the three levels at 800 MHz (2 to 3% of their power);
-at a 10% SLVT share it about doubles, which adds less than 1% of a level's
-power. The drops therefore scale by about 1.13: 0.47% to 0.53% in the row
-encoder, 0.33% to 0.38% in the stream writer, and 1.75% to about 1.98% at
-the top, where the limit is 2%. The top's drop is in M8 and M9, between
-the bumps and the M7 stacks over the partitions, so the grade widens the
-top's M8 and M9 straps from 1.6 to 2.0 um at the same pitch, which cuts
-their resistance by a fifth. The partitions' grids stay as they are.
+and 0.55 mW at TT in the three levels at 800 MHz, 2.91 mW of the array's
+121.7 mW. At a 10% SLVT share leakage rises by 1.9 times, which adds about
+2% of the power, so the array's power scales by about 1.14 (1.18 at the
+25% cap). The partitions' drops go to about 0.54% and 0.38%. The top's
+worst point at 800 MHz lay at the snapshot SRAMs (1.75%), where about
+7.9 mV of the 12.2 mV is local to each SRAM's supply and scales with its
+power alone, and 4.3 mV comes from the hub's cells. The top's drop is
+therefore estimated at 1.97%, and at 2.0% with the SLVT cap, against the
+2% limit.
+
+Wider M8 and M9 straps gain little here: the rule deck wants 1.0 um
+between wires of 1.0 um and wider, so at the 5.4 um pitch a strap can be
+1.7 um at most, which cuts its resistance by 6%. The grade therefore keeps
+the grid and the SLVT share as low as the timing allows, measures the
+top's drop on its first routed database, and, if it is over 1.9%, first
+strengthens the snapshot SRAMs' local supply and then widens M8 and M9 to
+1.7 um.
 
 Spares
 ~~~~~~
 
 The D stepping showed that the top's spares were too few, too weak and 47
 to 70 um apart near the register block (`D stepping`_, Result). The grade
-keeps the partitions' grids of clusters and changes the mix and the top's
-placement:
+seeds its spares at placement, from its first build, and changes the mix
+and the top's placement:
 
-* Every cluster holds several cells of each of the D change's gate types:
-  INV, NAND2, NOR2, OAI21 and AOI21, with x2 drives of INV, NAND2 and NOR2
-  and a BUFx4 for long nets, beside the mux, XOR and register spares.
-* The top's clusters stand where late fixes land: over the register block
-  (``u_cfg_regs``, ``u_ring_crossing``, ``u_ring_node``,
-  ``u_handoff_monitor``) and along the channels that hold the top's own
-  logic, at a pitch of about 16 um there, instead of a 56 um grid over
-  the whole level.
-* The aim is 1 to 2% of each level's cell area.
+* A full cluster holds two each of INVx1, NAND2x1, NOR2x1, AOI21x1 and
+  OAI21x1, one each of INVx2, NAND2x2 and NOR2x2 and a BUFx4 for long
+  nets, and the AO22, XOR2 and register spares, 2.23 um2 with its ties.
+* The partitions keep the C stepping's grids (20 and 24 um) with full
+  clusters, which leaves every cell, the row control's, FIFO's, completion's
+  and AXI port's included, within 14 and 17 um of a cluster, at about 1.6%
+  of their cell area.
+* The top's cells lie thinly along its channels, so a light cluster (one
+  of each gate type and drive, 1.04 um2) stands on the C stepping's 56 um
+  grid, and full clusters stand at a 14 um pitch over the counters, read
+  multiplexer and held read data (``u_cfg_regs`` and the crossing's
+  ``held_rdata``), where the D change landed.
+* The aim is 1 to 2% of each level's cell area, which ``flow/targets.py``
+  checks on the grade's routed levels.
 
 The check is the D change itself: its 25-gate patch is mapped by
 ``flow/spare_patch.py`` onto the grade's routed top around the counters,
