@@ -260,15 +260,18 @@ signoff-d: designs d-source c-source
 GRADE_BUILD := $(CURDIR)/build/g900
 GRADE_900 = BUILD=$(GRADE_BUILD) RTL_ROOT=$(CURDIR)/build/d/src GRADE_SETTINGS=$(CURDIR)/flow/settings/grade_900 \
     EXTRA_SDC="$(CURDIR)/constraints/b_stepping.sdc $(CURDIR)/constraints/grade_900.sdc" CORE_PERIOD_PS=1111 \
-    EXTRA_DONT_USE="DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL"
+    EXTRA_DONT_USE="DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL" PIN_REFERENCE=$(CURDIR)/build
 GRADE_CONFIGS := $(addsuffix _900,$(LEVELS))
 
 # Every level of the grade from RTL to GDS, with the partitions' views
+# The 800 MHz part's floorplans give the grade's pins.
 layout-900: d-source
+	$(MAKE) -f flow/Makefile $(addprefix floorplan-,$(LEVELS)) THREADS=$(THREADS)
 	$(MAKE) -f flow/Makefile layout views $(GRADE_900) THREADS=$(THREADS)
 
 # The grade's row encoder through placement, with its early sign-off
 check-early-900: d-source
+	$(MAKE) -f flow/Makefile floorplan-row_encoder THREADS=$(THREADS)
 	$(MAKE) -f flow/Makefile placed-row_encoder $(GRADE_900) THREADS=$(THREADS)
 	signoff run signoff/row_encoder_900.toml --early $(GRADE_BUILD)/row_encoder/3_3_placed.def -j $(THREADS) \
 	    --out build/signoff/row_encoder_900.early

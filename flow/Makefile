@@ -32,7 +32,10 @@ export CORE_PERIOD_PS
 endif
 # Words and files that a grade adds to each stage's stamp
 GRADE_WORDS := $(CORE_PERIOD_PS) $(EXTRA_DONT_USE)
-grade_files = $(if $(GRADE_SETTINGS),$(GRADE_SETTINGS)/$(1).tcl $(GRADE_SETTINGS)/spares.tcl) $(EXTRA_SDC)
+PIN_REFERENCE ?=
+export PIN_REFERENCE
+grade_files = $(if $(GRADE_SETTINGS),$(GRADE_SETTINGS)/$(1).tcl $(GRADE_SETTINGS)/spares.tcl) $(EXTRA_SDC) \
+    $(if $(PIN_REFERENCE),$(PIN_REFERENCE)/$(1)/2_1_floorplan.def)
 
 # Sources of each level
 COMMON_RTL := $(RTL_ROOT)/rtl/common/cabac_pkg.sv $(filter-out %/cabac_pkg.sv,$(sort $(wildcard $(RTL_ROOT)/rtl/common/*.sv)))
@@ -653,7 +656,9 @@ layout-d-cabac_array: layout-c-cabac_array spares-d-cabac_array
 # Trial of the D change on a grade's spares
 # The D change's patch, synthesized onto the D stepping's spare types, is
 # mapped onto the free spares of the grade's routed top, which already holds
-# the D function, within 20 um of what each gate joins. Its nets are then
+# the D function, within 20 um of what each gate joins. A patch net that
+# reaches 15 um from its driver gets a spare BUFx4 (or a stand-in), and an
+# x2 gate stands in for an x1 one at a 2 um cost. Its nets are then
 # estimated in a router session that writes nothing back, so the database
 # stays as routed.
 TRIAL_DIR := $(BUILD)/cabac_array/spare_trial
@@ -673,7 +678,8 @@ $(TRIAL_DIR)/reports/trial.txt: $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_
 	OUT_DIR=$(TRIAL_DIR)/synth PATCH_TOP=d_patch_bound \
 	    PATCH_FILES="$(FLOW_DIR)/d_patch.sv $(TRIAL_DIR)/d_patch_bound.sv" SPARE_CELLS="$(SPARE_CELLS)" \
 	    $(SPARES_SYNTH_RUN) > $(TRIAL_DIR)/logs/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/synth.log; exit 1; }
-	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(TRIAL_ARGS) --reach 20 --buffer BUFx4_ASAP7_75t_L \
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(TRIAL_ARGS) --reach 20 --buffer BUFx4_ASAP7_75t_L --buffer-length 15 \
+	    --substitute-cost 2 \
 	    --patch-netlist $(TRIAL_DIR)/synth/patch.v --tcl $(TRIAL_DIR)/patch.tcl --report $(TRIAL_DIR)/reports/map.txt \
 	    > $(TRIAL_DIR)/logs/map.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/map.log; exit 1; }
 	@grep -E "^spare_patch: (the patch has|mapped|buffer|the patched)" $(TRIAL_DIR)/logs/map.log

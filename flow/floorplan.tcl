@@ -68,6 +68,48 @@ set site_width 0.054
 set row_height 0.27
 source $flow_dir/floorplan_$level.tcl
 
+# Place a grade's pins where the 800 MHz part has them
+# PIN_REFERENCE names the 800 MHz part's build folder. Every signal pin of
+# its floorplan gets the same layer and rectangle again. The pins are made
+# in the database directly, because a pin that the pin placer centres on a
+# point comes out one unit wider where the reference's rectangle has an odd
+# width.
+if {[info exists ::env(PIN_REFERENCE)] && $::env(PIN_REFERENCE) ne ""} {
+    set reference $::env(PIN_REFERENCE)/$level/2_1_floorplan.def
+    set text [read [set handle [open $reference]]]
+    close $handle
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> reference_dbu
+    if {$reference_dbu != $dbu} {
+        error "floorplan: $reference has $reference_dbu units a micron, the database $dbu"
+    }
+    set tech [[ord::get_db] getTech]
+    set pins_text [string range $text [string first "\nPINS " $text] [string first "END PINS" $text]]
+    set placed 0
+    foreach entry [lrange [split $pins_text ";"] 1 end] {
+        if {![regexp {^\s*-\s+(\S+)\s.*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\).*PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+                $entry -> name layer x0 y0 x1 y1 x y orient]} {
+            continue
+        }
+        set name [string map {\\ {}} $name]
+        set bterm [$block findBTerm $name]
+        set metal [$tech findLayer $layer]
+        if {$orient ne "N" || $bterm eq "NULL" || $metal eq "NULL"} {
+            error "floorplan: cannot place pin $name of $reference ($layer, $orient) in $level"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $metal [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $bpin setPlacementStatus PLACED
+        incr placed
+    }
+    if {$placed != [llength [$block getBTerms]]} {
+        error "floorplan: $placed pins placed from $reference, but $level has [llength [$block getBTerms]]"
+    }
+    puts "floorplan: $placed pins placed as in $reference"
+}
+
 # Place taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
