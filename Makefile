@@ -132,8 +132,8 @@ ci-flow:
 
 # Every level from RTL to GDS, then the B and C steppings' ECOs, the
 # sign-off of each level at every stepping, partitions first, and the
-# project's own checks; the release run starts from an empty build folder,
-# with RELEASE=1
+# project's own checks, then the D stepping and the 900 MHz grade; the
+# release run starts from an empty build folder, with RELEASE=1
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 signoff: designs
 	$(MAKE) layout views layout-b THREADS=$(THREADS)
@@ -159,6 +159,7 @@ signoff: designs
 	echo "== unit benches"; $(MAKE) --no-print-directory unit || status=1; \
 	$(MAKE) --no-print-directory signoff-c THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-d THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-900 THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Unit benches of the blocks, in both simulators, on the RTL of the A and B
@@ -304,10 +305,12 @@ spares-900: d-source
 
 # Own checks seen to fail on bad inputs: targets, equivalence, the C
 # stepping's cases on the RTL that passes them, and the D stepping's
-# register cases on a D RTL with a planted fault, and the top unit bench on a
-# D RTL whose ring node takes requests while the core is in reset
+# register cases on a D RTL with a planted fault, the top unit bench on a
+# D RTL whose ring node takes requests while the core is in reset, and the
+# grade's bench runner on a D copy whose REVISION reads 2
 check-selftest: c-source d-source
 	tests/targets/run_bad_inputs.sh
+	tests/grade/run_bench_900_bad.sh
 	tests/equiv/run_bad_input.sh
 	@if tests/eco/release_rtl.sh --keep-copy-rtl; then \
 	  echo "check-selftest: FAIL the release-RTL check passed on the C RTL"; exit 1; \

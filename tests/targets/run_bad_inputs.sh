@@ -16,12 +16,14 @@ encoder() {
     clock=$FIXTURES/row_encoder_clock.txt
     eco=
     c=
+    grade=
     for override in "$@"; do
         eval "$override"
     done
     python3 "$ROOT/flow/targets.py" --level row_encoder --out "$WORK/out" \
         --floorplan-def "$floorplan" --floorplan-log "$FIXTURES/row_encoder_floorplan.log" \
-        --final-def "$final" --clock-report "$clock" ${eco:+--eco-def "$eco"} ${c:+--c-def "$c"} > "$WORK/log" 2>&1
+        --final-def "$final" --clock-report "$clock" ${eco:+--eco-def "$eco"} ${c:+--c-def "$c"} \
+        ${grade:+--grade-reference "$grade"} > "$WORK/log" 2>&1
 }
 
 # Run the checks on the top
@@ -49,7 +51,7 @@ except (OSError, ValueError, KeyError):
     print("no json")
     sys.exit()
 failing = sorted(item["check"] for item in items if item["result"] == "FAIL")
-wanted = [sys.argv[2]] if sys.argv[2] != "-" else []
+wanted = sorted(sys.argv[2].split(",")) if sys.argv[2] != "-" else []
 print("ok" if failing == wanted else "failing: " + ", ".join(failing or ["none"]))
 PYTHON
 )
@@ -101,9 +103,9 @@ encoder "final=$WORK/missing_final.def"; expect "missing routed DEF fails" 1 fin
 # the area. The second argument drops the spares at or above that height,
 # the third sets the spares in each cluster.
 spares_def() {
-    python3 - "$1" "$2" "$3" <<'PYTHON'
+    python3 - "$1" "$2" "$3" "${4:-5000}" <<'PYTHON'
 import sys
-out, keep_below, per_cluster = sys.argv[1], float(sys.argv[2]), int(sys.argv[3])
+out, keep_below, per_cluster, pin_y = sys.argv[1], float(sys.argv[2]), int(sys.argv[3]), int(sys.argv[4])
 cells = ["- u_sram fakeram7_256x32 + FIXED ( 0 150000 ) N"]
 for i in range(30):
     for j in range(75):
@@ -115,6 +117,11 @@ for i in range(3):
 with open(out, "w") as handle:
     handle.write("VERSION 5.8 ;\nDESIGN row_encoder ;\nUNITS DISTANCE MICRONS 1000 ;\n")
     handle.write("DIEAREA ( 0 0 ) ( 62000 160000 ) ;\n")
+    handle.write("PINS 2 ;\n")
+    for name, y in (("bs_valid", pin_y), ("bs_last", 5096)):
+        handle.write(f"    - {name} + NET {name} + DIRECTION OUTPUT + USE SIGNAL\n      + PORT\n"
+                     f"        + LAYER M4 ( -42 -12 ) ( 42 12 )\n        + PLACED ( 61950 {y} ) N ;\n")
+    handle.write("END PINS\n")
     handle.write(f"COMPONENTS {len(cells)} ;\n")
     handle.write("".join(f"    {cell} ;\n" for cell in cells))
     handle.write("END COMPONENTS\nEND DESIGN\n")
@@ -126,6 +133,19 @@ spares_def "$WORK/c_start.def" 0 0
 encoder "final=$WORK/c_start.def" "c=$WORK/c_good.def"; expect "spares on a 20 um grid pass" 0 - row_encoder $?
 encoder "final=$WORK/c_start.def" "c=$WORK/c_south.def"; expect "spares only in the south fail the reach" 1 spare_reach row_encoder $?
 encoder "final=$WORK/c_start.def" "c=$WORK/c_start.def"; expect "no spares fail" 1 spares row_encoder $?
+
+# A grade's outline, pins and macros against the 800 MHz part's, where the
+# C-stepping layout above stands in for both
+mkdir -p "$WORK/reference/row_encoder"
+cp "$WORK/c_good.def" "$WORK/reference/row_encoder/6_final.def"
+spares_def "$WORK/grade_pin.def" 1000 1 5192
+sed 's/( 0 150000 ) N/( 0 149000 ) N/' "$WORK/c_good.def" > "$WORK/grade_sram.def"
+sed 's/DIEAREA ( 0 0 ) ( 62000 160000 )/DIEAREA ( 0 0 ) ( 62000 161000 )/' "$WORK/c_good.def" > "$WORK/grade_die.def"
+encoder "final=$WORK/c_good.def" "grade=$WORK/reference"; expect "a grade equal to its reference passes" 0 - row_encoder $?
+encoder "final=$WORK/grade_pin.def" "grade=$WORK/reference"; expect "a grade pin moved one track fails" 1 grade_pins row_encoder $?
+encoder "final=$WORK/grade_sram.def" "grade=$WORK/reference"; expect "a grade SRAM moved 1 um fails" 1 macros_frozen_grade row_encoder $?
+encoder "final=$WORK/grade_die.def" "grade=$WORK/reference"; expect "a grade die 1 um taller fails" 1 grade_die row_encoder $?
+encoder "final=$WORK/c_start.def" "grade=$WORK/reference"; expect "a grade without spares fails" 1 spares row_encoder $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
