@@ -15,7 +15,8 @@ Clocks and resets
    * - Pin
      - What you provide
    * - ``core_clk``
-     - 800 MHz (1.25 ns) in functional mode, 100 MHz in scan shift.
+     - 800 MHz (1.25 ns) in functional mode, or 900 MHz (1.111 ns) for
+       the 900 MHz grade, and 100 MHz in scan shift.
    * - ``ring_clk``
      - 100 MHz, asynchronous to ``core_clk``, also in scan shift.
    * - ``core_rst_n``
@@ -263,6 +264,36 @@ before the first has been answered. If software must know whether the
 level limit is present (C against A or B), it must take that from the
 part's marking, not from a register.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade has the D stepping's function, built afresh at every
+level for a core clock of 1.111 ns. It drops into the 800 MHz part's slot:
+its ports, pins, outlines, SRAM and partition places, channels and power
+grid are the same, and so are its bumps. It differs at the ports in timing
+alone:
+
+* ``core_clk`` runs at up to 900 MHz. ``ring_clk`` and scan shift stay at
+  100 MHz.
+* The budgets outside the array are the 800 MHz part's, in picoseconds
+  (``se_*`` 560 ps, ``m_axi_*`` 500 ps in and 625 ps out, ``ep_*``,
+  ``seq_*`` and scan 440 ps, the ring 4 ns), so your side of each port
+  keeps the delays it has for the 800 MHz part.
+* The minimum reset lengths stay 8 ``core_clk`` and 4 ``ring_clk``
+  cycles, which is still 40 ns, set by the ring clock.
+* Hold is met at 10 ps of uncertainty and transitions within 90 ps, as
+  from the B stepping on.
+* SRAM power is taken as 2.25 mW per 256-word macro and 0.9 mW per
+  smaller one, and the IR drop is signed off against the same 1% and 2%
+  shares.
+
+REVISION (0x30) reads 3, as on the D stepping, so software tells the grade
+from A, B and C as it tells D. Software cannot tell the grade from the D
+stepping, which has the same function: take the speed grade from the
+part's marking. ``make handoff THREADS=8`` writes the grade's views of
+every level into ``build/handoff/g900/LEVEL/``, in the same files as the
+table below, with constraints at 1.111 ns.
+
 Hand-off views
 --------------
 
@@ -272,7 +303,8 @@ Hand-off views
 ``d``. The C stepping's row encoder holds the level limit; its views replace
 the B views where the array takes the C function. The D stepping changes
 the top alone, so ``build/handoff/d/`` holds only ``cabac_array``, whose GDS
-merges the C partitions: use the C partitions' views with the D top. Use
+merges the C partitions: use the C partitions' views with the D top. The
+900 MHz grade's views are in ``build/handoff/g900/``, all three levels. Use
 8 threads, the count that the release layouts were built with, because a
 layout stage is redone when the thread count changes. None of the views is
 committed. Each folder has a ``MANIFEST`` with the SHA-256 of every file.

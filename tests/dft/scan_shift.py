@@ -566,7 +566,9 @@ def run_levels(check, args, title):
             say(f"{level}: FAIL {error}")
             results[level] = False
     for level, passed in results.items():
-        say(f"{title} {level} {stepping.upper()} stepping: {'PASS' if passed else 'FAIL'}")
+        where = f"{stepping.upper()} stepping" if BUILD == ROOT / "build" else f"{BUILD.relative_to(ROOT)}" \
+            if BUILD.is_relative_to(ROOT) else str(BUILD)
+        say(f"{title} {level} {where}: {'PASS' if passed else 'FAIL'}")
     return 0 if all(results.values()) else 1
 
 
