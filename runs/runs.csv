@@ -77,3 +77,17 @@ release_1_2,row_encoder,C,signoff,68.7,0.0,3.6,,0,4061.3,27594,53.5,,66.5,,relea
 release_1_2,stream_writer,C,signoff,55.5,0.0,5.7,,0,3156.4,21970,52.3,,77.3,,release.rst
 release_1_2,cabac_array,C,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,release.rst
 release_1_2,cabac_array,D,signoff,101.9,0.0,10.3,,0,2278.6,16470,6.3,,50.7,,release.rst
+grade_900_build1,row_encoder,900,final,42.5,0.0,7.0,1,,4247.4,29889,53.7,62.7,,0.7,grade_900.rst
+grade_900_build1,stream_writer,900,final,24.0,0.0,6.9,1,,3290.2,23482,51.7,64.0,,11.2,grade_900.rst
+grade_900_build1,cabac_array,900,final,94.6,0.0,3.5,0,,2341.4,16298,6.3,9.3,,1.3,grade_900.rst
+grade_900_build2,row_encoder,900,final,39.3,0.0,4.8,0,,4222.7,29538,53.7,62.3,,,grade_900.rst
+grade_900_build2,stream_writer,900,final,28.7,0.0,8.0,1,,3314.9,23929,51.7,64.5,,,grade_900.rst
+grade_900_build2,cabac_array,900,final,70.2,0.0,8.2,0,,2352.1,16530,6.3,9.3,,,grade_900.rst
+grade_900_build3,cabac_array,900,final,84.1,0.0,6.2,3,,2327.6,16273,6.3,9.2,,,grade_900.rst
+grade_900_build4,cabac_array,900,final,84.1,0.0,6.2,3,,2327.6,16273,6.3,9.2,,,grade_900.rst
+grade_900,row_encoder,900,final,39.3,0.0,4.8,0,,4222.7,29538,53.7,62.3,,0.4,grade_900.rst
+grade_900,stream_writer,900,final,28.7,0.0,8.0,1,,3314.9,23929,51.7,64.5,,11.2,grade_900.rst
+grade_900,cabac_array,900,final,70.0,0.0,7.8,1,,2348.6,16595,6.3,9.3,,0.8,grade_900.rst
+grade_900,row_encoder,900,signoff,51.8,0.0,1.5,,0,4222.7,29538,53.7,,68.3,0.4,grade_900.rst
+grade_900,stream_writer,900,signoff,26.8,0.0,7.7,,0,3314.9,23929,51.7,,78.6,11.2,grade_900.rst
+grade_900,cabac_array,900,signoff,74.8,0.0,7.7,,0,2348.6,16595,6.3,,50.8,0.8,grade_900.rst

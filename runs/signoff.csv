@@ -15,6 +15,22 @@ cabac_array,setup_slack_ns,0.123277
 cabac_array,synth_cells,8825
 cabac_array,timed_endpoints,15326
 cabac_array,wire_length_um,220273
+cabac_array_900,bench_bins_per_cycle,4.6
+cabac_array_900,bench_cycles,42495
+cabac_array_900,bench_handoff_cycles,62
+cabac_array_900,cell_area_um2,2348.6
+cabac_array_900,core_area_um2,103575
+cabac_array_900,die_area_um2,104972
+cabac_array_900,excepted_endpoints,964
+cabac_array_900,exceptions,8
+cabac_array_900,hold_slack_ns,0.007714
+cabac_array_900,max_delays_ns,1.111
+cabac_array_900,period_ns,1.111
+cabac_array_900,power_mw,136.704
+cabac_array_900,setup_slack_ns,0.074758
+cabac_array_900,synth_cells,8851
+cabac_array_900,timed_endpoints,15326
+cabac_array_900,wire_length_um,220720
 cabac_array_b,bench_bins_per_cycle,4.6
 cabac_array_b,bench_cycles,42495
 cabac_array_b,bench_handoff_cycles,62
@@ -80,6 +96,21 @@ row_encoder,setup_slack_ns,0.070315
 row_encoder,synth_cells,22795
 row_encoder,timed_endpoints,20250
 row_encoder,wire_length_um,156383
+row_encoder_900,bench_bins_per_cycle,4.6
+row_encoder_900,bench_cycles,42495
+row_encoder_900,bench_handoff_cycles,62
+row_encoder_900,cell_area_um2,4222.69
+row_encoder_900,core_area_um2,8852.74
+row_encoder_900,die_area_um2,9306.24
+row_encoder_900,excepted_endpoints,0
+row_encoder_900,exceptions,2
+row_encoder_900,hold_slack_ns,0.001513
+row_encoder_900,period_ns,1.111
+row_encoder_900,power_mw,22.018
+row_encoder_900,setup_slack_ns,0.051754
+row_encoder_900,synth_cells,22949
+row_encoder_900,timed_endpoints,20254
+row_encoder_900,wire_length_um,153764
 row_encoder_b,bench_bins_per_cycle,4.6
 row_encoder_b,bench_cycles,42495
 row_encoder_b,bench_handoff_cycles,62
@@ -127,6 +158,21 @@ stream_writer,setup_slack_ns,0.055513
 stream_writer,synth_cells,17001
 stream_writer,timed_endpoints,18094
 stream_writer,wire_length_um,150647
+stream_writer_900,bench_bins_per_cycle,4.6
+stream_writer_900,bench_cycles,42495
+stream_writer_900,bench_handoff_cycles,62
+stream_writer_900,cell_area_um2,3314.89
+stream_writer_900,core_area_um2,11957.8
+stream_writer_900,die_area_um2,12440.1
+stream_writer_900,excepted_endpoints,0
+stream_writer_900,exceptions,2
+stream_writer_900,hold_slack_ns,0.007688
+stream_writer_900,period_ns,1.111
+stream_writer_900,power_mw,29.5112
+stream_writer_900,setup_slack_ns,0.02678
+stream_writer_900,synth_cells,16399
+stream_writer_900,timed_endpoints,18094
+stream_writer_900,wire_length_um,150844
 stream_writer_b,bench_bins_per_cycle,4.6
 stream_writer_b,bench_cycles,42495
 stream_writer_b,bench_handoff_cycles,62
