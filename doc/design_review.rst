@@ -464,3 +464,127 @@ patch was written.
      - The plan takes bit k of the registered event count for bit k.
      - Register cases ``clear_record_errors_*_events2`` to ``events4``
      - Passes
+
+Review of the 900 MHz grade
+---------------------------
+
+Before the grade's first layout run, an independent review, with no part
+in the plan, read the requirements, the plan with its "900 MHz grade"
+section, the grade's limits and constraints, and the probe of the routed
+800 MHz databases at the grade's constraints. It recomputed the budgets of
+the regular-bin loop, the stream writer's line-address arithmetic and its
+synchronous reset path, the top's register read multiplexer, the paths
+across the partition boundaries and round the inside corner of the L, and
+the IR drop, from the kit's Liberty tables and the probe's paths, and
+reported only faults shown with a failing case (R-G1 to R-G6). A second
+reading of the same documents, given the same task, reported the same
+faults and two more (R-G7 and R-G8). Each finding was fixed in the plan,
+the constraints or the grade's settings before the first layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 25 17 9
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R-G1
+     - The planner's 36-bit line-address accumulate misses 1,111 ps by
+       69.4 ps on the 800 MHz layout, and 38 of the path's 44 cells are
+       SLVT already, so SLVT and sizing recover at most about 22 ps and
+       useful skew 29 ps.
+     - Serious
+     - The plan names the planner as the grade's one structural risk:
+       synthesis at 1,111 ps maps the accumulate with a faster adder first,
+       and an RTL patch for the grade's copy (a registered carry) follows
+       only if a timing report shows that this cannot close it.
+     - Sign-off timing of ``stream_writer_900``, and the planner's paths in
+       run ``grade_900``
+     - Closed in synthesis, with no RTL change: the planners'
+       worst path in the grade is their reset fan-out (+36.8 ps), and
+       ``stream_writer_900`` signs off at +26.8 ps
+   * - R-G2
+     - The grade's limits set a 90 ps transition limit, but each level's
+       constraints put 120 ps on the design and the B stepping's file puts
+       90 ps on data paths only, so sign-off's constraint check would fail
+       at every level.
+     - Serious
+     - ``constraints/grade_900.sdc``, read last in the flow and in sign-off,
+       puts 90 ps on the whole design, clock trees included.
+     - Sign-off ``sdc`` and ``electrical`` checks of the three grade
+       configurations
+     - The three grade configurations pass ``sdc`` and
+       ``electrical`` with 90 ps on the design
+   * - R-G3
+     - The leakage term of the IR estimate was low (SLVT adds about 2% of
+       the power, not under 1%), so the top lands at about 2.0%, and the
+       planned 2.0 um M8 and M9 straps 0.6 um apart break the deck's 1.0 um
+       spacing for wide metal (M8.S.8, M9.S.8).
+     - Serious
+     - The plan gives the corrected estimate (1.97%), keeps the 800 MHz
+       grid, keeps SLVT as low as timing allows, and names the legal fixes
+       (the snapshot SRAMs' local supply first, then 1.7 um straps).
+     - Sign-off ``ir`` of ``cabac_array_900`` from the bumps
+     - ``cabac_array_900`` reads 1.96% (13.7 mV on VSS at
+       ``u_snapshot_1``), within 2% but with 0.04 points of margin, which
+       stays open in the README
+   * - R-G4
+     - In the flow, the free ``scan_en`` at the south edge starts a path
+       into the ring node under the core-to-ring bound of one core period,
+       with 275 ps left for a 330 um tree of 14 SLVT buffers: -47.3 ps,
+       which no Vt change recovers and which would stop the top at global
+       route.
+     - Moderate
+     - ``constraints/grade_900.sdc`` bounds ``scan_en`` and ``test_mode`` into
+       the ring domain by the 10 ns shift period in the flow only. Sign-off
+       holds both constant in func mode and times shift at 10 ns.
+     - Probe rerun (the ring node's group at +177.8 ps), and the top's
+       global-route figures in run ``grade_900``
+     - The top's flow reads +36.4 ps at global route and +70.0 ps on the
+       final database, with no stop (run ``grade_900``)
+   * - R-G5
+     - The first spare settings (regions over whole blocks) gave 3.3%, 4.9%
+       and 5.6% of cell area against about 1 to 2%, and the top's 64 um grid
+       left cells 41.6 um from a point.
+     - Moderate
+     - The partitions keep the C stepping's 20 and 24 um grids with the
+       grade's mix and no region. The top keeps the 56 um grid with a light
+       cluster and puts full clusters at a 20 um pitch over the counters and
+       held read data alone.
+     - ``flow/targets.py`` on the grade's routed levels (spare area and
+       reach)
+     - 1.28%, 1.64% and 2.00% of cell area; every cell within
+       17.3, 14.7 and 32.5 um of a spare
+   * - R-G6
+     - The probe's top groups named the route registers without their
+       generate blocks, so the substream and snapshot route registers round
+       the inside corner were never probed.
+     - Minor
+     - The probe matches ``*u_bs_word.*``, ``*u_to_encoder.*``,
+       ``*u_from_encoder.*`` and ``*u_snapshot_store.*``.
+     - Probe rerun in run ``grade_900``
+     - The route registers read -44.2 ps with the distributor and +89.1 ps
+       with the snapshot path, before repair
+   * - R-G7
+     - The plan's regular-bin estimate (669 ps) is low: the range loop in
+       the routed C row encoder takes 1,014 ps from clock to data pin over
+       28 LVT cells, so it has 38 ps, not 442 ps, at 1,111 ps.
+     - Moderate
+     - The plan gives the measured loop and puts it among the cones that
+       take SLVT, and the probe has a group for the range register.
+     - Sign-off timing of ``row_encoder_900``, and the range register's
+       group in the probe
+     - ``row_encoder_900`` signs off at +51.8 ps; the range
+       register's group reads +65.8 ps in the grade's probe
+   * - R-G8
+     - Nothing barred SLVT flops, and the 800 MHz repair had put three into
+       the D top, against the plan's LVT flops.
+     - Minor
+     - The grade bars SLVT flops in synthesis and in every repair step
+       (``EXTRA_DONT_USE``).
+     - Count of SLVT flops in the grade's netlists (run ``grade_900``)
+     - 0 SLVT flops in the three grade netlists (4,930, 4,091 and 3,026
+       LVT flops), against 3 in the 800 MHz D top

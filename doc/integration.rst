@@ -291,7 +291,7 @@ REVISION (0x30) reads 3, as on the D stepping, so software tells the grade
 from A, B and C as it tells D. Software cannot tell the grade from the D
 stepping, which has the same function: take the speed grade from the
 part's marking. ``make handoff THREADS=8`` writes the grade's views of
-every level into ``build/handoff/g900/LEVEL/``, in the same files as the
+every level into ``build/g900/handoff/g900/LEVEL/``, in the same files as the
 table below, with constraints at 1.111 ns.
 
 Hand-off views
@@ -304,7 +304,7 @@ Hand-off views
 the B views where the array takes the C function. The D stepping changes
 the top alone, so ``build/handoff/d/`` holds only ``cabac_array``, whose GDS
 merges the C partitions: use the C partitions' views with the D top. The
-900 MHz grade's views are in ``build/handoff/g900/``, all three levels. Use
+900 MHz grade's views are in ``build/g900/handoff/g900/``, all three levels. Use
 8 threads, the count that the release layouts were built with, because a
 layout stage is redone when the thread count changes. None of the views is
 committed. Each folder has a ``MANIFEST`` with the SHA-256 of every file.

@@ -1445,15 +1445,15 @@ out and 440 ps; 666.6 ps is the tighter bound, as 750 ps was.
 The top's budgets outside the block stay in picoseconds, so the top keeps
 less of its period at each edge:
 
-=========================== ============ ============== ==============
+=========================== ============ =============== ===============
 Ports                       Outside (ps) Inside, 800 MHz Inside, 900 MHz
-=========================== ============ ============== ==============
-se_* (west)                 560          690            551
-m_axi_* in (east)           500          750            611
-m_axi_* out (east)          625          625            486
-ep_*, seq_*, scan (south)   440          810            671
-ring_in_*, ring_out_*       4,000        6,000 (ring)   6,000 (ring)
-=========================== ============ ============== ==============
+=========================== ============ =============== ===============
+se_* (west)                 560          690             551
+m_axi_* in (east)           500          750             611
+m_axi_* out (east)          625          625             486
+ep_*, seq_*, scan (south)   440          810             671
+ring_in_*, ring_out_*       4,000        6,000 (ring)    6,000 (ring)
+=========================== ============ =============== ===============
 
 The asynchronous resets and the ring-to-core crossing are bounded to one
 core period, 1,111 ps, as they were to 1,250 ps.
@@ -1507,10 +1507,12 @@ therefore estimated at 1.97%, and at 2.0% with the SLVT cap, against the
 Wider M8 and M9 straps gain little here: the rule deck wants 1.0 um
 between wires of 1.0 um and wider, so at the 5.4 um pitch a strap can be
 1.7 um at most, which cuts its resistance by 6%. The grade therefore keeps
-the grid and the SLVT share as low as the timing allows, measures the
-top's drop on its first routed database, and, if it is over 1.9%, first
-strengthens the snapshot SRAMs' local supply and then widens M8 and M9 to
-1.7 um.
+the grid and the SLVT share as low as the timing allows, and measures the
+top's drop on its first routed database. It read 1.96% there (run
+``grade_900``). Strengthening the snapshot SRAMs' local supply gained
+about 0.1 point for twice the hold buffers at 800 MHz (run
+``keepout_quarter``), and 1.7 um straps would gain about 0.03 points by
+the review's estimate, so the grade keeps the 800 MHz grid.
 
 Spares
 ~~~~~~
