@@ -16,7 +16,10 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 [interface](doc/interface.rst), the [context table](doc/contexts.rst), the
 [integration notes](doc/integration.rst) and the
 [design review](doc/design_review.rst). The RTL is frozen (see the plan's
-"RTL freeze" section).
+"RTL freeze" section). Beside the 800 MHz part, a 900 MHz grade with the D
+stepping's function is built from RTL in the same outline (section "900 MHz
+grade" below); it is signed off in the working checkout, and release 1.3,
+which is to carry it, has not been run.
 
 ## Release 1.2
 
@@ -186,6 +189,55 @@ the same.
 23,209 at 4 (run `bypass_bins` in the plan's open points), and 3 is the
 nearer to the estimate.
 
+## 900 MHz grade
+
+The 900 MHz grade is the D stepping's function built afresh from RTL at
+every level for a core clock of 1.111 ns, in the 800 MHz part's outlines,
+pins, SRAM and partition places, channels and power grid, so that it drops
+into the same slot (plan, section "900 MHz grade"; run
+[grade_900](runs/grade_900.rst)). Its sign-off configurations are
+`row_encoder_900`, `stream_writer_900` and `cabac_array_900`, each on its
+own locked limits, and its databases lie in `build/g900`. Timing closed by
+implementation alone, with no RTL change: synthesis at 1.111 ns, SLVT where
+a path needed it, and the flow's repair. The figures come from the working
+checkout at commit `7731fd8` (layout) and the sign-off runs recorded
+after it; no release run has yet been made of the grade.
+
+<img src="runs/cabac_array_900.png" alt="Routed top of the 900 MHz grade" width="240">
+<img src="runs/row_encoder_900.png" alt="Row encoder of the 900 MHz grade" width="100">
+<img src="runs/stream_writer_900.png" alt="Stream writer of the 900 MHz grade" width="200">
+
+| Target | Specification | row_encoder | stream_writer | cabac_array | Measured by |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `signoff run` |
+| Setup slack, worst mode and corner | >= 0 at 1.111 ns | +51.8 ps | +26.8 ps | +74.8 ps | sign-off `slack` |
+| Hold slack, SS and FF, 10 ps uncertainty | >= 0 | +1.5 ps | +7.7 ps | +7.7 ps | sign-off `slack` |
+| Flat timing across the hierarchy, SS func | >= 0 | | | setup +39.3 ps, hold +25.1 ps (FF: +7.8 ps) | `flow/flat_timing.sh` (`STEPPING=g900`) |
+| Transition on signal nets and clocks | <= 90 ps | met | met | met | sign-off `electrical` and `sdc` |
+| Hold buffers | < 8% of cell area | 1.74% | 3.36% | 4.10% | `flow/targets.py --grade-reference` |
+| SLVT share of cells | <= 25% | 0.4% | 11.2% | 0.8% | `flow/targets.py` |
+| Static IR drop | 1% in a partition, 2% at the top | 0.445% | 0.411% | 1.96% | sign-off `ir` |
+| Scan shift through every chain | every chain | 10 chains PASS | 8 chains PASS | 56 chains PASS | `tests/dft/scan_shift.py --build build/g900` |
+| No unknown control output after reset | none | PASS | PASS | PASS | `tests/dft/four_state.py --build build/g900` |
+| Outline, pins, macro places, channels | the 800 MHz part's | equal | equal | equal | `flow/targets.py --grade-reference build` |
+| Utilization at the floorplan, kept outline | reported | 53.7% | 51.7% | 6.3% of the top's rows | `flow/targets.py` |
+| Synthesized cells | reported | 22,949 | 16,399 | 8,851 own | sign-off `synth_cells` |
+| Placed cells, fill and taps aside | reported | 29,538 | 23,929 | 16,595 own | flow final report |
+| Throughput, workload run | >= 4.5 bins a cycle | | | 4.60, so 4.14 G bins a second at 900 MHz | sign-off `bench` (`FIGURE bins_per_cycle`) |
+| Longest uncontended hand-off | <= 110 cycles | | | 62 | sign-off `bench` (`FIGURE handoff_cycles`) |
+| Bench at the grade's clock ratio | pass | | | 24 runs pass in both simulators at 1.110 ns against 10 ns | `tests/grade/run_bench_900.sh` |
+| Spares | about 1 to 2% of cell area | 1.28% | 1.64% | 2.00% | `flow/targets.py` |
+| The D change on the grade's spares | every gate within 20 um | | | 24 gates and 11 buffers within 16.7 um; worst estimated transition 68.0 ps | `make spares-900` |
+| Coverage, lines and branches | >= 90% | 99.6%, 99.4% | 100%, 100% | 99.6%, 99.3% | sign-off `coverage` |
+| Mutants caught, all and control | >= 85% and 70% | 96.7%, 95% | 90%, 95% | 96.7%, 90% | sign-off `mutants` |
+
+The bench steps time by 1 ps, so a requested 1.111 ns core period runs at
+1.112 ns; the grade's runner uses 1.110 ns, the nearest period at or under
+1.111 ns that the step makes. The row encoder's worst hold path (+1.5 ps)
+is its own `scan_in[0]` port at zero input delay; flat timing, where the
+top's scan fan-out drives that pin, reads +7.8 ps at FF. The top's IR
+drop is within 2% by 0.04 points, at the snapshot SRAMs.
+
 ## Status
 
 Closed:
@@ -263,8 +315,30 @@ Closed:
   under `tb/unit`, which no make target ran before, and `make signoff`
   runs it.
 
+- The 900 MHz grade: every level built from the D copy's RTL at 1.111 ns
+  in the 800 MHz part's outlines, pins, macro places and channels, each
+  level at SIGNOFF PASS on its own locked limits in the working checkout,
+  with flat timing, the targets, scan shift, four-state reset, the bench
+  at the grade's clock ratio and the D change's trial on the grade's
+  spares passing (run [grade_900](runs/grade_900.rst)). An independent
+  review of the grade's plan reported six faults and a second reading two
+  more, each fixed before the first layout run and covered by a named run.
+  `make signoff` and `make handoff` build the grade, and CI runs its row
+  encoder through placement with the early sign-off.
+
 Open:
 
+- Release 1.3 has not been run: no fresh-clone `make signoff RELEASE=1`
+  has yet signed off the grade with the release bars.
+- The grade's top reads 1.96% of IR drop against 2%, at the snapshot
+  SRAMs. The measures for more margin were judged too small to build
+  (about 0.1 point for twice the hold buffers, or 0.03 points).
+- The grade's row encoder signs off with +1.5 ps of hold, on its own
+  `scan_in[0]` port path at zero input delay; across the hierarchy that
+  pin reads +7.8 ps.
+- The locked bench steps time by 1 ps, so it cannot run at exactly
+  1.111 ns (a request gives 1.112 ns). The grade's runner uses 1.110 ns,
+  and measures the period in 3 of its 12 runs.
 - The D stepping is not metal-only. Built from the C top's spare cells
   alone, the change used 37 spares and changed no cell, but left 18 pins
   over the 90 ps transition limit (worst 145.8 ps): the spares near the
@@ -331,8 +405,11 @@ command is `make test`, which `.ci/run` calls after installing pytest.
 | `make layout-b THREADS=8` | Builds the B stepping of every level by ECO on the routed A databases |
 | `make layout-c THREADS=8` | Builds the C stepping of every level by ECO on the routed B databases, with the patched copy in `build/c/src` |
 | `make layout-d THREADS=8` | Builds the top's D stepping on the routed C top, from spare cells alone and as the functional ECO that is the D database, with the patched copy in `build/d/src` |
-| `make handoff THREADS=8` | Writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping into `build/handoff/` |
-| `make signoff THREADS=8` | Rebuilds every level at every stepping and runs the sign-off and the project's own checks (`RELEASE=1` adds the release bars) |
+| `make layout-900 THREADS=8` | Builds every level of the 900 MHz grade from the D copy's RTL at 1.111 ns under `build/g900`, in the 800 MHz part's outlines and pins (the 800 MHz floorplans are built first) |
+| `make spares-900 THREADS=8` | Maps the D change onto the grade's routed top's spares within 20 um and estimates its transitions, without changing the database |
+| `make check-early-900 THREADS=4` | The grade's row encoder through placement with its early sign-off, as CI runs it |
+| `make handoff THREADS=8` | Writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping into `build/handoff/`, and the grade's into `build/g900/handoff/g900/` |
+| `make signoff THREADS=8` | Rebuilds every level at every stepping and the 900 MHz grade, and runs the sign-off and the project's own checks (`RELEASE=1` adds the release bars); `make signoff-900` runs the grade's part alone |
 
 `build/` should be a link to a folder outside the checkout (for example
 under `/var/cache`). Every stage saves its database there and is redone only
