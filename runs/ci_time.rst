@@ -152,3 +152,16 @@ The same CI work with the C bench took 4,657 s of CPU at ``9d101ae`` on
 the earlier machine, 1.8 times as much, so the margin under 20 minutes
 here says nothing of a machine as slow as that one.
 
+
+The grade's early check in CI
+-----------------------------
+
+From commit ``66257ac`` CI also builds the 900 MHz grade's row encoder
+through placement and runs its early sign-off (``make check-early-900``,
+in the flow lane after the 800 MHz early checks), about 70 s at four
+threads on its own. ``ci-second`` makes the C and D copies once before
+its parallel jobs, since the bench's and the grade's lanes both read the
+D copy. A fresh clone of ``cb74122`` ran ``.ci/run`` with an empty HOME,
+pinned to cores 11 to 14, beside release 1.3's ``make signoff``
+(unpinned, eight threads), and passed in 12 min 7 s (727 s); its CPU time
+was not recorded. The margin on the slower machine is not known.

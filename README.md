@@ -374,9 +374,12 @@ Open:
   `b698ed1`, alone, in 11 min 14 s with 2,624 s of CPU. The machine that
   measured 19 min 49 s at `9d101ae` ran the C bench's CI work 1.6 to 1.8
   times slower (4,657 s of CPU), an 11 s margin that the D bench's 26 s
-  of extra CPU would not cover there (run [ci_time](runs/ci_time.rst)). CI does not
-  run the B, C or D configurations' full function checks, nor the unit
-  benches; `make signoff` runs them.
+  of extra CPU would not cover there (run [ci_time](runs/ci_time.rst)). With
+  the grade's row encoder through placement and its early sign-off added,
+  `.ci/run` from a fresh clone of `cb74122`, pinned to four cores beside the
+  release 1.3 run, passed in 12 min 7 s. CI does not run the B, C or D
+  configurations' full function checks, the grade's, nor the unit benches;
+  `make signoff` runs them.
 - Two mutants of the top survive with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
   legal reset, and bit 16 of the stream writer's row register (#12), which
