@@ -11,8 +11,9 @@ The figures below come from the working checkout at commit 7731fd8 and
 the commits after it that change no layout input: ``make layout-900
 THREADS=8`` (the fifth build below), the sign-off of ``row_encoder_900``,
 ``stream_writer_900`` and ``cabac_array_900`` with ``--record``, partitions
-first, and the grade's own checks as ``make signoff-900`` runs them. A
-release run has not yet been made of the grade.
+first, and the grade's own checks as ``make signoff-900`` runs them.
+Release 1.3 (commit ``cb74122``) gave the same figures from a fresh clone
+(run record ``release``).
 
 Probe of the 800 MHz layouts
 ----------------------------
@@ -217,6 +218,6 @@ wires.
 What was not done
 -----------------
 
-No release run has been made of the grade. The grade's bench runs at
+The grade's bench runs at
 1.110 ns, not 1.111 ns. The spare trial's transitions are placement
 estimates, not routed.

@@ -401,3 +401,60 @@ The own checks at D in the same run all pass:
 The build from spares, which the D sign-off does not judge, gave in the
 same run what run ``d_stepping`` records: 37 spares, 0 cells changed, 0
 router violations, and 5 of 25 gates without a free spare within 20 um.
+
+Release 1.3: the 900 MHz grade
+------------------------------
+
+``make signoff THREADS=8 RELEASE=1`` ran on a fresh clone of commit
+``cb74122`` with an empty build folder, beside the specification's lock
+files so that the lock check applied to every configuration, and then
+``make handoff THREADS=8`` in the same clone. Every sign-off ran with
+``--release``. The make ended after 8,014 s (133 min 34 s) with exit 2,
+from the D configuration alone: the A to D part as at release 1.2, then
+the 900 MHz grade's layout of every level, its three sign-offs and its own
+checks. ``make handoff``
+took 44 s and wrote 11 files for each level at A, B and C, for the top at
+D, and for each level of the grade (in ``build/g900/handoff/g900/``).
+
+================= ====================== ======== ======= ====== ============================
+Configuration     Verdict                Setup    Hold    IR     Cells added/resized/moved
+================= ====================== ======== ======= ====== ============================
+row_encoder       SIGNOFF PASS           +81.8    +8.6    0.47%
+stream_writer     SIGNOFF PASS           +55.5    +10.7   0.33%
+cabac_array       SIGNOFF PASS           +123.3   +6.4    1.75%
+row_encoder_b     SIGNOFF PASS           +81.8    +3.6    0.47%  0 / 2 / 0
+stream_writer_b   SIGNOFF PASS           +55.5    +5.7    0.33%  0 / 1 / 0
+cabac_array_b     SIGNOFF PASS           +101.9   +8.8    1.75%  439 / 91 / 0
+row_encoder_c     SIGNOFF PASS           +68.7    +3.6    0.47%  621 / 14 / 3 (0.011%)
+stream_writer_c   SIGNOFF PASS           +55.5    +5.7    0.33%  528 / 0 / 0
+cabac_array_c     SIGNOFF PASS           +101.9   +8.8    1.75%  484 / 0 / 0
+cabac_array_d     SIGNOFF FAIL (frozen)  +101.9   +10.3   1.75%  86 / 9 / 3, and 21 removed
+row_encoder_900   SIGNOFF PASS           +51.8    +1.5    0.45%  built from RTL at 1.111 ns
+stream_writer_900 SIGNOFF PASS           +26.8    +7.7    0.41%  built from RTL at 1.111 ns
+cabac_array_900   SIGNOFF PASS           +74.8    +7.7    1.96%  built from RTL at 1.111 ns
+================= ====================== ======== ======= ====== ============================
+
+Slacks are in ps: hold at 5 ps of uncertainty for A and 10 ps for B to D
+and the grade, the worst of SS and FF, and setup at 1.25 ns, or 1.111 ns
+for the grade. Every figure equals the one recorded before for the same
+configuration (release 1.2 for A to D, run ``grade_900`` for the grade),
+and each report's ``record`` check passed against ``runs/signoff.csv``.
+The one miss is ``cabac_array_d`` on ``frozen`` ``base_layers``, as at
+release 1.2 and for the same cause, listed in ``signoff/pending``.
+
+The grade's verdict lines::
+
+  SIGNOFF PASS row_encoder_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS stream_writer_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cabac_array_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The grade's own checks in the same run, each as in run ``grade_900``:
+flat timing PASS (setup +39.3 ps at SS func, hold +7.8 ps at FF); the
+targets PASS at every level (11, 11 and 22 items: Vt mix, hold buffers,
+spares, die, pins and macro places against the 800 MHz part's); the D
+change mapped onto the grade's spares, 24 gates and 11 buffers within
+20 um, worst estimated transition 68.0 ps; scan shift and four-state reset
+PASS at every level; the bench at 1.110 ns against 10 ns, 30 of 30 in both
+simulators. The own checks of A to D passed as at release 1.2, and the
+bad-input tests passed, the grade bench runner's planted fault and the
+grade's target cases among them.

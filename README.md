@@ -16,14 +16,53 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 [interface](doc/interface.rst), the [context table](doc/contexts.rst), the
 [integration notes](doc/integration.rst) and the
 [design review](doc/design_review.rst). The RTL is frozen (see the plan's
-"RTL freeze" section). Beside the 800 MHz part, a 900 MHz grade with the D
-stepping's function is built from RTL in the same outline (section "900 MHz
-grade" below); it is signed off in the working checkout, and release 1.3,
-which is to carry it, has not been run.
+"RTL freeze" section).
+
+## Release 1.3
+
+Release 1.3 is commit `cb74122`. It adds a 900 MHz grade to release 1.2's
+800 MHz part: the D stepping's function built afresh from RTL at every
+level with a core clock of 1.111 ns, in the 800 MHz part's outlines, pins,
+macro places, channels and power grid, so that it drops into the same slot
+(section "900 MHz grade" below). Its figures come from one `make signoff
+THREADS=8 RELEASE=1` on a fresh clone of that commit with an empty build
+folder, placed so that the sign-off's lock check applies (133 min 34 s,
+run record [release](runs/release.rst), section "Release 1.3: the 900 MHz
+grade"). `make handoff THREADS=8` then wrote the views of all four
+steppings and of the grade.
+
+Twelve of the thirteen configurations give SIGNOFF PASS with the release
+bars, the grade's three among them. `cabac_array_d` gives SIGNOFF FAIL on
+its pending `frozen` `base_layers` item alone, as at release 1.2 (section
+"D stepping" below). Every own check passed in the same run, at every
+stepping and at the grade.
+
+The grade beside the 800 MHz part with the same function (the C
+partitions and the D top), slacks in ps:
+
+| Level | 800 MHz: setup at 1.25 ns | 900 MHz: setup at 1.111 ns | 800 MHz: hold | 900 MHz: hold | 800 MHz: IR drop | 900 MHz: IR drop | 900 MHz: SLVT share |
+|---|---|---|---|---|---|---|---|
+| row_encoder | +68.7 | +51.8 | +3.6 | +1.5 | 0.47% | 0.45% | 0.4% |
+| stream_writer | +55.5 | +26.8 | +5.7 | +7.7 | 0.33% | 0.41% | 11.2% |
+| cabac_array | +101.9 | +74.8 | +10.3 | +7.7 | 1.75% | 1.96% | 0.8% |
+| Flat timing (setup, hold at FF) | +55.2, +4.5 | +39.3, +7.8 | | | | | |
+
+Both run the same bench at 4.60 bins a cycle, which is 3.68 G bins a
+second at 800 MHz and 4.14 G bins a second at 900 MHz, with a hand-off of
+62 cycles.
+
+Closed at release 1.3: the grade's function, layout, sign-off, own checks
+and hand-off at every level, and the D change mapped onto the grade's
+spares within 20 um. Still open from the grade: the top's IR margin (1.96%
+against 2%), the row encoder's +1.5 ps of hold on its own scan-in port
+path, and the bench's 1 ps step, which cannot make exactly 1.111 ns. The
+items open at release 1.2 stay open. The section "Status" below gives
+each in full.
 
 ## Release 1.2
 
-Release 1.2 is commit `43a4e96`. It adds the top's D stepping to release
+Release 1.3 gave every figure of this section unchanged. Release 1.2 is
+commit `43a4e96`. It adds the top's D stepping to release
 1.1's A, B and C: a clearing write to an error counter keeps the events
 of its own cycle, and a read-only REVISION register at 0x30 reads 3. Its
 figures come from one `make signoff THREADS=8 RELEASE=1` on a fresh clone
@@ -201,7 +240,7 @@ own locked limits, and its databases lie in `build/g900`. Timing closed by
 implementation alone, with no RTL change: synthesis at 1.111 ns, SLVT where
 a path needed it, and the flow's repair. The figures come from the working
 checkout at commit `7731fd8` (layout) and the sign-off runs recorded
-after it; no release run has yet been made of the grade.
+after it, and release 1.3 (commit `cb74122`) gave the same.
 
 <img src="runs/cabac_array_900.png" alt="Routed top of the 900 MHz grade" width="240">
 <img src="runs/row_encoder_900.png" alt="Row encoder of the 900 MHz grade" width="100">
@@ -325,11 +364,14 @@ Closed:
   more, each fixed before the first layout run and covered by a named run.
   `make signoff` and `make handoff` build the grade, and CI runs its row
   encoder through placement with the early sign-off.
+- Release 1.3 (commit `cb74122`): one `make signoff THREADS=8 RELEASE=1`
+  of a fresh clone, with the lock check applied, gave SIGNOFF PASS for the
+  grade's three configurations and the nine of A, B and C, and SIGNOFF
+  FAIL for `cabac_array_d` on its pending item alone, with every own check
+  passing (run record [release](runs/release.rst)).
 
 Open:
 
-- Release 1.3 has not been run: no fresh-clone `make signoff RELEASE=1`
-  has yet signed off the grade with the release bars.
 - The grade's top reads 1.96% of IR drop against 2%, at the snapshot
   SRAMs. The measures for more margin were judged too small to build
   (about 0.1 point for twice the hold buffers, or 0.03 points).
