@@ -8,6 +8,7 @@ THREADS ?= 4
 export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: layout-900 check-early-900 signoff-900 spares-900
+.PHONY: layout-compact check-early-compact signoff-compact spares-compact
 .PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff \
     c-source layout-c check-function-c bench-c signoff-c d-source layout-d check-function-d bench-d signoff-d unit unit-top
 
@@ -110,10 +111,11 @@ layout-d:
 	$(MAKE) -f flow/Makefile layout-d THREADS=$(THREADS)
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping
-# and of the 900 MHz grade
+# and of the 900 MHz grade and the compact derivative
 handoff: d-source
 	$(MAKE) -f flow/Makefile handoff THREADS=$(THREADS)
 	$(MAKE) -f flow/Makefile handoff-grade $(GRADE_900) THREADS=$(THREADS)
+	$(MAKE) -f flow/Makefile handoff-grade $(COMPACT) HANDOFF_NAME=compact THREADS=$(THREADS)
 
 # Equivalence of a placed level against its RTL
 .PHONY: $(addprefix equiv-,$(LEVELS))
@@ -132,7 +134,8 @@ ci-flow:
 
 # Every level from RTL to GDS, then the B and C steppings' ECOs, the
 # sign-off of each level at every stepping, partitions first, and the
-# project's own checks, then the D stepping and the 900 MHz grade; the
+# project's own checks, then the D stepping, the 900 MHz grade and the
+# compact derivative; the
 # release run starts from an empty build folder, with RELEASE=1
 SIGNOFF_FLAGS = $(if $(RELEASE),--release)
 signoff: designs
@@ -160,6 +163,7 @@ signoff: designs
 	$(MAKE) --no-print-directory signoff-c THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-d THREADS=$(THREADS) || status=1; \
 	$(MAKE) --no-print-directory signoff-900 THREADS=$(THREADS) || status=1; \
+	$(MAKE) --no-print-directory signoff-compact THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Unit benches of the blocks, in both simulators, on the RTL of the A and B
@@ -301,7 +305,58 @@ signoff-900: designs d-source
 # The D change mapped onto the grade's spares, within 20 um of what each
 # gate joins, without changing the database
 spares-900: d-source
-	$(MAKE) -f flow/Makefile spare-trial $(GRADE_900) THREADS=$(THREADS)
+	$(MAKE) -f flow/Makefile spare-trial spare-trial-routed $(GRADE_900) THREADS=$(THREADS)
+
+# Compact derivative
+# The D stepping's function built afresh from RTL at every level at 800 MHz,
+# with the B stepping's limits from the first stage and the grade's whole-
+# design transition limit, in an L of at most 88,000 um2, under build/compact
+COMPACT_BUILD := $(CURDIR)/build/compact
+COMPACT = BUILD=$(COMPACT_BUILD) RTL_ROOT=$(CURDIR)/build/d/src GRADE_SETTINGS=$(CURDIR)/flow/settings/compact \
+    SETTINGS_SHARED=$(CURDIR)/flow/settings/grade_900/spares.tcl \
+    EXTRA_SDC="$(CURDIR)/constraints/b_stepping.sdc $(CURDIR)/constraints/grade_900.sdc" \
+    EXTRA_DONT_USE="DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL" SYNTH_PERIOD_PS_stream_writer=1111
+COMPACT_CONFIGS := $(addsuffix _compact,$(LEVELS))
+
+# Every level of the derivative from RTL to GDS, with the partitions' views
+layout-compact: d-source
+	$(MAKE) -f flow/Makefile layout views $(COMPACT) THREADS=$(THREADS)
+
+# One stage or target of the flow for the derivative, such as
+# compact-grt-row_encoder
+compact-%: d-source
+	$(MAKE) -f flow/Makefile $* $(COMPACT) THREADS=$(THREADS)
+
+# The derivative's row encoder through placement, with its early sign-off
+check-early-compact: d-source
+	$(MAKE) -f flow/Makefile placed-row_encoder $(COMPACT) THREADS=$(THREADS)
+	signoff run signoff/row_encoder_compact.toml --early $(COMPACT_BUILD)/row_encoder/3_3_placed.def -j $(THREADS) \
+	    --out build/signoff/row_encoder_compact.early
+
+# The derivative's part of the sign-off, with its own checks
+signoff-compact: designs d-source
+	$(MAKE) layout-compact THREADS=$(THREADS)
+	@status=0; \
+	echo "== bump sources of the derivative's top"; \
+	$(PYTHON) flow/bump_sources.py --check --def $(COMPACT_BUILD)/cabac_array/6_final.def \
+	    --out signoff/cabac_array_compact_bumps.toml || status=1; \
+	for config in $(COMPACT_CONFIGS); do \
+	  echo "== sign-off $$config"; \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
+	done; \
+	echo "== flat timing, compact derivative"; BUILD=$(COMPACT_BUILD) STEPPING=compact flow/flat_timing.sh || status=1; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) flow/targets.py --level $$level --build $(COMPACT_BUILD) --compact || status=1; \
+	done; \
+	echo "== the D change on the derivative's spares, routed"; $(MAKE) --no-print-directory spares-compact || status=1; \
+	echo "== scan shift, compact derivative"; $(PYTHON) tests/dft/scan_shift.py --level all --build $(COMPACT_BUILD) || status=1; \
+	echo "== four-state reset, compact derivative"; $(PYTHON) tests/dft/four_state.py --level all --build $(COMPACT_BUILD) || status=1; \
+	exit $$status
+
+# The D change mapped onto the derivative's spares within 20 um, then routed
+# and timed on a scratch copy of the routed top
+spares-compact: d-source
+	$(MAKE) -f flow/Makefile spare-trial-routed $(COMPACT) THREADS=$(THREADS)
 
 # Own checks seen to fail on bad inputs: targets, equivalence, the C
 # stepping's cases on the RTL that passes them, and the D stepping's

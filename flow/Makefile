@@ -34,7 +34,11 @@ endif
 GRADE_WORDS := $(CORE_PERIOD_PS) $(EXTRA_DONT_USE)
 PIN_REFERENCE ?=
 export PIN_REFERENCE
-grade_files = $(if $(GRADE_SETTINGS),$(GRADE_SETTINGS)/$(1).tcl $(GRADE_SETTINGS)/spares.tcl) $(EXTRA_SDC) \
+# Settings files of another grade that GRADE_SETTINGS reads, for the stamps
+SETTINGS_SHARED ?=
+# A level's synthesis period, where it differs from the flow's
+# (SYNTH_PERIOD_PS_stream_writer, for example): synthesis alone reads it.
+grade_files = $(if $(GRADE_SETTINGS),$(GRADE_SETTINGS)/$(1).tcl $(GRADE_SETTINGS)/spares.tcl) $(SETTINGS_SHARED) $(EXTRA_SDC) \
     $(if $(PIN_REFERENCE),$(PIN_REFERENCE)/$(1)/2_1_floorplan.def)
 
 # Sources of each level
@@ -107,13 +111,13 @@ check-$(1): $(BUILD)/$(1)/3_3_placed.def
 	$(PYTHON) $(FLOW_DIR)/check_targets.py --level $(1) --def $$< --settings $(FLOW_DIR)/settings/$(1).tcl
 
 $(BUILD)/$(1)/stamps/synth: FORCE
-	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) "$(GRADE_WORDS)" $(BLACKBOXES_$(1)) -- $(RTL_$(1)) \
+	@sh $(FLOW_DIR)/stamp.sh $$@ $(THREADS) "$(GRADE_WORDS)" $(BLACKBOXES_$(1)) $(SYNTH_PERIOD_PS_$(1)) -- $(RTL_$(1)) \
 	    $(ROOT)/constraints/$(1).sdc $(SYNTH_SCRIPT) $(BLOCK_LIB_$(1))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "== synth $(1)"
-	DESIGN=$(1) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	$(if $(SYNTH_PERIOD_PS_$(1)),CORE_PERIOD_PS=$(SYNTH_PERIOD_PS_$(1))) DESIGN=$(1) RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" \
 	    BLOCK_LIBS="$(BLOCK_LIB_$(1))" SDC_FILE=$(ROOT)/constraints/$(1).sdc \
 	    OUT_DIR=$(BUILD)/$(1)/synth \
 	    $(SYNTH_RUN) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
@@ -342,10 +346,13 @@ handoff: layout layout-b layout-c layout-d $(addprefix $(BUILD)/cabac_array/,$(T
 	THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh d cabac_array
 
 # Hand-off views of every level of a grade, from its own BUILD
+# HANDOFF_NAME names the views' folder: g900 for the 900 MHz grade, compact
+# for the compact derivative.
+HANDOFF_NAME ?= g900
 .PHONY: handoff-grade
 handoff-grade: layout $(addprefix $(BUILD)/cabac_array/,$(TOP_VIEWS))
 	@for level in $(LEVELS); do \
-	  THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh g900 $$level || exit 1; \
+	  THREADS=$(THREADS) BUILD=$(BUILD) sh $(FLOW_DIR)/handoff.sh $(HANDOFF_NAME) $$level || exit 1; \
 	done
 
 $(BUILD)/cabac_array/b/stamps/eco: $(B_CORNER_LIBS_cabac_array)
@@ -689,3 +696,25 @@ $(TRIAL_DIR)/reports/trial.txt: $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_
 	    $(PNR_RUN) $(FLOW_DIR)/spare_trial.tcl > $(TRIAL_DIR)/logs/trial.log 2>&1 \
 	    || { tail -30 $(TRIAL_DIR)/logs/trial.log; exit 1; }
 	@grep "^spare_trial:" $(TRIAL_DIR)/logs/trial.log
+
+# Route the trial's patch and time it on extracted wires
+# The patch is routed in a router session that writes nothing back. The
+# trial fails on a net of the patch, or one whose pins it changed, over
+# TRIAL_SLEW_LIMIT_PS (90 by default), on router violations, on an unrouted
+# net and on any figure it cannot read. A failed report is kept as
+# routed.txt.failed.
+.PHONY: spare-trial-routed
+spare-trial-routed: $(TRIAL_DIR)/reports/routed.txt
+
+$(TRIAL_DIR)/reports/routed.txt: $(TRIAL_DIR)/reports/trial.txt $(FLOW_DIR)/spare_trial_routed.tcl \
+    $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_array/6_final.spef $(FLOW_DIR)/settings/eco_d.tcl
+	@echo "== routed trial of the D change on the spares of $(BUILD)"
+	@mkdir -p $(TRIAL_DIR)/logs $(TRIAL_DIR)/reports $(TRIAL_DIR)/routed
+	@rm -f $@.failed
+	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array SDC_FILE=$(ROOT)/constraints/cabac_array.sdc \
+	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(BLOCK_LIB_cabac_array)" SPARE_PATCH=$(TRIAL_DIR)/patch.tcl \
+	    TRIAL_DIR=$(TRIAL_DIR) TRIAL_REPORT=$@ TRIAL_ROUTED_DIR=$(TRIAL_DIR)/routed \
+	    $(PNR_RUN) $(FLOW_DIR)/spare_trial_routed.tcl > $(TRIAL_DIR)/logs/routed.log 2>&1 \
+	    || { grep "^spare_trial_routed:" $(TRIAL_DIR)/logs/routed.log; tail -5 $(TRIAL_DIR)/logs/routed.log; \
+	    if [ -f $@ ]; then mv -f $@ $@.failed; fi; exit 1; }
+	@grep "^spare_trial_routed:" $(TRIAL_DIR)/logs/routed.log
