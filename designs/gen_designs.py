@@ -10,7 +10,9 @@ sources, bench, model and cases lie in the patched copy under build/S/src,
 and signoff/LEVEL_design_S.toml, the design part of each such configuration,
 from signoff/LEVEL_design.toml: every level at the C stepping, and the top
 at the D stepping, and the 900 MHz grade's designs/LEVEL_900.json and
-signoff/LEVEL_design_900.toml, on the D stepping's copy.
+signoff/LEVEL_design_900.toml and the compact derivative's
+designs/LEVEL_compact.json and signoff/LEVEL_design_compact.toml, on the D
+stepping's copy.
 """
 import json
 import pathlib
@@ -63,7 +65,7 @@ def describe(level):
         "top": level,
         "files": files,
         "inc": [],
-        "clocks": CLOCKS[level],
+        "clocks": [dict(clock) for clock in CLOCKS[level]],
         "reset": {"port": "core_rst_n", "active": "low", "sync": level != "cabac_array"},
         "spec": "doc/plan.rst",
         "model": "model/cabac_model/array.py",
@@ -148,6 +150,21 @@ def design_part_grade(level):
     return text
 
 
+# The compact derivative builds every level from the D stepping's copy at
+# 800 MHz, with the B stepping's limits and the grade's whole-design
+# transition limit in the flow, in a smaller outline
+def describe_compact(level):
+    design = describe_copy(level, "d")
+    design["flow"]["sdc"] = [f"constraints/{level}.sdc", "constraints/b_stepping.sdc", "constraints/grade_900.sdc"]
+    return design
+
+
+def design_part_compact(level):
+    text = design_part_copy(level, "d").replace(f"designs/{level}_d.json", f"designs/{level}_compact.json")
+    return text.replace("the D\n# stepping's design part, with the patched copy's design description",
+                        "the compact\n# derivative's design part, with the D stepping's copy")
+
+
 for name in LEVEL_FOLDERS:
     out = ROOT / "designs" / f"{name}.json"
     out.write_text(json.dumps(describe(name), indent=2) + "\n")
@@ -167,6 +184,13 @@ for name in LEVEL_FOLDERS:
     print(f"wrote {out.relative_to(ROOT)}")
     out = ROOT / "signoff" / f"{name}_design_900.toml"
     out.write_text(design_part_grade(name))
+    print(f"wrote {out.relative_to(ROOT)}")
+
+    out = ROOT / "designs" / f"{name}_compact.json"
+    out.write_text(json.dumps(describe_compact(name), indent=2) + "\n")
+    print(f"wrote {out.relative_to(ROOT)}")
+    out = ROOT / "signoff" / f"{name}_design_compact.toml"
+    out.write_text(design_part_compact(name))
     print(f"wrote {out.relative_to(ROOT)}")
 
 # File list of the whole RTL for the testbench scripts
