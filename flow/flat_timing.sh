@@ -72,7 +72,7 @@ for corner in ("SS", "FF"):
                 figures[view] = None
         rows.append((corner, mode, figures))
 
-where = "the 900 MHz grade" if stepping == "G900" else f"the {stepping} stepping"
+where = {"G900": "the 900 MHz grade", "COMPACT": "the compact derivative"}.get(stepping, f"the {stepping} stepping")
 lines = [f"Flat timing of cabac_array at {where}, in ps (flat: every level's netlist and parasitics;",
          "top: the top alone on the partitions' timing views)",
          "",

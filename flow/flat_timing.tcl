@@ -23,6 +23,7 @@ if {$corner ni {SS FF} || $mode ni {func shift} || $view ni {flat top}} {
 # stepping's databases, to time the A layout at B limits. STEPPING=g900
 # reads a grade's databases, which lie where the A stepping's do in the
 # grade's own BUILD, with the B constraints at the grade's period.
+# STEPPING=compact reads the compact derivative's the same way, at 800 MHz.
 set stepping a
 if {[info exists ::env(STEPPING)]} {
     set stepping $::env(STEPPING)
@@ -31,13 +32,13 @@ set db_stepping $stepping
 if {[info exists ::env(DB_STEPPING)]} {
     set db_stepping $::env(DB_STEPPING)
 }
-if {$stepping ni {a b c d g900} || $db_stepping ni {a b c d g900}} {
-    error "flat_timing: STEPPING and DB_STEPPING must be a, b, c, d or g900"
+if {$stepping ni {a b c d g900 compact} || $db_stepping ni {a b c d g900 compact}} {
+    error "flat_timing: STEPPING and DB_STEPPING must be a, b, c, d, g900 or compact"
 }
 if {$stepping eq "g900" && (![info exists ::env(CORE_PERIOD_PS)] || $::env(CORE_PERIOD_PS) != 1111)} {
     error "flat_timing: the g900 grade needs CORE_PERIOD_PS=1111"
 }
-set db_folder [expr {$db_stepping in {a g900} ? "" : "$db_stepping/"}]
+set db_folder [expr {$db_stepping in {a g900 compact} ? "" : "$db_stepping/"}]
 
 # Read the C partitions under the D top, which changes the top alone
 set part_folder [expr {$db_stepping eq "d" ? "c/" : $db_folder}]
@@ -159,7 +160,7 @@ read_sdc [need $root/constraints/cabac_array.sdc]
 if {$stepping ne "a"} {
     read_sdc [need $root/constraints/b_stepping.sdc]
 }
-if {$stepping eq "g900"} {
+if {$stepping in {g900 compact}} {
     read_sdc [need $root/constraints/grade_900.sdc]
 }
 set_propagated_clock [all_clocks]

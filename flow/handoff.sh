@@ -7,8 +7,11 @@ PNR=${PNR:-$ROOT/tools/pnr}
 STEPPING=$1
 LEVEL=$2
 SOURCE=$BUILD/$LEVEL
-# A grade's databases lie where the A stepping's do, in the grade's BUILD
-if [ "$STEPPING" != a ] && [ "$STEPPING" != g900 ]; then
+# A grade's and the compact derivative's databases lie where the A
+# stepping's do, in their own BUILD
+own_build=no
+case $STEPPING in a|g900|compact) own_build=yes ;; esac
+if [ $own_build = no ]; then
     SOURCE=$BUILD/$LEVEL/$STEPPING
 fi
 if [ "$STEPPING" = g900 ]; then
@@ -22,7 +25,7 @@ echo "handoff: $LEVEL, $STEPPING stepping, from $SOURCE"
 # Read the partitions' views of the same stepping at the top
 if [ "$LEVEL" = cabac_array ]; then
     folder=
-    [ "$STEPPING" != a ] && [ "$STEPPING" != g900 ] && folder=$STEPPING/
+    [ $own_build = no ] && folder=$STEPPING/
     # The D stepping changes the top alone, so the C partitions serve it
     [ "$STEPPING" = d ] && folder=c/
     BLOCK_LEF="$BUILD/row_encoder/${folder}row_encoder.lef $BUILD/stream_writer/${folder}stream_writer.lef"
@@ -55,7 +58,7 @@ SDC_FILES=$ROOT/constraints/$LEVEL.sdc
 if [ "$STEPPING" != a ]; then
     SDC_FILES="$SDC_FILES $ROOT/constraints/b_stepping.sdc"
 fi
-if [ "$STEPPING" = g900 ]; then
+if [ "$STEPPING" = g900 ] || [ "$STEPPING" = compact ]; then
     SDC_FILES="$SDC_FILES $ROOT/constraints/grade_900.sdc"
 fi
 for mode in func shift; do

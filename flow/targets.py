@@ -14,6 +14,9 @@ UTILIZATION_TOLERANCE = 2.0
 SLVT_LIMIT = 25.0
 CHANNEL_LIMIT = 10.0
 HOLD_LIMIT = 8.0
+COMPACT_DIE_LIMIT = 88000.0
+# Pin edges of the top, by port pattern; the ring also keeps to the west half
+PIN_EDGES = [("se_", "west"), ("m_axi_", "east"), ("ep_", "south"), ("seq_", "south"), ("ring_", "north")]
 SPARE_REACH = 40.0
 # About 1 to 2% of the cell area, read as a tenth either side of each bound
 SPARE_SHARE = (0.9, 2.2)
@@ -328,6 +331,54 @@ def check_grade_outline(report, reference, design):
     check_macros_frozen(report, reference, design, "grade")
 
 
+# Outline and pin edges of the compact derivative's top
+# The bounding box must stay within the slot, the keep-out must be exactly
+# its north-east quarter, and each interface must leave on its own edge.
+def check_compact_outline(report, design):
+    x0, y0, x1, y1 = design.die
+    width, height = x1 - x0, y1 - y0
+    area = width * height
+    report.item("compact_die", area <= COMPACT_DIE_LIMIT, round(area, 1),
+                f"bounding box {width:.3f} x {height:.3f} um, {area:.0f} um2 against {COMPACT_DIE_LIMIT:.0f} um2, "
+                f"L {0.75 * area:.0f} um2")
+    quarter = (x0 + width / 2, y0 + height / 2, x1, y1)
+    if len(design.placement_blockages) != 1:
+        raise Unreadable(f"{design.path}: {len(design.placement_blockages)} placement blockages, expected the keep-out alone")
+    keepout = design.placement_blockages[0]
+    off = max(abs(a - b) for a, b in zip(keepout, quarter))
+    report.item("compact_keepout", off <= 0.001, round(off, 4),
+                f"keep-out {keepout} against the north-east quarter {tuple(round(v, 3) for v in quarter)}")
+    edges = {}
+    for name, text in design.pins.items():
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", text):
+            continue
+        place = re.search(r"PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        if not place:
+            raise Unreadable(f"{design.path}: pin {name} is not placed")
+        x, y = (float(value) / design.units for value in place.groups())
+        near = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+        edge = min(near, key=near.get)
+        if near[edge] > 1.0:
+            raise Unreadable(f"{design.path}: pin {name} at {x:.3f} {y:.3f} lies on no edge")
+        edges[name] = (edge, x, y)
+    for prefix, wanted in PIN_EDGES:
+        pins = {name: entry for name, entry in edges.items() if name.startswith(prefix)}
+        if not pins:
+            raise Unreadable(f"{design.path}: no pin named {prefix}*")
+        wrong = sorted(name for name, (edge, x, _) in pins.items()
+                       if edge != wanted or (prefix == "ring_" and x >= x0 + width / 2))
+        where = "the west half of the north edge" if prefix == "ring_" else f"the {wanted} edge"
+        report.item(f"pins_{prefix.rstrip('_')}", not wrong, len(wrong),
+                    f"{len(pins) - len(wrong)} of {len(pins)} {prefix}* pins on {where}"
+                    + (": not " + ", ".join(wrong[:4]) if wrong else ""))
+    others = Counter(edge for name, (edge, _, _) in edges.items()
+                     if not any(name.startswith(prefix) for prefix, _ in PIN_EDGES))
+    print("targets: other pins by edge (recorded) " + ", ".join(f"{edge} {count}" for edge, count in sorted(others.items())))
+    for name in PARTITIONS:
+        master, location = design.components[name]
+        print(f"targets: {name} ({master}) at {location[0]:.3f} {location[1]:.3f} {location[2]}")
+
+
 # Clock insertion delay and skew
 def check_clock(report, level, path):
     if not os.path.isfile(path):
@@ -416,6 +467,9 @@ def main():
     parser.add_argument("--grade-reference", help="build folder of the 800 MHz part, when BUILD holds a grade: the "
                         "outline, pins and macro places are compared with its routed level, the utilization is "
                         "recorded against the kept outline, and the spares are checked on the grade's own layout")
+    parser.add_argument("--compact", action="store_true", help="BUILD holds the compact derivative: the utilization "
+                        "is recorded, the top's bounding box, keep-out and pin edges are checked, and the spares are "
+                        "checked on the derivative's own layout")
     args = parser.parse_args()
 
     level = args.level
@@ -444,15 +498,22 @@ def main():
             if floorplan_log is None and not args.floorplan_def:
                 floorplan_log = os.path.join(level_build, "logs", "2_1_floorplan.log")
             check_utilization(report, level, args.floorplan_def or os.path.join(level_build, "2_1_floorplan.def"),
-                              floorplan_log, sizes, judged=not args.grade_reference)
+                              floorplan_log, sizes, judged=not (args.grade_reference or args.compact))
 
         final_def = args.final_def or os.path.join(level_build, "6_final.def")
         try:
             design = Def(final_def)
             check_slvt(report, design, sizes)
-            check_hold(report, design, sizes, "grade" if args.grade_reference else "a_stepping")
+            check_hold(report, design, sizes,
+                       "grade" if args.grade_reference else "compact" if args.compact else "a_stepping")
             if level == "cabac_array":
                 check_channels(report, design, sizes)
+                if args.compact:
+                    check_compact_outline(report, design)
+            if args.compact:
+                check_spares(report, design, sizes)
+                print(f"targets: {level} outline {design.die[2] - design.die[0]:.3f} x "
+                      f"{design.die[3] - design.die[1]:.3f} um, {sum(area for _, _, area in standard_cells(design, sizes)):.1f} um2 of cells (recorded)")
             if args.grade_reference:
                 check_spares(report, design, sizes)
                 check_grade_outline(report, Def(os.path.join(os.path.abspath(args.grade_reference), level,
