@@ -669,11 +669,16 @@ layout-d-cabac_array: layout-c-cabac_array spares-d-cabac_array
 # estimated in a router session that writes nothing back, so the database
 # stays as routed.
 TRIAL_DIR := $(BUILD)/cabac_array/spare_trial
+TRIAL_REACH := 20
 TRIAL_ARGS = --start $(BUILD)/cabac_array/6_final.v --new $(BUILD)/cabac_array/1_synth.v \
     --def $(BUILD)/cabac_array/6_final.def --lef $(SPARE_LEF) --liberty $(PATCH_LIBERTY) $(BLOCK_LIB_cabac_array) \
     --settings $(FLOW_DIR)/settings/d_patch.json --binding $(TRIAL_DIR)/binding.json
 .PHONY: spare-trial
 spare-trial: $(TRIAL_DIR)/reports/trial.txt
+
+# Print a variable, for the tests that run one step of a rule by hand
+print-%:
+	@echo $($*)
 
 $(TRIAL_DIR)/reports/trial.txt: $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_array/6_final.v $(BUILD)/cabac_array/1_synth.v \
     $(FLOW_DIR)/spare_patch.py $(FLOW_DIR)/function_patch.py $(FLOW_DIR)/d_patch.sv $(FLOW_DIR)/settings/d_patch.json \
@@ -685,8 +690,8 @@ $(TRIAL_DIR)/reports/trial.txt: $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_
 	OUT_DIR=$(TRIAL_DIR)/synth PATCH_TOP=d_patch_bound \
 	    PATCH_FILES="$(FLOW_DIR)/d_patch.sv $(TRIAL_DIR)/d_patch_bound.sv" SPARE_CELLS="$(SPARE_CELLS)" \
 	    $(SPARES_SYNTH_RUN) > $(TRIAL_DIR)/logs/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/synth.log; exit 1; }
-	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(TRIAL_ARGS) --reach 20 --buffer BUFx4_ASAP7_75t_L --buffer-length 15 \
-	    --substitute-cost 2 \
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(TRIAL_ARGS) --reach $(TRIAL_REACH) --buffer BUFx4_ASAP7_75t_L --buffer-length 15 \
+	    --substitute-cost 2 --settle \
 	    --patch-netlist $(TRIAL_DIR)/synth/patch.v --tcl $(TRIAL_DIR)/patch.tcl --report $(TRIAL_DIR)/reports/map.txt \
 	    > $(TRIAL_DIR)/logs/map.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/map.log; exit 1; }
 	@grep -E "^spare_patch: (the patch has|mapped|buffer|the patched)" $(TRIAL_DIR)/logs/map.log

@@ -543,6 +543,50 @@ def map_patch(arguments):
         assigned = result
         for name, (spare, _, _, _) in assigned.items():
             where[name] = index.centre[spare]
+    # Settle the gates one at a time
+    # The joint assignment can swing between two layouts when a chain of
+    # patch gates spans a gap in the spares, and then leaves a gate far from
+    # the neighbours that it ends up beside. With --settle, each gate in turn
+    # moves to the free spare within reach that costs its wires least, until
+    # none moves, and a gate left out of reach of what it joins is a miss.
+    if arguments.settle and not misses:
+        for _ in range(arguments.settle_rounds):
+            moved = 0
+            for name in names:
+                used = {entry[0] for other, entry in assigned.items() if other != name}
+                point = target(name)
+                stars = joined(name)
+                best = None
+                for spare in candidates:
+                    if spare in used:
+                        continue
+                    for master, pins, penalty in stand_ins(gates[name][0], arguments.substitute_cost):
+                        if index.master[spare] != master:
+                            continue
+                        if distance(point, index.centre[spare]) <= arguments.reach:
+                            cost = sum(distance(star, index.centre[spare]) for star in stars) + penalty
+                            if best is None or cost < best[0] - 1e-6:
+                                best = (cost, spare, pins)
+                        break
+                current = assigned[name][0]
+                if best is not None and best[1] != current:
+                    now = None
+                    for master, pins, penalty in stand_ins(gates[name][0], arguments.substitute_cost):
+                        if index.master[current] == master:
+                            now = sum(distance(star, index.centre[current]) for star in stars) + penalty
+                            break
+                    if distance(point, index.centre[current]) > arguments.reach or best[0] < now - 1e-6:
+                        assigned[name] = (best[1], distance(point, index.centre[best[1]]), point, best[2])
+                        where[name] = index.centre[best[1]]
+                        moved += 1
+            if not moved:
+                break
+        for name in names:
+            gap = distance(index.centre[assigned[name][0]], target(name))
+            if gap > arguments.reach:
+                say(f"settle: {name} ends {gap:.1f} um from the centre of what it joins")
+                misses.append(name)
+        say(f"settle: {len(misses)} gates out of reach after settling")
     for name in misses:
         point = target(name)
         say(f"miss: {name} ({gates[name][0]}) has no free spare within {arguments.reach:.0f} um of "
@@ -687,6 +731,11 @@ def main():
     parser.add_argument('--tcl', help="connections for the router (map)")
     parser.add_argument('--report', help="mapping report (map)")
     parser.add_argument('--reach', type=float, default=40.0, help="largest distance of a spare from what it joins, um")
+    parser.add_argument('--settle', action='store_true',
+                        help="move gates one at a time after the joint assignment, and fail a gate that ends "
+                             "out of reach of the centre of what it joins (map)")
+    parser.add_argument('--settle-rounds', type=int, default=50,
+                        help="rounds of single moves before the reach check; 0 checks the joint assignment as it is")
     parser.add_argument('--bin', type=float, default=10.0)
     parser.add_argument('--inversion-cost', type=float, default=5.0)
     parser.add_argument('--patterns', type=int, default=16384)
