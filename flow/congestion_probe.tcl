@@ -68,21 +68,41 @@ if {$guides == 0} {
 }
 
 # Compare with the tracks that cross the region
-# Capacity is the track count across the region times its length, less the
-# share that the flow's layer adjustment keeps back, so that 100% is what
-# global route may fill.
+# The tracks are the block's own, which on M2 are fewer than the layer's
+# pitch allows. Capacity is the tracks inside the region times its length,
+# less the share that the flow's layer adjustment keeps back, so that 100%
+# is what global route may fill.
 set width [expr {$x1 - $x0}]
 set height [expr {$y1 - $y0}]
-puts "congestion_probe: layer demand_um capacity_um usage_pct"
+puts "congestion_probe: layer tracks demand_um capacity_um usage_pct"
 foreach name [lsort [dict keys $demand]] {
     set layer [$tech findLayer $name]
-    set pitch [expr {double([$layer getPitch]) / $dbu}]
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-        set capacity [expr {floor($height / $pitch) * $width}]
-    } else {
-        set capacity [expr {floor($width / $pitch) * $height}]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        error "congestion_probe: no tracks on $name"
     }
-    set capacity [expr {$capacity * (1.0 - $route_adjustment)}]
-    puts [format "congestion_probe: %s %.0f %.0f %.1f" $name [dict get $demand $name] $capacity \
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set low [$region yMin]
+        set high [$region yMax]
+        set coordinates [$grid getGridY]
+        set length $width
+    } else {
+        set low [$region xMin]
+        set high [$region xMax]
+        set coordinates [$grid getGridX]
+        set length $height
+    }
+    set tracks 0
+    foreach coordinate $coordinates {
+        if {$coordinate >= $low && $coordinate <= $high} {
+            incr tracks
+        }
+    }
+    set capacity [expr {$tracks * $length * (1.0 - $route_adjustment)}]
+    if {$capacity <= 0} {
+        puts [format "congestion_probe: %s %d %.0f 0 -" $name $tracks [dict get $demand $name]]
+        continue
+    }
+    puts [format "congestion_probe: %s %d %.0f %.0f %.1f" $name $tracks [dict get $demand $name] $capacity \
         [expr {100.0 * [dict get $demand $name] / $capacity}]]
 }
