@@ -296,14 +296,16 @@ signoff-900: designs d-source
 	for level in $(LEVELS); do \
 	  $(PYTHON) flow/targets.py --level $$level --build $(GRADE_BUILD) --grade-reference build || status=1; \
 	done; \
-	echo "== the D change mapped onto the grade's spares"; $(MAKE) --no-print-directory spares-900 || status=1; \
+	echo "== the D change mapped onto the grade's spares, routed"; $(MAKE) --no-print-directory spares-900 || status=1; \
+	echo "== the routed spare trial on a limit it cannot meet"; tests/flow/run_spare_trial_routed_bad.sh $(GRADE_BUILD) || status=1; \
 	echo "== scan shift, 900 MHz grade"; $(PYTHON) tests/dft/scan_shift.py --level all --build $(GRADE_BUILD) || status=1; \
 	echo "== four-state reset, 900 MHz grade"; $(PYTHON) tests/dft/four_state.py --level all --build $(GRADE_BUILD) || status=1; \
 	echo "== testbench at the grade's clock ratio"; tests/grade/run_bench_900.sh || status=1; \
 	exit $$status
 
 # The D change mapped onto the grade's spares, within 20 um of what each
-# gate joins, without changing the database
+# gate joins, then routed and timed on a scratch copy of the routed top,
+# without changing the database
 spares-900: d-source
 	$(MAKE) -f flow/Makefile spare-trial spare-trial-routed $(GRADE_900) THREADS=$(THREADS)
 
@@ -349,6 +351,7 @@ signoff-compact: designs d-source
 	  $(PYTHON) flow/targets.py --level $$level --build $(COMPACT_BUILD) --compact || status=1; \
 	done; \
 	echo "== the D change on the derivative's spares, routed"; $(MAKE) --no-print-directory spares-compact || status=1; \
+	echo "== the spare mapping with gates left out of reach"; tests/flow/run_spare_settle_bad.sh $(COMPACT_BUILD) || status=1; \
 	echo "== scan shift, compact derivative"; $(PYTHON) tests/dft/scan_shift.py --level all --build $(COMPACT_BUILD) || status=1; \
 	echo "== four-state reset, compact derivative"; $(PYTHON) tests/dft/four_state.py --level all --build $(COMPACT_BUILD) || status=1; \
 	exit $$status
