@@ -21,6 +21,28 @@ foreach blockage [$block getBlockages] {
 # repair alone left high-fanout controls such as se_valid on bare logic.
 buffer_ports
 
+# Keep the port buffers out of repair where a level's settings ask
+# Setup repair can take a port's buffer out to save its delay, which leaves
+# the port on bare logic where sign-off wants a buffer. Clock ports are left
+# to the tree builder.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match "*_clk" [$bterm getName]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match "BUF*" [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    puts "placed: $kept port buffers kept out of repair"
+}
+
 # Repair slew, capacitance and fanout, the scan enable's tree among them
 estimate_parasitics -placement
 repair_design

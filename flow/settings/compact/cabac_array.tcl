@@ -8,6 +8,11 @@
 set vertical_spine 18.0
 set horizontal_spine 28.0
 
+# Placement
+# Setup repair took the buffers off three syntax-element inputs in the first
+# compact top, which sign-off's electrical check failed.
+set keep_port_buffers 1
+
 # Spares
 # The grade's light grid, with full clusters over the registers where the D
 # change landed. The register block spreads over 107 x 49 um along the
