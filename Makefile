@@ -30,7 +30,7 @@ ci-second:
 	    ci-flow-lane check-function-row_encoder check-function-stream_writer bench-d
 
 ci-flow-lane:
-	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-early check-early-900
+	$(MAKE) --no-print-directory model-test ci-flow equiv-row_encoder check-early check-early-900 check-early-compact
 
 # Reference model and floorplan check self-tests
 model-test:
