@@ -588,3 +588,96 @@ the constraints or the grade's settings before the first layout run.
      - Count of SLVT flops in the grade's netlists (run ``grade_900``)
      - 0 SLVT flops in the three grade netlists (4,930, 4,091 and 3,026
        LVT flops), against 3 in the 800 MHz D top
+
+Review of the compact derivative
+--------------------------------
+
+An independent review, with no part in the plan, read the requirements,
+the architecture, the plan with its "Compact derivative" section, and the
+floorplan, grid, bump and probe scripts with the derivative's settings. It
+worked concrete cases through them: areas and pin counts against each
+outline and channel, the snapshot hand-off and the routes round the inside
+corner of the L, the partition port paths at the new distances, the
+capacity over the row encoder's context file, and the IR drop at the new
+density. It reported only faults shown with a failing case (C-1 to C-7),
+and the checks that found none: the die and keep-out, the plain channels,
+the pin counts on every edge, the snapshot hand-off (no leg over about
+60 um), the east snapshot SRAMs' column and the vertical spine.
+
+The review ran while the first floorplans were tried. The partitions had
+been placed, routed and the row encoder at 66% built once before it began,
+so the plan and its review came after the derivative's first runs, not
+before them. It read the 66% encoder and the 20.5 um spine, and each
+finding below says what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 25 17 9
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C-1
+     - Encoder 2 ending 0.2 um west of the midline makes the neck zero
+       long, not wider: every route from the hub to the stream writer
+       still crosses the 9.72 um cut between encoder 2's north-east corner
+       and the keep-out, about 467 adjusted tracks against the 800 MHz
+       part's 579 wires, 124%.
+     - Serious
+     - The horizontal spine is 29.2 um, which makes the cut 14.0 um, and
+       the encoder starts at 68% to keep the bounding box.
+     - The probe over the cut on both tops, and routing of the compact top
+       (run ``compact``)
+     - The 14.0 um cut reads 69%, 71% and 83% of M2, M3 and M4; the top routes with 0 violations and ``cabac_array_compact`` signs off
+   * - C-2
+     - The IR estimate took 23% more current a bump, but
+       ``flow/bump_sources.py`` puts 27 VDD and 16 VSS bumps on the compact
+       die against 30 and 27 at 800 MHz, so each VSS bump feeds 69% more.
+       The plan's own model then gives 15.2 mV, 2.17%, on VSS.
+     - Serious
+     - The plan estimates each rail from the bumps that the script places,
+       and the top's drop is measured on the routed top before anything
+       else is tried.
+     - Sign-off ``ir`` of ``cabac_array_compact``
+     - 1.79% on VDD and 1.74% on VSS, within 2%; the estimate was 3 mV pessimistic on VSS
+   * - C-3
+     - The plan says every top route is shorter than at 800 MHz, but no
+       script holds the route registers in the strip above the stream
+       writer: 25 of the writer's input pins lie more than 150 um of route
+       from their last register, the longest 255.5 um (44 pins and
+       302.7 um at 800 MHz).
+     - Moderate
+     - The plan states that the 150 um rule is not kept at either part,
+       and that the port budgets are checked by the top's sign-off timing
+       and by flat timing instead.
+     - Sign-off ``slack`` of ``cabac_array_compact`` and flat timing
+     - ``cabac_array_compact`` signs off at +138.1 ps; flat timing +56.6 ps at SS and +5.8 ps of hold at FF
+   * - C-4
+     - The plan's table gave the 800 MHz part's horizontal spine as
+       28.0 um, its setting; as built it is 31.3 um.
+     - Minor
+     - The table gives the built widths.
+     - ``flow/targets.py``'s spine widths
+     - Corrected: 31.3 um at 800 MHz, 29.2 um compact
+   * - C-5
+     - The north edge channel is 3.24 um, not 3.5 um.
+     - Minor
+     - The plan lists each edge's channel.
+     - ``flow/targets.py`` channel items
+     - Corrected, every channel within 10 um
+   * - C-6
+     - The 68% encoder saves 2,538 um2 with a 20 um spine, not 1,568 um2.
+     - Minor
+     - The sentence went with the change to 68%.
+     - None needed
+     - Removed
+   * - C-7
+     - The plan's hold figure (1.40%) was the 66% encoder's at the tree;
+       the 68% encoder takes 1.63% there and about 2.4% once routed.
+     - Minor
+     - The plan gives the 68% encoder's figures.
+     - ``flow/targets.py`` hold-buffer item
+     - 2.36% in the routed encoder

@@ -294,6 +294,35 @@ part's marking. ``make handoff THREADS=8`` writes the grade's views of
 every level into ``build/g900/handoff/g900/LEVEL/``, in the same files as the
 table below, with constraints at 1.111 ns.
 
+Compact derivative
+------------------
+
+The compact derivative has the D stepping's function, built afresh at every
+level at 800 MHz for a smaller slot. It has the same ports, port budgets,
+pin edges, clocks, resets, registers and power shares as the 800 MHz part,
+and REVISION (0x30) reads 3, as on the D stepping. It differs in its
+layout:
+
+* The outline is 293.760 x 289.440 um (85,026 um2 bounding box, against
+  307.584 x 341.280 um), with the reconstruction buffer's keep-out in its
+  north-east quarter, x from 146.880 um and y from 144.720 um. The keep-out
+  is blocked on every layer, M1 to M9, as before.
+* The pins keep their edges (``se_*`` west, ``m_axi_*`` east, ``ep_*`` and
+  ``seq_*`` south, the ring on the west half of the north edge), but not
+  their coordinates: take them from the derivative's LEF, not the 800 MHz
+  part's.
+* On the chip's 50 um bump pitch, counted from the array's origin, the
+  compact die sits under 27 VDD and 16 VSS bumps. The IR drop was signed
+  off with those bumps as sources.
+* Hold is met at 10 ps of uncertainty and transitions within 90 ps, as
+  from the B stepping on.
+
+``make handoff THREADS=8`` writes the derivative's views of every level into
+``build/compact/handoff/compact/LEVEL/``, in the same files as the table
+below. Its partitions are not interchangeable with the 800 MHz part's:
+the row encoder is 61.992 x 126.360 um and the stream writer 138.240 x
+95.580 um.
+
 Hand-off views
 --------------
 
@@ -304,7 +333,8 @@ Hand-off views
 the B views where the array takes the C function. The D stepping changes
 the top alone, so ``build/handoff/d/`` holds only ``cabac_array``, whose GDS
 merges the C partitions: use the C partitions' views with the D top. The
-900 MHz grade's views are in ``build/g900/handoff/g900/``, all three levels. Use
+900 MHz grade's views are in ``build/g900/handoff/g900/`` and the compact
+derivative's in ``build/compact/handoff/compact/``, all three levels. Use
 8 threads, the count that the release layouts were built with, because a
 layout stage is redone when the thread count changes. None of the views is
 committed. Each folder has a ``MANIFEST`` with the SHA-256 of every file.

@@ -1555,6 +1555,239 @@ record. Each idea is judged at placement or global route, and each run
 that decided something gets a short record with its figures before and
 after and the Vt mix of each level.
 
+Compact derivative
+------------------
+
+The compact derivative is the D stepping's function (the C and D patches on
+the release RTL) built afresh from RTL at every level at 800 MHz, with a
+core clock of 1,250 ps at SS, 0.63 V and 100 C, for a chip whose floorplan
+gives the array a smaller slot. The bounding box of its L must be at most
+88,000 um2, 16% under the 800 MHz part's 104,972 um2, with the
+reconstruction buffer still holding exactly its north-east quarter. The
+ports, port budgets in picoseconds, pin edges, layers, SRAMs, IR-drop
+shares and bench goals are the 800 MHz part's. The B stepping's 10 ps of
+hold uncertainty and the 90 ps transition limit apply from the first stage,
+and the limit covers the clock trees too, because they are built afresh.
+The derivative reads the same two constraint files as the 900 MHz grade
+(``constraints/b_stepping.sdc`` and ``constraints/grade_900.sdc``) and
+bars SLVT flops in the same way. Its settings lie in
+``flow/settings/compact`` and its databases in ``build/compact``. Releases
+1.0 to 1.3 and the 800 MHz part's scripts build as before.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The die is set by the west arm. Its north half holds encoders 0 and 1 side
+by side with the vertical spine between them, so half the die width is the
+west edge channel, two encoder widths and the spine. The die height is two
+encoder heights, the horizontal spine and the two edge channels. The
+stream writer fits the south-east quarter with room to spare, so it sets
+neither. With an encoder of width *w* and height *h*, a vertical spine *v*
+and a horizontal spine *s*, the bounding box is about
+
+    4 (2w + v + 3.5)(h + s/2 + 3.7) um2
+
+before the partitions are snapped to the top's grid of 1.728 um by
+4.32 um. At the 800 MHz part's 62 x 150 um encoder and 26 and 28 um
+spines this is 105,000 um2. The encoder's width is its SRAM row with the
+pin channels (59.8 um of core), so the area is recovered from its height
+and from the spines:
+
+=============================== ================= =================
+Quantity                        800 MHz           Compact
+=============================== ================= =================
+Row encoder starting util.      53.7%             67.9%
+Row encoder outline (um)        61.992 x 150.120  61.992 x 126.360
+Row encoder area (um2)          9,306             7,833 (-15.8%)
+Vertical spine, north (um)      26.1              19.2
+Vertical spine, south (um)      41.7              19.2
+Horizontal spine (um)           31.3              29.2
+Die (um)                        307.584 x 341.280 293.760 x 289.440
+Bounding box (um2)              104,972           85,026 (-19.0%)
+L (um2)                         78,729            63,769
+=============================== ================= =================
+
+The bounding box leaves 2,974 um2 (3.4%) under the goal, about two steps
+of the top's grid in the die height (4.32 um, 1,269 um2 each). The
+encoder starts at 68%, not at the 66% first tried, and the horizontal
+spine stays as tall as at 800 MHz. `Spines and channels`_ gives the
+reason, and the two floorplans have the same bounding box.
+
+Partitions
+~~~~~~~~~~
+
+The row encoder keeps its shape: three SRAMs in a row along the short edge
+away from the hub, each with its 5 um pin channel on its west side, and its
+ports on the long edge facing the vertical spine at the end nearest the
+hub. Its core height comes from the floorplan script at a starting
+utilization of 68%, on the scan netlist of the D copy (3,639 um2, 4,906
+flops), which gives a core of 59.832 x 124.200 um and 67.9% of the rows
+used. The script then adds rows until the mirrored copies' pins land on the
+top's M4 tracks. The lower density over the context file and the coder
+stays at the 800 MHz part's ratio to the average (50% against 40% at 54%),
+and the placer's density target rises to 0.78 in the same ratio.
+
+The context file is read and written every cycle, and its region is the
+encoder's worst congestion. ``flow/congestion_probe.tcl`` sums the global
+route's guides over the middle box of the core, where the floorplan lowers
+the density, and divides them by the block's tracks there, less the share
+that the flow's layer adjustment keeps back:
+
+======= ============ ============= =============
+Layer   800 MHz      Compact, 66%  Compact, 68%
+======= ============ ============= =============
+M2      34.3%        51.6%         55.5%
+M3      45.9%        66.3%         71.4%
+M4      27.6%        45.9%         47.4%
+M5      8.3%         15.2%         15.1%
+M6      6.0%         14.0%         14.4%
+======= ============ ============= =============
+
+At 68% the region is 23% smaller and carries about 20% more wire, because
+global route takes shorter detours through a fuller block. M3 carries the
+most, since the cells' pins are reached from it. Every layer stays under
+the adjusted capacity, and the block's one tight spot lies outside the box,
+at its pins (107% of the adjusted capacity in one gcell, with free tracks
+left). Both encoders routed without a violation (run ``compact``).
+
+The stream writer keeps its SRAM row along the south edge, the memory
+write port on the east edge and the entry points on the south edge east of
+the SRAMs. It sets neither dimension of the die, so it is shaped for the
+south half. At 56% it would be 125.8 um wide (its SRAM row, their pin
+channels and a 15 um strip), which leaves 34.8 um to the vertical spine
+south of the hub and puts encoder 2 across the die's midline, under the
+keep-out. The writer therefore fills the south half east of encoder 2,
+with a core of 136.080 x 93.420 um (138.240 x 95.580 um outline, 45.1%
+starting utilization). Encoder 2 then ends 0.2 um west of the midline,
+the vertical spine is as wide south of the hub as north of it, and east of
+the midline the horizontal spine opens into the 44.8 um strip between the
+writer and the keep-out, where the route registers stand. The writer's
+first trial at 56% routed at +36.1 ps, so the lower utilization costs
+only partition area, which lies inside the bounding box either way.
+
+Spines and channels
+~~~~~~~~~~~~~~~~~~~
+
+The top's floorplan script is unchanged. It takes the spine widths from
+the settings and snaps each partition to the top's grid:
+
+* The vertical spine north of the hub carries encoders 0 and 1's 296
+  ports each, which face it over the 40 um at their south ends. At the
+  800 MHz part's 26.1 um, global route filled the spine beside encoder
+  1's pins to 58% of M3, 37% of M5 and 31% of M7 and 39% of M4 (for the
+  pins' escapes). At 19.2 um the compact top fills 69%, 45%, 44% and 43%
+  of the same layers.
+* The vertical spine south of the hub is now as wide as the north one,
+  since the stream writer takes up the width that went to it at 800 MHz.
+  It carries encoders 2 and 3's ports, the scoreboard at its south end and
+  the row-start, status and scan pins on the south edge.
+* The horizontal spine holds the four snapshot SRAMs, two on each side of
+  the hub, each 6 um tall, stacked 3 um apart about the spine's middle
+  with their halos (17 um). The syntax-element buses run west from the hub
+  along it, and the buses to the stream writer run east. East of the
+  midline only its part below the keep-out is open, so every route from
+  the hub to the stream writer crosses the cut between encoder 2's
+  north-east corner and the keep-out's corner, which is about half the
+  spine's height. The 800 MHz part's 16.2 um cut carried about 580 wires,
+  at 79%, 64% and 85% of the adjusted capacity of M2, M3 and M4 by the
+  probe. A 20.5 um spine leaves a 9.7 um cut, where the first compact
+  top's global route used 119%, 121% and 118%. That top routed without a
+  violation, but with no margin, so the spine is 29.2 um, whose 14.0 um
+  cut global route fills to 69%, 71% and 83%. The encoders' 68% starting
+  utilization pays for the taller spine within the same bounding box.
+* Every plain channel stays within 10 um: 3.5 um at the west and east
+  edges, 3.2 um at the north edge and 4.3 um at the south edge, 5.4 um
+  between encoder 2 and the stream writer and 0.2 um between encoder 1
+  and the keep-out.
+
+The top's pins keep their edges: the syntax-element stream, clock and
+resets on the west edge across the horizontal spine (142 pins in 18.5 um
+on M4 and M6), the ring on the north edge at the vertical spine's north
+end, in the west half, the memory write port on the east edge beside the
+stream writer, and the entry points, row-start commands and scan on the
+south edge.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partitions' budgets stay those of `Partition ports`_: 750 ps outside
+each port, 40% for each partition and 20% for the top's route. The top's
+edge budgets are unchanged in picoseconds, so each edge leaves the top the
+same time inside as at 800 MHz.
+
+The rule that a top route runs at most 150 um between registers is not
+kept, here or at 800 MHz. The timing-driven placer puts the top's route
+registers where their slack is best, and no region holds them in the strip
+above the stream writer. The review traced the routed wires back through
+their repeaters (finding C-3): on the first compact top, 25 of the stream
+writer's input pins lie more than 150 um of route from their last
+register, the longest 255.5 um (``row_valid[2]``, from
+``u_to_writer.out_ctrl`` beside the hub), against 44 pins and 302.7 um on
+the 800 MHz top. The time that the rule was to protect is checked
+directly instead: the top's sign-off times every partition port path on
+the routed top with the partitions' timing views, and flat timing times
+the same paths through the partitions' own netlists. Both must be at or
+above zero, and an encoder port is at most 45 um from the hub.
+
+Hold
+~~~~
+
+The 10 ps hold uncertainty is in every stage from the first, as in the
+grade, on top of each level's hold margin (6 ps in the partitions, 5 ps at
+the top). The SRAMs' early clock taps and the scan chains stitched by
+location stay. The denser encoder puts its flops closer together, which
+shortens the scan paths, so the scan inputs need more delay cells: the
+encoder at 68% took 1.63% of its cell area in hold buffers at the tree and
+2.4% once routed, against 1.39% at the B stepping. The allowance stays 8%.
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+Every level keeps the 800 MHz part's grid: M5 and M6 straps at a 5.4 um
+pitch in the partitions, and at the top M8 and M9 straps 1.6 um wide at a
+5.4 um pitch, the widest that the 1.0 um wide-metal spacing allows at that
+pitch. The power is the same as at 800 MHz, on 19% less area. The bumps
+keep their 50 um pitch from the array's origin, and ``flow/bump_sources.py``
+puts 27 VDD and 16 VSS bumps on the compact die, against 30 and 27 on the
+800 MHz die: the VSS column and row at 300 um fall off the smaller die, and
+one VSS bump lies in the keep-out. Each VDD bump therefore feeds about 11%
+more current and each VSS bump about 69% more. The top's worst point at
+800 MHz lay at the snapshot SRAMs (12.2 mV, 1.75%), of which about 7.9 mV
+is local to each SRAM's supply and does not change, and 4.3 mV came through
+the mesh and scales with the current a bump feeds. By that estimate VDD
+reaches 12.7 mV (1.8%) and VSS 15.2 mV (2.2%), over the 2% share, so the
+drop was measured on the first routed top before any change to the grid or
+the die. Sign-off read 12.5 mV (1.79%) on VDD and 12.2 mV (1.74%) on VSS,
+so the estimate was 3 mV pessimistic on VSS, and the grid stays. Why
+the VSS mesh did better than its bump count suggests was not traced. Widening the
+die to 300.672 um would bring back five VSS bumps for 2,000 um2 more
+bounding box. The partitions' drops rise with their power density: 0.47%
+in the row encoder and 0.32% in the stream writer.
+
+Spares
+~~~~~~
+
+The spares follow the grade's plan (`Spares`_ under the 900 MHz grade),
+seeded at placement from the first build: full clusters on a 20 um grid
+in the row encoder and a 24 um grid in the stream writer, and at the top a
+light cluster on a 56 um grid with full clusters at a 20 um pitch over
+the counters, read multiplexer and held read data. The aim stays 1 to 2% of
+each level's cell area. The D change's patch is mapped onto the routed top
+by ``flow/spare_patch.py``, routed on a scratch copy of the database and
+timed on extracted wires, without writing anything back, and every patch
+net must stay within 90 ps.
+
+Synthesis of the stream writer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1,250 ps synthesis mapped the planner's line-address accumulate as a
+plain ripple of 36 full adders, because its own estimate was within 53 ps
+of the period, and the first placed writer missed by 64 ps on it. The same
+RTL synthesized at 1,111 ps gets a carry structure that met the grade's
+period. The derivative therefore synthesizes the stream writer at
+1,111 ps (``SYNTH_PERIOD_PS_stream_writer``), for 0.05% more cell area,
+and every later stage and sign-off time it at 1,250 ps.
+
 RTL freeze
 ----------
 

@@ -104,3 +104,14 @@ release_1_3,cabac_array,D,signoff,101.9,0.0,10.3,,0,2278.6,16470,6.3,,50.7,,rele
 release_1_3,row_encoder,900,signoff,51.8,0.0,1.5,,0,4222.7,29538,53.7,,68.3,0.4,release.rst
 release_1_3,stream_writer,900,signoff,26.8,0.0,7.7,,0,3314.9,23929,51.7,,78.6,11.2,release.rst
 release_1_3,cabac_array,900,signoff,74.8,0.0,7.7,,0,2348.6,16595,6.3,,50.8,0.8,release.rst
+compact_run1,row_encoder,compact,final,82.4,0.0,8.0,1,,4214.7,29422,64.8,75.1,,,compact.rst
+compact_run2,stream_writer,compact,grt,-85.0,-515.6,7.7,5,,3304.8,24064,56.1,,,7.0,compact.rst
+compact_run3,stream_writer,compact,final,36.1,0.0,8.2,5,,3286.2,23461,56.1,69.5,,6.5,compact.rst
+compact_run4,stream_writer,compact,final,40.8,0.0,6.9,8,,3293.9,23686,45.1,55.9,,5.0,compact.rst
+compact_run5,cabac_array,compact,final,129.6,0.0,4.1,32,,2290.5,15879,11.0,15.8,,0.1,compact.rst
+compact_run6,row_encoder,compact,final,71.9,0.0,7.9,1,,4231.7,29519,67.9,79.0,,0.4,compact.rst
+compact_run6,cabac_array,compact,final,143.0,0.0,7.2,9,,2328.5,16418,,14.9,,,compact.rst
+compact_run7,cabac_array,compact,final,196.9,0.0,4.4,10,,2272.4,15678,,14.5,,1.3,compact.rst
+compact,row_encoder,compact,final,71.9,0.0,7.9,1,,4231.7,29519,67.9,79.0,,0.4,compact.rst
+compact,stream_writer,compact,final,40.8,0.0,6.9,8,,3293.9,23686,45.1,55.9,,5.0,compact.rst
+compact,cabac_array,compact,final,112.3,0.0,5.8,12,,2335.6,16520,,14.9,,3.8,compact.rst

@@ -65,6 +65,22 @@ cabac_array_c,setup_slack_ns,0.101872
 cabac_array_c,synth_cells,8825
 cabac_array_c,timed_endpoints,15326
 cabac_array_c,wire_length_um,220803
+cabac_array_compact,bench_bins_per_cycle,4.6
+cabac_array_compact,bench_cycles,42495
+cabac_array_compact,bench_handoff_cycles,62
+cabac_array_compact,cell_area_um2,2335.64
+cabac_array_compact,core_area_um2,83770.8
+cabac_array_compact,die_area_um2,85025.9
+cabac_array_compact,excepted_endpoints,964
+cabac_array_compact,exceptions,8
+cabac_array_compact,hold_slack_ns,0.005417
+cabac_array_compact,max_delays_ns,1.25
+cabac_array_compact,period_ns,1.25
+cabac_array_compact,power_mw,122.323
+cabac_array_compact,setup_slack_ns,0.138147
+cabac_array_compact,synth_cells,8862
+cabac_array_compact,timed_endpoints,15326
+cabac_array_compact,wire_length_um,199386
 cabac_array_d,bench_bins_per_cycle,4.6
 cabac_array_d,bench_cycles,42495
 cabac_array_d,bench_handoff_cycles,62
@@ -143,6 +159,21 @@ row_encoder_c,setup_slack_ns,0.068674
 row_encoder_c,synth_cells,23040
 row_encoder_c,timed_endpoints,20250
 row_encoder_c,wire_length_um,158624
+row_encoder_compact,bench_bins_per_cycle,4.6
+row_encoder_compact,bench_cycles,42495
+row_encoder_compact,bench_handoff_cycles,62
+row_encoder_compact,cell_area_um2,4231.66
+row_encoder_compact,core_area_um2,7431.13
+row_encoder_compact,die_area_um2,7833.31
+row_encoder_compact,excepted_endpoints,0
+row_encoder_compact,exceptions,2
+row_encoder_compact,hold_slack_ns,0.007247
+row_encoder_compact,period_ns,1.25
+row_encoder_compact,power_mw,19.7641
+row_encoder_compact,setup_slack_ns,0.082178
+row_encoder_compact,synth_cells,23013
+row_encoder_compact,timed_endpoints,20254
+row_encoder_compact,wire_length_um,145667
 stream_writer,bench_bins_per_cycle,4.6
 stream_writer,bench_cycles,42495
 stream_writer,bench_handoff_cycles,62
@@ -205,3 +236,18 @@ stream_writer_c,setup_slack_ns,0.055521
 stream_writer_c,synth_cells,17001
 stream_writer_c,timed_endpoints,18094
 stream_writer_c,wire_length_um,151036
+stream_writer_compact,bench_bins_per_cycle,4.6
+stream_writer_compact,bench_cycles,42495
+stream_writer_compact,bench_handoff_cycles,62
+stream_writer_compact,cell_area_um2,3293.88
+stream_writer_compact,core_area_um2,12712.6
+stream_writer_compact,die_area_um2,13213
+stream_writer_compact,excepted_endpoints,0
+stream_writer_compact,exceptions,2
+stream_writer_compact,hold_slack_ns,0.003132
+stream_writer_compact,period_ns,1.25
+stream_writer_compact,power_mw,26.3245
+stream_writer_compact,setup_slack_ns,0.049003
+stream_writer_compact,synth_cells,16399
+stream_writer_compact,timed_endpoints,18094
+stream_writer_compact,wire_length_um,136512

@@ -266,7 +266,7 @@ after it, and release 1.3 (commit `cb74122`) gave the same.
 | Longest uncontended hand-off | <= 110 cycles | | | 62 | sign-off `bench` (`FIGURE handoff_cycles`) |
 | Bench at the grade's clock ratio | pass | | | 24 runs pass in both simulators at 1.110 ns against 10 ns | `tests/grade/run_bench_900.sh` |
 | Spares | about 1 to 2% of cell area | 1.28% | 1.64% | 2.00% | `flow/targets.py` |
-| The D change on the grade's spares | every gate within 20 um | | | 24 gates and 11 buffers within 16.7 um; worst estimated transition 68.0 ps | `make spares-900` |
+| The D change on the grade's spares | every gate within 20 um, routed nets within 90 ps | | | 24 gates and 9 buffers within 16.7 um, settled one gate at a time; routed and extracted, worst patch net 83.5 ps (release 1.3's mapping: 24 gates and 11 buffers, worst estimate 68.0 ps) | `make spares-900` (run [compact](runs/compact.rst)) |
 | Coverage, lines and branches | >= 90% | 99.6%, 99.4% | 100%, 100% | 99.6%, 99.3% | sign-off `coverage` |
 | Mutants caught, all and control | >= 85% and 70% | 96.7%, 95% | 90%, 95% | 96.7%, 90% | sign-off `mutants` |
 
@@ -276,6 +276,69 @@ The bench steps time by 1 ps, so a requested 1.111 ns core period runs at
 is its own `scan_in[0]` port at zero input delay; flat timing, where the
 top's scan fan-out drives that pin, reads +7.8 ps at FF. The top's IR
 drop is within 2% by 0.04 points, at the snapshot SRAMs.
+
+## Compact derivative
+
+The compact derivative is the D stepping's function built afresh from RTL
+at every level at 800 MHz for a smaller slot: the bounding box of its L is
+85,026 um2, 19.0% under the 800 MHz part's 104,972 um2 and within the
+88,000 um2 goal, with the reconstruction buffer still in its north-east
+quarter (plan, section "Compact derivative"; run
+[compact](runs/compact.rst)). Its sign-off configurations are
+`row_encoder_compact`, `stream_writer_compact` and `cabac_array_compact`,
+each on its own locked limits, and its databases lie in `build/compact`.
+The area came from the row encoder, which starts at 68% instead of 54% and
+is 15.8% smaller, and from the spines, which are sized from what they
+carry. The stream writer fills the south half so that encoder 2 ends west
+of the die's midline. Timing closed by implementation alone, with no RTL
+change; the stream writer is synthesized at 1.111 ns and timed at 1.25 ns.
+The figures come from the working checkout at commit `3d50034` (layout)
+and the sign-off runs recorded after it.
+
+<img src="runs/cabac_array_compact.png" alt="Routed top of the compact derivative" width="240">
+<img src="runs/row_encoder_compact.png" alt="Row encoder of the compact derivative" width="100">
+<img src="runs/stream_writer_compact.png" alt="Stream writer of the compact derivative" width="200">
+
+| Target | Specification | row_encoder | stream_writer | cabac_array | Measured by |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | `signoff run` |
+| Bounding box of the L | <= 88,000 um2, keep-out exactly its north-east quarter | | | 293.760 x 289.440 um, 85,026 um2; keep-out equal to the quarter | sign-off `goals` (`die_area_um2`), `flow/targets.py --compact` |
+| Setup slack, worst mode and corner | >= 0 at 1.25 ns | +82.2 ps | +49.0 ps | +138.1 ps | sign-off `slack` |
+| Hold slack, SS and FF, 10 ps uncertainty | >= 0 | +7.2 ps | +3.1 ps | +5.4 ps | sign-off `slack` |
+| Flat timing across the hierarchy, SS func | >= 0 | | | setup +56.6 ps, hold +18.1 ps (FF: +5.8 ps) | `flow/flat_timing.sh` (`STEPPING=compact`) |
+| Transition on signal nets and clocks | <= 90 ps | met | met | met | sign-off `electrical` and `sdc` |
+| Hold buffers | < 8% of cell area | 2.36% | 4.86% | 6.10% | `flow/targets.py --compact` |
+| SLVT share of cells | <= 25% | 0.4% | 5.0% | 3.8% | `flow/targets.py` |
+| Static IR drop, from the bumps at the top | 1% in a partition, 2% at the top | 0.472% | 0.316% | 1.79% (VSS 1.74%) | sign-off `ir` |
+| Plain channels | <= 10 um | | | 0.2 to 5.4 um | `flow/targets.py` |
+| Pin edges | se west, m_axi east, ep and seq south, ring on the west half of the north edge | | | every pin on its edge | `flow/targets.py --compact` |
+| Global-route overflow, rule deck | zero, clean | 0 short of tracks, clean | 0, clean | 0, clean | flow `grt` report, sign-off `drc` and `routing` |
+| Scan shift through every chain | every chain | 10 chains PASS | 8 chains PASS | 56 chains PASS | `tests/dft/scan_shift.py --build build/compact` |
+| No unknown control output after reset | none | PASS | PASS | PASS | `tests/dft/four_state.py --build build/compact` |
+| Throughput, workload run | >= 4.5 bins a cycle | | | 4.60 | sign-off `bench` |
+| Longest uncontended hand-off | <= 110 cycles | | | 62 | sign-off `bench` |
+| Spares | about 1 to 2% of cell area | 1.01% | 1.58% | 1.82% | `flow/targets.py` |
+| The D change on the derivative's spares | every gate within 20 um, routed nets within 90 ps | | | 23 gates and 10 buffers within 19.8 um; routed and extracted, worst patch net 68.3 ps, worst changed net 79.0 ps | `make spares-compact` |
+| Coverage, lines and branches | >= 90% | 99.6%, 99.4% | 100%, 100% | 99.6%, 99.3% | sign-off `coverage` |
+| Mutants caught, all and control | >= 85% and 70% | 96.7%, 95% | 90%, 95% | 96.7%, 90% | sign-off `mutants` |
+
+Reported beside the 800 MHz part's, without a target:
+
+| Figure | 800 MHz part | Compact | Measured by |
+|---|---|---|---|
+| Row encoder outline, starting utilization | 61.992 x 150.120 um (9,306 um2), 53.7% | 61.992 x 126.360 um (7,833 um2), 67.9% | `flow/targets.py`, floorplan log |
+| Stream writer outline, starting utilization | 129.114 x 96.390 um (12,445 um2), 52.3% | 138.240 x 95.580 um (13,213 um2), 45.1% | `flow/targets.py`, floorplan log |
+| L (three quarters of the bounding box) | 78,729 um2 | 63,769 um2 | `flow/targets.py` |
+| Cell area, row encoder, stream writer, top | 4,004.6, 3,106.7, 2,194.0 um2 (A stepping) | 4,231.7, 3,293.9, 2,335.6 um2 | flow final report |
+| Vertical spine, north and south of the hub | 26.1 and 41.7 um | 19.2 and 19.2 um | `flow/targets.py` |
+| Horizontal spine | 31.3 um | 29.2 um | `flow/targets.py` |
+| Power at TT with the workload's activity | 19.69, 26.27, 121.99 (array) mW | 19.76, 26.32, 122.32 (array) mW | sign-off `power` |
+
+The top's port budgets are met by timing, not by the 150 um rule of the
+plan's "Partition ports", which neither part keeps (plan, "Compact
+derivative", Port budgets). The row encoder's worst cell lies 35.1 um from
+a spare, against 14 to 17 um in the grade, because its spare grid is the
+grade's over a denser block.
 
 ## Status
 
@@ -370,8 +433,26 @@ Closed:
   FAIL for `cabac_array_d` on its pending item alone, with every own check
   passing (run record [release](runs/release.rst)).
 
+- The compact derivative: every level built from the D copy's RTL at
+  1.25 ns in an L of 85,026 um2 (19.0% under the 800 MHz part's), each
+  level at SIGNOFF PASS on its own locked limits in the working checkout,
+  with flat timing, the targets, scan shift, four-state reset and the D
+  change routed on the derivative's spares passing (run
+  [compact](runs/compact.rst)). An independent review reported seven
+  faults (C-1 to C-7), each covered by a named run. The D change's routed
+  trial also passes on the grade's top. `make signoff` and `make handoff`
+  build the derivative, and CI runs its row encoder through placement
+  with the early sign-off.
+
 Open:
 
+- Release 1.4, the one-run sign-off of a fresh clone with the
+  derivative, has not been run.
+- The compact derivative's plan and review came after its first runs,
+  not before them. The 150 um rule for top routes between registers is
+  kept by neither part; the port budgets are met by timing (plan,
+  "Compact derivative"). The derivative's row encoder has a cell 35.1 um
+  from a spare, and its stream writer signs off with +3.1 ps of hold.
 - The grade's top reads 1.96% of IR drop against 2%, at the snapshot
   SRAMs. The measures for more margin were judged too small to build
   (about 0.1 point for twice the hold buffers, or 0.03 points).
@@ -403,7 +484,8 @@ Open:
   1 to 2%"; the partitions' take 1.24% and 1.60%. Their first use, the D
   change, showed them too sparse near the top's register block (above).
 - The vertical spine is 42 um wide south of the hub, against about 25 um
-  in the requirements (review case R3-6).
+  in the requirements (review case R3-6). The compact derivative's is
+  19.2 um, as wide as north of the hub.
 - Spacing across the boundary between encoder 1 and the keep-out (0.22 um
   apart) rests on the reconstruction buffer's own edge; chip-level DRC at
   integration has not been run here (review case R3-8).
