@@ -533,9 +533,13 @@ command is `make test`, which `.ci/run` calls after installing pytest.
 | `make layout-c THREADS=8` | Builds the C stepping of every level by ECO on the routed B databases, with the patched copy in `build/c/src` |
 | `make layout-d THREADS=8` | Builds the top's D stepping on the routed C top, from spare cells alone and as the functional ECO that is the D database, with the patched copy in `build/d/src` |
 | `make layout-900 THREADS=8` | Builds every level of the 900 MHz grade from the D copy's RTL at 1.111 ns under `build/g900`, in the 800 MHz part's outlines and pins (the 800 MHz floorplans are built first) |
-| `make spares-900 THREADS=8` | Maps the D change onto the grade's routed top's spares within 20 um and estimates its transitions, without changing the database |
+| `make spares-900 THREADS=8` | Maps the D change onto the grade's routed top's spares within 20 um, then routes and times it on a scratch copy, without changing the database |
 | `make check-early-900 THREADS=4` | The grade's row encoder through placement with its early sign-off, as CI runs it |
-| `make handoff THREADS=8` | Writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping into `build/handoff/`, and the grade's into `build/g900/handoff/g900/` |
+| `make layout-compact THREADS=8` | Builds every level of the compact derivative from the D copy's RTL at 1.25 ns under `build/compact` |
+| `make compact-TARGET THREADS=8` | Any flow target for the derivative, for example `compact-grt-row_encoder`; use 8 threads, since the stamps hold the thread count |
+| `make spares-compact THREADS=8` | The D change on the derivative's spares, mapped, routed and timed on a scratch copy |
+| `make check-early-compact THREADS=4` | The derivative's row encoder through placement with its early sign-off, as CI runs it |
+| `make handoff THREADS=8` | Writes GDS, LEF, Liberty, netlist, SPEF and SDC of every level at every stepping into `build/handoff/`, the grade's into `build/g900/handoff/g900/` and the derivative's into `build/compact/handoff/compact/` |
 | `make signoff THREADS=8` | Rebuilds every level at every stepping and the 900 MHz grade, and runs the sign-off and the project's own checks (`RELEASE=1` adds the release bars); `make signoff-900` runs the grade's part alone |
 
 `build/` should be a link to a folder outside the checkout (for example
