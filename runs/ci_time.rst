@@ -165,3 +165,15 @@ D copy. A fresh clone of ``cb74122`` ran ``.ci/run`` with an empty HOME,
 pinned to cores 11 to 14, beside release 1.3's ``make signoff``
 (unpinned, eight threads), and passed in 12 min 7 s (727 s); its CPU time
 was not recorded. The margin on the slower machine is not known.
+
+The derivative's early check in CI
+----------------------------------
+
+From commit ``d85650b`` CI also builds the compact derivative's row
+encoder through placement and runs its early sign-off (``make
+check-early-compact``, in the flow lane after the grade's). A fresh clone
+of ``4ad3fda`` ran ``.ci/run`` with an empty HOME, pinned to cores 11 to
+14, beside release 1.4's ``make signoff`` (unpinned, eight threads), and
+passed in 13 min 3 s (783 s), against 12 min 7 s for ``cb74122`` under
+the same load; its CPU time was not recorded. The margin on the slower
+machine is not known.

@@ -501,9 +501,11 @@ Open:
   of extra CPU would not cover there (run [ci_time](runs/ci_time.rst)). With
   the grade's row encoder through placement and its early sign-off added,
   `.ci/run` from a fresh clone of `cb74122`, pinned to four cores beside the
-  release 1.3 run, passed in 12 min 7 s. CI does not run the B, C or D
-  configurations' full function checks, the grade's, nor the unit benches;
-  `make signoff` runs them.
+  release 1.3 run, passed in 12 min 7 s, and with the compact
+  derivative's early check added, a fresh clone of `4ad3fda` passed in
+  13 min 3 s beside the release 1.4 run. CI does not run the B, C or D
+  configurations' full function checks, the grade's or the derivative's,
+  nor the unit benches; `make signoff` runs them.
 - Two mutants of the top survive with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
   legal reset, and bit 16 of the stream writer's row register (#12), which
