@@ -1588,8 +1588,8 @@ and a horizontal spine *s*, the bounding box is about
     4 (2w + v + 3.5)(h + s/2 + 3.7) um2
 
 before the partitions are snapped to the top's grid of 1.728 um by
-4.32 um. At the 800 MHz part's 62 x 150 um encoder and 26 and 28 um
-spines this is 105,000 um2. The encoder's width is its SRAM row with the
+4.32 um. At the 800 MHz part's 62 x 150 um encoder and its 26 and 31 um
+spines this is about 104,000 um2, and 104,972 um2 once snapped. The encoder's width is its SRAM row with the
 pin channels (59.8 um of core), so the area is recovered from its height
 and from the spines:
 
@@ -1610,7 +1610,7 @@ L (um2)                         78,729            63,769
 The bounding box leaves 2,974 um2 (3.4%) under the goal, about two steps
 of the top's grid in the die height (4.32 um, 1,269 um2 each). The
 encoder starts at 68%, not at the 66% first tried, and the horizontal
-spine stays as tall as at 800 MHz. `Spines and channels`_ gives the
+spine stays nearly as tall as at 800 MHz. `Spines and channels`_ gives the
 reason, and the two floorplans have the same bounding box.
 
 Partitions
