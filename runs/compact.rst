@@ -13,7 +13,8 @@ THREADS=8`` (the last floorplan below), the sign-off of
 ``row_encoder_compact``, ``stream_writer_compact`` and
 ``cabac_array_compact`` with ``--record``, partitions first, and the
 derivative's own checks as ``make signoff-compact`` runs them. Release 1.4
-has not been run.
+(commit ``4ad3fda``) gave the same figures from a fresh clone (run record
+``release``).
 
 Runs
 ----
@@ -168,8 +169,8 @@ Targets (``flow/targets.py --compact``)    PASS at every level: bounding box
                                            5.0%, 3.8%, spares 1.01%, 1.58%, 1.82%
 Scan shift (``tests/dft/scan_shift.py``)   PASS at every level
 Four-state reset (``tests/dft/four_state.py``) PASS at every level
-Spare mapping with gates left out of       PASS (the check fails 4 gates, as it
-reach (``tests/flow/run_spare_settle_bad.sh``) must)
+Spare mapping with gates left out of       PASS (the check fails 4 gates on run
+reach (``tests/flow/run_spare_settle_bad.sh``) 7's top and 2 on run 8's, as it must)
 Routed trial at a 20 ps limit              PASS on the grade (the trial fails,
 (``tests/flow/run_spare_trial_routed_bad.sh``) naming the nets)
 ========================================== =========================================
@@ -215,4 +216,3 @@ What was not done
   against 14 to 17 um in the grade, and the D change was not tried on a
   partition's spares.
 * Why the VSS drop came out 3 mV under the estimate was not traced.
-* Release 1.4 has not been run.

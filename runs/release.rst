@@ -458,3 +458,66 @@ PASS at every level; the bench at 1.110 ns against 10 ns, 30 of 30 in both
 simulators. The own checks of A to D passed as at release 1.2, and the
 bad-input tests passed, the grade bench runner's planted fault and the
 grade's target cases among them.
+
+Release 1.4: the compact derivative
+-----------------------------------
+
+``make signoff THREADS=8 RELEASE=1`` ran on a fresh clone of commit
+``4ad3fda`` with an empty build folder, beside the specification's lock
+files so that the lock check applied to every configuration, and then
+``make handoff THREADS=8`` in the same clone. Every sign-off ran with
+``--release``. The make ended after 11,522 s (192 min 2 s) with exit 2,
+from the D configuration alone: the A to D part and the 900 MHz grade as
+at release 1.3, then the compact derivative's layout of every level, its
+three sign-offs and its own checks. CI from another fresh clone ran on
+four pinned cores beside it for its first 13 minutes. ``make handoff``
+took 69 s and wrote 11 files for each level at A, B and C, for the top at
+D, and for each level of the grade and of the derivative (in
+``build/compact/handoff/compact/``).
+
+===================== ====================== ======== ======= ====== =============================
+Configuration         Verdict                Setup    Hold    IR     Note
+===================== ====================== ======== ======= ====== =============================
+row_encoder           SIGNOFF PASS           +81.8    +8.6    0.47%
+stream_writer         SIGNOFF PASS           +55.5    +10.7   0.33%
+cabac_array           SIGNOFF PASS           +123.3   +6.4    1.75%
+row_encoder_b         SIGNOFF PASS           +81.8    +3.6    0.47%
+stream_writer_b       SIGNOFF PASS           +55.5    +5.7    0.33%
+cabac_array_b         SIGNOFF PASS           +101.9   +8.8    1.75%
+row_encoder_c         SIGNOFF PASS           +68.7    +3.6    0.47%
+stream_writer_c       SIGNOFF PASS           +55.5    +5.7    0.33%
+cabac_array_c         SIGNOFF PASS           +101.9   +8.8    1.75%
+cabac_array_d         SIGNOFF FAIL (frozen)  +101.9   +10.3   1.75%  pending base_layers
+row_encoder_900       SIGNOFF PASS           +51.8    +1.5    0.45%  1.111 ns
+stream_writer_900     SIGNOFF PASS           +26.8    +7.7    0.41%  1.111 ns
+cabac_array_900       SIGNOFF PASS           +74.8    +7.7    1.96%  1.111 ns
+row_encoder_compact   SIGNOFF PASS           +82.2    +7.2    0.47%  61.992 x 126.360 um
+stream_writer_compact SIGNOFF PASS           +49.0    +3.1    0.32%  138.240 x 95.580 um
+cabac_array_compact   SIGNOFF PASS           +138.1   +5.4    1.79%  85,026 um2 bounding box
+===================== ====================== ======== ======= ====== =============================
+
+Slacks are in ps, the worst of SS and FF, with the hold uncertainty of
+each configuration. Every figure of A to D and the grade equals release
+1.3's, and the derivative's equal the working checkout's (run
+``compact``); each report's ``record`` check passed against
+``runs/signoff.csv``. The one miss is ``cabac_array_d`` on ``frozen``
+``base_layers``, as at releases 1.2 and 1.3, listed in
+``signoff/pending``.
+
+The derivative's verdict lines::
+
+  SIGNOFF PASS row_encoder_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS stream_writer_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS cabac_array_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The derivative's own checks in the same run, each as in run ``compact``:
+flat timing PASS (setup +56.6 ps at SS func, hold +5.8 ps at FF); the
+targets PASS at every level (8, 8 and 26 items, the bounding box, keep-out
+and pin edges among them); the D change on the derivative's spares, 23
+gates and 10 buffers within 19.8 um, routed and extracted with the worst
+patch net at 68.3 ps; the spare mapping's check failing on gates left
+where the joint assignment put them (2 gates out of reach in this clone);
+scan shift and four-state reset PASS at every level. The grade's routed
+trial passed (worst patch net 83.5 ps) and failed at a 20 ps limit, as it
+must. The own checks of A to D and the grade passed as at release 1.3,
+and the bad-input tests passed.

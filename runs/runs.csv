@@ -115,3 +115,19 @@ compact_run7,cabac_array,compact,final,196.9,0.0,4.4,10,,2272.4,15678,,14.5,,1.3
 compact,row_encoder,compact,final,71.9,0.0,7.9,1,,4231.7,29519,67.9,79.0,,0.4,compact.rst
 compact,stream_writer,compact,final,40.8,0.0,6.9,8,,3293.9,23686,45.1,55.9,,5.0,compact.rst
 compact,cabac_array,compact,final,112.3,0.0,5.8,12,,2335.6,16520,,14.9,,3.8,compact.rst
+release_1_4,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,release.rst
+release_1_4,stream_writer,A,signoff,55.5,0.0,10.7,,0,3106.7,21442,52.3,,76.9,3.3,release.rst
+release_1_4,cabac_array,A,signoff,123.3,0.0,6.4,,0,2194.0,15482,6.3,,50.6,2.6,release.rst
+release_1_4,row_encoder,B,signoff,81.8,0.0,3.6,,0,4004.6,26990,53.5,,65.9,,release.rst
+release_1_4,stream_writer,B,signoff,55.5,0.0,5.7,,0,3106.7,21442,52.3,,76.9,,release.rst
+release_1_4,cabac_array,B,signoff,101.9,0.0,8.8,,0,2228.0,15921,6.3,,50.7,,release.rst
+release_1_4,row_encoder,C,signoff,68.7,0.0,3.6,,0,4061.3,27594,53.5,,66.5,,release.rst
+release_1_4,stream_writer,C,signoff,55.5,0.0,5.7,,0,3156.4,21970,52.3,,77.3,,release.rst
+release_1_4,cabac_array,C,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,release.rst
+release_1_4,cabac_array,D,signoff,101.9,0.0,10.3,,0,2278.6,16470,6.3,,50.7,,release.rst
+release_1_4,row_encoder,900,signoff,51.8,0.0,1.5,,0,4222.7,29538,53.7,,68.3,0.4,release.rst
+release_1_4,stream_writer,900,signoff,26.8,0.0,7.7,,0,3314.9,23929,51.7,,78.6,11.2,release.rst
+release_1_4,cabac_array,900,signoff,74.8,0.0,7.7,,0,2348.6,16595,6.3,,50.8,0.8,release.rst
+release_1_4,row_encoder,compact,signoff,82.2,0.0,7.2,,0,4231.7,29519,67.9,,81.4,0.4,release.rst
+release_1_4,stream_writer,compact,signoff,49.0,0.0,3.1,,0,3293.9,23686,45.1,,73.8,5.0,release.rst
+release_1_4,cabac_array,compact,signoff,138.1,0.0,5.4,,0,2335.6,16520,,,56.6,3.8,release.rst

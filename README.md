@@ -18,6 +18,49 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 [design review](doc/design_review.rst). The RTL is frozen (see the plan's
 "RTL freeze" section).
 
+## Release 1.4
+
+Release 1.4 is commit `4ad3fda`. It adds the compact derivative to release
+1.3: the D stepping's function built afresh from RTL at every level at
+800 MHz in an L whose bounding box is 85,026 um2, 19.0% under the 800 MHz
+part's 104,972 um2 and within the next chip's 88,000 um2 slot (section
+"Compact derivative" below). Its figures come from one `make signoff
+THREADS=8 RELEASE=1` on a fresh clone of that commit with an empty build
+folder, placed so that the sign-off's lock check applies (192 min 2 s, run
+record [release](runs/release.rst), section "Release 1.4: the compact
+derivative"). `make handoff THREADS=8` then wrote the views of all four
+steppings, the grade and the derivative.
+
+Fifteen of the sixteen configurations give SIGNOFF PASS with the release
+bars, the derivative's three among them. `cabac_array_d` gives SIGNOFF
+FAIL on its pending `frozen` `base_layers` item alone, as at releases 1.2
+and 1.3. Every own check passed in the same run, at every stepping, the
+grade and the derivative. Every figure of A to D and the grade equals
+release 1.3's.
+
+The derivative beside the 800 MHz part with the same function (the C
+partitions and the D top), slacks in ps:
+
+| Level | 800 MHz: outline | Compact: outline | 800 MHz: setup | Compact: setup | 800 MHz: hold | Compact: hold | 800 MHz: IR drop | Compact: IR drop |
+|---|---|---|---|---|---|---|---|---|
+| row_encoder | 61.992 x 150.120 um, 53.7% start | 61.992 x 126.360 um, 67.9% start | +68.7 | +82.2 | +3.6 | +7.2 | 0.47% | 0.47% |
+| stream_writer | 129.114 x 96.390 um, 52.3% start | 138.240 x 95.580 um, 45.1% start | +55.5 | +49.0 | +5.7 | +3.1 | 0.33% | 0.32% |
+| cabac_array | 307.584 x 341.280 um, 104,972 um2 | 293.760 x 289.440 um, 85,026 um2 | +101.9 | +138.1 | +10.3 | +5.4 | 1.75% | 1.79% |
+| Flat timing (setup, hold at FF) | | | +55.2, +4.5 | +56.6, +5.8 | | | | |
+
+Both run the same bench at 4.60 bins a cycle with a hand-off of 62
+cycles, and the array takes 122.3 mW at TT with the workload's activity,
+against 122.0 mW.
+
+Closed at release 1.4: the derivative's function, layout, sign-off, own
+checks and hand-off at every level, and the D change routed and timed on
+the spares of both the derivative's and the grade's tops. Still open from
+the derivative: the plan and review came after its first runs, the 150 um
+rule for top routes is kept by neither part, the row encoder has a cell
+35.1 um from a spare, and the stream writer's hold is +3.1 ps. The items
+open at release 1.3 stay open. The section "Status" below gives each in
+full.
+
 ## Release 1.3
 
 Release 1.3 is commit `cb74122`. It adds a 900 MHz grade to release 1.2's
@@ -293,7 +336,8 @@ carry. The stream writer fills the south half so that encoder 2 ends west
 of the die's midline. Timing closed by implementation alone, with no RTL
 change; the stream writer is synthesized at 1.111 ns and timed at 1.25 ns.
 The figures come from the working checkout at commit `3d50034` (layout)
-and the sign-off runs recorded after it.
+and the sign-off runs recorded after it, and release 1.4 (commit
+`4ad3fda`) gave the same.
 
 <img src="runs/cabac_array_compact.png" alt="Routed top of the compact derivative" width="240">
 <img src="runs/row_encoder_compact.png" alt="Row encoder of the compact derivative" width="100">
@@ -443,11 +487,14 @@ Closed:
   trial also passes on the grade's top. `make signoff` and `make handoff`
   build the derivative, and CI runs its row encoder through placement
   with the early sign-off.
+- Release 1.4 (commit `4ad3fda`): one `make signoff THREADS=8 RELEASE=1`
+  of a fresh clone, with the lock check applied, gave SIGNOFF PASS for the
+  derivative's three configurations, the grade's three and the nine of A,
+  B and C, and SIGNOFF FAIL for `cabac_array_d` on its pending item alone,
+  with every own check passing (run record [release](runs/release.rst)).
 
 Open:
 
-- Release 1.4, the one-run sign-off of a fresh clone with the
-  derivative, has not been run.
 - The compact derivative's plan and review came after its first runs,
   not before them. The 150 um rule for top routes between registers is
   kept by neither part; the port budgets are met by timing (plan,
