@@ -222,13 +222,18 @@ signoff-c: designs c-source
 	exit $$status
 
 # The D stepping's part of the sign-off
-# The D top is built on the routed C top. Its build from spare cells alone
-# runs too, and its transition misses are reported, not judged. The C
-# netlist must differ from the D RTL's netlist, which shows that the
-# equivalence check sees the function change.
+# The D top is built on the routed C top from attempt 3's connection list.
+# Attempt 1 (spares by assignment) and attempt 2's routed trial run too, and
+# their transition misses are reported, not judged. The C netlist must
+# differ from the D RTL's netlist, which shows that the equivalence check
+# sees the function change.
 signoff-d: designs d-source c-source
 	$(MAKE) layout-d THREADS=$(THREADS)
 	@status=0; \
+	echo "== routed trials of attempts 2 and 3"; \
+	for attempt in 2 3; do echo "attempt $$attempt: $$(grep '^result:' build/cabac_array/d/attempt$$attempt/reports/routed.txt)"; done; \
+	grep -q "^result: PASS" build/cabac_array/d/attempt3/reports/routed.txt || status=1; \
+	echo "== connection-list check on bad lists"; tests/flow/run_hand_patch_bad.sh || status=1; \
 	echo "== bump sources of the top, D stepping"; \
 	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/d/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
 	echo "== sign-off cabac_array_d"; \

@@ -681,3 +681,108 @@ finding below says what changed.
      - The plan gives the 68% encoder's figures.
      - ``flow/targets.py`` hold-buffer item
      - 2.36% in the routed encoder
+
+Review of the metal-only D attempts
+-----------------------------------
+
+An independent review, with no part in the plan, read the requirements, the
+interface with the D stepping's rules and the plan's "D stepping" section
+with "Further attempts at a metal-only D". To build failing cases it also
+read the two connection lists, the routed C top's netlist and DEF, the C
+and D register RTL, the kit's slow-corner Liberty files and the routed
+trial reports of attempts 1 to 3. It applied each list to the C netlist,
+compared the eight changed registers and every bit of ``held_rdata``
+against the D RTL on 16,384 random patterns and a 65,536-pattern sweep of
+the address, write, commit, reset and error inputs (after checking its
+model on the unchanged C netlist against the C RTL, with no mismatch), and
+compared the trial's DEF with the C DEF net by net.
+
+The plan and the trials of both lists were written before the review, and
+the D database was built from attempt 3 while it ran. The review read the
+same lists and trial reports that the build used, except that attempt 2's
+list then left the inverter ``_14955_`` without a load and its input on
+its old net (finding D3-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 25 17 9
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D3-1
+     - Attempt 2's trial fails at ``_02717_``, the SDFHx1 output of
+       ``record_error_events[2]``: 27.2 um routed, 98.2 ps, 4 pins over the
+       limit against 0 at C. No spare lies nearer than cluster 15, 20.1 um
+       away, so attempt 2 cannot pass as planned.
+     - High, for attempt 2
+     - Attempt 2 stays as planned, as the record of what spares alone can
+       do, and its miss is listed with the cause. Attempt 3 carries the
+       reviewer's fix, the freed buffer 3 um from the register (9.0 um,
+       67.9 ps).
+     - Routed trials of both attempts (run ``d_metal_only``)
+     - Attempt 2 misses at 98.2 ps, attempt 3 passes
+   * - D3-2
+     - The plan wrote the counter term as ``next | (clear & event)`` and
+       the record bits as ``clear & event_count[k]``, with no ``!reset``.
+       In the cycle ``core_reset_top`` rises, a commit of a write to 0x20
+       with ``write_error_event`` at 1 would give WRITE_ERRORS bit 0 = 1,
+       where reset must win and give 0.
+     - Medium, plan text
+     - The plan now writes ``clear & !reset``. ``d_patch.sv`` and both lists
+       had it already, and both give 0 in that case.
+     - ``flow/hand_patch.py`` simulation against the D RTL's netlist, and
+       the equivalence proof of the D database
+     - Text fixed, no design change
+   * - D3-3
+     - The plan said that software tells D from earlier steppings by the
+       response to a read of 0x30 alone. A read during or around the end of
+       a core reset, or one that meets a request in flight, gets a read
+       error on a D part too, which that rule would read as A to C.
+     - Medium, plan text
+     - The plan now gives the interface's procedure: read ID, then
+       REVISION, one access at a time.
+     - The interface, section on REVISION
+     - Text fixed
+   * - D3-4
+     - In attempt 2's list, moving ``held_error``'s D pin to the spare AOI21
+       left the inverter ``_14955_`` driving ``_09154_`` with no load, while
+       its input still toggled on ``_09153_``.
+     - Low
+     - The list marks ``_14955_`` as left dead: its input is tied low from
+       cluster 11's tie cell and its output stays open. ``hand_patch.py``
+       refuses a dead cell whose input is not on a tie net or whose output
+       still has a load.
+     - ``tests/flow/run_hand_patch_bad.sh`` (an untied dead cell is refused)
+     - Fixed in the list, trial unchanged in verdict
+   * - D3-5
+     - In attempt 3's trial the router moved the wires of three nets whose
+       pins do not change (``net4129``, ``net6940``, ``net7379``), which the
+       trial's table does not list, and five rerouted nets lose their M6 and
+       M7 wires (``net2980`` 19.9 um, ``net7475`` 9.3 um among them).
+     - Low
+     - The trial now also fails on any new pin over the limit anywhere.
+       The plan and the integration notes state that M6, M7 and their vias
+       change on a few nets. The frozen layers stay V7, M8, V8 and M9.
+     - Routed trial, the D sign-off's ``electrical`` and ``frozen`` items
+     - 0 pins over the limit in attempt 3's trial and database
+
+The cases that showed no fault: both lists match the D RTL in every
+pattern; only address 0x30 decodes as REVISION (0x31 to 0x33, 0x70, 0xB0
+and 0xF0 behave as at C); a read of 0x30 returns 3 with no error and a
+write gets a write error and changes no register the ports show; without a
+commit the error flag and read data hold; RECORD_ERRORS reads 0 to 4 after
+a clear with 0 to 4 events, from 0xFFFF too; reset wins over a clear in the
+same cycle, and no commit can fall in the first cycle after reset because
+the crossing is not armed then; ``_14954_`` keeps its old net on A2 and its
+new A3 is masked by A1 outside a commit; the freed buffer's old input now
+feeds only the bypassed buffer; both repair buffers are setup or
+transition buffers, not hold buffers, and fast-corner hold stays at
++9.2 ps; the 52 um decode net routes 51.4 um against a 51.7 um box in the
+channel between two row encoders, and the D-pin nets 17.3 to 24.4 um
+against boxes of 16.8 to 23.0 um; no scan pin, clock pin or clock net is in
+either list or differs from C, and no cell is added, removed, moved or
+resized.

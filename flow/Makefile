@@ -511,16 +511,19 @@ layout-c-row_encoder layout-c-stream_writer: layout-c-%: views-c-%
 # D stepping
 # A metal-only change of the top's own logic. The RTL, model and bench
 # changes are patches in eco/d_stepping/, which a copy under build/d/src
-# takes after the C stepping's. The change is written as logic on the C
-# netlist (d_patch.sv), synthesized onto the spare cell types and mapped to
-# free spares of the routed C top. The partitions stay at the C stepping.
+# takes after the C stepping's. Three ways of building it on the routed C
+# top are kept: attempt 1 maps a synthesized patch onto free spares
+# (d_patch.sv, spare_patch.py), and attempts 2 and 3 are written connection
+# lists (settings/d_attempt2.json, d_attempt3.json). Each is judged by a
+# routed trial, and the D database is attempt 3. The partitions stay at the
+# C stepping.
 D_SRC := $(BUILD)/d/src
 D_RTL_cabac_array := $(patsubst $(ROOT)/%,$(D_SRC)/%,$(RTL_cabac_array))
 D_DIR := $(BUILD)/cabac_array/d
-D_SCRIPTS := $(FLOW_DIR)/eco_d.tcl $(FLOW_DIR)/settings/eco_d.tcl
+D_SCRIPTS := $(FLOW_DIR)/eco_d_spares.tcl $(FLOW_DIR)/settings/eco_d.tcl
 
-.PHONY: d-source synth-d-cabac_array patch-d-cabac_array layout-d layout-d-cabac_array eco-d-cabac_array \
-    gds-d-cabac_array picture-d-cabac_array
+.PHONY: d-source synth-d-cabac_array layout-d layout-d-cabac_array eco-d-cabac_array \
+    gds-d-cabac_array picture-d-cabac_array trials-d-cabac_array
 
 layout-d: layout-d-cabac_array
 layout-d-cabac_array: gds-d-cabac_array picture-d-cabac_array
@@ -550,22 +553,8 @@ $(D_DIR)/1_synth.v: $(D_DIR)/stamps/synth
 	cp $(D_DIR)/synth/synth.v $@
 	@grep -E "^(cells|registers|area|worst slack)" $(D_DIR)/logs/1_synth.log
 
-# Find the changed registers and write their cones as a patch
-# Random values seldom meet the full address decode of a register write, so
-# the comparison holds the cases of d_patch.json in slices of its patterns.
+# The D netlist's cells and the C top's patch cells
 D_LIBERTY := $(PATCH_LIBERTY) $(C_BLOCK_LIB_cabac_array)
-D_FUNCTION_PATCH := $(D_DIR)/function_patch.tcl
-patch-d-cabac_array: $(D_FUNCTION_PATCH)
-
-$(D_FUNCTION_PATCH): $(BUILD)/cabac_array/c/6_final.v $(D_DIR)/1_synth.v $(FLOW_DIR)/function_patch.py \
-    $(FLOW_DIR)/settings/d_patch.json
-	@echo "== function patch cabac_array D stepping"
-	@mkdir -p $(D_DIR)/logs $(D_DIR)/reports
-	$(PYTHON) $(FLOW_DIR)/function_patch.py --start $(BUILD)/cabac_array/c/6_final.v \
-	    --new $(D_DIR)/1_synth.v --liberty $(D_LIBERTY) --patch $@ --keep 'scan_out*' --prefix eco_d_ \
-	    --cases $(FLOW_DIR)/settings/d_patch.json --report $(D_DIR)/reports/function_patch.txt \
-	    > $(D_DIR)/logs/function_patch.log 2>&1 || { tail -30 $(D_DIR)/logs/function_patch.log; exit 1; }
-	@grep "^function_patch:" $(D_DIR)/logs/function_patch.log | tail -n 5
 
 # Build the change from spare cells alone, on the routed C top
 # The result lands in build/cabac_array/d/spares/ and its transition misses
@@ -603,21 +592,60 @@ $(D_DIR)/spares/reports/eco.txt: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cab
 	    || { tail -30 $(D_DIR)/spares/logs/eco.log; exit 1; }
 	@grep "^eco:" $(D_DIR)/spares/logs/eco.log | grep -v "nets rerouted"
 
-# Build the D database from the routed C top, as the C stepping's function
-# patch was built
-$(D_DIR)/stamps/eco: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.spef $(D_FUNCTION_PATCH) FORCE
+# Attempts 2 and 3: written connection lists on the routed C top
+# hand_patch.py checks each list and simulates the patched C netlist against
+# the D RTL's netlist, and the routed trial routes and times it on a copy in
+# memory. A trial's verdict is kept in its report whether it passes or not;
+# only attempt 3 must pass, since it builds the D database.
+D_ATTEMPTS := 2 3
+D_ATTEMPT_ARGS = --start $(BUILD)/cabac_array/c/6_final.v --new $(D_DIR)/1_synth.v --def $(BUILD)/cabac_array/c/6_final.def \
+    --lef $(SPARE_LEF) --liberty $(D_LIBERTY) --settings $(FLOW_DIR)/settings/d_patch.json
+trials-d-cabac_array: $(foreach attempt,$(D_ATTEMPTS),$(D_DIR)/attempt$(attempt)/reports/routed.txt)
+
+define d_attempt_rules
+$(D_DIR)/attempt$(1)/patch.tcl: $(BUILD)/cabac_array/c/6_final.v $(BUILD)/cabac_array/c/6_final.def $(D_DIR)/1_synth.v \
+    $(FLOW_DIR)/settings/d_attempt$(1).json $(FLOW_DIR)/hand_patch.py $(FLOW_DIR)/spare_patch.py \
+    $(FLOW_DIR)/function_patch.py $(FLOW_DIR)/settings/d_patch.json
+	@echo "== cabac_array D stepping, attempt $(1): connections"
+	@mkdir -p $(D_DIR)/attempt$(1)/logs $(D_DIR)/attempt$(1)/reports
+	$(PYTHON) $(FLOW_DIR)/hand_patch.py $$(D_ATTEMPT_ARGS) --patch $(FLOW_DIR)/settings/d_attempt$(1).json \
+	    --tcl $$@ --report $(D_DIR)/attempt$(1)/reports/patch.txt \
+	    > $(D_DIR)/attempt$(1)/logs/patch.log 2>&1 || { tail -20 $(D_DIR)/attempt$(1)/logs/patch.log; exit 1; }
+	@grep "^hand_patch:" $(D_DIR)/attempt$(1)/logs/patch.log
+
+$(D_DIR)/attempt$(1)/reports/routed.txt: $(D_DIR)/attempt$(1)/patch.tcl $(BUILD)/cabac_array/c/6_final.odb \
+    $(BUILD)/cabac_array/c/6_final.spef $(FLOW_DIR)/spare_trial_routed.tcl $(FLOW_DIR)/settings/eco_d.tcl
+	@echo "== cabac_array D stepping, attempt $(1): routed trial"
+	@mkdir -p $(D_DIR)/attempt$(1)/routed
+	-LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array/c SDC_FILE=$(ROOT)/constraints/cabac_array.sdc \
+	    EXTRA_SDC_FILE=$(B_SDC) BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(C_BLOCK_LIB_cabac_array)" \
+	    SPARE_PATCH=$(D_DIR)/attempt$(1)/patch.tcl TRIAL_DIR=$(D_DIR)/attempt$(1) TRIAL_REPORT=$$@ \
+	    TRIAL_ROUTED_DIR=$(D_DIR)/attempt$(1)/routed \
+	    $(PNR_RUN) $(FLOW_DIR)/spare_trial_routed.tcl > $(D_DIR)/attempt$(1)/logs/routed.log 2>&1
+	@grep -q "^result: " $$@ 2>/dev/null || { echo "attempt $(1): FAIL the routed trial gave no verdict"; \
+	    tail -5 $(D_DIR)/attempt$(1)/logs/routed.log; rm -f $$@; exit 1; }
+	@grep "^spare_trial_routed:" $(D_DIR)/attempt$(1)/logs/routed.log | grep -v "database was not written"
+endef
+$(foreach attempt,$(D_ATTEMPTS),$(eval $(call d_attempt_rules,$(attempt))))
+
+# Build the D database from attempt 3, on the routed C top
+$(D_DIR)/stamps/eco: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.spef \
+    $(D_DIR)/attempt3/patch.tcl $(D_DIR)/attempt3/reports/routed.txt FORCE
 	@sh $(FLOW_DIR)/stamp.sh $@ $(THREADS) -- $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.spef \
-	    $(PNR_COMMON) $(D_SCRIPTS) $(FLOW_DIR)/function_patch.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings/cabac_array.tcl \
-	    $(ROOT)/constraints/cabac_array.sdc $(B_SDC) $(D_FUNCTION_PATCH) $(C_CORNER_LIBS_cabac_array)
+	    $(PNR_COMMON) $(D_SCRIPTS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings/cabac_array.tcl \
+	    $(ROOT)/constraints/cabac_array.sdc $(B_SDC) $(D_DIR)/attempt3/patch.tcl $(C_CORNER_LIBS_cabac_array)
 
 $(D_DIR)/6_final.odb: $(D_DIR)/stamps/eco
 	@mkdir -p $(D_DIR)/logs
-	@echo "== eco cabac_array D stepping"
+	@echo "== eco cabac_array D stepping, from attempt 3"
+	@grep -q "^result: PASS" $(D_DIR)/attempt3/reports/routed.txt || \
+	    { echo "eco: FAIL attempt 3's routed trial did not pass"; grep "^result:" $(D_DIR)/attempt3/reports/routed.txt; exit 1; }
 	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array SDC_FILE=$(ROOT)/constraints/cabac_array.sdc B_SDC_FILE=$(B_SDC) \
-	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(C_BLOCK_LIB_cabac_array)" FUNCTION_PATCH=$(D_FUNCTION_PATCH) \
-	    $(PNR_RUN) $(FLOW_DIR)/eco_d.tcl > $(D_DIR)/logs/eco.log 2>&1 \
+	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(C_BLOCK_LIB_cabac_array)" \
+	    SPARE_PATCH=$(D_DIR)/attempt3/patch.tcl ECO_DIR=$(D_DIR) \
+	    $(PNR_RUN) $(FLOW_DIR)/eco_d_spares.tcl > $(D_DIR)/logs/eco.log 2>&1 \
 	    || { tail -30 $(D_DIR)/logs/eco.log; exit 1; }
-	@grep "^eco:" $(D_DIR)/logs/eco.log
+	@grep "^eco:" $(D_DIR)/logs/eco.log | grep -v "nets rerouted"
 
 $(D_DIR)/6_final.def $(D_DIR)/6_final.spef $(D_DIR)/6_final.v: $(D_DIR)/6_final.odb
 
@@ -643,7 +671,8 @@ $(D_DIR)/reports/layout.png: $(D_DIR)/6_final.def $(FLOW_DIR)/picture.tcl
 # Draw close-ups of the D change and of the build from spares
 PYTHON_EXE ?= python3
 CLOSEUP = $(PYTHON_EXE) $(FLOW_DIR)/closeup.py --lef $(SPARE_LEF)
-picture-d-cabac_array: $(D_DIR)/reports/closeup.png $(D_DIR)/spares/reports/closeup.png
+picture-d-cabac_array: $(D_DIR)/reports/closeup.png $(D_DIR)/spares/reports/closeup.png \
+    $(foreach attempt,$(D_ATTEMPTS),$(D_DIR)/attempt$(attempt)/reports/closeup.png)
 
 $(D_DIR)/reports/closeup.png: $(D_DIR)/6_final.def $(BUILD)/cabac_array/c/6_final.def $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
 	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/6_final.def \
@@ -656,9 +685,16 @@ $(D_DIR)/spares/reports/closeup.png: $(D_DIR)/spares/reports/eco.txt $(FLOW_DIR)
 	    --lengths $(D_DIR)/spares/reports/lengths.txt > /dev/null
 	$(CLOSEUP) --def $(D_DIR)/spares/6_final.def --marks $(D_DIR)/spares/reports/marks.txt --out $@
 
+# Each attempt's trial writes its patched DEF, which the close-up reads
+$(D_DIR)/attempt%/reports/closeup.png: $(D_DIR)/attempt%/reports/routed.txt $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
+	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/attempt$*/routed/patched.def \
+	    --report $(D_DIR)/attempt$*/reports/layers.txt --marks $(D_DIR)/attempt$*/reports/marks.txt \
+	    --lengths $(D_DIR)/attempt$*/reports/lengths.txt > /dev/null
+	$(CLOSEUP) --def $(D_DIR)/attempt$*/routed/patched.def --marks $(D_DIR)/attempt$*/reports/marks.txt --out $@
+
 # Views of the D top, for hand-off; the C partitions' views serve it
 $(eval $(call top_view_rules,d/,$(C_BLOCK_LIB_cabac_array)))
-layout-d-cabac_array: layout-c-cabac_array spares-d-cabac_array
+layout-d-cabac_array: layout-c-cabac_array spares-d-cabac_array trials-d-cabac_array
 
 # Trial of the D change on a grade's spares
 # The D change's patch, synthesized onto the D stepping's spare types, is

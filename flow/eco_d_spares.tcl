@@ -1,4 +1,4 @@
-# D stepping from spare cells alone
+# D stepping by reconnection alone
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/corners.tcl
@@ -6,7 +6,7 @@ source $flow_dir/settings/eco_d.tcl
 
 # Open the routed C database on its extracted wires
 set start_dir $build/c
-set eco_dir $build/d/spares
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "$build/d/spares"}]
 file mkdir $eco_dir/reports
 read_physical
 read_corners {ss SS ff FF}
@@ -163,6 +163,18 @@ foreach corner {ss ff} {
     foreach kind {max min} {
         report_checks -path_delay $kind -corner $corner -through [get_nets $patch_nets] -format full \
             > $eco_dir/reports/patch_${kind}_$corner.rpt
+    }
+}
+
+# Time the existing nets whose pins changed
+# A bypassed buffer shortens its net by one stage, which hold must allow.
+set changed_nets [lsort [lmap name [dict keys $touched] {
+    expr {[lsearch -exact $patch_nets $name] < 0 && ![string match spare_* $name] ? $name : [continue]}
+}]]
+foreach corner {ss ff} {
+    foreach kind {max min} {
+        report_checks -path_delay $kind -corner $corner -through [get_nets $changed_nets] -group_path_count 5 \
+            -format end > $eco_dir/reports/changed_${kind}_$corner.rpt
     }
 }
 close $report

@@ -64,6 +64,23 @@ def spares_connected(path):
     return used
 
 
+# Pins of every instance, by net
+def pin_nets(path):
+    with open(path) as handle:
+        text = handle.read()
+    start = re.search(r'^NETS\s+\d+\s*;', text, re.M)
+    body = text[start.end():text.index('END NETS', start.end())]
+    pins = {}
+    for record in body.split(';'):
+        name = re.match(r'\s*-\s+(\S+)', record)
+        if not name:
+            continue
+        for instance, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', record.split('+')[0]):
+            if instance != 'PIN':
+                pins.setdefault(instance, set()).add((pin, name.group(1)))
+    return pins
+
+
 # Routed length of each net, in um, from its wiring's segments
 def lengths(path):
     with open(path) as handle:
@@ -118,8 +135,12 @@ def main():
     if arguments.marks:
         added = sorted(set(components(arguments.final)) - set(components(arguments.start)))
         used = sorted(name for name in spares_connected(arguments.final) if name not in spares_connected(arguments.start))
+        before_pins = pin_nets(arguments.start)
+        after_pins = pin_nets(arguments.final)
+        rewired = sorted(name for name in after_pins if name not in added and name not in used
+                         and before_pins.get(name) != after_pins[name])
         with open(arguments.marks, 'w') as handle:
-            for name in added + used:
+            for name in added + used + rewired:
                 handle.write(f"inst {name}\n")
             for name in sorted(changed_nets):
                 handle.write(f"net {name}\n")

@@ -315,6 +315,14 @@ set summary [list \
 if {$violations > 0} {
     lappend failures "$violations router violations"
 }
+
+# Judge every other net too
+# The router can move wires of nets whose pins did not change, which the
+# table above does not list, so any new pin over the limit fails the trial.
+if {[dict get $after slew_misses] > [dict get $before slew_misses]} {
+    lappend failures [format "%d pins over the transition limit after, %d before" \
+        [dict get $after slew_misses] [dict get $before slew_misses]]
+}
 if {[llength $failures]} {
     lappend summary "result: FAIL, [join $failures {; }]"
 } else {
