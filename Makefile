@@ -69,12 +69,14 @@ bench-c: c-source
 d-source:
 	eco/make_copy.sh d build/d/src
 
-# Model, bench and the directed register cases of the D stepping
+# Model, bench and the directed register cases of the D stepping, and the
+# bench's clear in a stream of discards on the D and the C RTL
 bench-d: d-source c-source
 	@echo "== D stepping: model, bench and register cases on the patched copy"
 	cd build/d/src && $(PYTHON) -m pytest -q tests/test_model.py
 	signoff run signoff/cabac_array_d.toml --only bench -j $(THREADS) --out build/signoff/cabac_array_d.bench
 	tests/eco/d_cases.sh
+	tests/eco/d_port_clear.sh
 
 # Sign-off function checks of the top at the D stepping
 check-function-d: d-source
@@ -369,8 +371,9 @@ spares-compact: d-source
 # Own checks seen to fail on bad inputs: targets, equivalence, the C
 # stepping's cases on the RTL that passes them, and the D stepping's
 # register cases on a D RTL with a planted fault, the top unit bench on a
-# D RTL whose ring node takes requests while the core is in reset, and the
-# grade's bench runner on a D copy whose REVISION reads 2
+# D RTL whose ring node takes requests while the core is in reset and on
+# one whose ring crossing is armed at reset, and the grade's bench runner
+# on a D copy whose REVISION reads 2
 check-selftest: c-source d-source
 	tests/targets/run_bad_inputs.sh
 	tests/grade/run_bench_900_bad.sh
@@ -399,6 +402,17 @@ check-selftest: c-source d-source
 	  echo "check-selftest: PASS the top unit bench fails on a D RTL that takes requests during a core reset, as it must"; \
 	else \
 	  echo "check-selftest: FAIL the top unit bench failed on the planted fault, but not in its reads around a core reset"; exit 1; \
+	fi
+	@rm -rf build/d/unit_armed && cp -r build/d/src build/d/unit_armed && \
+	  sed -i "s/^      armed <= 1'b0;/      armed <= 1'b1;/" build/d/unit_armed/rtl/top/ring_crossing.sv && \
+	  ! grep -q "armed <= 1'b0;" build/d/unit_armed/rtl/top/ring_crossing.sv || \
+	  { echo "check-selftest: FAIL the armed crossing could not be planted"; exit 1; }
+	@if build/d/unit_armed/tb/unit/run_top.sh > build/d/unit_armed.log 2>&1; then \
+	  echo "check-selftest: FAIL the top unit bench passed on a D RTL whose ring crossing is armed at reset"; exit 1; \
+	elif grep -q "FAIL.*read of AXI_CTRL hit by a core reset .* expected 7 from before the reset" build/d/unit_armed/build/top/sim.log; then \
+	  echo "check-selftest: PASS the top unit bench fails on a D RTL whose ring crossing is armed at reset, as it must"; \
+	else \
+	  echo "check-selftest: FAIL the top unit bench failed on the armed crossing, but not in its reads hit by a core reset"; exit 1; \
 	fi
 
 # Constraints of every level before routing: the placed row encoder, the

@@ -28,7 +28,7 @@ diff --git a/tb/unit/top_tb.sv b/tb/unit/top_tb.sv
        end
      join
      dut.u_row_encoder_2.force_rec_error = 1'b0;
-@@ -874,8 +874,9 @@
+@@ -904,8 +904,9 @@
      // Reads that start in the ring cycles after a core reset ends get their
      // register's data or a read error, one response each. The release falls
      // in each of the eight core-clock phases of a ring cycle, and the read
@@ -40,7 +40,7 @@ diff --git a/tb/unit/top_tb.sv b/tb/unit/top_tb.sv
      $display("TEST reads around the end of a core reset");
      begin
        int data_count;
-@@ -887,8 +888,8 @@
+@@ -917,8 +918,8 @@
        for (int offset = 0; offset < 64; offset++) begin
          logic [7:0] addr;
          logic [31:0] expected;

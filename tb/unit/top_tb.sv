@@ -821,6 +821,36 @@ module top_tb;
       ring_check_read(BASE1_LO, 32'h0);
     end
 
+    // A read hit by a core reset gets an error or the data from before the
+    // reset, since the core performs no access while it is in reset.
+    // AXI_CTRL holds 7 before each reset and 0xF after it.
+    $display("TEST core reset in mid-read");
+    begin
+      int data_count;
+      int error_count;
+      data_count = 0;
+      error_count = 0;
+      for (int offset = 0; offset < 48; offset++) begin
+        ring_expect(OP_WRITE, AXI_CTRL, 32'h7, OP_WRITE_RESPONSE);
+        ring_send(frame(OP_READ, NODE, AXI_CTRL, 32'h0));
+        core_cycles(offset);
+        core_reset_pulse();
+        ring_wait_response(response, 100);
+        if (response[47:44] == OP_READ_RESPONSE) begin
+          data_count++;
+          check(response[31:0] == 32'h7, $sformatf("read of AXI_CTRL hit by a core reset %0d core cycles after it was sent gives %h, expected 7 from before the reset",
+                                                   offset, response[31:0]));
+        end else begin
+          error_count++;
+          check(response[47:44] == OP_READ_ERROR, $sformatf("read hit by a core reset answered with opcode %h", response[47:44]));
+        end
+        ring_cycles(6);
+        ring_check_read(AXI_CTRL, 32'hF);
+      end
+      check(data_count > 0 && error_count > 0, "the reads hit by a core reset did not meet both sides of the reset's start");
+      $display("reads hit by a core reset: %0d with data, %0d with an error", data_count, error_count);
+    end
+
     // Ring reset in each phase of a write drops it, and the core side recovers
     $display("TEST ring reset in mid-access");
     ring_expect(OP_WRITE, BASE1_HI, 32'h0, OP_WRITE_RESPONSE);
