@@ -332,7 +332,12 @@ Hand-off views
 ``d``. The C stepping's row encoder holds the level limit; its views replace
 the B views where the array takes the C function. The D stepping changes
 the top alone, so ``build/handoff/d/`` holds only ``cabac_array``, whose GDS
-merges the C partitions: use the C partitions' views with the D top. The
+merges the C partitions: use the C partitions' views with the D top. The D
+top is a metal-only change of the C top. Its cells, their places and the
+base layers are those of C, and only metal from M1 to M7 and the vias
+between them change, on 67 nets: M1 64, M2 65, M3 66, M4 40, M5 18, M6 5
+and M7 2 (M6 and M7 where rerouted nets lose old wires). V7, M8, V8 and
+M9, which carry the grid, and the clock tree are as at C. The
 900 MHz grade's views are in ``build/g900/handoff/g900/`` and the compact
 derivative's in ``build/compact/handoff/compact/``, all three levels. Use
 8 threads, the count that the release layouts were built with, because a

@@ -1299,25 +1299,24 @@ the cells needed by type against the spares free within reach, the change
 is built as a functional ECO the way the C stepping's was, and the miss is
 listed as pending. Cells are never added to a metal-only database.
 
-Result
-~~~~~~
+Result of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares could not build the change within the transition limit (run
-``d_stepping``). The build from spares took 37 spare cells of clusters 11,
-15 and 16 (25 gates and 12 as buffers), routed with no violation, left
-every cell in place and setup and hold as at C, but left 18 pins over the
-90 ps limit, the worst at 145.8 ps: the x1 spares drive up to 52 um of
-wire, because the counters sit in the channel between the partitions and
-only clusters 15 and 16 lie near them. Within 20 um, the length beyond
-which the script buffers a patch net, 5 of the 25 gates find no free
-spare (AOI21: 2 needed, 1 free; NAND2: 6 needed, 4 free; NOR2: 3 needed,
-2 free; OAI21: 4 needed, 2 free). The D database is therefore built by
-``flow/eco_d.tcl`` as a functional ECO of the routed C top, as the C
-stepping's row encoder was: the function patch copies the eight changed
-registers' cones (40 cells), transition repair buffers them, and the
-cells that the patch leaves dead are removed. The miss is listed in
-``signoff/pending`` under ``cabac_array_d:frozen:base_layers``, and the
-metal-only build still runs in ``make layout-d`` for the record.
+The spares could not build the change within the transition limit in the
+first attempt (run ``d_stepping``). The build from spares took 37 spare
+cells of clusters 11, 15 and 16 (25 gates and 12 as buffers), routed with
+no violation, left every cell in place and setup and hold as at C, but
+left 18 pins over the 90 ps limit, the worst at 145.8 ps: the x1 spares
+drive up to 52 um of wire, because the counters sit in the channel between
+the partitions and only clusters 15 and 16 lie near them. Within 20 um,
+the length beyond which the script buffers a patch net, 5 of the 25 gates
+find no free spare (AOI21: 2 needed, 1 free; NAND2: 6 needed, 4 free;
+NOR2: 3 needed, 2 free; OAI21: 4 needed, 2 free). Releases 1.2 to 1.4
+therefore shipped a functional ECO of the routed C top as the D database
+(40 cells copied from the D netlist's cones, 21 removed), listed as
+pending on its base layers. The third attempt below replaces it, and its
+script is withdrawn. The first attempt still runs in ``make layout-d`` for
+the record.
 
 Two details that the review asked for (findings R-D4 and R-D9): at the C
 stepping a read of 0x30 loads 0 into the crossing's read holding register
@@ -1499,6 +1498,18 @@ Checks both attempts must pass
   nets it lists.
 * The scan chains and the clock tree are not touched: no SI, SE or clock
   pin is in either connection list.
+
+Result of attempts 2 and 3
+''''''''''''''''''''''''''
+
+Attempt 2's trial misses at the output of ``record_error_events[2]``
+(27.2 um, 98.2 ps), as expected, and every patch net meets the limit
+(worst 60.4 ps). Attempt 3's trial passes: the event bit runs 9.0 um at
+67.9 ps, the worst changed net is the counter's INVx2 ``_08131_`` at
+81.1 ps and the worst patch net 60.0 ps, with setup and hold as at C. The
+D database is attempt 3's build (``make layout-d``), proved equal to the D
+RTL's netlist by the equivalence checker, and the base layers are kept
+(run ``d_metal_only``).
 
 900 MHz grade
 -------------

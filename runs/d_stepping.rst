@@ -5,6 +5,12 @@ The D stepping changes the top's own logic (``cfg_regs``): a clearing
 write to an error counter keeps the events of its own cycle, and REVISION
 at 0x30 reads 3 (plan, section "D stepping"). The partitions stay at C.
 
+This record covers the first attempt at a metal-only build and the
+functional ECO that served as the D database in releases 1.2 to 1.4. The
+third attempt has replaced both as the D database, and the functional
+ECO's script is withdrawn (run ``d_metal_only``). The figures below stay
+as they were measured.
+
 The figures below come from the working checkout: every level rebuilt from
 an empty build folder with ``make layout-d THREADS=8`` at commit 0f7103b
 (the routed lengths from 596e673, whose only change is the report that
@@ -259,8 +265,9 @@ What failed or went unchecked
   and M9 unchanged) passes.
 * The build from spares was not signed off; the flow's timing, the
   router's check and the equivalence checker judged it.
-* The top bench cannot see C's lost event at its ports; the register
-  cases at the register block's ports do.
+* At the time of this run the top bench could not see C's lost event at
+  its ports; only the register cases at the register block's ports did.
+  The clear in a stream of discards (below) now does.
 * Review finding R-D2 (a read just after a core reset ends) was stated in
   the interface and not tested in this run. It is tested since, by the top
   unit bench (below), after release 1.2's commit.
@@ -294,7 +301,10 @@ reset (``armed`` reset to 1), and its acknowledge left out of the core
 reset. Each guards against a request that is still high when the core
 leaves reset, the same guard as the top's surviving mutant #6, which has
 no legal test because the ring withdraws its request within 31 ns of a
-legal reset; for these two that reasoning was not worked through again. Before this change no make target ran the unit benches under
+legal reset. That reasoning was worked through for both later: the
+armed crossing is now caught by a new unit test, and the acknowledge has
+no legal catch (run ``d_metal_only``, section "Ring crossing faults").
+Before this change no make target ran the unit benches under
 ``tb/unit``, and the top's and the stream writer's lint failed on the scan
 inputs that the layout flow stitches (now waived in the lint configuration
 by name). ``make unit``, which ``make signoff`` now runs, passed every

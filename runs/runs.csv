@@ -131,3 +131,7 @@ release_1_4,cabac_array,900,signoff,74.8,0.0,7.7,,0,2348.6,16595,6.3,,50.8,0.8,r
 release_1_4,row_encoder,compact,signoff,82.2,0.0,7.2,,0,4231.7,29519,67.9,,81.4,0.4,release.rst
 release_1_4,stream_writer,compact,signoff,49.0,0.0,3.1,,0,3293.9,23686,45.1,,73.8,5.0,release.rst
 release_1_4,cabac_array,compact,signoff,138.1,0.0,5.4,,0,2335.6,16520,,,56.6,3.8,release.rst
+d_metal_only_attempt2,cabac_array,D,trial,91.7,0.0,9.2,,0,2273.6,16405,6.3,,,,d_metal_only.rst
+d_metal_only_attempt3,cabac_array,D,trial,91.7,0.0,9.2,,0,2273.6,16405,6.3,,,,d_metal_only.rst
+d_metal_only,cabac_array,D,final,91.7,0.0,9.2,,0,2273.6,16405,6.3,,,,d_metal_only.rst
+d_metal_only,cabac_array,D,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,d_metal_only.rst

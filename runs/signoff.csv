@@ -84,19 +84,19 @@ cabac_array_compact,wire_length_um,199386
 cabac_array_d,bench_bins_per_cycle,4.6
 cabac_array_d,bench_cycles,42495
 cabac_array_d,bench_handoff_cycles,62
-cabac_array_d,cell_area_um2,2278.62
+cabac_array_d,cell_area_um2,2273.59
 cabac_array_d,core_area_um2,103575
 cabac_array_d,die_area_um2,104972
 cabac_array_d,excepted_endpoints,964
 cabac_array_d,exceptions,8
-cabac_array_d,hold_slack_ns,0.010263
+cabac_array_d,hold_slack_ns,0.00881
 cabac_array_d,max_delays_ns,1.25
 cabac_array_d,period_ns,1.25
-cabac_array_d,power_mw,121.66
-cabac_array_d,setup_slack_ns,0.101941
+cabac_array_d,power_mw,121.659
+cabac_array_d,setup_slack_ns,0.101871
 cabac_array_d,synth_cells,8862
 cabac_array_d,timed_endpoints,15326
-cabac_array_d,wire_length_um,223052
+cabac_array_d,wire_length_um,221453
 row_encoder,bench_bins_per_cycle,4.6
 row_encoder,bench_cycles,42495
 row_encoder,bench_handoff_cycles,62

@@ -238,30 +238,37 @@ checkout's build at commit `aa26760`.
 The D stepping changes the top's own logic alone: a clearing write to
 WRITE_ERRORS, ORDER_ERRORS or RECORD_ERRORS keeps the events of its own
 cycle, and a read-only REVISION register at 0x30 reads 3 (plan, section
-"D stepping"; run [d_stepping](runs/d_stepping.rst)). The partitions stay
-at C, and their C views serve the D top. The RTL, model and bench changes
-are patches in `eco/d_stepping/`, applied after the C patches to a copy
-under `build/d/src`. The change was first built from the C top's spare
-cells alone, with no cell added, removed, moved or resized; that build
-left 18 pins over the 90 ps transition limit, so the D database is a
-functional ECO of the routed C top, and the D configuration stays open
-on `frozen` `base_layers` (`signoff/pending`). Figures from the working
-checkout's build at commit `0f7103b`; release 1.2 (commit `43a4e96`) gave
-the same.
+"D stepping"). The partitions stay at C, and their C views serve the D
+top. The RTL, model and bench changes are patches in `eco/d_stepping/`,
+applied after the C patches to a copy under `build/d/src`.
+
+The D top is a metal-only change of the routed C top (run
+[d_metal_only](runs/d_metal_only.rst)). Three attempts were made, each
+judged by a routed trial on the C top with extracted transitions:
+
+| Attempt | Cells | Routed trial |
+|---|---|---|
+| 1: spares mapped by least-cost assignment | 37 spares over clusters 47 to 70 um apart | 18 pins over 90 ps, worst 145.8 ps: missed |
+| 2: each function in the nearest cluster, spares only | 24 spares, one inverter left dead and tied | 4 pins over, worst 98.2 ps at `record_error_events[2]`'s output, 20 um from the nearest spare: missed |
+| 3: in place at the registers where a cell can carry the change, spares elsewhere | 24 spares, an OA332's redundant input, a BUFx2 freed from a repair pair | worst 81.1 ps, patch nets 60.0 ps: passed; the D database |
+
+Figures of the D database from the working checkout at commit `0550ccb`,
+with `make signoff-d THREADS=8 SIGNOFF_FLAGS=--record` and `signoff run`
+of the C partitions (both SIGNOFF PASS) on the same build:
 
 | Target | Specification | cabac_array |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN in the working checkout: `frozen` `base_layers`, 756 changes (pending); 29 checks pass. With `--release` (release 1.2): SIGNOFF FAIL on the same item alone, 30 checks pass |
-| Setup slack, worst mode and corner | >= 0 | +101.9 ps |
-| Hold slack, SS and FF, 10 ps uncertainty | >= 0 | +30.3 ps, +10.3 ps |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks, base layers kept; `signoff/pending` is empty |
+| Setup slack, worst mode and corner | >= 0 | +101.9 ps (SS), as at C |
+| Hold slack, SS and FF, 10 ps uncertainty | >= 0 | +25.7 ps, +8.8 ps, as at C |
 | Flat timing (flow/flat_timing.sh, STEPPING=d) | >= 0 | setup +55.2 ps, hold +4.5 ps (FF) |
+| Cells added, removed, moved or resized (sign-off `frozen`) | none | none; base layers kept |
+| Layers with changed wiring (flow/layer_changes.py) | V7 to M9 kept | M1 to M7 on 67 nets (M6 on 5, M7 on 2); V7, M8, V8, M9 unchanged |
+| Pins over 90 ps (flow, after routing) | 0 | 0 |
+| Spares used (flow/targets.py) | recorded | 24 of 374, in clusters 11, 15 and 16 |
+| Equivalence (tools/equiv_eco.sh) | proved | D = D RTL's netlist; C against it fails; attempt 1's build = D RTL's netlist |
 | Register cases (tests/eco/d_cases.sh) | fail on C, pass on D | C fails 30 of 48, all 19 new ones; D PASS |
-| Build from spares alone (flow/spare_patch.py, flow/eco_d_spares.tcl) | no cell changed; limits met | 37 spares, 0 cells changed, 0 router violations; 18 pins over 90 ps, worst 145.8 ps: missed |
-| Cells added, resized, moved, removed in the D database (sign-off `frozen`) | metal only | 86, 9, 3, 21 |
-| Layers with changed wiring (flow/layer_changes.py) | V7 to M9 kept | M1 to M7; V7, M8, V8, M9 unchanged (`layers` passes) |
-| Hold buffers, D netlist (flow/targets.py) | < 8% of cell area | 3.66% |
-| Spares used (flow/targets.py) | recorded | 0 of 374 in the D database; 37 in the build from spares |
-| Equivalence (tools/equiv_eco.sh) | proved | D = D RTL's netlist; C against it fails; build from spares = D RTL's netlist |
+| Clear in a stream of discards, top bench (tests/eco/d_port_clear.sh) | fail on C, pass on D | C reads 127, D 128, 6 runs each |
 | Coverage, lines and branches (patched copy) | >= 90% | 99.6%, 99.3% |
 | Mutants caught, all and control (patched copy) | >= 85% and 70% | 96.7%, 90% |
 | Scan shift and four-state reset (tests/dft) | pass | PASS |
@@ -392,9 +399,9 @@ Closed:
   table, with every finding of the four reviews covered by a named run or
   test.
 - Reference model, test cases, the RTL of all three levels at full size,
-  and the self-checking testbench: 12 runs pass in Verilator (14.2 s
-  together), including every reset run and directed cases for the mutants
-  that survived before.
+  and the self-checking testbench: 12 runs pass in both simulators that
+  `tools/README.rst` names, including every reset run and directed cases
+  for the mutants that survived before.
 - Constraints by level and mode, the flow from RTL to GDS with scan, clock
   trees, routing and the partitions' LEF and Liberty views, and the
   project's own checks: floorplan and scan targets, integration checks of
@@ -449,10 +456,23 @@ Closed:
   D RTL and fail on the C RTL (30 cases, all 19 new ones), the top bench
   passes on the D copy, an independent review's nine findings (R-D1 to
   R-D9) are in the design review, and the integration notes say how
-  software tells D from earlier steppings. The top's D database is built
-  by script from its routed C database, proved equal to the D RTL's
-  netlist, and signed off with its own configuration, which is open only
-  on the item below (run [d_stepping](runs/d_stepping.rst)).
+  software tells D from earlier steppings (run
+  [d_stepping](runs/d_stepping.rst)).
+- The D stepping as a metal-only change: the third of three attempts
+  builds the D top from the routed C top by reconnection alone (24 spares,
+  an OA332's redundant input and a freed repair buffer), with no cell
+  added, removed, moved or resized and V7 to M9 as at C. It is proved
+  equal to the D RTL's netlist, and `cabac_array_d` signs off with its
+  base layers kept, so its pending row is gone (run
+  [d_metal_only](runs/d_metal_only.rst)). An independent review of the
+  two new attempts reported five faults (D3-1 to D3-5), each covered. The
+  functional ECO that served releases 1.2 to 1.4 is withdrawn.
+- The D function at the array's ports: the D copy's top bench clears
+  ORDER_ERRORS in a stream of discards whose outcome the interface fixes,
+  and reads 128 on D and 127 on C (`tests/eco/d_port_clear.sh`, in
+  `make bench-d` and CI). The ring crossing armed at reset is now caught
+  by the top unit bench's reads hit by a core reset, and `make
+  check-selftest` plants it.
 - Review finding R-D2 (a read just after a core reset ends may get data
   or an error) is tested by the top unit bench since commit `3d063e5`:
   64 reads over the reset's release, each answered once with its
@@ -509,18 +529,12 @@ Open:
 - The locked bench steps time by 1 ps, so it cannot run at exactly
   1.111 ns (a request gives 1.112 ns). The grade's runner uses 1.110 ns,
   and measures the period in 3 of its 12 runs.
-- The D stepping is not metal-only. Built from the C top's spare cells
-  alone, the change used 37 spares and changed no cell, but left 18 pins
-  over the 90 ps transition limit (worst 145.8 ps): the spares near the
-  counters are too few and too weak for the 50 um they must drive, and
-  within 20 um 5 of its 25 gates find no free spare. The D database is
-  therefore a functional ECO (86 cells added, 9 resized, 3 moved, 21
-  removed), and `cabac_array_d` stays SIGNOFF OPEN on `frozen`
-  `base_layers` (`signoff/pending`), and SIGNOFF FAIL with `--release` in
-  release 1.2. V7 to M9 are unchanged.
-- The top bench's check of a clear during an error burst uses order-free
-  bounds and passes on the C RTL too; only the register cases see C's lost
-  event.
+- The metal-only D rests on cells at two registers: spares alone could
+  not build it, because the third bit of the record error count leaves an
+  x1 register 20 um from the nearest spare (attempt 2, 98.2 ps), and the
+  plan and lists were worked out with routed trials of draft lists before
+  the review. Attempt 3 reuses attempt 2's spares for six of the eight
+  registers.
 - Release 1.0 (A and B) still binarizes a coefficient level above about
   32,800 wrongly; only the C stepping fixes it.
 - The row encoder's C setup slack is 13 ps lower than at B (+68.7 ps
@@ -528,8 +542,9 @@ Open:
 - The row encoder's B and C hold slack is the thinnest figure of the release,
   +3.6 ps at sign-off.
 - The top's spare cells take 2.04% of its cell area, read against "about
-  1 to 2%"; the partitions' take 1.24% and 1.60%. Their first use, the D
-  change, showed them too sparse near the top's register block (above).
+  1 to 2%"; the partitions' take 1.24% and 1.60%. Near the top's register
+  block they are too few for the D change alone (attempts 1 and 2), which
+  the grade's and the derivative's spare plans address.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
   in the requirements (review case R3-6). The compact derivative's is
   19.2 um, as wide as north of the hub.
@@ -555,8 +570,13 @@ Open:
   nor the unit benches; `make signoff` runs them.
 - Two mutants of the top survive with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
-  legal reset, and bit 16 of the stream writer's row register (#12), which
-  is bit 0 of encoder 1's row and always 1. The check passes at 28 of 30.
+  legal reset and the request is low 3 core edges before the crossing
+  leaves reset (figures in run [d_metal_only](runs/d_metal_only.rst),
+  "Ring crossing faults"), and bit 16 of the stream writer's row register
+  (#12), which is bit 0 of encoder 1's row and always 1. The check passes
+  at 28 of 30. A planted fault that leaves the crossing's acknowledge out
+  of the core reset has no legal test either: it delays the first data
+  response after a reset by one ring cycle, which the interface allows.
 
 `signoff/pending` lists every item that the sign-off or the project's own
 checks still fail, with its figure.
@@ -580,7 +600,7 @@ command is `make test`, which `.ci/run` calls after installing pytest.
 | `make views` | Writes the partitions' LEF and Liberty views |
 | `make layout-b THREADS=8` | Builds the B stepping of every level by ECO on the routed A databases |
 | `make layout-c THREADS=8` | Builds the C stepping of every level by ECO on the routed B databases, with the patched copy in `build/c/src` |
-| `make layout-d THREADS=8` | Builds the top's D stepping on the routed C top, from spare cells alone and as the functional ECO that is the D database, with the patched copy in `build/d/src` |
+| `make layout-d THREADS=8` | Builds the top's D stepping on the routed C top from attempt 3's connection list (`flow/settings/d_attempt3.json`), with attempt 1's build from spares and the routed trials of attempts 2 and 3, and the patched copy in `build/d/src` |
 | `make layout-900 THREADS=8` | Builds every level of the 900 MHz grade from the D copy's RTL at 1.111 ns under `build/g900`, in the 800 MHz part's outlines and pins (the 800 MHz floorplans are built first) |
 | `make spares-900 THREADS=8` | Maps the D change onto the grade's routed top's spares within 20 um, then routes and times it on a scratch copy, without changing the database |
 | `make check-early-900 THREADS=4` | The grade's row encoder through placement with its early sign-off, as CI runs it |
