@@ -8,7 +8,7 @@ clusters nearest them, and adds, removes, moves or resizes no cell. The D
 database is that build, and the functional ECO that served releases 1.2 to
 1.4 is withdrawn (run ``d_stepping`` keeps its figures).
 
-The figures come from the working checkout at commit 0550ccb: ``make
+The figures come from the working checkout at commit cb66c03: ``make
 layout-d THREADS=8`` on the C databases of the same build folder, then
 ``make signoff-d THREADS=8 SIGNOFF_FLAGS=--record`` after ``signoff run``
 of ``row_encoder_c`` and ``stream_writer_c`` (both SIGNOFF PASS). The

@@ -252,7 +252,7 @@ judged by a routed trial on the C top with extracted transitions:
 | 2: each function in the nearest cluster, spares only | 24 spares, one inverter left dead and tied | 4 pins over, worst 98.2 ps at `record_error_events[2]`'s output, 20 um from the nearest spare: missed |
 | 3: in place at the registers where a cell can carry the change, spares elsewhere | 24 spares, an OA332's redundant input, a BUFx2 freed from a repair pair | worst 81.1 ps, patch nets 60.0 ps: passed; the D database |
 
-Figures of the D database from the working checkout at commit `0550ccb`,
+Figures of the D database from the working checkout at commit `cb66c03`,
 with `make signoff-d THREADS=8 SIGNOFF_FLAGS=--record` and `signoff run`
 of the C partitions (both SIGNOFF PASS) on the same build:
 
