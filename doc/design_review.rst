@@ -786,3 +786,43 @@ channel between two row encoders, and the D-pin nets 17.3 to 24.4 um
 against boxes of 16.8 to 23.0 um; no scan pin, clock pin or clock net is in
 either list or differs from C, and no cell is added, removed, moved or
 resized.
+
+Faults planted in the ring crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults planted by hand in the ring crossing, and the top's mutant #6,
+survived the top unit bench and its reads around the end of a core reset
+(run ``d_stepping``). Each was worked through against the interface's
+reset rules at the minimum reset length and across the ring's request
+timing (run ``d_metal_only``, section "Ring crossing faults").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Fault
+     - Legal stimulus, or why there is none
+     - Covered by
+   * - ``armed`` reset to 1
+     - A read sent 12 to 26 core cycles before a 40 ns core reset: the held
+       request commits again once the reset clears ``acknowledge`` and the
+       read is answered with the register's reset value (0xF for AXI_CTRL,
+       where 7 was written).
+     - Top unit bench, "core reset in mid-read"; ``make check-selftest``
+       plants the fault and expects that failure
+   * - ``acknowledge`` left out of the core reset
+     - None. It matters only when the reset reaches the crossing while
+       ``acknowledge`` is high, and then delays the first data response
+       after the reset by one ring cycle (24 of 40 offsets), which the
+       interface allows. Nothing commits during the reset, since ``armed``
+       is 0 there.
+     - Listed as open in the README
+   * - Mutant #6 (``armed`` re-armed every cycle outside reset)
+     - None. With a reset low over four ring edges, the latest request is
+       dropped by r + 30 ns and ``request_sync`` is low at the last three
+       core edges before the crossing leaves reset (F5), where the mutant
+       needs it high at F6: 4 core edges of margin at 1.25 ns (693 trial
+       cases over 99 reset phases; the margin runs out only at a 2.5 ns
+       core period, which the functional mode does not allow).
+     - Listed as open in the README; the mutants check passes at 29 of 30
+       on the D copy

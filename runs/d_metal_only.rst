@@ -176,6 +176,16 @@ The router also moved the wires of three nets whose pins do not change
 (``net4129``, ``net6940`` and ``net7379``, finding D3-5). The trial now
 fails on any new pin over the limit on any net, and attempt 3 has none.
 
+Close-ups of each attempt's patch mark the used and rewired cells (the
+registers among them) in yellow and every net whose wiring changed in red:
+``cabac_array_d_spares_closeup.png`` (attempt 1),
+``cabac_array_d_attempt2_closeup.png`` (attempt 2, from its trial's DEF)
+and ``cabac_array_d_closeup.png`` (attempt 3, the D database), with the
+D top in ``cabac_array_d.png``.
+
+.. image:: cabac_array_d_closeup.png
+   :width: 480
+
 The D database
 --------------
 
