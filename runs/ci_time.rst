@@ -177,3 +177,15 @@ of ``4ad3fda`` ran ``.ci/run`` with an empty HOME, pinned to cores 11 to
 passed in 13 min 3 s (783 s), against 12 min 7 s for ``cb74122`` under
 the same load; its CPU time was not recorded. The margin on the slower
 machine is not known.
+
+The clear in a stream of discards in CI
+---------------------------------------
+
+From commit ``cb66c03`` ``make bench-d``, which CI runs in ``ci-second``,
+also runs ``tests/eco/d_port_clear.sh``: the D copy's top bench built on
+the D and on the C RTL and run at three seeds in both simulators, about
+60 s at four threads on its own. A fresh clone of ``fcf0aa5`` ran
+``.ci/run`` with an empty HOME, pinned to cores 11 to 14, beside release
+1.5's ``make signoff`` (unpinned, eight threads), and passed in 13 min
+35 s (815 s), against 13 min 3 s for ``4ad3fda`` under the same load; its
+CPU time was not recorded. The margin on the slower machine is not known.

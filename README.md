@@ -565,7 +565,9 @@ Open:
   `.ci/run` from a fresh clone of `cb74122`, pinned to four cores beside the
   release 1.3 run, passed in 12 min 7 s, and with the compact
   derivative's early check added, a fresh clone of `4ad3fda` passed in
-  13 min 3 s beside the release 1.4 run. CI does not run the B, C or D
+  13 min 3 s beside the release 1.4 run, and with the clear in a stream
+  of discards added, a fresh clone of `fcf0aa5` in 13 min 35 s beside the
+  release 1.5 run. CI does not run the B, C or D
   configurations' full function checks, the grade's or the derivative's,
   nor the unit benches; `make signoff` runs them.
 - Two mutants of the top survive with no legal test: the ring crossing's
