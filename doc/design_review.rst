@@ -787,6 +787,49 @@ against boxes of 16.8 to 23.0 um; no scan pin, clock pin or clock net is in
 either list or differs from C, and no cell is added, removed, moved or
 resized.
 
+A second independent reading of the same material, with its own model of
+the netlist (the C netlist checked against the C RTL on 5,000 random
+states with no mismatch, then each list against the D RTL on 8,000 random
+states, 24,640 directed cases and all 256 addresses), found the same
+faults D3-1 to D3-5 and four more, all in the plan's text. Each is fixed
+in the plan, and none changes a list or a trial:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 45 8 40
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+   * - D3-6
+     - The plan named ``_02717_`` as the one tap that breaks its drive
+       rules, but three more x1 taps go past them: ``_05363_`` feeds a load
+       14.3 um away, ``_08316_`` one 13.3 um away, and ``_08338_`` already
+       has four loads and takes a fifth (42.3, 55.8 and 61.9 ps, all
+       within the limit).
+     - Low, text
+     - The plan names the three with their figures.
+   * - D3-7
+     - The plan called ``net3093`` the commit, where it is the inverted
+       commit; the NOR2 with ``held_write`` gives a read commit only
+       because of that inversion. The list was right.
+     - Low, text
+     - The plan says "the inverted commit".
+   * - D3-8
+     - The new-net table counted 14 nets inside a cluster; the list makes
+       15, so the rows added to 23 against the trial's 24 patch nets.
+     - Low, text
+     - The table says 15.
+   * - D3-9
+     - The plan's "Why these choices" still said that rerouting leaves M6
+       to M9 untouched, while five rerouted nets lose M6 and M7 wires
+       (``net2980`` 19.5 um of M6, ``net7475`` 8.5 um of M7, and three
+       more).
+     - Low, text
+     - The bullet now says that M6 and M7 change on rerouted nets and V7
+       to M9 do not, as the checks bullet does.
+
 Faults planted in the ring crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1283,8 +1283,10 @@ Why these choices:
   to what each joins, within a reach of 40 um, and solved again as the
   gates' places settle, so that no gate takes a spare that another needs
   more.
-* Rerouting stays on M2 to M5, so that the grid on M6 to M9 is not touched
-  and the wiring of the other nets moves as little as possible.
+* Rerouting stays on M2 to M5, so that the wiring of the other nets moves
+  as little as possible. A rerouted net loses any old wire on M6 or M7,
+  while V7, M8, V8 and M9, which carry the grid's upper straps, are not
+  touched.
 
 The D sign-off configuration (``signoff/cabac_array_d.toml``) reads the B
 constraints, names the D database, the D RTL and the D netlist, and takes
@@ -1411,7 +1413,7 @@ The revision address (0x30) is decoded in cluster 11 from the nearest
 copies of ``a[7:6] == 0`` and ``a[3:0] == 0`` (two AND gates at
 (137, 184)) and of ``a[5]`` and ``a[4]`` (two inverters at (127, 184) and
 (128, 184)), by two NAND2 and a NOR2. An AOI21 there clears the error flag
-on a read of 0x30 (commit from the BUFx4 ``net3093`` and ``held_write``
+on a read of 0x30 (the inverted commit from the BUFx4 ``net3093`` and ``held_write``
 from the BUFx2 ``net6908``, both ending at ``held_error``), and drives its
 D pin 25 um away. A spare BUFx2 carries the decoded address 52 um east to
 cluster 16, where a NAND2 with ``commit`` (the BUFx2 ``net7475``, which
@@ -1429,7 +1431,7 @@ Decoded address, cluster 11 to 16   BUFx2                          52 um
 Counters' D pins (five nets)        AO22x1, INVx1, OAI21x1,        17 to 23 um
                                     OAI22x1, XOR2x2
 ``held_rdata`` D pins (two nets)    NAND2x1, OAI21x1               20, 21 um
-Nets inside a cluster (14)          x1 gates                       under 3 um
+Nets inside a cluster (15)          x1 gates                       under 3 um
 =================================== ============================== =========
 
 Moving ``held_error``'s D pin to the AOI21 leaves the register's own
@@ -1439,7 +1441,10 @@ neither floats nor toggles.
 
 Taps on existing nets run 9 to 26 um to the cluster, from drivers of x2
 or more, or from x1 gates whose present load is one pin (the old next
-states). One tap breaks the rules: the counters' bit 2 needs the third bit
+states). Three x1 taps go past those rules and still pass in the trial:
+the inverters ``_05363_`` (14.3 um, 42.3 ps), ``_08316_`` (13.3 um,
+55.8 ps) and ``_08338_``, which takes a fifth load (61.9 ps). One tap
+breaks them with no margin: the counters' bit 2 needs the third bit
 of the registered record error count, which exists only as the output of
 the SDFHx1 ``record_error_events[2]``, 20 um from cluster 15, the nearest
 spare. The first attempt's trial put that output at 100 ps with 26 um of
