@@ -465,7 +465,8 @@ Closed:
   equal to the D RTL's netlist, and `cabac_array_d` signs off with its
   base layers kept, so its pending row is gone (run
   [d_metal_only](runs/d_metal_only.rst)). An independent review of the
-  two new attempts reported five faults (D3-1 to D3-5), each covered. The
+  two new attempts reported five faults (D3-1 to D3-5) and a second
+  reading four more in the plan's text (D3-6 to D3-9), each covered. The
   functional ECO that served releases 1.2 to 1.4 is withdrawn.
 - The D function at the array's ports: the D copy's top bench clears
   ORDER_ERRORS in a stream of discards whose outcome the interface fixes,
