@@ -261,6 +261,7 @@ signoff-d: designs d-source c-source
 	  echo "equivalence: FAIL the check of the C netlist against the D RTL's netlist gave exit $$found, not a difference"; status=1; \
 	fi; \
 	echo "== D stepping's register cases, on the D and C RTL"; tests/eco/d_cases.sh || status=1; \
+	echo "== clear in a stream of discards, on the D and C RTL"; tests/eco/d_port_clear.sh || status=1; \
 	echo "== scan shift, d stepping"; $(PYTHON) tests/dft/scan_shift.py --level all --stepping d || status=1; \
 	echo "== four-state reset, d stepping"; $(PYTHON) tests/dft/four_state.py --level all --stepping d || status=1; \
 	exit $$status

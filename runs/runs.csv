@@ -135,3 +135,19 @@ d_metal_only_attempt2,cabac_array,D,trial,91.7,0.0,9.2,,0,2273.6,16405,6.3,,,,d_
 d_metal_only_attempt3,cabac_array,D,trial,91.7,0.0,9.2,,0,2273.6,16405,6.3,,,,d_metal_only.rst
 d_metal_only,cabac_array,D,final,91.7,0.0,9.2,,0,2273.6,16405,6.3,,,,d_metal_only.rst
 d_metal_only,cabac_array,D,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,d_metal_only.rst
+release_1_5,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,release.rst
+release_1_5,stream_writer,A,signoff,55.5,0.0,10.7,,0,3106.7,21442,52.3,,76.9,3.3,release.rst
+release_1_5,cabac_array,A,signoff,123.3,0.0,6.4,,0,2194.0,15482,6.3,,50.6,2.6,release.rst
+release_1_5,row_encoder,B,signoff,81.8,0.0,3.6,,0,4004.6,26990,53.5,,65.9,,release.rst
+release_1_5,stream_writer,B,signoff,55.5,0.0,5.7,,0,3106.7,21442,52.3,,76.9,,release.rst
+release_1_5,cabac_array,B,signoff,101.9,0.0,8.8,,0,2228.0,15921,6.3,,50.7,,release.rst
+release_1_5,row_encoder,C,signoff,68.7,0.0,3.6,,0,4061.3,27594,53.5,,66.5,,release.rst
+release_1_5,stream_writer,C,signoff,55.5,0.0,5.7,,0,3156.4,21970,52.3,,77.3,,release.rst
+release_1_5,cabac_array,C,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,release.rst
+release_1_5,cabac_array,D,signoff,101.9,0.0,8.8,,0,2273.6,16405,6.3,,50.7,,release.rst
+release_1_5,row_encoder,900,signoff,51.8,0.0,1.5,,0,4222.7,29538,53.7,,68.3,0.4,release.rst
+release_1_5,stream_writer,900,signoff,26.8,0.0,7.7,,0,3314.9,23929,51.7,,78.6,11.2,release.rst
+release_1_5,cabac_array,900,signoff,74.8,0.0,7.7,,0,2348.6,16595,6.3,,50.8,0.8,release.rst
+release_1_5,row_encoder,compact,signoff,82.2,0.0,7.2,,0,4231.7,29519,67.9,,81.4,0.4,release.rst
+release_1_5,stream_writer,compact,signoff,49.0,0.0,3.1,,0,3293.9,23686,45.1,,73.8,5.0,release.rst
+release_1_5,cabac_array,compact,signoff,138.1,0.0,5.4,,0,2335.6,16520,,,56.6,3.8,release.rst
