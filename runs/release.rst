@@ -521,3 +521,81 @@ scan shift and four-state reset PASS at every level. The grade's routed
 trial passed (worst patch net 83.5 ps) and failed at a 20 ps limit, as it
 must. The own checks of A to D and the grade passed as at release 1.3,
 and the bad-input tests passed.
+
+Release 1.5: the metal-only D stepping
+--------------------------------------
+
+``make signoff THREADS=8 RELEASE=1`` ran on a fresh clone of commit
+``fcf0aa5`` with an empty build folder, beside the specification's lock
+files so that the lock check applied to every configuration, and then
+``make handoff THREADS=8`` in the same clone. Every sign-off ran with
+``--release``. The make ended after 9,933 s (165 min 33 s) with exit 0.
+CI from another fresh clone of the same commit ran on four pinned cores
+beside it and passed in 13 min 35 s. ``make handoff`` took 43 s and wrote
+11 files for each level at A, B and C, for the top at D, and for each level
+of the grade and of the derivative, each folder with its ``MANIFEST``.
+
+===================== ====================== ======== ======= ====== =============================
+Configuration         Verdict                Setup    Hold    IR     Note
+===================== ====================== ======== ======= ====== =============================
+row_encoder           SIGNOFF PASS           +81.8    +8.6    0.47%
+stream_writer         SIGNOFF PASS           +55.5    +10.7   0.33%
+cabac_array           SIGNOFF PASS           +123.3   +6.4    1.75%
+row_encoder_b         SIGNOFF PASS           +81.8    +3.6    0.47%
+stream_writer_b       SIGNOFF PASS           +55.5    +5.7    0.33%
+cabac_array_b         SIGNOFF PASS           +101.9   +8.8    1.75%
+row_encoder_c         SIGNOFF PASS           +68.7    +3.6    0.47%
+stream_writer_c       SIGNOFF PASS           +55.5    +5.7    0.33%
+cabac_array_c         SIGNOFF PASS           +101.9   +8.8    1.75%
+cabac_array_d         SIGNOFF PASS           +101.9   +8.8    1.75%  metal-only, base layers kept
+row_encoder_900       SIGNOFF PASS           +51.8    +1.5    0.45%  1.111 ns
+stream_writer_900     SIGNOFF PASS           +26.8    +7.7    0.41%  1.111 ns
+cabac_array_900       SIGNOFF PASS           +74.8    +7.7    1.96%  1.111 ns
+row_encoder_compact   SIGNOFF PASS           +82.2    +7.2    0.47%  61.992 x 126.360 um
+stream_writer_compact SIGNOFF PASS           +49.0    +3.1    0.32%  138.240 x 95.580 um
+cabac_array_compact   SIGNOFF PASS           +138.1   +5.4    1.79%  85,026 um2 bounding box
+===================== ====================== ======== ======= ====== =============================
+
+Slacks are in ps, the worst of SS and FF, with the hold uncertainty of
+each configuration. All sixteen configurations give SIGNOFF PASS, and
+``signoff/pending`` is empty. Each report's ``record`` check passed
+against ``runs/signoff.csv``. Every figure of every configuration but
+``cabac_array_d`` equals release 1.4's, apart from the simulators' run
+times, read figure by figure from the two releases' reports.
+
+``cabac_array_d`` is now attempt 3's build (run ``d_metal_only``):
+
+::
+
+  SIGNOFF PASS cabac_array_d: 31 passed; not applicable: antenna, rebuilt, faults
+
+============================= ================== ==================
+Figure                        Release 1.4        Release 1.5
+============================= ================== ==================
+Verdict                       SIGNOFF FAIL       SIGNOFF PASS
+                              (frozen, pending)
+Cells added, moved, resized,  86, 3, 9, 21       0, 0, 0, 0
+removed
+Nets rerouted                 270                67
+Setup, SS func                +101.9 ps          +101.9 ps
+Hold, SS and FF func          +30.3, +10.3 ps    +25.7, +8.8 ps
+Cell area                     2,278.6 um2        2,273.6 um2
+Wire length                   223,052 um         221,453 um
+Power at TT                   121.66 mW          121.66 mW
+============================= ================== ==================
+
+The D stepping's own checks in the same run: the routed trials (attempt 2
+``FAIL, _02717_ at 98.2 ps``, attempt 3 ``PASS``), the connection-list
+check refusing all five bad lists, the D netlist equivalent to the D RTL's
+netlist and the C netlist failing against it, attempt 1's build equivalent
+too, flat timing PASS (setup +55.2 ps, hold +4.5 ps at FF), the targets
+(24 of 374 spares used), the register cases failing on C and passing on D,
+scan shift and four-state reset at D. The D sign-off's bench ran the clear
+in a stream of discards on the D copy (``128 discards between reads and 128
+after the clear``). ``make signoff`` did not run ``tests/eco/d_port_clear.sh``,
+which shows the C RTL failing it; CI at the same commit ran it (6 runs on
+D passing, 6 on C failing), and ``make signoff-d`` runs it from commit
+``c6f2cc4``. ``make check-selftest`` passed with the new
+planted fault (``the top unit bench fails on a D RTL whose ring crossing
+is armed at reset, as it must``), and the own checks of A to C, the grade
+and the derivative passed as at release 1.4.

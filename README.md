@@ -18,6 +18,58 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 [design review](doc/design_review.rst). The RTL is frozen (see the plan's
 "RTL freeze" section).
 
+## Release 1.5
+
+Release 1.5 is commit `fcf0aa5`. It makes the top's D stepping the
+metal-only change it was planned as: the D top is built from the routed C
+top by reconnection alone, with no cell added, removed, moved or resized
+and V7, M8, V8 and M9 as at C, and `cabac_array_d` now gives SIGNOFF PASS
+with its base layers kept (section "D stepping" below; run
+[d_metal_only](runs/d_metal_only.rst)). Its figures come from one `make
+signoff THREADS=8 RELEASE=1` on a fresh clone of that commit with an
+empty build folder, placed so that the sign-off's lock check applies
+(165 min 33 s, exit 0, run record [release](runs/release.rst), section
+"Release 1.5: the metal-only D stepping"). `make handoff THREADS=8` then
+wrote the views of all four steppings, the grade and the derivative in
+43 s, and CI from a fresh clone of the same commit passed in 13 min 35 s
+on four pinned cores beside it.
+
+All sixteen configurations give SIGNOFF PASS with the release bars, and
+`signoff/pending` is empty. Every figure of every other configuration
+equals release 1.4's.
+
+| D top | Release 1.4: functional ECO | Release 1.5: attempt 3 |
+|---|---|---|
+| Sign-off verdict | SIGNOFF FAIL on `frozen` `base_layers` (pending) | SIGNOFF PASS, 31 checks |
+| Cells added, moved, resized, removed | 86, 3, 9, 21 | 0, 0, 0, 0 (24 spares, an OA332's redundant input and a freed BUFx2 reconnected) |
+| Layers with changed wiring | M1 to M7 and the base layers | M1 to M7 only, on 67 nets |
+| Setup at SS; hold at SS and FF | +101.9 ps; +30.3 and +10.3 ps | +101.9 ps; +25.7 and +8.8 ps (as at C) |
+| Flat timing, setup and hold at FF | +55.2 ps, +4.5 ps | +55.2 ps, +4.5 ps |
+| IR drop; power at TT | 1.75%; 121.66 mW | 1.75%; 121.66 mW |
+
+Two more metal-only attempts were made on the routed C top, each judged by
+a routed trial with extracted transitions. Attempt 2, every function in
+the spare cluster nearest its registers, missed at 98.2 ps: the third bit
+of the registered record error count leaves an x1 register 20 um from the
+nearest spare. Attempt 3 buffers that bit with a BUFx2 freed from a repair
+pair beside it, takes the revision into `held_error` through its OA332's
+duplicated input and uses attempt 2's spares elsewhere; it passes (worst
+81.1 ps) and is the D database. The D function also has a bench check at
+the array's ports that tells D from C (a clear of ORDER_ERRORS in a stream
+of discards reads 128 on D and 127 on C), and the ring crossing armed at
+reset is now caught by the top unit bench.
+
+Closed at release 1.5: the metal-only D stepping, its review (D3-1 to
+D3-9), the D function's port-level check, the armed-crossing test, and
+the analysis of the two ring-crossing faults that no legal stimulus
+catches. Still open: the metal-only D rests on two cells at the registers
+besides spares, and its plan and lists were worked out with routed trials
+of draft lists before the review; release 1.5's `make signoff` did not
+run the check that shows the C RTL failing the port-level clear (CI did,
+and `make signoff-d` runs it from commit `c6f2cc4`); the items open at
+release 1.4 stay open. The section "Status" below gives each in
+full.
+
 ## Release 1.4
 
 Release 1.4 is commit `4ad3fda`. It adds the compact derivative to release
@@ -252,7 +304,8 @@ judged by a routed trial on the C top with extracted transitions:
 | 2: each function in the nearest cluster, spares only | 24 spares, one inverter left dead and tied | 4 pins over, worst 98.2 ps at `record_error_events[2]`'s output, 20 um from the nearest spare: missed |
 | 3: in place at the registers where a cell can carry the change, spares elsewhere | 24 spares, an OA332's redundant input, a BUFx2 freed from a repair pair | worst 81.1 ps, patch nets 60.0 ps: passed; the D database |
 
-Figures of the D database from the working checkout at commit `cb66c03`,
+Figures of the D database from the working checkout at commit `cb66c03`
+(release 1.5, commit `fcf0aa5`, gave the same),
 with `make signoff-d THREADS=8 SIGNOFF_FLAGS=--record` and `signoff run`
 of the C partitions (both SIGNOFF PASS) on the same build:
 
@@ -513,6 +566,11 @@ Closed:
   derivative's three configurations, the grade's three and the nine of A,
   B and C, and SIGNOFF FAIL for `cabac_array_d` on its pending item alone,
   with every own check passing (run record [release](runs/release.rst)).
+- Release 1.5 (commit `fcf0aa5`): one `make signoff THREADS=8 RELEASE=1`
+  of a fresh clone, with the lock check applied, gave SIGNOFF PASS for all
+  sixteen configurations, the metal-only `cabac_array_d` among them, with
+  every own check passing, and `make handoff` in that clone wrote every
+  view (run record [release](runs/release.rst)).
 
 Open:
 
