@@ -388,7 +388,8 @@ patch was written.
        a write committed at the edge before a core reset can be answered
        either way. The interface did not say so.
      - Medium
-     - The interface lists the ring cycles around the end of a core reset
+     - The interface gives the bound, 6 ``core_clk`` cycles and 3
+       ``ring_clk`` cycles after ``core_rst_n`` or ``noc_rst_n`` rises,
        among the cases in which any read can get an error. No register
        changes, so this is a statement of existing behaviour.
      - Top unit bench, test "reads around the end of a core reset"

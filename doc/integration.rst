@@ -63,7 +63,10 @@ it to a constant that is unique on the ring. It is not synchronized, so it
 must not change while the ring runs. The ring master must keep at most one
 access outstanding to the array, because a second request is answered with
 an error. During a core reset every access to the array's registers gets
-an error response.
+an error response. An access can also get an error response if it reaches
+the node within 6 ``core_clk`` cycles and 3 ``ring_clk`` cycles after
+``core_rst_n`` or ``noc_rst_n`` rises. Later accesses are served, also
+while the write port drains.
 
 Sequencer
 ---------
@@ -81,7 +84,9 @@ keep these rules:
 * Every row of a picture has the same CTU count.
 * ``seq_cmd_buffer`` selects ``BASE0`` or ``BASE1`` for the row's substream.
 
-Status words arrive in completion order, not row order. A set error bit
+Each encoder's statuses come in the order of its rows' commands; the order
+across encoders is free. A row reports once its byte count has entered the
+entry-point buffer, so a row whose count waits reports late. A set error bit
 means that a write of that substream got SLVERR or DECERR, and its data in
 memory cannot be trusted.
 
@@ -121,7 +126,8 @@ array does not check it. For example, with ``BASE0`` = 0x10_0000_0000 and
 ``STRIDE`` = 0x10000, row 5's substream starts at 0x10_0005_0000.
 
 The array writes 128-bit INCR bursts of up to ``AXI_CTRL`` + 1 beats that
-never cross a 4 KB boundary, with AWID equal to the encoder index. It takes
+never cross a 4 KB boundary, with AWID equal to the encoder index. It keeps
+up to 8 bursts without a write response for each AWID, 32 in all. It takes
 the base, the stride and the burst length when each row starts, so change
 them only between pictures, or accept that rows already started keep the
 old values.
@@ -258,8 +264,9 @@ REVISION, one access at a time and with the core out of reset. Read data
 from ID shows that the core answers. Read data from REVISION then gives the
 stepping (3 for D), and a read error response from REVISION shows A, B or
 C. A single error response from REVISION on its own identifies nothing,
-because any read can get one while the core is in reset, in the ring cycles
-around the end of a core reset, or when a second request reaches the node
+because any read can get one while the core is in reset, within 6
+``core_clk`` cycles and 3 ``ring_clk`` cycles after ``core_rst_n`` or
+``noc_rst_n`` rises, or when a second request reaches the node
 before the first has been answered. If software must know whether the
 level limit is present (C against A or B), it must take that from the
 part's marking, not from a register.

@@ -147,8 +147,8 @@ ring_out_data  out 48    Frame
 A frame holds an opcode in bits 47 to 44, a node address in bits 43 to 40,
 a register byte address in bits 39 to 32 and data in bits 31 to 0.
 
-Frames for another node, and every response, are forwarded unchanged with a
-fixed latency. A request for this node is taken off the ring, and its
+Frames for another node, and every response, are forwarded unchanged: a
+frame taken at a ``ring_clk`` edge is driven out from the next edge. A request for this node is taken off the ring, and its
 response (this node's address, the request's register address) goes out in
 the first cycle with no frame to forward. A read response carries the
 register's value. A write response and an error response repeat the
@@ -161,7 +161,10 @@ effect at that edge or not at all. A frame that arrives within three ring
 clock cycles after ``ring_rst_n`` rises is lost, whichever node it is for, so the
 ring must send nothing through this node before the fourth ring clock edge
 after it. The ring master should
-keep one access outstanding to this node.
+keep one access outstanding to this node. At the functional clocks a
+request may follow this node's response at once. With ``core_clk`` at
+10 ns, as in shift mode, leave 8 ``ring_clk`` cycles between a response of
+this node and the next request to it.
 
 ====== ==================================
 Opcode Frame
@@ -186,6 +189,8 @@ Kind Name     Fields
 0x0  PAD      None. Codes nothing.
 0x1  REG      Bits 57 to 56: bin count minus one. Bin *i* (0 to 3) has its
               context index in bits 9i+8 to 9i+1 and its value in bit 9i.
+              A REG bin is coded on the context that its index names, any
+              of 0 to 191; indices 192 to 255 are forbidden.
 0x2  BYP      Bits 53 to 48: bin count, 1 to 32. The bins are bits
               count-1 down to 0 of bits 31 to 0, most significant first.
 0x3  CTU_END  Ends a CTU. Codes ``end_of_slice_segment_flag`` and, on
@@ -193,8 +198,11 @@ Kind Name     Fields
 0x4  TU       Starts a residual block. Bits 1 to 0: log2 size minus 2.
               Bits 3 to 2: colour component (0 Y, 1 Cb, 2 Cr). Bits 5 to 4:
               scan (0 diagonal, 1 horizontal, 2 vertical). Bits 10 to 6 and
-              15 to 11: the coded last position, x then y, after the swap
-              that the vertical scan makes. Bit 16: sign data hiding is
+              15 to 11: the last position as the bitstream codes it, x
+              then y, before the swap that the decoder makes for the
+              vertical scan (Recommendation H.265, residual coding
+              semantics). For the vertical scan they hold the last
+              coefficient's y and then its x. Bit 16: sign data hiding is
               enabled for this block.
 0x5  SB       One 4x4 sub-block, in coding order from the last sub-block
               down to sub-block 0. Bits 2 to 0 and 5 to 3: the sub-block's
@@ -210,8 +218,9 @@ Other kinds are malformed: the row encoder skips the record and pulses its
 record error, which the top counts. Record 1 of a beat whose record 0 is
 CTU_END must be PAD, and that beat must carry ``se_tlast``. Every sub-block
 from the one holding the last position down to sub-block 0 has an SB
-record, followed by as many LVL records as its significant coefficients
-need. The context index of a REG bin follows the context table of the plan.
+record, followed by LVL records that carry its levels in order, 1 to 3 to
+a record, split in any way. Bits outside a record's fields are ignored.
+The context index of a REG bin follows the context table of the plan.
 
 Partition ``row_encoder``
 -------------------------
@@ -319,7 +328,8 @@ Configuration registers
 The registers lie in the core domain and are reached over the ring. Byte
 addresses are multiples of 4. A write to a read-only register, or to an
 address not listed, gets a write error response, and a read of an unlisted
-address gets a read error response.
+address gets a read error response. Bits that the table does not list
+read 0, and writes to them are ignored.
 
 ======= ============= ==== =========== ==========================================
 Address Name          Type Reset       Description

@@ -98,10 +98,11 @@ first synchronized by a ``sync_2ff`` in its own domain:
   hub. Each then goes through the two-stage registered fan-out tree: stage 1
   at the hub with one flop per destination, stage 2 beside each
   destination's port (in the top). The partition's own input register on
-  ``core_rst_n`` and ``noc_rst_n`` is the last stage, and the top's own
-  logic gets a matching local register. Every core flop therefore sees a
-  reset on the same edge, five registers after the synchronizer's input,
-  and leaves it on the same edge. On the route to the stream writer, which
+  ``core_rst_n`` and ``noc_rst_n`` is the last stage, so every partition
+  flop enters and leaves reset five registers after the synchronizer's
+  input. The top's own logic takes its branch register directly, so it
+  enters and leaves reset one ``core_clk`` edge before the partitions. On
+  the route to the stream writer, which
   is longer than 150 um, the stage 1 flop sits half way.
 * ``ring_rst_n`` is synchronized in ``ring_clk`` beside the ring node, and
   its output resets the ring node directly.
@@ -184,7 +185,7 @@ idle. A level handshake is used rather than a toggle because a reset of
 either side then leaves both sides in an agreed idle state.
 
 Each side also sees the other side's reset through a ``sync_2ff``. The core
-side's flag is taken from the top's local reset register. The ring node,
+side's flag is taken from the top's branch register. The ring node,
 while it sees the core in reset, answers every access to a core register
 with an error response, and drops a request in flight (lowering
 ``request`` and sending an error response). After its own reset the core
@@ -228,7 +229,7 @@ then lies no later than (*k* - 1) *T* + *w* after the fall.
    * - Fan-out tree, two stages
      - 2
      - none
-   * - Local reset register (partition input)
+   * - Partition's input register (none for the top's own ports)
      - 1
      - none
    * - Port flops (ready, valid) take the reset
@@ -454,7 +455,10 @@ SLVERR or DECERR sets a sticky error bit for its substream and pulses
 OKAY. A substream is complete once its last burst's response has arrived.
 The stream writer then reports it on ``done_`` (row, bytes with emulation
 prevention, error bit), and the top passes it on as the row status on
-``seq_sts_``. Status words come in completion order.
+``seq_sts_``. Each encoder's statuses come in the order of its rows'
+commands; the order across encoders is free. A row reports once its byte
+count has entered the entry-point buffer, so a row whose count waits
+reports late.
 
 Entry-point assembler
 ~~~~~~~~~~~~~~~~~~~~~
@@ -539,8 +543,8 @@ start order already makes redundant.
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring node forwards every frame not addressed to ``ring_in_id``, one
-register per hop. A request addressed to it is taken off the ring, and its
+The ring node forwards every frame not addressed to ``ring_in_id``, with an
+input and an output register per hop. A request addressed to it is taken off the ring, and its
 response is sent in the next free slot. The node handles one access at a
 time and answers a second request that arrives meanwhile with an error
 response. The registers (base addresses, stride, burst length, status and
@@ -974,7 +978,9 @@ runs.
 holds with the regular bin at either end of a group, and 4 gains on longer
 bypass runs. If 4 is chosen, the testbench's figure is taken at 4 and an
 RTL run at 3 is recorded beside it. The testbench prints
-``FIGURE bins_per_cycle`` from the workload run.
+``FIGURE bins_per_cycle`` from the workload run. The testbench measures
+the figure from the region's first beat on ``se_`` to its last status on
+``seq_sts_``.
 
 Hand-off
 ~~~~~~~~
@@ -1217,7 +1223,8 @@ Two changes, both in ``cfg_regs``:
   write error response, as at ID and STATUS, and changes nothing. At the A
   to C steppings 0x30 is unlisted, so a read of it gets a read error
   response. A read can also get an error response while the core is in
-  reset, around the end of a core reset, or when a second request meets
+  reset, within 6 ``core_clk`` cycles and 3 ``ring_clk`` cycles after
+  ``core_rst_n`` or ``noc_rst_n`` rises, or when a second request meets
   one in flight, so a single error response does not tell the stepping:
   software reads ID and then REVISION, one access at a time, as the
   interface describes.

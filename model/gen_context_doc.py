@@ -41,10 +41,11 @@ def render():
         "",
         "The residual elements use fixed bases, so the row encoder derives their",
         "index as base plus the ctxInc of clause 9.3.4.2. Every other context",
-        "index arrives in a REG record, and must lie in its element's range",
-        "below. Indices 0 to 154 hold the elements of the first edition of the",
+        "index arrives in a REG record, which may name any context of the table,",
+        "the residual ones and those of later editions included (interface, record",
+        "table). Indices 0 to 154 hold the elements of the first edition of the",
         "standard, and 155 up hold the range-extension and screen-content",
-        "elements of later editions, which the present records do not use.",
+        "elements of later editions.",
         "",
     ]
     rows = []

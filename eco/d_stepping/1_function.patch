@@ -2,7 +2,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 index c329fab..1ded85a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -341,12 +341,48 @@ Address Name          Type Reset       Description
+@@ -341,12 +341,49 @@ Address Name          Type Reset       Description
  0x24    ORDER_ERRORS  RW1C 0           Beats discarded by the order checks, saturating
  0x28    RECORD_ERRORS RW1C 0           Malformed records skipped and levels limited, saturating
  0x2C    HANDOFF_MAX   RW1C 0           Longest uncontended hand-off in cycles, saturating
@@ -48,8 +48,9 @@ index c329fab..1ded85a 100644
 +from REVISION then gives the stepping, and a read error response shows an
 +A, B or C stepping, which software cannot tell apart (they differ in timing
 +and in the row encoder's level limit, not in registers). Any read can get
-+an error response while the core is in reset, in the ring cycles around
-+the end of a core reset, or when a second request reaches the node before
++an error response while the core is in reset, within 6 ``core_clk``
++cycles and 3 ``ring_clk`` cycles after ``core_rst_n`` or ``noc_rst_n``
++rises, or when a second request reaches the node before
 +the first has been answered, so a single error response on its own does
 +not identify a stepping. BASE0, BASE1, STRIDE and AXI_CTRL are read when a row
  starts, so a change applies to rows started after it. HANDOFF_MAX holds the longest time, in core cycles,
