@@ -148,7 +148,7 @@ cabac_array_compact   SIGNOFF PASS  +138.1    +5.4      1.790%    122.32
 ===================== ============= ========= ========= ========= =========
 
 The top's power is the array's, with the partitions' views. At 800 MHz
-the same figures were 19.69, 26.27 and 121.99 mW (A stepping). The top's
+the same figures were 19.59, 26.27 and 121.99 mW (A stepping). The top's
 drop is 1.79% on VDD and 1.74% on VSS, against the plan's first estimate
 of 1.89% and the review's 2.17% on VSS (finding C-2). Its earlier sign-off
 on run 7's top failed on ``electrical`` alone and measured the same drop.

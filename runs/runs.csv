@@ -151,3 +151,4 @@ release_1_5,cabac_array,900,signoff,74.8,0.0,7.7,,0,2348.6,16595,6.3,,50.8,0.8,r
 release_1_5,row_encoder,compact,signoff,82.2,0.0,7.2,,0,4231.7,29519,67.9,,81.4,0.4,release.rst
 release_1_5,stream_writer,compact,signoff,49.0,0.0,3.1,,0,3293.9,23686,45.1,,73.8,5.0,release.rst
 release_1_5,cabac_array,compact,signoff,138.1,0.0,5.4,,0,2335.6,16520,,,56.6,3.8,release.rst
+row_encoder_record,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,row_encoder_record.rst

@@ -100,18 +100,18 @@ cabac_array_d,wire_length_um,221453
 row_encoder,bench_bins_per_cycle,4.6
 row_encoder,bench_cycles,42495
 row_encoder,bench_handoff_cycles,62
-row_encoder,cell_area_um2,3995.24
+row_encoder,cell_area_um2,4004.56
 row_encoder,core_area_um2,8852.74
 row_encoder,die_area_um2,9306.24
 row_encoder,excepted_endpoints,0
 row_encoder,exceptions,2
-row_encoder,hold_slack_ns,0.00655
+row_encoder,hold_slack_ns,0.008565
 row_encoder,period_ns,1.25
-row_encoder,power_mw,19.6937
-row_encoder,setup_slack_ns,0.070315
-row_encoder,synth_cells,22795
+row_encoder,power_mw,19.591
+row_encoder,setup_slack_ns,0.081807
+row_encoder,synth_cells,22934
 row_encoder,timed_endpoints,20250
-row_encoder,wire_length_um,156383
+row_encoder,wire_length_um,156971
 row_encoder_900,bench_bins_per_cycle,4.6
 row_encoder_900,bench_cycles,42495
 row_encoder_900,bench_handoff_cycles,62

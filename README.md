@@ -436,7 +436,7 @@ Reported beside the 800 MHz part's, without a target:
 | Cell area, row encoder, stream writer, top | 4,004.6, 3,106.7, 2,194.0 um2 (A stepping) | 4,231.7, 3,293.9, 2,335.6 um2 | flow final report |
 | Vertical spine, north and south of the hub | 26.1 and 41.7 um | 19.2 and 19.2 um | `flow/targets.py` |
 | Horizontal spine | 31.3 um | 29.2 um | `flow/targets.py` |
-| Power at TT with the workload's activity | 19.69, 26.27, 121.99 (array) mW | 19.76, 26.32, 122.32 (array) mW | sign-off `power` |
+| Power at TT with the workload's activity | 19.59, 26.27, 121.99 (array) mW | 19.76, 26.32, 122.32 (array) mW | sign-off `power` |
 
 The top's port budgets are met by timing, not by the 150 um rule of the
 plan's "Partition ports", which neither part keeps (plan, "Compact
