@@ -224,34 +224,27 @@ signoff-c: designs c-source
 	exit $$status
 
 # The D stepping's part of the sign-off
-# The D top is built on the routed C top from attempt 3's connection list.
-# Attempt 1 (spares by assignment) and attempt 2's routed trial run too, and
-# their transition misses are reported, not judged. The C netlist must
+# The D top is built on the routed C top from the change mapped onto its
+# spare cells, once the mapping's routed trial passes. The C netlist must
 # differ from the D RTL's netlist, which shows that the equivalence check
 # sees the function change.
 signoff-d: designs d-source c-source
 	$(MAKE) layout-d THREADS=$(THREADS)
 	@status=0; \
-	echo "== routed trials of attempts 2 and 3"; \
-	for attempt in 2 3; do echo "attempt $$attempt: $$(grep '^result:' build/cabac_array/d/attempt$$attempt/reports/routed.txt)"; done; \
-	grep -q "^result: PASS" build/cabac_array/d/attempt3/reports/routed.txt || status=1; \
-	echo "== connection-list check on bad lists"; tests/flow/run_hand_patch_bad.sh || status=1; \
+	echo "== routed trial of the spare mapping"; grep "^result:" build/cabac_array/d/spares/reports/routed.txt || status=1; \
+	grep -q "^result: PASS" build/cabac_array/d/spares/reports/routed.txt || status=1; \
 	echo "== bump sources of the top, D stepping"; \
 	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/d/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
 	echo "== sign-off cabac_array_d"; \
 	signoff run signoff/cabac_array_d.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/cabac_array_d || status=1; \
 	echo "== flat timing, d stepping"; STEPPING=d flow/flat_timing.sh || status=1; \
 	$(PYTHON) flow/targets.py --level cabac_array --eco-def build/cabac_array/b/6_final.def \
-	    --c-def build/cabac_array/c/6_final.def --d-def build/cabac_array/d/6_final.def \
-	    --d-spares-def build/cabac_array/d/spares/6_final.def --out build/targets_d || status=1; \
+	    --c-def build/cabac_array/c/6_final.def --d-def build/cabac_array/d/6_final.def --out build/targets_d || status=1; \
 	echo "== wiring changed by layer, C to D"; \
 	$(PYTHON) flow/layer_changes.py --start build/cabac_array/c/6_final.def --final build/cabac_array/d/6_final.def \
 	    --report build/cabac_array/d/reports/layers.txt > /dev/null && grep -v "^#" build/cabac_array/d/reports/layers.txt || status=1; \
 	echo "== equivalence of cabac_array, D against the D RTL's netlist"; \
 	tools/equiv_eco.sh cabac_array --from c --to d --reference build/cabac_array/d/1_synth.v || status=1; \
-	echo "== equivalence of the build from spares against the D RTL's netlist"; \
-	tools/equiv_eco.sh cabac_array --from c --to d --reference build/cabac_array/d/1_synth.v \
-	    --b-database build/cabac_array/d/spares/6_final.odb --work build/cabac_array/d/spares/equiv || status=1; \
 	echo "== equivalence of cabac_array, C against the D RTL's netlist, which must fail"; \
 	tools/equiv_eco.sh cabac_array --from c --to c --reference build/cabac_array/d/1_synth.v \
 	    --work build/cabac_array/d/equiv_c_against_d; found=$$?; \

@@ -511,26 +511,25 @@ layout-c-row_encoder layout-c-stream_writer: layout-c-%: views-c-%
 # D stepping
 # A metal-only change of the top's own logic. The RTL, model and bench
 # changes are patches in eco/d_stepping/, which a copy under build/d/src
-# takes after the C stepping's. Three ways of building it on the routed C
-# top are kept: attempt 1 maps a synthesized patch onto free spares
-# (d_patch.sv, spare_patch.py), and attempts 2 and 3 are written connection
-# lists (settings/d_attempt2.json, d_attempt3.json). Each is judged by a
-# routed trial, and the D database is attempt 3. The partitions stay at the
-# C stepping.
+# takes after the C stepping's. The D netlist's change is synthesized onto
+# the spare types (d_patch.sv) and mapped onto free spares of the routed C
+# top within 20 um of what each gate joins, with a spare BUFx4 on a net of
+# 15 um or more (spare_patch.py). A routed trial judges the mapping with
+# extracted transitions, and the D database is built from it only if the
+# trial passes. The partitions stay at the C stepping.
 D_SRC := $(BUILD)/d/src
 D_RTL_cabac_array := $(patsubst $(ROOT)/%,$(D_SRC)/%,$(RTL_cabac_array))
 D_DIR := $(BUILD)/cabac_array/d
 D_SCRIPTS := $(FLOW_DIR)/eco_d_spares.tcl $(FLOW_DIR)/settings/eco_d.tcl
 
 .PHONY: d-source synth-d-cabac_array layout-d layout-d-cabac_array eco-d-cabac_array \
-    gds-d-cabac_array picture-d-cabac_array trials-d-cabac_array
+    gds-d-cabac_array picture-d-cabac_array spares-d-cabac_array trial-d-cabac_array
 
 layout-d: layout-d-cabac_array
 layout-d-cabac_array: gds-d-cabac_array picture-d-cabac_array
 picture-d-cabac_array: $(D_DIR)/reports/layout.png
 eco-d-cabac_array: $(D_DIR)/6_final.odb
 gds-d-cabac_array: $(D_DIR)/6_final.gds
-picture-d-cabac_array: $(D_DIR)/reports/layout.png
 
 # Make the patched copy
 d-source:
@@ -556,93 +555,67 @@ $(D_DIR)/1_synth.v: $(D_DIR)/stamps/synth
 # The D netlist's cells and the C top's patch cells
 D_LIBERTY := $(PATCH_LIBERTY) $(C_BLOCK_LIB_cabac_array)
 
-# Build the change from spare cells alone, on the routed C top
-# The result lands in build/cabac_array/d/spares/ and its transition misses
-# in reports/eco.txt there; the D database is the functional build below.
+# Map the change onto the routed C top's spare cells
 SPARE_LEF := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SPARE_CELLS := BUFx2_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L \
     OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L
+D_REACH := 20
 SPARE_ARGS = --start $(BUILD)/cabac_array/c/6_final.v --new $(D_DIR)/1_synth.v --def $(BUILD)/cabac_array/c/6_final.def \
     --lef $(SPARE_LEF) --liberty $(D_LIBERTY) --settings $(FLOW_DIR)/settings/d_patch.json \
     --binding $(D_DIR)/spares/binding.json
-.PHONY: spares-d-cabac_array
-spares-d-cabac_array: $(D_DIR)/spares/reports/eco.txt
+spares-d-cabac_array: $(D_DIR)/spares/patch.tcl
 
-$(D_DIR)/spares/reports/eco.txt: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.v $(D_DIR)/1_synth.v \
+$(D_DIR)/spares/patch.tcl: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.v $(D_DIR)/1_synth.v \
     $(FLOW_DIR)/spare_patch.py $(FLOW_DIR)/function_patch.py $(FLOW_DIR)/d_patch.sv $(FLOW_DIR)/settings/d_patch.json \
-    $(FLOW_DIR)/eco_d_spares.tcl $(FLOW_DIR)/settings/eco_d.tcl $(SPARES_SYNTH_SCRIPT)
-	@echo "== cabac_array D stepping from spare cells alone"
+    $(SPARES_SYNTH_SCRIPT)
+	@echo "== cabac_array D stepping: the change mapped onto spare cells"
 	@mkdir -p $(D_DIR)/spares/logs $(D_DIR)/spares/reports
 	$(PYTHON) $(FLOW_DIR)/spare_patch.py bind $(SPARE_ARGS) --wrapper $(D_DIR)/spares/d_patch_bound.sv \
 	    > $(D_DIR)/spares/logs/bind.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/bind.log; exit 1; }
 	OUT_DIR=$(D_DIR)/spares/synth PATCH_TOP=d_patch_bound \
 	    PATCH_FILES="$(FLOW_DIR)/d_patch.sv $(D_DIR)/spares/d_patch_bound.sv" SPARE_CELLS="$(SPARE_CELLS)" \
 	    $(SPARES_SYNTH_RUN) > $(D_DIR)/spares/logs/synth.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/synth.log; exit 1; }
-	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(SPARE_ARGS) --patch-netlist $(D_DIR)/spares/synth/patch.v \
-	    --tcl $(D_DIR)/spares/patch.tcl --report $(D_DIR)/spares/reports/map.txt \
-	    > $(D_DIR)/spares/logs/map.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/map.log; exit 1; }
-	@# Map again within the distance that a spare drives within the transition
-	@# limit, for the record of which types run short; a miss there is expected
-	-$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(SPARE_ARGS) --reach 20 --patch-netlist $(D_DIR)/spares/synth/patch.v \
-	    --tcl $(D_DIR)/spares/patch_20um.tcl --report $(D_DIR)/spares/reports/map_20um.txt \
-	    > $(D_DIR)/spares/logs/map_20um.log 2>&1; grep -E "miss|FAIL|mapped" $(D_DIR)/spares/logs/map_20um.log | tail -n 8
-	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array SDC_FILE=$(ROOT)/constraints/cabac_array.sdc B_SDC_FILE=$(B_SDC) \
-	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(C_BLOCK_LIB_cabac_array)" SPARE_PATCH=$(D_DIR)/spares/patch.tcl \
-	    $(PNR_RUN) $(FLOW_DIR)/eco_d_spares.tcl > $(D_DIR)/spares/logs/eco.log 2>&1 \
-	    || { tail -30 $(D_DIR)/spares/logs/eco.log; exit 1; }
-	@grep "^eco:" $(D_DIR)/spares/logs/eco.log | grep -v "nets rerouted"
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(SPARE_ARGS) --reach $(D_REACH) --buffer BUFx4_ASAP7_75t_L --buffer-length 15 \
+	    --substitute-cost 2 --settle \
+	    --patch-netlist $(D_DIR)/spares/synth/patch.v --tcl $@ --report $(D_DIR)/spares/reports/map.txt \
+	    > $(D_DIR)/spares/logs/map.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/map.log; rm -f $@; exit 1; }
+	@grep -E "^spare_patch: (the patch has|mapped|buffer|the patched)" $(D_DIR)/spares/logs/map.log
 
-# Attempts 2 and 3: written connection lists on the routed C top
-# hand_patch.py checks each list and simulates the patched C netlist against
-# the D RTL's netlist, and the routed trial routes and times it on a copy in
-# memory. A trial's verdict is kept in its report whether it passes or not;
-# only attempt 3 must pass, since it builds the D database.
-D_ATTEMPTS := 2 3
-D_ATTEMPT_ARGS = --start $(BUILD)/cabac_array/c/6_final.v --new $(D_DIR)/1_synth.v --def $(BUILD)/cabac_array/c/6_final.def \
-    --lef $(SPARE_LEF) --liberty $(D_LIBERTY) --settings $(FLOW_DIR)/settings/d_patch.json
-trials-d-cabac_array: $(foreach attempt,$(D_ATTEMPTS),$(D_DIR)/attempt$(attempt)/reports/routed.txt)
+# Route the mapping on a copy in memory and time it on extracted wires
+# The trial fails on a patch net or a net whose pins it changed over 90 ps,
+# on any new transition miss, on router violations, on an unrouted net and
+# on any figure it cannot read. A failed report is kept as routed.txt.failed.
+trial-d-cabac_array: $(D_DIR)/spares/reports/routed.txt
 
-define d_attempt_rules
-$(D_DIR)/attempt$(1)/patch.tcl: $(BUILD)/cabac_array/c/6_final.v $(BUILD)/cabac_array/c/6_final.def $(D_DIR)/1_synth.v \
-    $(FLOW_DIR)/settings/d_attempt$(1).json $(FLOW_DIR)/hand_patch.py $(FLOW_DIR)/spare_patch.py \
-    $(FLOW_DIR)/function_patch.py $(FLOW_DIR)/settings/d_patch.json
-	@echo "== cabac_array D stepping, attempt $(1): connections"
-	@mkdir -p $(D_DIR)/attempt$(1)/logs $(D_DIR)/attempt$(1)/reports
-	$(PYTHON) $(FLOW_DIR)/hand_patch.py $$(D_ATTEMPT_ARGS) --patch $(FLOW_DIR)/settings/d_attempt$(1).json \
-	    --tcl $$@ --report $(D_DIR)/attempt$(1)/reports/patch.txt \
-	    > $(D_DIR)/attempt$(1)/logs/patch.log 2>&1 || { tail -20 $(D_DIR)/attempt$(1)/logs/patch.log; exit 1; }
-	@grep "^hand_patch:" $(D_DIR)/attempt$(1)/logs/patch.log
-
-$(D_DIR)/attempt$(1)/reports/routed.txt: $(D_DIR)/attempt$(1)/patch.tcl $(BUILD)/cabac_array/c/6_final.odb \
+$(D_DIR)/spares/reports/routed.txt: $(D_DIR)/spares/patch.tcl $(BUILD)/cabac_array/c/6_final.odb \
     $(BUILD)/cabac_array/c/6_final.spef $(FLOW_DIR)/spare_trial_routed.tcl $(FLOW_DIR)/settings/eco_d.tcl
-	@echo "== cabac_array D stepping, attempt $(1): routed trial"
-	@mkdir -p $(D_DIR)/attempt$(1)/routed
-	-LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array/c SDC_FILE=$(ROOT)/constraints/cabac_array.sdc \
+	@echo "== cabac_array D stepping: routed trial of the mapping"
+	@mkdir -p $(D_DIR)/spares/routed
+	@rm -f $@.failed
+	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array/c SDC_FILE=$(ROOT)/constraints/cabac_array.sdc \
 	    EXTRA_SDC_FILE=$(B_SDC) BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(C_BLOCK_LIB_cabac_array)" \
-	    SPARE_PATCH=$(D_DIR)/attempt$(1)/patch.tcl TRIAL_DIR=$(D_DIR)/attempt$(1) TRIAL_REPORT=$$@ \
-	    TRIAL_ROUTED_DIR=$(D_DIR)/attempt$(1)/routed \
-	    $(PNR_RUN) $(FLOW_DIR)/spare_trial_routed.tcl > $(D_DIR)/attempt$(1)/logs/routed.log 2>&1
-	@grep -q "^result: " $$@ 2>/dev/null || { echo "attempt $(1): FAIL the routed trial gave no verdict"; \
-	    tail -5 $(D_DIR)/attempt$(1)/logs/routed.log; rm -f $$@; exit 1; }
-	@grep "^spare_trial_routed:" $(D_DIR)/attempt$(1)/logs/routed.log | grep -v "database was not written"
-endef
-$(foreach attempt,$(D_ATTEMPTS),$(eval $(call d_attempt_rules,$(attempt))))
+	    SPARE_PATCH=$(D_DIR)/spares/patch.tcl TRIAL_DIR=$(D_DIR)/spares TRIAL_REPORT=$@ \
+	    TRIAL_ROUTED_DIR=$(D_DIR)/spares/routed \
+	    $(PNR_RUN) $(FLOW_DIR)/spare_trial_routed.tcl > $(D_DIR)/spares/logs/routed.log 2>&1 \
+	    || { grep "^spare_trial_routed:" $(D_DIR)/spares/logs/routed.log; tail -5 $(D_DIR)/spares/logs/routed.log; \
+	    if [ -f $@ ]; then mv -f $@ $@.failed; fi; exit 1; }
+	@grep "^spare_trial_routed:" $(D_DIR)/spares/logs/routed.log | grep -v "database was not written"
 
-# Build the D database from attempt 3, on the routed C top
+# Build the D database from the mapping, on the routed C top
 $(D_DIR)/stamps/eco: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.spef \
-    $(D_DIR)/attempt3/patch.tcl $(D_DIR)/attempt3/reports/routed.txt FORCE
+    $(D_DIR)/spares/patch.tcl $(D_DIR)/spares/reports/routed.txt FORCE
 	@sh $(FLOW_DIR)/stamp.sh $@ $(THREADS) -- $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.spef \
 	    $(PNR_COMMON) $(D_SCRIPTS) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/settings/cabac_array.tcl \
-	    $(ROOT)/constraints/cabac_array.sdc $(B_SDC) $(D_DIR)/attempt3/patch.tcl $(C_CORNER_LIBS_cabac_array)
+	    $(ROOT)/constraints/cabac_array.sdc $(B_SDC) $(D_DIR)/spares/patch.tcl $(C_CORNER_LIBS_cabac_array)
 
 $(D_DIR)/6_final.odb: $(D_DIR)/stamps/eco
 	@mkdir -p $(D_DIR)/logs
-	@echo "== eco cabac_array D stepping, from attempt 3"
-	@grep -q "^result: PASS" $(D_DIR)/attempt3/reports/routed.txt || \
-	    { echo "eco: FAIL attempt 3's routed trial did not pass"; grep "^result:" $(D_DIR)/attempt3/reports/routed.txt; exit 1; }
+	@echo "== eco cabac_array D stepping, from the spare mapping"
+	@grep -q "^result: PASS" $(D_DIR)/spares/reports/routed.txt || \
+	    { echo "eco: FAIL the mapping's routed trial did not pass"; grep "^result:" $(D_DIR)/spares/reports/routed.txt; exit 1; }
 	LEVEL=cabac_array LEVEL_BUILD=$(BUILD)/cabac_array SDC_FILE=$(ROOT)/constraints/cabac_array.sdc B_SDC_FILE=$(B_SDC) \
 	    BLOCK_LEF="$(BLOCK_LEF_cabac_array)" BLOCK_LIB="$(C_BLOCK_LIB_cabac_array)" \
-	    SPARE_PATCH=$(D_DIR)/attempt3/patch.tcl ECO_DIR=$(D_DIR) \
+	    SPARE_PATCH=$(D_DIR)/spares/patch.tcl ECO_DIR=$(D_DIR) \
 	    $(PNR_RUN) $(FLOW_DIR)/eco_d_spares.tcl > $(D_DIR)/logs/eco.log 2>&1 \
 	    || { tail -30 $(D_DIR)/logs/eco.log; exit 1; }
 	@grep "^eco:" $(D_DIR)/logs/eco.log | grep -v "nets rerouted"
@@ -668,33 +641,19 @@ $(D_DIR)/reports/layout.png: $(D_DIR)/6_final.def $(FLOW_DIR)/picture.tcl
 	    $(VIEWER_RUN) $(FLOW_DIR)/picture.tcl > $(D_DIR)/logs/picture.log 2>&1 \
 	    || { tail -30 $(D_DIR)/logs/picture.log; exit 1; }
 
-# Draw close-ups of the D change and of the build from spares
+# Draw a close-up of the D change
 PYTHON_EXE ?= python3
 CLOSEUP = $(PYTHON_EXE) $(FLOW_DIR)/closeup.py --lef $(SPARE_LEF)
-picture-d-cabac_array: $(D_DIR)/reports/closeup.png $(D_DIR)/spares/reports/closeup.png \
-    $(foreach attempt,$(D_ATTEMPTS),$(D_DIR)/attempt$(attempt)/reports/closeup.png)
+picture-d-cabac_array: $(D_DIR)/reports/closeup.png
 
 $(D_DIR)/reports/closeup.png: $(D_DIR)/6_final.def $(BUILD)/cabac_array/c/6_final.def $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
 	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/6_final.def \
 	    --report $(D_DIR)/reports/layers.txt --marks $(D_DIR)/reports/marks.txt --lengths $(D_DIR)/reports/lengths.txt > /dev/null
 	$(CLOSEUP) --def $(D_DIR)/6_final.def --marks $(D_DIR)/reports/marks.txt --out $@
 
-$(D_DIR)/spares/reports/closeup.png: $(D_DIR)/spares/reports/eco.txt $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
-	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/spares/6_final.def \
-	    --report $(D_DIR)/spares/reports/layers.txt --marks $(D_DIR)/spares/reports/marks.txt \
-	    --lengths $(D_DIR)/spares/reports/lengths.txt > /dev/null
-	$(CLOSEUP) --def $(D_DIR)/spares/6_final.def --marks $(D_DIR)/spares/reports/marks.txt --out $@
-
-# Each attempt's trial writes its patched DEF, which the close-up reads
-$(D_DIR)/attempt%/reports/closeup.png: $(D_DIR)/attempt%/reports/routed.txt $(FLOW_DIR)/closeup.py $(FLOW_DIR)/layer_changes.py
-	$(PYTHON) $(FLOW_DIR)/layer_changes.py --start $(BUILD)/cabac_array/c/6_final.def --final $(D_DIR)/attempt$*/routed/patched.def \
-	    --report $(D_DIR)/attempt$*/reports/layers.txt --marks $(D_DIR)/attempt$*/reports/marks.txt \
-	    --lengths $(D_DIR)/attempt$*/reports/lengths.txt > /dev/null
-	$(CLOSEUP) --def $(D_DIR)/attempt$*/routed/patched.def --marks $(D_DIR)/attempt$*/reports/marks.txt --out $@
-
 # Views of the D top, for hand-off; the C partitions' views serve it
 $(eval $(call top_view_rules,d/,$(C_BLOCK_LIB_cabac_array)))
-layout-d-cabac_array: layout-c-cabac_array spares-d-cabac_array trials-d-cabac_array
+layout-d-cabac_array: layout-c-cabac_array
 
 # Trial of the D change on a grade's spares
 # The D change's patch, synthesized onto the D stepping's spare types, is

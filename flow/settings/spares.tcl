@@ -43,7 +43,42 @@ set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
 
 # Regions with clusters of their own
 # Each entry is a name, a list of instance name patterns and a pitch in um.
-# A region's clusters take the region mix where one is given. The steppings'
-# databases have no region.
+# A region's clusters take the region mix where one is given. The top's
+# counters, read multiplexer and held read data get full clusters at a 20 um
+# pitch, with x2 gates and a BUFx4, because the D change lands there and the
+# grid's x1 spares lie too far apart to drive its nets within the 90 ps
+# transition limit. The top's grid then takes one gate of each type and
+# drive, and the region's clusters a second x1 inverter and NAND2 only,
+# which keeps the top's share within 2.2%.
 set spare_regions {}
 set spare_region_mix {}
+if {$level eq "cabac_array"} {
+    set spare_mix {
+        INVx1_ASAP7_75t_L 1
+        INVx2_ASAP7_75t_L 1
+        NAND2x1_ASAP7_75t_L 1
+        NAND2x2_ASAP7_75t_L 1
+        NOR2x1_ASAP7_75t_L 1
+        NOR2x2_ASAP7_75t_L 1
+        AOI21x1_ASAP7_75t_L 1
+        OAI21x1_ASAP7_75t_L 1
+        BUFx4_ASAP7_75t_L 1
+    }
+    set spare_regions {
+        registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 20.0
+    }
+    set spare_region_mix {
+        INVx1_ASAP7_75t_L 2
+        INVx2_ASAP7_75t_L 1
+        NAND2x1_ASAP7_75t_L 2
+        NAND2x2_ASAP7_75t_L 1
+        NOR2x1_ASAP7_75t_L 1
+        NOR2x2_ASAP7_75t_L 1
+        AOI21x1_ASAP7_75t_L 1
+        OAI21x1_ASAP7_75t_L 1
+        BUFx4_ASAP7_75t_L 1
+        AO22x1_ASAP7_75t_L 1
+        XOR2x2_ASAP7_75t_L 1
+        SDFHx1_ASAP7_75t_L 1
+    }
+}
