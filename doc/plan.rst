@@ -1187,6 +1187,16 @@ cabac_array    56 um     The largest pitch that keeps a cell midway between four
                          thinly along its channels, so even this takes about 2%.
 ============== ========= ======================================================
 
+The top's grid clusters hold one cell of each type and drive that a small
+fix of the top's logic needs (INVx1, INVx2, NAND2x1, NAND2x2, NOR2x1,
+NOR2x2, AOI21x1, OAI21x1 and BUFx4). Over its counters, read multiplexer
+and held read data (``u_cfg_regs`` and ``u_ring_crossing.held_rdata``),
+where register fixes land, it gets full clusters at a 20 um pitch instead:
+the grid's types with a second INVx1 and NAND2x1, and an AO22x1, an XOR2x2
+and an SDFHx1. The x2 gates and the BUFx4 drive the wires of a fix within
+the 90 ps transition limit, which x1 spares 40 um or more apart could not
+do at the D stepping. The top's spares then take 2.1% of its cell area.
+
 The spares' count, area share and largest cell-to-spare distance of each
 level are reported by ``flow/targets.py`` on the C database and recorded in
 run ``c_stepping``.
@@ -1258,19 +1268,25 @@ is added, removed, moved or resized:
    the error flag. Keeping the present next-state nets as inputs leaves no
    gate dead and touches none of the counters' other logic.
 3. Synthesize that logic onto the spare cell types alone, and map each gate
-   to a free spare nearest its fan-in and fan-out
-   (``flow/spare_patch.py``). Spares are found by region queries over a bin
-   index, as the region queries of "ClipGraphExtract" (Implementation
-   Details) do with an R-tree. A gate that no free spare of its type within
-   reach can take is a miss, which the run record lists by type.
-4. ``flow/eco_d_spares.tcl`` takes the chosen spares' inputs off their
-   tie nets, connects them, moves each changed register's D pin to its new
-   net, destroys the wires of the nets whose pins changed and reroutes only
-   those, on M2 to M5. Transition and hold are met by routing or with spare
-   buffers, never with a new cell: a patch net that runs more than 20 um
-   from its driver gets a free spare buffer (or an XOR2 or AO22 spare wired
-   as one) beside the driver. The script stops if any cell is added,
-   removed, moved or resized.
+   to a free spare within 20 um of what it joins (``flow/spare_patch.py``).
+   Spares are found by region queries over a bin index, as the region
+   queries of "ClipGraphExtract" (Implementation Details) do with an
+   R-tree. A patch net that reaches 15 um or more from its driver gets a
+   free spare BUFx4 (or an XOR2 or AO22 wired as a buffer) beside the
+   driver, and an x2 gate stands in for an x1 gate where it saves 2 um of
+   wire. The gates are placed again as their fan-in settles, until no
+   gate moves. A gate that no free spare within reach can take is a miss,
+   and the build stops.
+4. Route and time the mapping on a copy of the routed C top in memory
+   (``flow/spare_trial_routed.tcl``). The trial fails on any net over the
+   90 ps transition limit, patch net or not, on a router violation, on an
+   unrouted net and on any figure it cannot read. It reports setup and
+   hold before and after, which the sign-off then judges.
+5. Only if the trial passes, ``flow/eco_d_spares.tcl`` takes the chosen
+   spares' inputs off their tie nets, connects them, moves each changed
+   register's D pin to its new net, destroys the wires of the nets whose
+   pins changed and reroutes only those, on M2 to M5. The script stops if
+   any cell is added, removed, moved or resized.
 
 Why these choices:
 
@@ -1280,20 +1296,17 @@ Why these choices:
 * The patch's inputs are bound to existing nets by their function under
   random and directed simulation, not by name, because synthesis renames
   nets from one run to the next.
-* Synthesis sees only the spare cell types, so every gate has a spare of
-  its type. A spare of another type stands in where it saves at least the
-  wire it costs: a NAND2 or NOR2 with its inputs tied together for an
-  inverter, a 22-gate for a 21-gate, an XOR2 or AO22 for a buffer. A
-  stand-in is charged 5 um of wire in the assignment, so it is taken only
-  where it saves more.
-* Gates are assigned all at once by a least-cost assignment on the wire
-  to what each joins, within a reach of 40 um, and solved again as the
-  gates' places settle, so that no gate takes a spare that another needs
-  more.
+* The 20 um reach and the BUFx4 on longer nets follow from the x1 spares'
+  drive: an x1 gate drives about 20 um of M2 to M5 wire within 90 ps, and
+  the full clusters over the registers (`Spare cells`_) put a spare of
+  every needed type within that reach.
 * Rerouting stays on M2 to M5, so that the wiring of the other nets moves
   as little as possible. A rerouted net loses any old wire on M6 or M7,
   while V7, M8, V8 and M9, which carry the grid's upper straps, are not
-  touched.
+  touched. The router may also move wires of nets whose pins do not
+  change, so the trial fails on any new miss anywhere.
+* The scan chains and the clock tree are not touched: no SI, SE or clock
+  pin is rewired.
 
 The D sign-off configuration (``signoff/cabac_array_d.toml``) reads the B
 constraints, names the D database, the D RTL and the D netlist, and takes
@@ -1302,226 +1315,6 @@ routed C database and keeps the ports, pins, outline, clock tree and base
 layers, and every metal and via layer that the fix does not need. The
 equivalence checker proves the D netlist equal to the D RTL's netlist in
 the functional mode, and the C netlist must fail against it.
-
-If the spares within reach cannot build the change, the run record gives
-the cells needed by type against the spares free within reach, the change
-is built as a functional ECO the way the C stepping's was, and the miss is
-listed as pending. Cells are never added to a metal-only database.
-
-Result of the first attempt
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The spares could not build the change within the transition limit in the
-first attempt (run ``d_stepping``). The build from spares took 37 spare
-cells of clusters 11, 15 and 16 (25 gates and 12 as buffers), routed with
-no violation, left every cell in place and setup and hold as at C, but
-left 18 pins over the 90 ps limit, the worst at 145.8 ps: the x1 spares
-drive up to 52 um of wire, because the counters sit in the channel between
-the partitions and only clusters 15 and 16 lie near them. Within 20 um,
-the length beyond which the script buffers a patch net, 5 of the 25 gates
-find no free spare (AOI21: 2 needed, 1 free; NAND2: 6 needed, 4 free;
-NOR2: 3 needed, 2 free; OAI21: 4 needed, 2 free). Releases 1.2 to 1.4
-therefore shipped a functional ECO of the routed C top as the D database
-(40 cells copied from the D netlist's cones, 21 removed), listed as
-pending on its base layers. The third attempt below replaces it, and its
-script is withdrawn. The first attempt still runs in ``make layout-d`` for
-the record.
-
-Two details that the review asked for (findings R-D4 and R-D9): at the C
-stepping a read of 0x30 loads 0 into the crossing's read holding register
-and sets its error flag, so only bits 0 and 1 and the flag change; and bit
-k of RECORD_ERRORS takes ``clear & !reset & event_count[k]``, the registered count
-of the cycle's record error pulses, for k = 0 to 2.
-
-Further attempts at a metal-only D
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-One attempt does not settle a target, so two more are made, each of
-another kind than the first. Both are derived from the routed C database
-and from the routed trial of the first attempt on a scratch copy of it
-(``flow/spare_trial_routed.tcl``, run ``d_stepping``), not from settings
-of the mapping script. Like the first, each is built by script on the
-routed C top and adds, removes, moves or resizes no cell.
-
-What the first attempt's routed trial shows about drive, slow corner,
-routed and extracted:
-
-============================================ ========= ===========
-Driver and wire                              Load pins Transition
-============================================ ========= ===========
-INVx1, OAI21x1, AO32x1, 21 to 26 um          1         56 to 59 ps
-OAI22x1, 20 um                               1         60 to 74 ps
-BUFx2, 42 to 53 um                           1         46 to 62 ps
-XOR2x2 wired as a buffer, 49 to 63 um        1 to 3    60 to 69 ps
-AO22x1 wired as a buffer, 50 um              1         114 ps
-AO22x1 wired as a buffer, 54 um              4         146 ps
-AO21x1 ``_13934_``, 24 um                    6         102 ps
-SDFHx1 ``record_error_events[2]``, 26 um     3         100 ps
-============================================ ========= ===========
-
-So the rules for both attempts are: a spare x1 gate drives at most about
-25 um to one load, only BUFx2 and XOR2x2 run 50 um, an AO22x1 drives
-only a short net, and an existing driver of x1 strength takes a patch load
-no farther than about 10 um from its pins. The first attempt broke all
-four: its automatic assignment spread the 25 gates over three clusters 47
-to 70 um apart, used AO22 cells as buffers, and loaded ``_13934_`` and the
-register ``record_error_events[2]``.
-
-Each attempt is written as a connection list
-(``flow/settings/d_attempt2.json`` and ``d_attempt3.json``), which
-``flow/hand_patch.py`` checks and turns into the router's connections. It
-refuses a spare that is not free, a spare input left unwritten, a
-redundant input that is not one, and a new net without a driver or a load,
-and it simulates the patched C netlist against the D RTL's netlist on
-16,384 random patterns and the directed register cases. The routed trial
-then judges every patch net and every net whose pins change against
-90 ps, routed and extracted, and only an attempt that passes it is built
-into a D database and proved by the equivalence checker.
-
-Attempt 2: the nearest clusters, spare cells only
-'''''''''''''''''''''''''''''''''''''''''''''''''
-
-The change is written by hand for the cell types that the cluster nearest
-each group of registers holds, so that every function stays inside one
-cluster and no patch net between gates leaves it. Every cell is a spare,
-and the only existing pins that change are the eight registers' D pins
-and the input of the inverter that one of them leaves without a load.
-
-================= ================ ============ =================================
-Registers         Cluster (centre) Distance     Spares used
-================= ================ ============ =================================
-Error counters    15 (179, 122)    14 to 25 um  13: NOR2 x2, NAND2 x2, INV x3,
-                                                AO22, AOI21, AOI22, OAI21,
-                                                OAI22, XOR2
-Address decode,   11 (128, 171)    15 to 25 um  6: NAND2 x2, NOR2 x2, AOI21, BUF
-held_error
-held_rdata[1:0]   16 (179, 170)    17 to 20 um  5: NAND2 x2, INV x2, OAI21
-================= ================ ============ =================================
-
-The counters' terms are:
-
-* WRITE_ERRORS bit 0: ``next | (clear & !reset & event)``. A NOR2 of the
-  counter's own ``!(clear | reset)`` net and ``reset`` gives
-  ``clear & !reset``, and the AO22 takes that with the event and the old
-  next state on both pins of its second pair.
-* ORDER_ERRORS bit 0: the event exists only inverted near the counters
-  (``net737``, a BUFx2 whose wire already runs past them). An AOI22 wired
-  as a NOR2 gives ``!reset & event``, a NAND2 wired as an inverter gives
-  the clear from the counter's INVx2 (``_08131_``, not the AO21x1 that
-  the first attempt overloaded), and an AOI21 and an inverter combine them
-  with the old next state.
-* RECORD_ERRORS bits 0 to 2: a NAND2 gives ``!(clear & !reset)`` once.
-  Bit 0 and bit 1 take an OAI21 and an OAI22 with the inverted event and
-  the inverted old next state, and bit 2 an XOR2 of the old next state
-  and a NOR2 of the inverted clear and the inverted event. The XOR2 equals
-  an OR here, since the old next state is 0 whenever the clear term is 1.
-
-The revision address (0x30) is decoded in cluster 11 from the nearest
-copies of ``a[7:6] == 0`` and ``a[3:0] == 0`` (two AND gates at
-(137, 184)) and of ``a[5]`` and ``a[4]`` (two inverters at (127, 184) and
-(128, 184)), by two NAND2 and a NOR2. An AOI21 there clears the error flag
-on a read of 0x30 (the inverted commit from the BUFx4 ``net3093`` and ``held_write``
-from the BUFx2 ``net6908``, both ending at ``held_error``), and drives its
-D pin 25 um away. A spare BUFx2 carries the decoded address 52 um east to
-cluster 16, where a NAND2 with ``commit`` (the BUFx2 ``net7475``, which
-passes 10 um from the cluster) gives ``!revision``, and a NAND2 and an
-OAI21 wired as a NAND2 set ``held_rdata`` bits 0 and 1 from the inverted
-old next states.
-
-New nets and their drivers, by half perimeter of their pins' box:
-
-=================================== ============================== =========
-Net                                 Driver                         Box
-=================================== ============================== =========
-Decoded address, cluster 11 to 16   BUFx2                          52 um
-``held_error`` D pin                AOI21x1                        25 um
-Counters' D pins (five nets)        AO22x1, INVx1, OAI21x1,        17 to 23 um
-                                    OAI22x1, XOR2x2
-``held_rdata`` D pins (two nets)    NAND2x1, OAI21x1               20, 21 um
-Nets inside a cluster (15)          x1 gates                       under 3 um
-=================================== ============================== =========
-
-Moving ``held_error``'s D pin to the AOI21 leaves the register's own
-inverter (``_14955_``) without a load. It keeps its place, its input is
-tied low from cluster 11's tie cell and its output stays open, so that it
-neither floats nor toggles.
-
-Taps on existing nets run 9 to 26 um to the cluster, from drivers of x2
-or more, or from x1 gates whose present load is one pin (the old next
-states). Three x1 taps go past those rules and still pass in the trial:
-the inverters ``_05363_`` (14.3 um, 42.3 ps), ``_08316_`` (13.3 um,
-55.8 ps) and ``_08338_``, which takes a fifth load (61.9 ps). One tap
-breaks them with no margin: the counters' bit 2 needs the third bit
-of the registered record error count, which exists only as the output of
-the SDFHx1 ``record_error_events[2]``, 20 um from cluster 15, the nearest
-spare. The first attempt's trial put that output at 100 ps with 26 um of
-wire. No spare lies nearer, so attempt 2 shows whether the spares alone
-can meet the limit, and its trial is expected to miss on that net.
-
-Attempt 3: in place at the registers
-''''''''''''''''''''''''''''''''''''
-
-Attempt 3 takes the change into cells that already sit at the changed
-registers wherever one can carry it, and takes spares only where none
-can. Two registers have such a cell:
-
-* ``held_error``. Its next state is the inverse of an OA332
-  (``_14954_``, 2 um from the register) whose first clause,
-  ``!commit | listed | listed``, has the same net on A2 and A3. A3 takes
-  ``revision address & !held_write``, so that the clause reads "not a
-  commit, or a listed address, or a read of REVISION", which is the D
-  rule: a read of 0x30 gets no error, and a write of 0x30 still does,
-  through the clause that holds ``held_write`` and the writable decode.
-  The qualifier costs an inverter and a NOR2 in cluster 11, whose output
-  runs 25 um to A3, and the register's own D pin and inverter stay.
-* ``record_errors[2]``. The event bit's only source, the SDFHx1
-  ``record_error_events[2]``, gets a BUFx2 3 um from it: the first of two
-  BUFx2 that repair placed back to back 0.3 um apart on the reset net
-  ``net2980`` (``rebuffer4580`` driving only ``rebuffer4581``). The second
-  takes ``net2980`` directly, which its wire already reaches, and the
-  first buffers the event bit for the NOR2 in cluster 15. The reset net
-  loses one buffer delay.
-
-The other six registers have no cell in place with a free input or one
-that the change leaves dead: their final gates (AO32, OA21, OAI21,
-OAI22) use every input for the old next state, which the change keeps,
-and a gate rebuilt elsewhere would have to carry flop outputs or full-adder
-sums (FAx1) that drive no more than a few microns. So they take the spare
-cells of attempt 2. Attempt 3 uses 24 spares, one redundant input and one
-freed buffer, and its longest new nets are the 52 um decode net (BUFx2),
-the 25 um net to A3 (NOR2x1) and the counters' D pins (17 to 23 um).
-
-Checks both attempts must pass
-''''''''''''''''''''''''''''''
-
-* Every input of a used spare is written, to a signal or to a tie net, so
-  none floats. The freed buffer's input moves to the event bit, and the
-  redundant input's old net stays on A2.
-* Hold at the fast corner on every changed path, since the freed buffer
-  shortens the reset net by one stage and the patch gates are fast paths
-  from registers a few tens of microns away.
-* Rerouting stays on M2 to M5, so that the clock trunks and the grid on
-  M6 to M9 keep their wires, and a net that the router detours shows in
-  its routed length against the box above. An existing net whose old
-  wires reach M6 or M7 loses them when it is rerouted, so M6, M7 and their
-  vias change too, on a few nets, while V7, M8, V8 and M9 stay as at C.
-  The router may also move wires of nets whose pins do not change, so the
-  trial fails on any new pin over the limit anywhere, not only on the
-  nets it lists.
-* The scan chains and the clock tree are not touched: no SI, SE or clock
-  pin is in either connection list.
-
-Result of attempts 2 and 3
-''''''''''''''''''''''''''
-
-Attempt 2's trial misses at the output of ``record_error_events[2]``
-(27.2 um, 98.2 ps), as expected, and every patch net meets the limit
-(worst 60.4 ps). Attempt 3's trial passes: the event bit runs 9.0 um at
-67.9 ps, the worst changed net is the counter's INVx2 ``_08131_`` at
-81.1 ps and the worst patch net 60.0 ps, with setup and hold as at C. The
-D database is attempt 3's build (``make layout-d``), proved equal to the D
-RTL's netlist by the equivalence checker, and the base layers are kept
-(run ``d_metal_only``).
 
 900 MHz grade
 -------------
