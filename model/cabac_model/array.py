@@ -213,6 +213,70 @@ def check_order(rows, order):
             ctus_done[seq] += 1
 
 
+def stream_order(rows, steps):
+    """Beats in the order of explicit steps.
+
+    (seq, ctu) sends a CTU of a row. ("discard", seq, ctu) sends a CTU whose
+    beats break a stream rule, so the array discards them. ("stray", row,
+    records) sends records for a picture row that has no command, two to a
+    beat, with se_tlast on the last beat. Every CTU of every row is sent
+    exactly once, by one of the first two."""
+    beats = [row_beats(row) for row in rows]
+    sent = set()
+    order = []
+    for step in steps:
+        if step[0] == "stray":
+            _, picture_row, records = step
+            slots = list(records) + [0] * (len(records) % 2)
+            count = len(slots) // 2
+            for index in range(count):
+                data = slots[2 * index] | (slots[2 * index + 1] << 64)
+                order.append((None, picture_row, index, data, index == count - 1, True))
+            continue
+        discard = step[0] == "discard"
+        seq, ctu = step[1:] if discard else step
+        assert (seq, ctu) not in sent, ("CTU sent twice", seq, ctu)
+        sent.add((seq, ctu))
+        ctu_data = beats[seq][ctu]
+        for index, data in enumerate(ctu_data):
+            order.append((seq, ctu, index, data, index == len(ctu_data) - 1, discard))
+    missing = [(row.seq, c) for row in rows for c in range(len(row.ctus)) if (row.seq, c) not in sent]
+    assert not missing, ("CTUs never sent", missing)
+    check_stream(rows, order)
+    return order
+
+
+def check_stream(rows, order):
+    """Both stream rules for an order from stream_order: every beat that the
+    array keeps obeys them, and every discarded CTU breaks one with its first
+    beat. A discarded CTU still counts as sent for the rows after it."""
+    ctus_done = [0] * len(rows)
+    started = [False] * len(rows)
+    for seq, ctu, index, data, last, discard in order:
+        if seq is None:
+            continue
+        row = rows[seq]
+        assert not (discard and started[seq]), ("discarded CTU after the row's first beat", seq)
+        if not started[seq]:
+            kept = True
+            if not row.from_tables:
+                above = seq - 1
+                kept = ctus_done[above] >= min(2, len(rows[above].ctus))
+            same = previous_same_encoder(rows, seq)
+            if same is not None:
+                kept = kept and ctus_done[same] == len(rows[same].ctus)
+            assert kept != discard, ("discarded CTU keeps the rules" if discard else "beat breaks a rule", seq)
+            started[seq] = True
+        if last:
+            ctus_done[seq] += 1
+
+
+def beat_row(rows, event):
+    """Picture row of a beat (se_tuser). A stray beat carries its own."""
+    seq, ctu = event[:2]
+    return ctu if seq is None else rows[seq].row
+
+
 # Memory writes
 def bursts(address, data, max_len):
     """Greedy bursts: as long as the longest burst, the 4 KB boundary and
@@ -233,6 +297,14 @@ def bursts(address, data, max_len):
         out.append((start, length, beats))
         offset += length * BEAT_BYTES
     return out
+
+
+def row_settings(case, row):
+    """Base addresses, stride and longest burst that a row takes at its
+    start. Rows from case.reconfig's first sequence number on take its values."""
+    if case.reconfig is not None and row.seq >= case.reconfig[0]:
+        return tuple(case.reconfig[1:])
+    return case.base0, case.base1, case.stride, case.max_burst
 
 
 def substream_address(row, base0, base1, stride):

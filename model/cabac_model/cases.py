@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 from . import array
 from . import contexts as ctx
+from . import records as rec
 from .generator import Generator, Profile
 
 BASE0 = 0x10_0000_0F40
@@ -37,6 +38,9 @@ class Case:
     max_burst: int = 15
     errors: dict = field(default_factory=dict)
     order_faults: bool = False
+    stream: list = None
+    unchecked: tuple = ()
+    reconfig: tuple = None
 
 
 def slices(rows_per_slice, widths, make_ctu, qp, init_type, first_row=0, buffer=0, picture=0, slice_base=0):
@@ -62,6 +66,8 @@ def number(rows):
 
 
 def build(name):
+    if name in PORT_NAMES:
+        return build_port_case(name)
     seed = 1000 + NAMES.index(name)
 
     if name == "workload":
@@ -312,20 +318,27 @@ def insert_order_faults(rows, order):
 def expect(case, check=True):
     rows = case.rows
     results = array.encode_rows(rows, check=check)
-    order = array.input_order(rows, raster=case.raster)
-    array.check_order(rows, order)
-    inserted = 0
+    if case.stream is not None:
+        order = array.stream_order(rows, case.stream)
+        inserted = sum(1 for event in order if event[5])
+    else:
+        order = array.input_order(rows, raster=case.raster)
+        array.check_order(rows, order)
+        inserted = 0
     if case.order_faults:
         order, inserted = insert_order_faults(rows, order)
-    else:
+    elif case.stream is None:
         order = [event + (False,) for event in order]
+    for seq in case.unchecked:
+        assert rows[seq].slice_last, "row %d's byte count would go into a table" % rows[seq].row
 
     all_bursts = []
     responses = []
     row_errors = []
     for row in rows:
-        address = array.substream_address(row, case.base0, case.base1, case.stride)
-        row_bursts = array.bursts(address, results[row.seq].data, case.max_burst + 1)
+        base0, base1, stride, max_burst = array.row_settings(case, row)
+        address = array.substream_address(row, base0, base1, stride)
+        row_bursts = array.bursts(address, results[row.seq].data, max_burst + 1)
         picks = {"first": 0, "middle": len(row_bursts) // 2, "last": len(row_bursts) - 1}
         codes = [OKAY] * len(row_bursts)
         for (seq, which), code in case.errors.items():
@@ -337,3 +350,106 @@ def expect(case, check=True):
     tables = array.entry_tables(rows, results, row_errors)
     starts = array.start_order(rows, results)
     return Expected(case, results, order, inserted, all_bursts, responses, row_errors, tables, starts)
+
+
+# Cases of the stream order, the register reads at a row's start and the
+# write rate, judged at the array's ports
+PORT_NAMES = [
+    "rows_interleaved", "rows_interleaved_long", "picture_overlap", "stray_beats",
+    "discarded_ctu_end", "base_after_start", "burst_after_start", "burst_rate",
+]
+NAMES += PORT_NAMES
+
+# Settings that base_after_start and burst_after_start write once a row has started
+LATE_BASE0 = 0x10_4000_0000
+LATE_STRIDE = 0x8000
+
+
+def whole_rows(rows, seqs):
+    return [(seq, ctu) for seq in seqs for ctu in range(len(rows[seq].ctus))]
+
+
+def build_port_case(name):
+    seed = 3000 + PORT_NAMES.index(name)
+
+    if name in ("rows_interleaved", "rows_interleaved_long"):
+        # Seven one-row slices of two tiny CTUs. Row 6 comes in between the
+        # CTUs of row 1 and before rows 3 to 5, which the rules allow because
+        # it starts from the tables and row 2 is complete. In the long case
+        # its first CTU has more beats than its encoder's FIFO holds.
+        gen = Generator(seed, Profile(init_type=1))
+
+        def shaped(r, c, w):
+            if name == "rows_interleaved_long" and (r, c) == (6, 0):
+                return gen.bypass_records_ctu(640, 4)
+            return gen.tiny_ctu()
+        rows = number(slices([1] * 7, 2, shaped, 30, 1))
+        stream = [(0, 0), (0, 1), (1, 0), (2, 0), (2, 1), (6, 0), (1, 1), (6, 1)]
+        stream += whole_rows(rows, (3, 4, 5))
+        return Case(name, rows, stream=stream)
+
+    if name == "picture_overlap":
+        # Two pictures of six rows of three CTUs, one slice each. Row 1 owes
+        # its third CTU while rows 2 to 4 and the next picture's row 0 are
+        # sent, which the rules allow.
+        gen = Generator(seed, Profile(bins=40, init_type=1))
+        first = slices([6], 3, lambda r, c, w: gen.ctu(), 30, 1)
+        second = slices([6], 3, lambda r, c, w: gen.ctu(), 34, 1, buffer=1, picture=1, slice_base=1)
+        rows = number(first + second)
+        stream = whole_rows(rows, (0,)) + [(1, 0), (1, 1)] + whole_rows(rows, (2, 3, 4, 6))
+        stream += [(1, 2)] + whole_rows(rows, (5, 7, 8, 9, 10, 11))
+        return Case(name, rows, stream=stream)
+
+    if name == "stray_beats":
+        # Six rows of two CTUs in raster order, with two beats for row 162,
+        # which has no command, after row 4: a PAD beat and a CTU's end
+        gen = Generator(seed, Profile(bins=60, init_type=1))
+        rows = number(slices([6], 2, lambda r, c, w: gen.ctu(), 30, 1))
+        stream = whole_rows(rows, range(5))
+        stream += [("stray", 162, [rec.pad(), rec.pad(), rec.ctu_end(), rec.pad()])]
+        stream += whole_rows(rows, (5,))
+        return Case(name, rows, stream=stream)
+
+    if name == "discarded_ctu_end":
+        # Picture A's row 1 opens with a lone CTU end before row 0's second
+        # CTU, which breaks rule 1, so that beat is discarded. The row is not
+        # checked, but it must end and report. Picture B follows on base 1.
+        gen = Generator(seed, Profile(bins=60, init_type=1))
+
+        def shaped(r, c, w):
+            return [rec.ctu_end()] if (r, c) == (1, 0) else gen.ctu()
+        first = slices([2], 2, shaped, 30, 1)
+        second = slices([4], 2, lambda r, c, w: gen.ctu(), 32, 1, buffer=1, picture=1, slice_base=1)
+        rows = number(first + second)
+        stream = [(0, 0), ("discard", 1, 0), (0, 1), (1, 1)] + whole_rows(rows, range(2, 6))
+        return Case(name, rows, stream=stream, unchecked=(1,))
+
+    if name == "base_after_start":
+        # One-CTU rows in their own slices. Rows 0 to 3 give about 800 bytes
+        # each, and row 4 has 450 beats of regular bins that give few bytes.
+        # Row 5 starts after BASE0 and STRIDE are written.
+        gen = Generator(seed, Profile(bins=60, init_type=1))
+
+        def shaped(r, c, w):
+            if r < 4:
+                return gen.bypass_run_ctu(50)
+            if r == 4:
+                return gen.mps_run_ctu(900)
+            return gen.ctu()
+        rows = number(slices([1] * 6, 1, shaped, 30, 1))
+        return Case(name, rows, reconfig=(5, LATE_BASE0, BASE1, LATE_STRIDE, 15))
+
+    if name == "burst_after_start":
+        # Row 0, about 2 KB, starts with bursts of four beats. Row 1 starts
+        # after AXI_CTRL is set to 15.
+        gen = Generator(seed, Profile(bins=60, init_type=1))
+        rows = number(slices([1, 1], 1, lambda r, c, w: gen.bypass_run_ctu(128 if r == 0 else 64), 30, 1))
+        return Case(name, rows, max_burst=3, reconfig=(1, BASE0, BASE1, STRIDE, 15))
+
+    if name == "burst_rate":
+        # One-CTU rows of 1 to 5 KB in bursts of up to 16 beats
+        gen = Generator(seed, Profile(bins=60, init_type=1))
+        rows = number(slices([1] * 5, 1, lambda r, c, w: gen.bypass_run_ctu(64 * (r + 1)), 30, 1))
+        return Case(name, rows)
+
+    raise KeyError(name)

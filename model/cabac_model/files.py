@@ -10,11 +10,22 @@ def write_lines(path, lines):
         handle.write("".join(line + "\n" for line in lines))
 
 
+def write_optional(path, lines):
+    """Write a file that only some cases have, or remove a stale one."""
+    if lines:
+        write_lines(path, lines)
+    elif os.path.exists(path):
+        os.remove(path)
+
+
 def memory_lines(expected):
     """Expected memory, one 16-byte line each: address, byte mask, data."""
     lines = {}
     for row in expected.case.rows:
-        address = array.substream_address(row, expected.case.base0, expected.case.base1, expected.case.stride)
+        if row.seq in expected.case.unchecked:
+            continue
+        base0, base1, stride, _ = array.row_settings(expected.case, row)
+        address = array.substream_address(row, base0, base1, stride)
         data = expected.results[row.seq].data
         for offset in range(0, len(data), 16):
             chunk = data[offset:offset + 16]
@@ -63,8 +74,8 @@ def write_case(expected, directory):
     write_lines(os.path.join(directory, "config.hex"), config_lines(expected, memory, errors))
     write_lines(os.path.join(directory, "cmds.hex"), ["%08x" % row.command() for row in rows])
     write_lines(os.path.join(directory, "beats.hex"),
-                ["%02x%02x%032x" % (rows[seq].row, int(last), data)
-                 for seq, ctu, index, data, last, inserted in expected.order])
+                ["%02x%02x%032x" % (array.beat_row(rows, event), int(event[4]), event[3])
+                 for event in expected.order])
     write_lines(os.path.join(directory, "mem.hex"),
                 ["%010x%04x%032x" % (line, mask, data) for line, (mask, data) in sorted(memory.items())])
     ep = []
@@ -77,8 +88,12 @@ def write_case(expected, directory):
                  for row in rows])
     write_lines(os.path.join(directory, "errors.hex"), errors or ["000000"])
     write_lines(os.path.join(directory, "start.hex"), ["%04x" % seq for seq in expected.starts])
+    write_optional(os.path.join(directory, "unchecked.hex"),
+                   ["%04x" % len(case.unchecked)] + ["%04x" % seq for seq in case.unchecked] if case.unchecked else None)
+    write_optional(os.path.join(directory, "reconfig.hex"),
+                   ["%010x" % value for value in case.reconfig] if case.reconfig else None)
     order_path = os.path.join(directory, "order.hex")
-    if case.order_faults:
+    if expected.inserted:
         write_lines(order_path, ["%08x" % expected.inserted])
     elif os.path.exists(order_path):
         os.remove(order_path)

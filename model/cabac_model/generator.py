@@ -347,6 +347,17 @@ class Generator:
             builder.reg([(context, 1)])
         return builder.finish()
 
+    def tiny_ctu(self):
+        """One to three records: up to two REG records, then the CTU's end."""
+        count = self.rng.randrange(9)
+        bins = [(self.rng.choice(REG_CONTEXTS), self.rng.randrange(2)) for _ in range(count)]
+        return rec.reg(bins) + [rec.ctu_end()]
+
+    def mps_run_ctu(self, records):
+        """REG records of four MPS bins of the spare context, which code to
+        few bytes once its state has risen."""
+        return rec.reg([(ctx.CONTEXTS - 1, 1)] * (4 * records)) + [rec.ctu_end()]
+
     def tu_ctu(self, combos, sub_blocks=4):
         """A CTU full of TUs of the given (log2 size, component, scan)."""
         builder = CtuBuilder()

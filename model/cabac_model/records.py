@@ -32,6 +32,10 @@ def byp_value(value, count):
     return byp([(value >> b) & 1 for b in range(count - 1, -1, -1)])
 
 
+def pad():
+    return 0
+
+
 def ctu_end():
     return CTU_END << 60
 
