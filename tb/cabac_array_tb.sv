@@ -330,6 +330,16 @@ module cabac_array_tb;
   int fwd_sent;
   int fwd_seen;
 
+  // Rows whose substream is not checked, and settings written once a row has started
+  logic [15:0] case_unchecked [0:MAX_CMDS];
+  logic [39:0] case_reconfig [0:4];
+  bit sub_unchecked [0:MAX_CMDS-1];
+  int reconfig_from = -1;
+  logic [39:0] reconfig_base0;
+  logic [39:0] reconfig_base1;
+  logic [39:0] reconfig_stride;
+  logic [3:0] reconfig_max_burst;
+
   // ---------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------
@@ -540,6 +550,8 @@ module cabac_array_tb;
         if (found < 0 && !sts_used[i] && case_sts[i][40:0] === status)
           found = i;
       end
+      if (found < 0)
+        found = unchecked_status(status);
       if (found < 0) begin
         fail($sformatf("unexpected row status: row %0d, %0d bytes, error %0d", seq_sts_row, seq_sts_bytes, seq_sts_error));
       end else begin
@@ -578,6 +590,28 @@ module cabac_array_tb;
         resp = case_inject[i][1:0];
     end
     return resp;
+  endfunction
+
+  // Longest burst, in beats minus one, that command k took at its start
+  function automatic logic [3:0] burst_setting(input int k);
+    return reconfig_from >= 0 && k >= reconfig_from ? reconfig_max_burst : cfg_max_burst;
+  endfunction
+
+  // Lines of a substream whose bytes are not checked, up to the next row's start
+  function automatic bit in_unchecked_substream(input logic [39:0] line);
+    int k;
+    k = find_substream(line);
+    return k >= 0 && sub_unchecked[k] && line - sub_start[k] < (cfg_stride & ~40'hF);
+  endfunction
+
+  // Status of a row whose byte count is not checked: row and error bit alone.
+  // Status line k of a case belongs to command k.
+  function automatic int unchecked_status(input logic [40:0] status);
+    for (int i = 0; i < sts_count && i < cmd_count; i++) begin
+      if (sub_unchecked[i] && !sts_used[i] && case_sts[i][40:32] === status[40:32])
+        return i;
+    end
+    return -1;
   endfunction
 
   task automatic accept_address();
@@ -639,7 +673,7 @@ module cabac_array_tb;
       end
 
       // Check the length: as long as the limit, the 4 KB boundary and the substream allow
-      limit = longint'(cfg_max_burst) + 1;
+      limit = longint'(burst_setting(k)) + 1;
       to_boundary = (4096 - longint'(m_axi_awaddr[11:0])) / 16;
       if (to_boundary < limit)
         limit = to_boundary;
@@ -648,7 +682,7 @@ module cabac_array_tb;
         if (remaining < limit)
           limit = remaining;
       end
-      if (longint'(beats) != limit)
+      if (longint'(beats) != limit && !(sub_unchecked[k] && longint'(beats) < limit))
         fail($sformatf("burst %0d of row %0d at %010h has %0d beats, expected %0d", index, sub_row[k], m_axi_awaddr, beats, limit));
       sub_next[k] = m_axi_awaddr + 40'(beats * 16);
       sub_bursts[k] = index + 1;
@@ -664,7 +698,8 @@ module cabac_array_tb;
     if (w.strb == 16'd0)
       return;
     if (!line_of.exists(line)) begin
-      fail($sformatf("strobed write to line %010h outside the expected memory", line));
+      if (!in_unchecked_substream(line))
+        fail($sformatf("strobed write to line %010h outside the expected memory", line));
       return;
     end
     index = line_of[line];
@@ -1696,6 +1731,209 @@ module cabac_array_tb;
     note($sformatf("long_substream took %0d cycles", core_cycle - start));
   endtask
 
+  // Read the case files of unchecked rows and of settings written during the case
+  task automatic load_port_files(input string name);
+    string dir;
+    int count;
+    int k;
+    logic [39:0] base;
+    dir = {"tests/cases/", name, "/"};
+    for (int i = 0; i < MAX_CMDS; i++)
+      sub_unchecked[i] = 1'b0;
+    reconfig_from = -1;
+
+    // Mark the rows whose substream is not checked
+    if (file_exists({dir, "unchecked.hex"})) begin
+      $readmemh({dir, "unchecked.hex"}, case_unchecked);
+      count = int'(case_unchecked[0]);
+      for (int i = 1; i <= count; i++) begin
+        k = int'(case_unchecked[i]);
+        if (k >= cmd_count || k >= sts_count || case_sts[k][39:32] != sub_row[k])
+          fail($sformatf("case %s: unchecked row %0d has no command or status of its own", name, k));
+        else begin
+          sub_unchecked[k] = 1'b1;
+          sub_bytes[k] = -1;
+        end
+      end
+      note($sformatf("case %s: %0d rows whose substream and byte count are not checked", name, count));
+    end
+
+    // Place the rows that start after the settings change
+    if (file_exists({dir, "reconfig.hex"})) begin
+      $readmemh({dir, "reconfig.hex"}, case_reconfig);
+      reconfig_from = int'(case_reconfig[0]);
+      reconfig_base0 = case_reconfig[1];
+      reconfig_base1 = case_reconfig[2];
+      reconfig_stride = case_reconfig[3];
+      reconfig_max_burst = case_reconfig[4][3:0];
+      for (k = reconfig_from; k < cmd_count; k++) begin
+        base = case_cmds[k][27] ? reconfig_base1 : reconfig_base0;
+        sub_start[k] = (base & ~40'hF) + 40'(case_cmds[k][7:0]) * (reconfig_stride & ~40'hF);
+      end
+      note($sformatf("case %s: rows from command %0d on take BASE0 %010h, BASE1 %010h, STRIDE %0h, AXI_CTRL %0d",
+                     name, reconfig_from, reconfig_base0, reconfig_base1, reconfig_stride, reconfig_max_burst));
+    end
+  endtask
+
+  task automatic clear_port_files();
+    for (int i = 0; i < MAX_CMDS; i++)
+      sub_unchecked[i] = 1'b0;
+    reconfig_from = -1;
+  endtask
+
+  // Hold the stream back until every command of the case has been accepted.
+  // Called in the step in which start_case returns, so the stream never starts.
+  task automatic hold_stream_for_commands();
+    int waited;
+    se_run <= 1'b0;
+    waited = 0;
+    while (cmd_index < cmd_count && waited < 4000) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    if (cmd_index < cmd_count)
+      fail($sformatf("%s: %0d of %0d commands accepted before the first beat", case_name, cmd_index, cmd_count));
+    else
+      note($sformatf("%s: all %0d commands accepted, stream starts", case_name, cmd_count));
+    se_run <= 1'b1;
+  endtask
+
+  task automatic run_port_case(input string name, input bit commands_first);
+    load_case(name);
+    load_port_files(name);
+    program_config();
+    start_case();
+    if (commands_first)
+      hold_stream_for_commands();
+    wait_complete();
+    check_case();
+    clear_port_files();
+  endtask
+
+  // Rows interleaved at CTU granularity within the stream rules
+  task automatic run_stream_interleave();
+    set_profile(5, 5, 2, 5, 1, 5);
+    if (case_override != "") begin
+      run_port_case(case_override, case_override != "picture_overlap");
+      return;
+    end
+    run_port_case("rows_interleaved", 1'b1);
+    run_port_case("rows_interleaved_long", 1'b1);
+    run_port_case("picture_overlap", 1'b0);
+  endtask
+
+  // Write the settings that differ from the case's configuration
+  task automatic write_reconfig();
+    if (reconfig_base0[31:4] != cfg_base0[31:4])
+      reg_write(REG_BASE0_LO, {reconfig_base0[31:4], 4'h0});
+    if (reconfig_base0[39:32] != cfg_base0[39:32])
+      reg_write(REG_BASE0_HI, {24'd0, reconfig_base0[39:32]});
+    if (reconfig_base1[31:4] != cfg_base1[31:4])
+      reg_write(REG_BASE1_LO, {reconfig_base1[31:4], 4'h0});
+    if (reconfig_base1[39:32] != cfg_base1[39:32])
+      reg_write(REG_BASE1_HI, {24'd0, reconfig_base1[39:32]});
+    if (reconfig_stride[31:4] != cfg_stride[31:4])
+      reg_write(REG_STRIDE, {reconfig_stride[31:4], 4'h0});
+    if (reconfig_max_burst != cfg_max_burst)
+      reg_write(REG_AXI_CTRL, {28'd0, reconfig_max_burst});
+  endtask
+
+  // Write new settings once the rows before reconfig_from have started, as
+  // the ports show it, and hold back the later rows' commands and beats
+  // until the writes are done. With hold_addresses, AWREADY is low until
+  // then and a row has started once all its beats are in, more than its
+  // FIFO holds. Otherwise the write responses are held until no further
+  // address goes out, with the row's bursts partly issued.
+  task automatic run_config_after_start(input string name, input bit hold_addresses);
+    int total_commands;
+    int total_beats;
+    int held_beats;
+    int row_beats;
+    int last;
+    int quiet;
+    int seen;
+    longint waited;
+    load_case(name);
+    load_port_files(name);
+    if (reconfig_from < 1 || reconfig_from >= cmd_count) begin
+      fail($sformatf("case %s has no rows on both sides of a settings change", name));
+      return;
+    end
+    last = reconfig_from - 1;
+    total_commands = cmd_count;
+    total_beats = beat_count;
+    held_beats = beat_count;
+    row_beats = 0;
+    for (int i = beat_count - 1; i >= 0; i--) begin
+      if (case_beats[i][143:136] == sub_row[reconfig_from])
+        held_beats = i;
+      if (case_beats[i][143:136] == sub_row[last])
+        row_beats = row_beats + 1;
+    end
+    program_config();
+    if (hold_addresses)
+      aw_block <= 1'b1;
+    else
+      b_block <= 1'b1;
+    start_case();
+    cmd_count = reconfig_from;
+    beat_count = held_beats;
+
+    if (hold_addresses) begin
+      // Wait until every beat of the last row before the change is in
+      waited = 0;
+      while (se_index < beat_count && waited < 100000) begin
+        @(posedge core_clk);
+        waited = waited + 1;
+      end
+      if (se_index < beat_count) begin
+        fail($sformatf("%s: %0d of %0d beats taken with AWREADY low, so row %0d never showed its start",
+                       name, se_index, beat_count, sub_row[last]));
+      end else begin
+        note($sformatf("%s: all %0d beats of row %0d taken with no address accepted; writing the new settings",
+                       name, row_beats, sub_row[last]));
+      end
+    end else begin
+      // Wait until no address has gone out for a while
+      quiet = 0;
+      seen = 0;
+      while (quiet < 3000 && !case_complete()) begin
+        @(posedge core_clk);
+        if (mem_bursts != seen) begin
+          seen = mem_bursts;
+          quiet = 0;
+        end else begin
+          quiet = quiet + 1;
+        end
+      end
+      if (sub_bursts[last] < 2 || sts_got != 0
+          || longint'(sub_next[last]) >= longint'(sub_start[last]) + sub_bytes[last])
+        fail($sformatf("%s: row %0d has %0d bursts out and %0d status with responses held, so the change cannot meet its bursts",
+                       name, sub_row[last], sub_bursts[last], sts_got));
+      else
+        note($sformatf("%s: row %0d stopped with %0d bursts out and its responses held; writing the new settings",
+                       name, sub_row[last], sub_bursts[last]));
+    end
+
+    // Change the settings, then let the held rows and the memory go
+    write_reconfig();
+    cmd_count = total_commands;
+    beat_count = total_beats;
+    aw_block <= 1'b0;
+    b_block <= 1'b0;
+    wait_complete();
+    check_case();
+    clear_port_files();
+  endtask
+
+  task automatic run_config_at_start();
+    set_profile(5, 5, 2, 5, 1, 5);
+    run_config_after_start(case_override != "" ? case_override : "base_after_start",
+                           case_override == "" || case_override == "base_after_start");
+    if (case_override == "")
+      run_config_after_start("burst_after_start", 1'b0);
+  endtask
+
   // Wait, a quarter cycle after an edge, until beat k of a longest burst is offered
   task automatic trigger_on_beat(input int beat, output bit hit);
     hit = 1'b0;
@@ -2136,6 +2374,16 @@ module cabac_array_tb;
           run_held_addresses("dense_rows", 18000);
         end
       end
+      "stream_interleave": run_stream_interleave();
+      "stray_beats": begin
+        set_profile(5, 5, 2, 5, 1, 5);
+        run_port_case(case_override != "" ? case_override : "stray_beats", 1'b0);
+      end
+      "discarded_ctu_end": begin
+        set_profile(5, 5, 2, 5, 1, 5);
+        run_port_case(case_override != "" ? case_override : "discarded_ctu_end", 1'b1);
+      end
+      "config_at_start": run_config_at_start();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "noc_reset": run_noc_reset();
