@@ -131,7 +131,8 @@
       "+test=stream_interleave +seed=13",
       "+test=stray_beats +seed=14",
       "+test=discarded_ctu_end +seed=15",
-      "+test=config_at_start +seed=16"
+      "+test=config_at_start +seed=16",
+      "+test=w_beat_rate +seed=17"
     ],
     "files": [
       "build/d/src/tb/cabac_array_tb.sv"

@@ -340,6 +340,15 @@ module cabac_array_tb;
   logic [39:0] reconfig_stride;
   logic [3:0] reconfig_max_burst;
 
+  // W beats of a burst
+  bit w_in_burst;
+  longint w_burst_first;
+  int w_burst_beats;
+  int w_gaps;
+  int w_rate_bursts;
+  longint w_rate_beats;
+  longint w_rate_cycles;
+
   // ---------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------
@@ -866,6 +875,35 @@ module cabac_array_tb;
     end
     if (mem_reset && mem_clear_req == mem_clear_ack)
       drain_active = 1'b0;
+  end
+
+  // Check that the beats of a burst follow each other while wready is high.
+  // Every beat is staged before its address goes out, so only wready may
+  // part them. The check runs while the memory holds wready high throughout.
+  always @(posedge core_clk) begin : w_beat_watch
+    if (!core_rst_n || !noc_rst_n || mem_reset || drain_active || w_stall != 0 || w_block) begin
+      w_in_burst = 1'b0;
+    end else begin
+      if (w_in_burst && m_axi_wready && m_axi_wvalid !== 1'b1 && !bench_done) begin
+        w_gaps = w_gaps + 1;
+        if (w_gaps <= 3)
+          fail($sformatf("no W beat in the cycle after beat %0d of a burst, with wready high (%0d gaps so far)",
+                         w_burst_beats - 1, w_gaps));
+      end
+      if (m_axi_wvalid === 1'b1 && m_axi_wready) begin
+        if (!w_in_burst) begin
+          w_burst_first = core_cycle;
+          w_burst_beats = 0;
+        end
+        w_burst_beats = w_burst_beats + 1;
+        w_in_burst = m_axi_wlast !== 1'b1;
+        if (!w_in_burst && w_burst_beats > 1) begin
+          w_rate_bursts = w_rate_bursts + 1;
+          w_rate_beats = w_rate_beats + longint'(w_burst_beats - 1);
+          w_rate_cycles = w_rate_cycles + (core_cycle - w_burst_first);
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -1934,6 +1972,25 @@ module cabac_array_tb;
       run_config_after_start("burst_after_start", 1'b0);
   endtask
 
+  // Rows of 1 to 5 KB with the port always ready, and the W beat rate within bursts
+  task automatic run_w_beat_rate();
+    real rate;
+    set_profile(0, 0, 0, 0, 0, 0);
+    w_rate_bursts = 0;
+    w_rate_beats = 0;
+    w_rate_cycles = 0;
+    run_port_case(case_override != "" ? case_override : "burst_rate", 1'b0);
+    if (w_rate_bursts == 0 || w_rate_cycles == 0) begin
+      fail("W beat rate: no burst of two or more beats was seen");
+    end else begin
+      rate = real'(w_rate_beats) / real'(w_rate_cycles);
+      note($sformatf("W beat rate within bursts: %0.2f beats a cycle, %0d beats after the first of %0d bursts in %0d cycles",
+                     rate, w_rate_beats, w_rate_bursts, w_rate_cycles));
+      if (w_rate_beats != w_rate_cycles)
+        fail($sformatf("W beat rate within bursts is %0.2f with wready always high, expected 1.00", rate));
+    end
+  endtask
+
   // Wait, a quarter cycle after an edge, until beat k of a longest burst is offered
   task automatic trigger_on_beat(input int beat, output bit hit);
     hit = 1'b0;
@@ -2384,6 +2441,7 @@ module cabac_array_tb;
         run_port_case(case_override != "" ? case_override : "discarded_ctu_end", 1'b1);
       end
       "config_at_start": run_config_at_start();
+      "w_beat_rate": run_w_beat_rate();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "noc_reset": run_noc_reset();
