@@ -348,6 +348,27 @@ index 0000000..5b290d0
 +++ b/tests/cases/all_contexts/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
+diff --git a/tests/cases/base_after_start/record_errors.hex b/tests/cases/base_after_start/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/base_after_start/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/burst_after_start/record_errors.hex b/tests/cases/burst_after_start/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/burst_after_start/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/burst_rate/record_errors.hex b/tests/cases/burst_rate/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/burst_rate/record_errors.hex
+@@ -0,0 +1 @@
++00000000
 diff --git a/tests/cases/bypass_records/record_errors.hex b/tests/cases/bypass_records/record_errors.hex
 new file mode 100644
 index 0000000..5b290d0
@@ -367,6 +388,13 @@ new file mode 100644
 index 0000000..5b290d0
 --- /dev/null
 +++ b/tests/cases/dense_rows/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/discarded_ctu_end/record_errors.hex b/tests/cases/discarded_ctu_end/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/discarded_ctu_end/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
 diff --git a/tests/cases/late_table/record_errors.hex b/tests/cases/late_table/record_errors.hex
@@ -859,6 +887,13 @@ index 0000000..5b290d0
 +++ b/tests/cases/order_errors/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
+diff --git a/tests/cases/picture_overlap/record_errors.hex b/tests/cases/picture_overlap/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/picture_overlap/record_errors.hex
+@@ -0,0 +1 @@
++00000000
 diff --git a/tests/cases/picture_wrap/record_errors.hex b/tests/cases/picture_wrap/record_errors.hex
 new file mode 100644
 index 0000000..5b290d0
@@ -885,6 +920,20 @@ new file mode 100644
 index 0000000..5b290d0
 --- /dev/null
 +++ b/tests/cases/row_sweep/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/rows_interleaved/record_errors.hex b/tests/cases/rows_interleaved/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/rows_interleaved/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/rows_interleaved_long/record_errors.hex b/tests/cases/rows_interleaved_long/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/rows_interleaved_long/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
 diff --git a/tests/cases/same_ctx/record_errors.hex b/tests/cases/same_ctx/record_errors.hex
@@ -934,6 +983,13 @@ new file mode 100644
 index 0000000..5b290d0
 --- /dev/null
 +++ b/tests/cases/snapshot_reuse/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/stray_beats/record_errors.hex b/tests/cases/stray_beats/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/stray_beats/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
 diff --git a/tests/cases/tu_sizes/record_errors.hex b/tests/cases/tu_sizes/record_errors.hex

@@ -12,7 +12,7 @@
  module cabac_array_tb;
  
    // Case table sizes
-@@ -1101,7 +1106,7 @@
+@@ -1176,7 +1181,7 @@
      repeat (2) @(posedge core_clk);
      if (se_tvalid === 1'b1 || seq_cmd_valid === 1'b1)
        fail("a source still offers an item of the previous case");
@@ -21,3 +21,12 @@
      case_name = name;
      if (!file_exists({dir, "config.hex"})) begin
        fail($sformatf("case %s has no files in %s", name, dir));
+@@ -1784,7 +1789,7 @@
+     int count;
+     int k;
+     logic [39:0] base;
+-    dir = {"tests/cases/", name, "/"};
++    dir = {`CASES, name, "/"};
+     for (int i = 0; i < MAX_CMDS; i++)
+       sub_unchecked[i] = 1'b0;
+     reconfig_from = -1;
