@@ -183,6 +183,52 @@ def test_bursts_at_4k_boundary():
         (0x10_0000_1000, 4), (0x10_0000_1040, 3)]
 
 
+# Stream orders given step by step
+def interleaved_steps(rows, row_6_at):
+    steps = [(0, 0), (0, 1), (1, 0), (2, 0), (2, 1), (1, 1)]
+    steps[row_6_at:row_6_at] = [(6, 0), (6, 1)]
+    return steps + [(seq, ctu) for seq in (3, 4, 5) for ctu in range(2)]
+
+
+def test_stream_order_takes_an_order_within_the_rules():
+    rows = cases.build("rows_interleaved").rows
+    order = array.stream_order(rows, interleaved_steps(rows, 5))
+    assert [event[0] for event in order if event[2] == 0][:7] == [0, 0, 1, 2, 2, 6, 6]
+    assert not any(event[5] for event in order)
+
+
+def test_stream_order_refuses_a_beat_that_breaks_a_rule():
+    rows = cases.build("rows_interleaved").rows
+    # Row 6 before row 2, the previous row of encoder 2, is complete
+    with pytest.raises(AssertionError):
+        array.stream_order(rows, interleaved_steps(rows, 4))
+    # A discarded CTU whose beats keep the rules
+    steps = interleaved_steps(rows, 5)
+    steps[0] = ("discard", 0, 0)
+    with pytest.raises(AssertionError):
+        array.stream_order(rows, steps)
+    # A CTU left out
+    with pytest.raises(AssertionError):
+        array.stream_order(rows, interleaved_steps(rows, 5)[:-1])
+
+
+def test_discarded_and_stray_beats_are_counted():
+    discarded = cases.expect(cases.build("discarded_ctu_end"), check=False)
+    assert [(event[0], event[1]) for event in discarded.order if event[5]] == [(1, 0)]
+    assert discarded.inserted == 1
+    stray = cases.expect(cases.build("stray_beats"), check=False)
+    beats = [event for event in stray.order if event[5]]
+    assert [array.beat_row(stray.case.rows, event) for event in beats] == [162, 162]
+    assert [event[4] for event in beats] == [False, True]
+    assert stray.inserted == 2
+
+
+def test_rows_after_a_settings_change_take_the_new_values():
+    case = cases.build("base_after_start")
+    assert array.row_settings(case, case.rows[4]) == (case.base0, case.base1, case.stride, case.max_burst)
+    assert array.row_settings(case, case.rows[5]) == (cases.LATE_BASE0, case.base1, cases.LATE_STRIDE, 15)
+
+
 # Generated files match the model
 def test_init_rom_is_current():
     sys.path.insert(0, os.path.join(HERE, "..", "model"))
