@@ -1918,7 +1918,11 @@ module cabac_array_tb;
     beat_count = held_beats;
 
     if (hold_addresses) begin
-      // Wait until every beat of the last row before the change is in
+      // Wait until every beat of the last row before the change is in.
+      // The FIFO holds 256 beats and a few more wait in its buffers, so
+      // only a row of at least 300 beats shows its start this way.
+      if (row_beats < 300)
+        fail($sformatf("%s: row %0d has %0d beats, too few to show its start", name, sub_row[last], row_beats));
       waited = 0;
       while (se_index < beat_count && waited < 100000) begin
         @(posedge core_clk);
