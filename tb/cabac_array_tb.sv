@@ -1586,6 +1586,27 @@ module cabac_array_tb;
       fail("STATUS shows a drain while idle");
   endtask
 
+  // Run each mix with longer bypass runs at full rate, and hold each to the
+  // throughput goal on its own
+  task automatic run_mixes();
+    string names[6] = '{"mix1_1", "mix1_2", "mix1_3", "mix2_1", "mix2_2", "mix2_3"};
+    longint cycles;
+    real rate;
+    set_profile(0, 0, 0, 0, 0, 0);
+    foreach (names[i]) begin
+      run_case(names[i]);
+      cycles = last_sts_cycle - first_beat_cycle;
+      if (cycles <= 0) begin
+        fail($sformatf("%s: timing not recorded", names[i]));
+      end else begin
+        rate = real'(total_bins) / real'(cycles);
+        $display("FIGURE %s_bins_per_cycle %0.3f", names[i], rate);
+        if (rate < 4.5)
+          fail($sformatf("%s: bins_per_cycle %0.3f is under the goal of 4.5", names[i], rate));
+      end
+    end
+  endtask
+
   task automatic run_workload();
     longint cycles;
     logic [31:0] handoff;
@@ -2081,6 +2102,7 @@ module cabac_array_tb;
 
     case (test_name)
       "workload": run_workload();
+      "mixes": run_mixes();
       "smoke": begin
         set_profile(10, 10, 3, 10, 1, 10);
         run_case(case_override != "" ? case_override : "smoke");
