@@ -845,6 +845,48 @@ index 0000000..5b290d0
 +++ b/tests/cases/long_substream/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
+diff --git a/tests/cases/mix1_1/record_errors.hex b/tests/cases/mix1_1/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/mix1_1/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/mix1_2/record_errors.hex b/tests/cases/mix1_2/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/mix1_2/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/mix1_3/record_errors.hex b/tests/cases/mix1_3/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/mix1_3/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/mix2_1/record_errors.hex b/tests/cases/mix2_1/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/mix2_1/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/mix2_2/record_errors.hex b/tests/cases/mix2_2/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/mix2_2/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/mix2_3/record_errors.hex b/tests/cases/mix2_3/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/mix2_3/record_errors.hex
+@@ -0,0 +1 @@
++00000000
 diff --git a/tests/cases/one_row_slices/record_errors.hex b/tests/cases/one_row_slices/record_errors.hex
 new file mode 100644
 index 0000000..5b290d0
@@ -965,29 +1007,29 @@ index 0000000..5b290d0
 @@ -0,0 +1 @@
 +00000000
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index a09a9af..11defab 100755
+index e90b43f..5e002fc 100755
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -10,6 +10,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
+@@ -10,6 +10,8 @@
  
- from cabac_model import cases, files  # noqa: E402
+ from cabac_model import cases, files, mixes  # noqa: E402
  
 +LIMIT_WANTED = {(level, rice, size) for level in cases.LIMIT_LEVELS for rice in range(5) for size in (1, 3)}
 +
  
  def main():
      parser = argparse.ArgumentParser(description="Write tests/cases/NAME for every case")
-@@ -18,6 +20,8 @@ def main():
+@@ -18,6 +20,8 @@
      args = parser.parse_args()
-     for name in args.names or cases.NAMES:
-         expected = cases.expect(cases.build(name))
+     for name in args.names or cases.NAMES + mixes.NAMES:
+         expected = cases.expect(build(name))
 +        if name == "level_limit":
 +            check_limit_coverage(expected)
          files.write_case(expected, os.path.join(args.out, name))
          print("%-15s %s" % (name, files.count_lines(expected)[-1]))
          if name == "workload":
-@@ -28,5 +32,18 @@ def main():
-     return 0
+@@ -37,5 +41,18 @@
+     return cases.build(name)
  
  
 +def check_limit_coverage(expected):
