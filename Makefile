@@ -9,7 +9,7 @@ export PYTHONPATH := $(CURDIR)/model
 
 .PHONY: layout-900 check-early-900 signoff-900 spares-900
 .PHONY: layout-compact check-early-compact signoff-compact spares-compact
-.PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench check-early check-function check-selftest ci-flow signoff layout views layout-b handoff \
+.PHONY: all test ci-first ci-second ci-flow-lane model-test cases designs bench mix-sweep check-early check-function check-selftest ci-flow signoff layout views layout-b handoff \
     c-source layout-c check-function-c bench-c signoff-c d-source layout-d check-function-d bench-d signoff-d unit unit-top
 
 all: test
@@ -47,6 +47,11 @@ designs:
 # Testbench on the RTL, every run, in both simulators
 bench:
 	tb/run_bench.sh
+
+# Throughput of 20 random regions of each mix with longer bypass runs, in
+# Verilator, four at a time
+mix-sweep:
+	$(PYTHON) tests/mix_sweep.py --jobs $(THREADS)
 
 # Sign-off function checks of every level, with mutants and coverage
 .PHONY: $(addprefix check-function-,$(LEVELS))
