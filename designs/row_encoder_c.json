@@ -77,7 +77,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mixes",
       "+test=smoke +seed=2",
       "+test=slices +seed=3",
       "+test=residual +seed=4",

@@ -2119,6 +2119,7 @@ module cabac_array_tb;
         run_long_substream();
       end
       "residual": begin
+        run_mixes();
         set_profile(0, 0, 0, 0, 0, 0);
         run_case("tu_sizes");
         set_profile(30, 30, 8, 40, 1, 20);
