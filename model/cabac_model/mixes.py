@@ -20,9 +20,9 @@ class Mix:
 
 
 # Mix 1 gives 44 sub-blocks a CTU with about 23 regular bins and a bypass
-# run of about 11 each, and 1,510 to 1,525 bins a CTU. Mix 2 gives 40
-# sub-blocks of about 22 regular bins and a run of about 12, and about
-# 1,435 bins a CTU. Both are about a third bypass.
+# run of about 11 each, and 1,500 to 1,525 bins a CTU. Mix 2 gives 40
+# sub-blocks of about 22 regular bins and a run of about 12, and 1,420 to
+# 1,445 bins a CTU. Both are about a third bypass.
 MIXES = {
     "mix1": Mix(8, (4, 4, 3, 3, 3), 0.2, 3.8),
     "mix2": Mix(14, (4, 4, 3, 3), 0.2, 4.2),
