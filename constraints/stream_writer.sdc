@@ -81,8 +81,8 @@ proc port_budget {reference outside patterns} {
 # Resets and test, from the top's fan-out trees
 port_budget $core_ref $outside {core_rst_n noc_rst_n scan_en test_mode scan_in* scan_out*}
 
-# Substream words and row starts from the four row encoders
-port_budget $core_ref $outside {bs_* row_*}
+# Substream words, row starts and slice openings from the top
+port_budget $core_ref $outside {bs_* row_* slice_*}
 
 # Configuration from the top's registers
 port_budget $core_ref $outside {cfg_*}

@@ -76,12 +76,7 @@
       "+test=core_reset +seed=9",
       "+test=ring_reset +seed=10",
       "+test=noc_reset +seed=11 +verilator+rand+reset+2",
-      "+test=reset_min +seed=12 +verilator+rand+reset+2",
-      "+test=stream_interleave +seed=13",
-      "+test=stray_beats +seed=14",
-      "+test=discarded_ctu_end +seed=15",
-      "+test=config_at_start +seed=16",
-      "+test=w_beat_rate +seed=17"
+      "+test=reset_min +seed=12 +verilator+rand+reset+2"
     ],
     "files": [
       "build/d/src/rtl/row_encoder/re_arith_coder.sv",

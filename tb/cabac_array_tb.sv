@@ -2441,10 +2441,22 @@ module cabac_array_tb;
         run_case("order_errors");
         run_case("raster");
         run_case("picture_wrap");
+        // Rows interleaved within the stream rules, stray beats and a discarded CTU end
+        if (case_override == "") begin
+          run_stream_interleave();
+          set_profile(5, 5, 2, 5, 1, 5);
+          run_port_case("stray_beats", 1'b0);
+          run_port_case("discarded_ctu_end", 1'b1);
+        end
       end
       "write_errors": begin
         set_profile(10, 10, 4, 5, 1, 5);
         run_case(case_override != "" ? case_override : "write_errors");
+        // Settings written after a row's start, and the W beat rate
+        if (case_override == "") begin
+          run_config_at_start();
+          run_w_beat_rate();
+        end
       end
       "stalls": begin
         set_profile(60, 60, 24, 30, 1, 40);
