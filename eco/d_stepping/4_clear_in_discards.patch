@@ -153,6 +153,6 @@ diff --git a/tb/cabac_array_tb.sv b/tb/cabac_array_tb.sv
          run_case("raster");
          run_case("picture_wrap");
 +        run_clear_in_discards();
-       end
-       "write_errors": begin
-         set_profile(10, 10, 4, 5, 1, 5);
+         // Rows interleaved within the stream rules, stray beats and a discarded CTU end
+         if (case_override == "") begin
+           run_stream_interleave();
