@@ -22,9 +22,15 @@ module stream_writer
   // Row starts
   input  logic [3:0]   row_valid,
   input  logic [31:0]  row_number,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   row_slice_first,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]   row_slice_last,
   input  logic [3:0]   row_buffer,
+
+  // Slice openings
+  input  logic         slice_valid,
+  input  logic [7:0]   slice_row,
 
   // Configuration
   /* verilator lint_off UNUSEDSIGNAL */
@@ -97,7 +103,6 @@ module stream_writer
   // Row start registers
   logic [3:0]   start_valid;
   logic [7:0]   start_row [4];
-  logic [3:0]   start_first;
   logic [3:0]   start_last;
   logic [3:0]   start_buffer;
 
@@ -110,9 +115,21 @@ module stream_writer
     for (int e = 0; e < 4; e++) begin
       start_row[e] <= row_number[8*e +: 8];
     end
-    start_first <= row_slice_first;
     start_last <= row_slice_last;
     start_buffer <= row_buffer;
+  end
+
+  // Slice opening registers
+  logic         open_valid;
+  logic [7:0]   open_row;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      open_valid <= 1'b0;
+    end else begin
+      open_valid <= slice_valid;
+    end
+    open_row <= slice_row;
   end
 
   // Encoder lanes
@@ -302,8 +319,8 @@ module stream_writer
   sw_entry_points u_entry_points (
     .clk(core_clk),
     .reset(reset),
-    .start_valid(start_valid & start_first),
-    .start_row(start_row),
+    .open_valid(open_valid),
+    .open_row(open_row),
     .slice_gate(slice_gate),
     .offer_valid(offer_valid),
     .offer_row(offer_row),

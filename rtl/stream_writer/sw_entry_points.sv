@@ -3,9 +3,9 @@ module sw_entry_points (
   input  logic         clk,
   input  logic         reset,
 
-  // Row starts that open a slice
-  input  logic [3:0]   start_valid,
-  input  logic [7:0]   start_row [4],
+  // Slice openings, in slice order
+  input  logic         open_valid,
+  input  logic [7:0]   open_row,
   output logic         slice_gate,
 
   // Completed substreams
@@ -38,12 +38,7 @@ module sw_entry_points (
     SEND_FINISH
   } send_state_t;
 
-  // Slice openings, in start order
-  logic [3:0]  start_pending;
-  logic [7:0]  start_pending_row [4];
-  logic [1:0]  last_start;
-  logic [1:0]  pick;
-  logic        found;
+  // Slice openings
   logic [7:0]  slice_first [16];
   logic [3:0]  slice_read;
   logic [3:0]  slice_write;
@@ -85,49 +80,23 @@ module sw_entry_points (
   logic [63:0] sram_rdata;
   logic        send_read;
 
-  // Queue slice openings one a cycle, rotating from the last encoder taken
-  always_comb begin
-    pick = last_start;
-    found = 1'b0;
-    for (int step = 1; step <= 4; step++) begin
-      if (~found & start_pending[2'(last_start + 2'(step))]) begin
-        pick = 2'(last_start + 2'(step));
-        found = 1'b1;
-      end
-    end
-  end
-
+  // Queue slice openings
   always_ff @(posedge clk) begin
     if (reset) begin
-      start_pending <= 4'd0;
-      last_start <= 2'd3;
       slice_read <= 4'd0;
       slice_write <= 4'd0;
       slice_count <= 5'd0;
     end else begin
-      for (int e = 0; e < 4; e++) begin
-        if (start_valid[e]) begin
-          start_pending[e] <= 1'b1;
-        end else if (found & pick == 2'(e)) begin
-          start_pending[e] <= 1'b0;
-        end
-      end
-      if (found) begin
-        last_start <= pick;
+      if (open_valid) begin
         slice_write <= slice_write + 4'd1;
       end
       if (slice_pop) begin
         slice_read <= slice_read + 4'd1;
       end
-      slice_count <= slice_count + {4'd0, found} - {4'd0, slice_pop};
+      slice_count <= slice_count + {4'd0, open_valid} - {4'd0, slice_pop};
     end
-    for (int e = 0; e < 4; e++) begin
-      if (start_valid[e]) begin
-        start_pending_row[e] <= start_row[e];
-      end
-    end
-    if (found) begin
-      slice_first[slice_write] <= start_pending_row[pick];
+    if (open_valid) begin
+      slice_first[slice_write] <= open_row;
     end
   end
 

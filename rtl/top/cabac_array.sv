@@ -127,6 +127,8 @@ module cabac_array
   logic [3:0]   sw_bs_ready;
   logic [3:0]   sw_row_valid;
   logic [43:0]  sw_row_fields;
+  logic         sw_slice_valid;
+  logic [7:0]   sw_slice_row;
   logic         sw_done_valid;
   logic [7:0]   sw_done_row;
   logic [31:0]  sw_done_bytes;
@@ -307,6 +309,8 @@ module cabac_array
     .row_slice_first(sw_row_fields[35:32]),
     .row_slice_last(sw_row_fields[39:36]),
     .row_buffer(sw_row_fields[43:40]),
+    .slice_valid(sw_slice_valid),
+    .slice_row(sw_slice_row),
     .cfg_base0(cfg_base0),
     .cfg_base1(cfg_base1),
     .cfg_stride(cfg_stride),
@@ -392,8 +396,10 @@ module cabac_array
       re_bs_ready <= sw_bs_ready;
   end
 
-  // Send row starts to the stream writer
+  // Send row starts and slice openings to the stream writer
   logic [43:0] hub_row_fields;
+  logic        hub_slice_valid;
+  logic [7:0]  hub_slice_row;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -405,15 +411,15 @@ module cabac_array
   end
 
   pipe_stage #(
-    .CTRL_WIDTH(4),
-    .DATA_WIDTH(44)
+    .CTRL_WIDTH(5),
+    .DATA_WIDTH(52)
   ) u_to_writer (
     .clk(core_clk),
     .rst(core_reset),
-    .in_ctrl(hub_row_start),
-    .in_data(hub_row_fields),
-    .out_ctrl(sw_row_valid),
-    .out_data(sw_row_fields)
+    .in_ctrl({hub_slice_valid, hub_row_start}),
+    .in_data({hub_slice_row, hub_row_fields}),
+    .out_ctrl({sw_slice_valid, sw_row_valid}),
+    .out_data({sw_slice_row, sw_row_fields})
   );
 
   // Status from the stream writer. The drain flag travels without reset,
@@ -451,9 +457,20 @@ module cabac_array
   assign port_enable = !hub_drain_busy;
 
   // Row-start queue
-  logic        head_valid;
-  logic [29:0] head_entry;
-  logic        head_pop;
+  logic [3:0]  stream_offer;
+  logic [2:0]  stream_index [4];
+  logic [29:0] stream_entry [4];
+  logic [3:0]  stream_take;
+  logic [3:0]  ctu2_mark;
+  logic [3:0]  beats_mark;
+  logic [2:0]  mark_index [4];
+  logic [7:0]  above_sent;
+  logic [3:0]  start_offer;
+  logic [2:0]  start_index [4];
+  logic [29:0] start_entry [4];
+  logic [3:0]  start_take;
+  logic [3:0]  open_start;
+  logic [2:0]  open_index [4];
 
   row_queue u_row_queue (
     .clk(core_clk),
@@ -468,15 +485,26 @@ module cabac_array
     .cmd_slice_first(seq_cmd_slice_first),
     .cmd_slice_last(seq_cmd_slice_last),
     .cmd_buffer(seq_cmd_buffer),
-    .head_valid(head_valid),
-    .head_entry(head_entry),
-    .head_pop(head_pop)
+    .stream_offer(stream_offer),
+    .stream_index(stream_index),
+    .stream_entry(stream_entry),
+    .stream_take(stream_take),
+    .ctu2_mark(ctu2_mark),
+    .beats_mark(beats_mark),
+    .mark_index(mark_index),
+    .above_sent(above_sent),
+    .start_offer(start_offer),
+    .start_index(start_index),
+    .start_entry(start_entry),
+    .start_take(start_take),
+    .open_start(open_start),
+    .open_index(open_index),
+    .slice_valid(hub_slice_valid),
+    .slice_row(hub_slice_row)
   );
 
   // Syntax-element distributor
-  logic [3:0] start_free;
-  logic [3:0] assign_valid;
-  logic       order_error;
+  logic order_error;
 
   se_distributor u_se_distributor (
     .clk(core_clk),
@@ -487,13 +515,14 @@ module cabac_array
     .se_tdata(se_tdata),
     .se_tlast(se_tlast),
     .se_tuser(se_tuser),
-    .head_valid(head_valid),
-    .head_row(head_entry[7:0]),
-    .head_ctus(head_entry[16:8]),
-    .head_from_tables(head_entry[25]),
-    .head_pop(head_pop),
-    .start_free(start_free),
-    .assign_valid(assign_valid),
+    .offer_valid(stream_offer),
+    .offer_index(stream_index),
+    .offer_entry(stream_entry),
+    .offer_take(stream_take),
+    .above_sent(above_sent),
+    .ctu2_mark(ctu2_mark),
+    .beats_mark(beats_mark),
+    .slot_index(mark_index),
     .credit(hub_se_ready),
     .beat_valid(hub_se_valid),
     .beat_data(hub_se_data),
@@ -504,14 +533,19 @@ module cabac_array
   logic [3:0] loader_ready;
   logic [3:0] loader_start;
   logic [3:0] store_empty;
+  logic [3:0] coding_save;
 
   dep_scoreboard u_dep_scoreboard (
     .clk(core_clk),
     .rst(core_reset),
-    .assign_valid(assign_valid),
-    .assign_entry(head_entry),
-    .start_free(start_free),
+    .offer_valid(start_offer),
+    .offer_index(start_index),
+    .offer_entry(start_entry),
+    .offer_take(start_take),
+    .open_start(open_start),
+    .open_index(open_index),
     .row_done(hub_row_done),
+    .coding_save(coding_save),
     .loader_ready(loader_ready),
     .loader_start(loader_start),
     .row_start(hub_row_start),
@@ -584,14 +618,16 @@ module cabac_array
     .rdata(snapshot_rdata[3])
   );
 
-  // Hand-off monitor
+  // Hand-off monitor. An encoder waits for a hand-off only while the
+  // encoder before it codes the row whose save it will take, which is the
+  // row that saves, because saves and loads pair up in command order.
   logic [3:0]  handoff_waiting;
   logic        handoff_clear;
   logic [15:0] handoff_max;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
-      handoff_waiting[k] = loader_ready[k] && store_empty[(k + 3) % 4];
+      handoff_waiting[k] = loader_ready[k] && store_empty[(k + 3) % 4] && coding_save[(k + 3) % 4];
   end
 
   handoff_monitor u_handoff_monitor (

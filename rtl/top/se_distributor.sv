@@ -11,16 +11,15 @@ module se_distributor (
   input  logic         se_tlast,
   input  logic [7:0]   se_tuser,
 
-  // Head of the row-start queue
-  input  logic         head_valid,
-  input  logic [7:0]   head_row,
-  input  logic [8:0]   head_ctus,
-  input  logic         head_from_tables,
-  output logic         head_pop,
-
-  // Scoreboard hand-over
-  input  logic [3:0]   start_free,
-  output logic [3:0]   assign_valid,
+  // Rows offered by the queue, and what has arrived of them
+  input  logic [3:0]   offer_valid,
+  input  logic [2:0]   offer_index [4],
+  input  logic [29:0]  offer_entry [4],
+  output logic [3:0]   offer_take,
+  input  logic [7:0]   above_sent,
+  output logic [3:0]   ctu2_mark,
+  output logic [3:0]   beats_mark,
+  output logic [2:0]   slot_index [4],
 
   // Beats to the encoders
   input  logic [3:0]   credit,
@@ -76,106 +75,100 @@ module se_distributor (
 
   assign se_tready = ready_q;
 
-  // Keep one input slot for each encoder
+  // Keep each encoder's stream row
   logic [3:0]      slot_busy;
   logic [7:0]      slot_row [4];
   logic [8:0]      slot_remaining [4];
   logic [3:0]      slot_last_ctu;
   logic [3:0]      slot_one_seen;
-  logic [3:0]      slot_ctu2;
   logic [3:0]      slot_first;
-  logic [3:0]      slot_pred_ok;
+  logic [3:0]      slot_from_tables;
 
-  // Check the held beat against its encoder's slot
+  // Check the held beat against its encoder's stream row
+  localparam logic [127:0] CTU_END_BEAT = {64'd0, 4'h3, 60'd0};
+
   logic [7:0]   beat_row;
   logic         beat_last;
   logic [1:0]   beat_encoder;
   logic         row_match;
-  logic         violation;
+  logic         early;
+  logic         keep;
+  logic         stand_in;
+  logic         wait_row;
+  logic         discard;
   logic         send;
   logic [3:0]   send_to;
-  logic [3:0]   pred_event;
+  logic [3:0]   ctu_end;
+  logic [3:0]   finish;
 
   assign beat_row = hold_beat[136:129];
   assign beat_last = hold_beat[128];
   assign beat_encoder = beat_row[1:0];
-  assign row_match = slot_row[beat_encoder] == beat_row;
-  assign violation = slot_busy[beat_encoder] && (!row_match || (slot_first[beat_encoder] && !slot_pred_ok[beat_encoder]));
-  assign send = hold_valid && slot_busy[beat_encoder] && !violation && credit[beat_encoder];
-  assign consume = send || (hold_valid && violation);
+  assign row_match = slot_busy[beat_encoder] && slot_row[beat_encoder] == beat_row;
+  assign early = slot_first[beat_encoder] && !slot_from_tables[beat_encoder] && !above_sent[slot_index[beat_encoder]];
+  assign keep = row_match && !early;
+  assign wait_row = !slot_busy[beat_encoder] && offer_valid[beat_encoder];
+
+  // A discarded beat that ends a CTU of the stream row still ends it, so
+  // that the row keeps its commanded CTU count. The encoder gets a beat
+  // holding a bare CTU_END in its place.
+  assign stand_in = row_match && early && beat_last;
+  assign discard = !keep && !wait_row;
+  assign send = hold_valid && (keep || stand_in) && credit[beat_encoder];
+  assign consume = send || (hold_valid && discard && !stand_in);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       send_to[k] = send && beat_encoder == 2'(k);
-      pred_event[k] = send_to[k] && beat_last && (slot_one_seen[k] || slot_last_ctu[k]);
+      ctu_end[k] = send_to[k] && beat_last;
+      finish[k] = ctu_end[k] && slot_last_ctu[k];
+      ctu2_mark[k] = ctu_end[k] && (slot_one_seen[k] || slot_last_ctu[k]);
+      beats_mark[k] = finish[k];
+      offer_take[k] = offer_valid[k] && (!slot_busy[k] || finish[k]);
     end
   end
 
   assign beat_valid = send_to;
-  assign beat_data = hold_beat[127:0];
+  assign beat_data = stand_in ? CTU_END_BEAT : hold_beat[127:0];
 
   always_ff @(posedge clk) begin
     if (rst)
       order_error <= 1'b0;
     else
-      order_error <= hold_valid && violation;
+      order_error <= consume && discard;
   end
 
-  // Pop the queue head into its encoder's slot
-  logic [1:0] head_encoder;
-  logic [1:0] head_previous;
-  logic       pop;
-
-  assign head_encoder = head_row[1:0];
-  assign head_previous = head_encoder - 2'd1;
-  assign pop = head_valid && !slot_busy[head_encoder] && start_free[head_encoder];
-  assign head_pop = pop;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++)
-      assign_valid[k] = pop && head_encoder == 2'(k);
-  end
-
-  // Update the slots
+  // Take each encoder's next row as its last one ends
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_busy <= '0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (assign_valid[k])
+        if (offer_take[k])
           slot_busy[k] <= 1'b1;
-        else if (send_to[k] && beat_last && slot_last_ctu[k])
+        else if (finish[k])
           slot_busy[k] <= 1'b0;
       end
     end
   end
 
-  // A row's predecessor has sent its second CTU when that row's slot holds
-  // it with two CTUs in, or when the slot is free again. A refill of the
-  // predecessor's slot waits for this row's pop, so the flag is only set.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (assign_valid[k]) begin
-        slot_row[k] <= head_row;
-        slot_remaining[k] <= head_ctus == 9'd0 ? 9'd256 : head_ctus;
-        slot_last_ctu[k] <= head_ctus == 9'd1;
+      if (offer_take[k]) begin
+        slot_index[k] <= offer_index[k];
+        slot_row[k] <= offer_entry[k][7:0];
+        slot_remaining[k] <= offer_entry[k][16:8] == 9'd0 ? 9'd256 : offer_entry[k][16:8];
+        slot_last_ctu[k] <= offer_entry[k][16:8] == 9'd1;
         slot_one_seen[k] <= 1'b0;
-        slot_ctu2[k] <= 1'b0;
         slot_first[k] <= 1'b1;
-        slot_pred_ok[k] <= head_from_tables || !slot_busy[head_previous] || slot_ctu2[head_previous] || pred_event[head_previous];
-      end else begin
-        if (send_to[k]) begin
-          slot_first[k] <= 1'b0;
-          if (beat_last) begin
-            slot_remaining[k] <= slot_remaining[k] - 9'd1;
-            slot_last_ctu[k] <= slot_remaining[k] == 9'd2;
-            slot_one_seen[k] <= 1'b1;
-          end
+        slot_from_tables[k] <= offer_entry[k][25];
+      end else if (send_to[k]) begin
+        slot_first[k] <= 1'b0;
+        if (beat_last) begin
+          slot_remaining[k] <= slot_remaining[k] - 9'd1;
+          slot_last_ctu[k] <= slot_remaining[k] == 9'd2;
+          slot_one_seen[k] <= 1'b1;
         end
-        if (pred_event[k])
-          slot_ctu2[k] <= 1'b1;
-        if (pred_event[(k + 3) % 4])
-          slot_pred_ok[k] <= 1'b1;
       end
     end
   end

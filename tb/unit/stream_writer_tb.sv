@@ -55,6 +55,8 @@ module stream_writer_tb;
   logic [3:0]   row_slice_first;
   logic [3:0]   row_slice_last;
   logic [3:0]   row_buffer;
+  logic         slice_valid;
+  logic [7:0]   slice_row;
   logic [39:0]  cfg_base0;
   logic [39:0]  cfg_base1;
   logic [31:0]  cfg_stride;
@@ -103,6 +105,8 @@ module stream_writer_tb;
     .row_slice_first(row_slice_first),
     .row_slice_last(row_slice_last),
     .row_buffer(row_buffer),
+    .slice_valid(slice_valid),
+    .slice_row(slice_row),
     .cfg_base0(cfg_base0),
     .cfg_base1(cfg_base1),
     .cfg_stride(cfg_stride),
@@ -369,6 +373,7 @@ module stream_writer_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     row_valid <= 4'd0;
+    slice_valid <= 1'b0;
     bs_valid <= 4'd0;
     if (!core_rst_n) begin
       for (int e = 0; e < 4; e++) begin
@@ -383,6 +388,11 @@ module stream_writer_tb;
           row_slice_first[e] <= row_first[next_start];
           row_slice_last[e] <= row_final[next_start];
           row_buffer[e] <= row_buf[next_start];
+          // Open the slice with its first row's start, as the top does
+          if (row_first[next_start]) begin
+            slice_valid <= 1'b1;
+            slice_row <= row_num[next_start];
+          end
           enc_state[e] = 1;
           enc_row[e] = next_start;
           enc_word[e] = 0;

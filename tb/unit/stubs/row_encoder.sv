@@ -53,7 +53,9 @@ module row_encoder
   int  rows_done = 0;
   int  loads_checked = 0;
   int  beats_taken = 0;
+  int  stand_ins = 0;
   int  row_log [$];
+  int  done_log [$];
 
   assign scan_out = scan_in;
 
@@ -195,13 +197,16 @@ module row_encoder
             beat = fifo.pop_front();
             beats_taken++;
             wait_cycles <= 1;
-            if (beat[127:120] != row) begin
+            // A bare CTU_END record stands in for a discarded beat that ended a CTU
+            if (beat == {64'd0, 4'h3, 60'd0}) begin
+              stand_ins++;
+            end else if (beat[127:120] != row) begin
               $display("STUB %0d: beat of row %0d while coding row %0d", index, beat[127:120], row);
               errors++;
             end
             if (beat[63:60] == 4'hF)
               rec_error <= 1'b1;
-            if (beat[119]) begin
+            if (beat[119] || beat[63:60] == 4'h3) begin
               ctus_coded <= ctus_coded + 1;
               if (ctus_coded + 1 == 2)
                 mark_ctu2 <= 1'b1;
@@ -248,6 +253,7 @@ module row_encoder
             if (bs_word == 2) begin
               row_done <= 1'b1;
               rows_done++;
+              done_log.push_back(int'(row));
               state <= IDLE;
             end
           end

@@ -22,6 +22,9 @@ module stream_writer
   input  logic [3:0]   row_slice_last,
   input  logic [3:0]   row_buffer,
 
+  input  logic         slice_valid,
+  input  logic [7:0]   slice_row,
+
   input  logic [39:0]  cfg_base0,
   input  logic [39:0]  cfg_base1,
   input  logic [31:0]  cfg_stride,
@@ -64,6 +67,7 @@ module stream_writer
   int  done_gap = 1;
   int  errors = 0;
   int  words [4] = '{0, 0, 0, 0};
+  int  slice_log [$];
 
   assign scan_out = scan_in;
   assign m_axi_awvalid = 1'b0;
@@ -100,6 +104,8 @@ module stream_writer
   logic [3:0]   in_row_valid;
   logic [31:0]  in_row_number;
   logic         in_done_ready;
+  logic         in_slice_valid;
+  logic [7:0]   in_slice_row;
 
   always_ff @(posedge core_clk) begin
     in_rst_n <= core_rst_n;
@@ -111,6 +117,8 @@ module stream_writer
     in_row_valid <= row_valid;
     in_row_number <= row_number;
     in_done_ready <= done_ready;
+    in_slice_valid <= slice_valid;
+    in_slice_row <= slice_row;
   end
 
   logic [7:0]  rows [4][$];
@@ -143,6 +151,8 @@ module stream_writer
     end else if (reset_seen) begin
       bs_ready <= hold_credit ? 4'd0 : 4'hF;
       wr_error <= wr_error_on;
+      if (in_slice_valid)
+        slice_log.push_back(int'(in_slice_row));
       for (int k = 0; k < 4; k++) begin
         if (in_row_valid[k])
           rows[k].push_back(in_row_number[8*k +: 8]);
