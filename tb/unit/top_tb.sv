@@ -259,11 +259,19 @@ module top_tb;
   end
 
   // Syntax-element stream and commands
+  localparam int STALL_LIMIT = 30000;
+
   logic [27:0]  commands [$];
   logic [143:0] beats [$];
   int           stream_gap = 0;
   int           command_delay = 0;
+  bit           commands_first = 1'b0;
   bit           drivers_done = 1'b0;
+  bit           stalled = 1'b0;
+
+  // CTU counts of each row's accepted commands whose beats are not all sent
+  int           open_ctus [256][$];
+  int           sent_ctus [256];
 
   function automatic logic [27:0] command(input int row, input int ctus, input bit first, input bit last);
     return {1'b0, last, first, 2'd0, 6'd30, 9'(ctus), 8'(row)};
@@ -290,34 +298,61 @@ module top_tb;
       commands.push_back(command(row, ctus, row == first_row, row == last_row));
   endtask
 
+  // Give up on a port that stays closed, so that a hung array fails the
+  // test instead of the whole bench
   task automatic drive_commands();
+    int waited;
     core_cycles(command_delay);
-    while (commands.size() > 0) begin
+    while (commands.size() > 0 && !stalled) begin
       @(posedge core_clk);
       #0.1;
       seq_cmd_valid = 1'b1;
       seq_cmd = commands.pop_front();
-      do
+      waited = 0;
+      do begin
         @(posedge core_clk);
-      while (!seq_cmd_ready);
+        waited++;
+      end while (!seq_cmd_ready && waited < STALL_LIMIT);
+      if (seq_cmd_ready)
+        open_ctus[seq_cmd[7:0]].push_back(seq_cmd[16:8] == 9'd0 ? 256 : int'(seq_cmd[16:8]));
+      else
+        stalled = 1'b1;
       #0.1;
       seq_cmd_valid = 1'b0;
     end
   endtask
 
+  // Send a row's first beat only once its command is in, as the sequencer
+  // must. Beats of no pending command go out once every command is in.
   task automatic drive_beats();
     logic [143:0] value;
-    while (beats.size() > 0) begin
+    int row;
+    int waited;
+    while (beats.size() > 0 && !stalled) begin
       core_cycles(stream_gap);
-      #0.1;
       value = beats.pop_front();
+      row = int'(value[143:136]);
+      while (open_ctus[row].size() == 0 && (commands.size() > 0 || seq_cmd_valid) && !stalled)
+        @(posedge core_clk);
+      #0.1;
       se_tvalid = 1'b1;
       se_tuser = value[143:136];
       se_tlast = value[128];
       se_tdata = value[127:0];
-      do
+      waited = 0;
+      do begin
         @(posedge core_clk);
-      while (!se_tready);
+        waited++;
+      end while (!se_tready && waited < STALL_LIMIT);
+      if (!se_tready)
+        stalled = 1'b1;
+      else if (value[128] && open_ctus[row].size() > 0) begin
+        sent_ctus[row]++;
+        if (sent_ctus[row] == open_ctus[row][0]) begin
+          void'(open_ctus[row].pop_front());
+          sent_ctus[row] = 0;
+        end
+      end
       #0.1;
       se_tvalid = 1'b0;
     end
@@ -325,10 +360,16 @@ module top_tb;
 
   task automatic drive();
     drivers_done = 1'b0;
-    fork
+    if (commands_first) begin
       drive_commands();
       drive_beats();
-    join
+    end else begin
+      fork
+        drive_commands();
+        drive_beats();
+      join
+    end
+    check(!stalled, $sformatf("input port closed for %0d cycles, %0d beats and %0d commands left", STALL_LIMIT, beats.size(), commands.size()));
     drivers_done = 1'b1;
   endtask
 
@@ -387,7 +428,7 @@ module top_tb;
       if (dut.core_reset) begin
         handoff_active[k] = 1'b0;
       end else begin
-        if (dut.hub_mark_ctu2[(k + 3) % 4] && dut.loader_ready[k] && dut.store_empty[(k + 3) % 4] && !handoff_active[k]) begin
+        if (dut.hub_mark_ctu2[(k + 3) % 4] && dut.handoff_waiting[k] && !handoff_active[k]) begin
           handoff_active[k] = 1'b1;
           handoff_start[k] = cycle;
         end
@@ -434,6 +475,67 @@ module top_tb;
     check(status_count - status_before == rows, $sformatf("%s: %0d row status, expected %0d", name, status_count - status_before, rows));
     check(stub_errors() == 0, $sformatf("%s: stand-ins report %0d errors", name, stub_errors()));
     $display("%s: %0d rows, %0d order errors, %0d forwarded, %0d read back", name, rows, errors_after - errors_before, forwards, sram_reads);
+  endtask
+
+  // Slice openings seen by the stream writer since a point in its log
+  task automatic check_slices(input int from, input int expected [], input string name);
+    string seen;
+    bit same;
+    seen = "";
+    for (int i = from; i < dut.u_stream_writer.slice_log.size(); i++)
+      seen = {seen, $sformatf(" %0d", dut.u_stream_writer.slice_log[i])};
+    same = dut.u_stream_writer.slice_log.size() - from == expected.size();
+    for (int i = 0; same && i < expected.size(); i++)
+      same = dut.u_stream_writer.slice_log[from + i] == expected[i];
+    check(same, $sformatf("%s: slices opened at rows%s", name, seen));
+  endtask
+
+  // One CTU of a row in a given number of beats
+  task automatic add_ctu(input int row, input int count);
+    for (int i = 1; i <= count; i++)
+      add_beat(row, i == count);
+  endtask
+
+  // Free a hung array with a core reset, and drop what the drivers held
+  task automatic recover();
+    $display("core reset after a hang");
+    beats.delete();
+    commands.delete();
+    for (int row = 0; row < 256; row++) begin
+      open_ctus[row].delete();
+      sent_ctus[row] = 0;
+    end
+    seq_cmd_valid = 1'b0;
+    se_tvalid = 1'b0;
+    core_reset_pulse();
+    wait (se_tready);
+    stalled = 1'b0;
+  endtask
+
+  // Run a stream that must not hang, and recover if it does
+  task automatic run_mixed(input string name, input bit all_commands_first, input int rows, input int order_errors, input int expected_slices []);
+    int rows_before;
+    int status_before;
+    int slices_before;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    ring_read(ORDER_ERRORS, errors_before);
+    rows_before = rows_done();
+    status_before = status_count;
+    slices_before = dut.u_stream_writer.slice_log.size();
+    commands_first = all_commands_first;
+    drive();
+    commands_first = 1'b0;
+    wait_rows(rows_before + rows, 20000);
+    core_cycles(100);
+    ring_read(ORDER_ERRORS, errors_after);
+    check(errors_after - errors_before == 32'(order_errors), $sformatf("%s: %0d order errors, expected %0d", name, errors_after - errors_before, order_errors));
+    check(status_count - status_before == rows, $sformatf("%s: %0d row status, expected %0d", name, status_count - status_before, rows));
+    check(stub_errors() == 0, $sformatf("%s: stand-ins report %0d errors", name, stub_errors()));
+    check_slices(slices_before, expected_slices, name);
+    $display("%s: %0d of %0d rows, %0d order errors", name, rows_done() - rows_before, rows, errors_after - errors_before);
+    if (stalled || rows_done() - rows_before < rows)
+      recover();
   endtask
 
   task automatic reset_all();
@@ -619,7 +721,9 @@ module top_tb;
     run_stream("raster", 8, 0);
     ring_check_read(RECORD_ERRORS, 32'd2);
 
-    // Rule a: a row's first beat before its predecessor's second CTU
+    // Rule a: a row's first beat before its predecessor's second CTU. The
+    // early beat still ends row 17's first CTU, so the last of row 17's
+    // beats has no row left and is discarded too.
     $display("TEST order rule a");
     add_slice(16, 19, 4);
     add_beat(16, 1'b1);
@@ -632,7 +736,7 @@ module top_tb;
     add_beat(17, 1'b1);
     add_beat(17, 1'b1);
     add_raster(18, 19, 4);
-    run_stream("rule a", 4, 1);
+    run_stream("rule a", 4, 2);
 
     // Rule b: row r's first beat before all of row r-4
     $display("TEST order rule b");
@@ -685,8 +789,9 @@ module top_tb;
     core_cycles(100);
     check(stub_errors() == 0, "table start: stand-ins report errors");
 
-    // A new slice's table row waits for the earlier rows to start, so that
-    // it cannot reach its save while a snapshot is unread
+    // A new slice's table row starts while an earlier row of another
+    // encoder is held. Row 208's save waits until row 205 has read row
+    // 204's snapshot, and the slices still open in command order.
     $display("TEST start order");
     add_slice(200, 205, 3);
     add_slice(206, 207, 3);
@@ -696,18 +801,27 @@ module top_tb;
     begin
       int rows_before;
       int encoder_2_before;
+      int slices_before;
+      int blocked_before;
+      bit early_start;
       rows_before = rows_done();
       encoder_2_before = dut.u_row_encoder_2.row_log.size();
+      slices_before = dut.u_stream_writer.slice_log.size();
+      blocked_before = blocked_saves;
       fork
         drive();
       join_none
       core_cycles(20000);
+      early_start = 1'b0;
       for (int i = encoder_2_before; i < dut.u_row_encoder_2.row_log.size(); i++)
-        check(dut.u_row_encoder_2.row_log[i] != 206, "row 206 started ahead of the held rows");
+        early_start |= dut.u_row_encoder_2.row_log[i] == 206;
+      check(early_start, "row 206 waited for the held rows of another encoder");
+      check(blocked_saves > blocked_before, "row 208 saved before row 204's snapshot was read");
       #0.1;
       dut.u_row_encoder_1.pause = 1'b0;
       wait_rows(rows_before + 10, 20000);
       wait (drivers_done);
+      check_slices(slices_before, '{200, 206, 208}, "start order");
     end
     core_cycles(100);
     check(stub_errors() == 0, "start order: stand-ins report errors");
@@ -721,6 +835,101 @@ module top_tb;
     add_slice(128, 129, 0);
     add_raster(128, 129, 256);
     run_stream("256 CTUs wide", 2, 0);
+
+    // Rows from the tables sent ahead of an unfinished row, each row its own
+    // slice. Row 6 follows row 2 on encoder 2 and must start while row 1
+    // still owes its second CTU, which the stream sends after it.
+    $display("TEST table rows sent ahead");
+    for (int row = 0; row < 7; row++)
+      add_slice(row, row, 2);
+    add_ctu(0, 2);
+    add_ctu(0, 1);
+    add_ctu(1, 3);
+    add_ctu(2, 1);
+    add_ctu(2, 2);
+    add_ctu(6, 3);
+    add_ctu(1, 1);
+    add_ctu(6, 2);
+    for (int row = 3; row < 6; row++) begin
+      add_ctu(row, 1 + row % 3);
+      add_ctu(row, 1 + (row + 1) % 3);
+    end
+    run_mixed("table rows sent ahead", 1'b1, 7, 0, '{0, 1, 2, 3, 4, 5, 6});
+
+    // The same with a first CTU of row 6 longer than its encoder's FIFO
+    $display("TEST long table row sent ahead");
+    for (int row = 0; row < 7; row++)
+      add_slice(row, row, 2);
+    add_ctu(0, 2);
+    add_ctu(0, 1);
+    add_ctu(1, 3);
+    add_ctu(2, 1);
+    add_ctu(2, 2);
+    add_ctu(6, 301);
+    add_ctu(1, 1);
+    add_ctu(6, 2);
+    for (int row = 3; row < 6; row++) begin
+      add_ctu(row, 1 + row % 3);
+      add_ctu(row, 1 + (row + 1) % 3);
+    end
+    run_mixed("long table row sent ahead", 1'b1, 7, 0, '{0, 1, 2, 3, 4, 5, 6});
+
+    // Two pictures of one slice each. Row 1 owes its third CTU while rows 2
+    // to 4 go whole, then the next picture's row 0, whose save must wait
+    // until row 5 has read row 4's snapshot.
+    $display("TEST next picture sent ahead");
+    add_slice(0, 5, 3);
+    add_slice(0, 5, 3);
+    add_ctu(0, 1);
+    add_ctu(0, 2);
+    add_ctu(1, 1);
+    add_ctu(0, 1);
+    add_ctu(1, 2);
+    for (int row = 2; row < 5; row++)
+      for (int ctu = 0; ctu < 3; ctu++)
+        add_ctu(row, 1 + (row + ctu) % 2);
+    for (int ctu = 0; ctu < 3; ctu++)
+      add_ctu(0, 1 + ctu % 2);
+    add_ctu(1, 1);
+    for (int ctu = 0; ctu < 3; ctu++)
+      add_ctu(5, 1 + ctu % 2);
+    for (int row = 1; row < 6; row++)
+      for (int ctu = 0; ctu < 3; ctu++)
+        add_ctu(row, 1 + (row + ctu) % 2);
+    run_mixed("next picture sent ahead", 1'b0, 12, 0, '{0, 0});
+
+    // Beats of a row without a command are discarded at once
+    $display("TEST row without a command");
+    add_slice(0, 5, 2);
+    add_raster(0, 4, 2);
+    beats.push_back(beat(162, 1'b0, 4'h0));
+    beats.push_back(beat(162, 1'b1, 4'h0));
+    add_raster(5, 5, 2);
+    run_mixed("row without a command", 1'b1, 6, 2, '{0});
+
+    // A discarded single-beat CTU still ends its row's CTU, so that the next
+    // picture's row 1 keeps its own beats
+    $display("TEST discarded CTU end");
+    begin
+      int stand_ins_before;
+      int beats_before;
+      stand_ins_before = dut.u_row_encoder_1.stand_ins;
+      beats_before = dut.u_row_encoder_1.beats_taken;
+      add_slice(0, 1, 2);
+      add_slice(0, 3, 2);
+      add_beat(0, 1'b1);
+      beats.push_back({8'd1, 7'd0, 1'b1, 64'd0, 4'h3, 60'd0});
+      add_beat(0, 1'b1);
+      add_beat(1, 1'b1);
+      for (int step = 0; step < 10; step++)
+        for (int row = 0; row < 4; row++)
+          if (step - 2 * row >= 0 && step - 2 * row < 2)
+            add_beat(row, 1'b1);
+      run_mixed("discarded CTU end", 1'b1, 6, 1, '{0, 0});
+      check(dut.u_row_encoder_1.stand_ins - stand_ins_before == 1, "discarded CTU end: no stand-in beat for the discarded CTU");
+      check(dut.u_row_encoder_1.beats_taken - beats_before == 4, $sformatf("discarded CTU end: encoder 1 took %0d beats, expected 4",
+                                                                        dut.u_row_encoder_1.beats_taken - beats_before));
+    end
 
     // Saturation of the hand-off time and the order error count
     $display("TEST saturation");
