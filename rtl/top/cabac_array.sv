@@ -465,6 +465,7 @@ module cabac_array
   logic [3:0]  beats_mark;
   logic [2:0]  mark_index [4];
   logic [7:0]  above_sent;
+  logic        command_due;
   logic [3:0]  start_offer;
   logic [2:0]  start_index [4];
   logic [29:0] start_entry [4];
@@ -493,6 +494,7 @@ module cabac_array
     .beats_mark(beats_mark),
     .mark_index(mark_index),
     .above_sent(above_sent),
+    .command_due(command_due),
     .start_offer(start_offer),
     .start_index(start_index),
     .start_entry(start_entry),
@@ -520,6 +522,7 @@ module cabac_array
     .offer_entry(stream_entry),
     .offer_take(stream_take),
     .above_sent(above_sent),
+    .command_due(command_due),
     .ctu2_mark(ctu2_mark),
     .beats_mark(beats_mark),
     .slot_index(mark_index),

@@ -23,6 +23,7 @@ module row_queue (
   input  logic [3:0]  beats_mark,
   input  logic [2:0]  mark_index [4],
   output logic [7:0]  above_sent,
+  output logic        command_due,
 
   // Next row to start, per encoder
   output logic [3:0]  start_offer,
@@ -188,5 +189,21 @@ module row_queue (
   end
 
   assign cmd_ready = ready_q;
+
+  // A beat of a row without a command may still see its command come while
+  // the queue is empty, while the port is closed and in the cycle after it
+  // opens, so the distributor holds such a beat then and discards it
+  // otherwise. A sequencer that holds its commands across a reset, or
+  // behind a full queue, sends them in exactly these windows.
+  logic ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_seen <= 1'b0;
+    else
+      ready_seen <= ready_q;
+  end
+
+  assign command_due = count == 4'd0 || !ready_q || !ready_seen;
 
 endmodule

@@ -17,6 +17,7 @@ module se_distributor (
   input  logic [29:0]  offer_entry [4],
   output logic [3:0]   offer_take,
   input  logic [7:0]   above_sent,
+  input  logic         command_due,
   output logic [3:0]   ctu2_mark,
   output logic [3:0]   beats_mark,
   output logic [2:0]   slot_index [4],
@@ -107,7 +108,7 @@ module se_distributor (
   assign row_match = slot_busy[beat_encoder] && slot_row[beat_encoder] == beat_row;
   assign early = slot_first[beat_encoder] && !slot_from_tables[beat_encoder] && !above_sent[slot_index[beat_encoder]];
   assign keep = row_match && !early;
-  assign wait_row = !slot_busy[beat_encoder] && offer_valid[beat_encoder];
+  assign wait_row = !slot_busy[beat_encoder] && (offer_valid[beat_encoder] || command_due);
 
   // A discarded beat that ends a CTU of the stream row still ends it, so
   // that the row keeps its commanded CTU count. The encoder gets a beat
