@@ -266,6 +266,7 @@ module top_tb;
   int           stream_gap = 0;
   int           command_delay = 0;
   bit           commands_first = 1'b0;
+  bit           hold_for_commands = 1'b1;
   bit           drivers_done = 1'b0;
   bit           stalled = 1'b0;
 
@@ -332,7 +333,7 @@ module top_tb;
       core_cycles(stream_gap);
       value = beats.pop_front();
       row = int'(value[143:136]);
-      while (open_ctus[row].size() == 0 && (commands.size() > 0 || seq_cmd_valid) && !stalled)
+      while (hold_for_commands && open_ctus[row].size() == 0 && (commands.size() > 0 || seq_cmd_valid) && !stalled)
         @(posedge core_clk);
       #0.1;
       se_tvalid = 1'b1;
@@ -701,9 +702,11 @@ module top_tb;
         if (step - 2 * row >= 0 && step - 2 * row < 4)
           add_beat(row, 1'b1);
     command_delay = 40;
+    hold_for_commands = 1'b0;
     forwards_before = forwards;
     run_stream("wavefront", 8, 0);
     command_delay = 0;
+    hold_for_commands = 1'b1;
     check(forwards - forwards_before >= 6, "a waiting encoder did not take the save as it was written");
     check(handoff_expected > 50 && handoff_expected < 110, $sformatf("hand-off of %0d cycles", handoff_expected));
     ring_check_read(HANDOFF_MAX, 32'(handoff_expected));
