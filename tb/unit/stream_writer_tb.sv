@@ -5,14 +5,15 @@ module stream_writer_tb;
 
   localparam int MAX_ROWS = 48;
   localparam int MAX_BYTES = 2400;
-  localparam int MAX_BURSTS = 160;
+  localparam int LONG_BYTES = 5120;
+  localparam int MAX_BURSTS = 320;
   localparam int CYCLE_LIMIT = 400000;
 
   typedef struct packed {
     logic [35:0] line;
     logic [3:0]  length;
     logic [7:0]  row_index;
-    logic [7:0]  burst_index;
+    logic [8:0]  burst_index;
     logic        final_burst;
     logic [3:0]  tail;
   } burst_t;
@@ -152,8 +153,7 @@ module stream_writer_tb;
   logic        row_done [MAX_ROWS];
   logic [1:0]  inject [MAX_ROWS][MAX_BURSTS];
   int          row_bursts [MAX_ROWS];
-  logic [7:0]  row_bytes [MAX_ROWS][MAX_BYTES];
-  int          index_of [2][256];
+  logic [7:0]  row_bytes [MAX_ROWS][LONG_BYTES];
 
   // Expected traffic
   burst_t      expect_bursts [4][$];
@@ -176,6 +176,7 @@ module stream_writer_tb;
   int          b_delay = 12;
   logic        stall_aw = 1'b0;
   logic        stall_w = 1'b0;
+  logic        stall_b = 1'b0;
 
   // Reset tracking for the drain checks
   logic        running = 1'b0;
@@ -192,6 +193,10 @@ module stream_writer_tb;
 
   // Encoder drivers
   int          next_start = 0;
+  int          start_limit = 0;
+  int          word_percent = 85;
+  int          length_low = 0;
+  int          length_high = 0;
   int          enc_state [4];
   int          enc_row [4];
   int          enc_word [4];
@@ -232,7 +237,7 @@ module stream_writer_tb;
       burst.line = line;
       burst.length = 4'(length - 1);
       burst.row_index = 8'(index);
-      burst.burst_index = 8'(count);
+      burst.burst_index = 9'(count);
       burst.final_burst = (lines == length);
       burst.tail = 4'(row_len[index] - 1);
       expect_bursts[row_enc[index]].push_back(burst);
@@ -248,6 +253,9 @@ module stream_writer_tb;
     if (long_rows) begin
       return MAX_BYTES;
     end
+    if (length_high != 0) begin
+      return $urandom_range(length_low, length_high);
+    end
     kind = $urandom_range(0, 9);
     if (kind < 3) begin
       return $urandom_range(1, 40);
@@ -256,6 +264,41 @@ module stream_writer_tb;
     end
     return $urandom_range(601, MAX_BYTES);
   endfunction
+
+  // Empty the expected traffic and idle the encoders
+  task automatic clear_batch();
+    for (int e = 0; e < 4; e++) begin
+      expect_bursts[e].delete();
+      enc_state[e] = 0;
+      enc_wait[e] = cycle;
+    end
+    expect_ep.delete();
+    next_start = 0;
+  endtask
+
+  // Add a one-row slice at the given base, stride and longest burst
+  task automatic add_row(input logic [7:0] number, input logic buffer, input int length, input logic [39:0] base,
+                         input logic [31:0] stride, input int unsigned max_burst);
+    int index = rows;
+    row_num[index] = number;
+    row_enc[index] = number[1:0];
+    row_first[index] = 1'b1;
+    row_final[index] = 1'b1;
+    row_buf[index] = buffer;
+    row_len[index] = length;
+    row_addr[index] = (base & ~40'hF) + 40'(number) * 40'(stride & ~32'hF);
+    for (int j = 0; j < length; j++) begin
+      row_bytes[index][j] = 8'($urandom);
+    end
+    row_done[index] = 1'b0;
+    row_err[index] = 1'b0;
+    for (int j = 0; j < MAX_BURSTS; j++) begin
+      inject[index][j] = 2'd0;
+    end
+    plan_bursts(index, max_burst);
+    expect_ep.push_back({1'b1, 24'd0, number});
+    rows++;
+  endtask
 
   // Build a batch: pictures of rows, slices, lengths and injected errors
   task automatic make_batch(input int pictures, input int per_picture, input logic forced, input int unsigned max_burst,
@@ -272,17 +315,12 @@ module stream_writer_tb;
     cfg_base1 = cfg_base0 + 40'h0000_8000_00;
     cfg_stride = {20'd0, 12'(($urandom_range(2560, 4095) >> 4) << 4)} + 32'($urandom_range(0, 3) * 4096);
     cfg_stride[3:0] = 4'($urandom_range(0, 15));
+    if (length_high > 2560) begin
+      cfg_stride = cfg_stride + 32'(length_high);
+    end
     cfg_base0[3:0] = 4'($urandom_range(0, 15));
     cfg_max_burst = 4'(max_burst);
-    for (int b = 0; b < 2; b++) begin
-      for (int r = 0; r < 256; r++) begin
-        index_of[b][r] = -1;
-      end
-    end
-    for (int e = 0; e < 4; e++) begin
-      expect_bursts[e].delete();
-    end
-    expect_ep.delete();
+    clear_batch();
     index = 0;
     for (int p = 0; p < pictures; p++) begin
       slice_left = 0;
@@ -319,7 +357,6 @@ module stream_writer_tb;
           row_bytes[index][j] = 8'($urandom);
         end
         row_done[index] = 1'b0;
-        index_of[row_buf[index]][r] = index;
         plan_bursts(index, max_burst);
         row_err[index] = 1'b0;
         for (int j = 0; j < MAX_BURSTS; j++) begin
@@ -356,11 +393,7 @@ module stream_writer_tb;
       end
       index++;
     end
-    next_start = 0;
-    for (int e = 0; e < 4; e++) begin
-      enc_state[e] = 0;
-      enc_wait[e] = cycle;
-    end
+    start_limit = rows;
     $display("batch %0d: %0d rows, %0d pictures, longest burst %0d, stride 0x%0h, %0d tables words",
              batch_id, rows, pictures, max_burst + 1, cfg_stride, expect_ep.size());
   endtask
@@ -375,7 +408,7 @@ module stream_writer_tb;
         enc_state[e] = 0;
       end
     end else if (running) begin
-      if (next_start < rows) begin
+      if (next_start < rows && next_start < start_limit) begin
         automatic int e = row_enc[next_start];
         if (enc_state[e] == 0 && cycle >= enc_wait[e]) begin
           row_valid[e] <= 1'b1;
@@ -391,7 +424,7 @@ module stream_writer_tb;
         end
       end
       for (int e = 0; e < 4; e++) begin
-        if (enc_state[e] == 1 && cycle >= enc_wait[e] && bs_ready[e] && $urandom_range(0, 99) < 85) begin
+        if (enc_state[e] == 1 && cycle >= enc_wait[e] && bs_ready[e] && $urandom_range(0, 99) < word_percent) begin
           automatic int index = enc_row[e];
           automatic int first_byte = 4 * enc_word[e];
           automatic int left = row_len[index] - first_byte;
@@ -417,19 +450,9 @@ module stream_writer_tb;
 
   // Region check for strobed bytes of the running batch
   function automatic logic inside_row(input logic [39:0] address);
-    for (int b = 0; b < 2; b++) begin
-      automatic logic [39:0] base = (b == 0) ? cfg_base0 & ~40'hF : cfg_base1 & ~40'hF;
-      automatic logic [39:0] stride = 40'(cfg_stride & ~32'hF);
-      if (address >= base) begin
-        automatic logic [39:0] offset = address - base;
-        automatic int r = int'(offset / stride);
-        automatic int index;
-        if (r < 256) begin
-          index = index_of[b][r];
-          if (index >= 0 && offset - 40'(r) * stride < 40'(row_len[index])) begin
-            return 1'b1;
-          end
-        end
+    for (int i = 0; i < rows; i++) begin
+      if (address >= row_addr[i] && address < row_addr[i] + 40'(row_len[i])) begin
+        return 1'b1;
       end
     end
     return 1'b0;
@@ -552,7 +575,7 @@ module stream_writer_tb;
         m_axi_bvalid <= 1'b0;
         for (int step = 0; step < 4; step++) begin
           automatic int id = (start + step) % 4;
-          if (responses[id].size() != 0 && responses[id][0].ready_cycle <= cycle) begin
+          if (!stall_b && responses[id].size() != 0 && responses[id][0].ready_cycle <= cycle) begin
             m_axi_bvalid <= 1'b1;
             m_axi_bid <= 2'(id);
             m_axi_bresp <= responses[id][0].resp;
@@ -645,6 +668,53 @@ module stream_writer_tb;
   a_hold_data: assert property (hold_data) else fail("W payload changed before WREADY");
   a_hold_entry: assert property (hold_entry) else fail("entry-point word changed before ep_ready");
 
+  // Beat spacing within each burst
+  logic        spacing_check = 1'b0;
+  logic [3:0]  spacing_lengths [$];
+  int unsigned spacing_first = 0;
+  int unsigned spacing_beat = 0;
+  int unsigned spacing_seen [16];
+  int unsigned spacing_partial = 0;
+  int unsigned spacing_late = 0;
+
+  always @(posedge clk) begin
+    if (!spacing_check || !noc_rst_n) begin
+      spacing_lengths.delete();
+      spacing_beat = 0;
+    end else begin
+      if (m_axi_awvalid && m_axi_awready) begin
+        spacing_lengths.push_back(m_axi_awlen[3:0]);
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        if (spacing_beat == 0) begin
+          spacing_first = cycle;
+        end
+        spacing_beat++;
+        if (m_axi_wlast) begin
+          if (spacing_lengths.size() == 0) begin
+            fail("last W beat of a burst whose address was not seen");
+          end else begin
+            automatic logic [3:0] length = spacing_lengths.pop_front();
+            spacing_seen[length]++;
+            if (m_axi_wstrb != 16'hFFFF) begin
+              spacing_partial++;
+            end
+            if (cycle - spacing_first != int'(length)) begin
+              spacing_late++;
+              if (spacing_late <= 10) begin
+                fail($sformatf("%0d-beat burst took %0d cycles from its first beat to its last, expected %0d",
+                               length + 1, cycle - spacing_first, length));
+              end else begin
+                errors++;
+              end
+            end
+          end
+          spacing_beat = 0;
+        end
+      end
+    end
+  end
+
   // Wait for a batch to finish, then compare memory
   task automatic finish_batch(input string name);
     int unsigned start = cycle;
@@ -702,6 +772,138 @@ module stream_writer_tb;
       @(posedge clk);
     end while (handshake_index != beat);
     core_reset($urandom_range(2, 12));
+  endtask
+
+  // Rows keep the base and stride of their start while their bursts wait
+  task automatic late_base_write(input logic write_stride);
+    logic [39:0] base0;
+    logic [39:0] base1;
+    logic [31:0] stride;
+    logic [39:0] new_base0;
+    logic [31:0] new_stride;
+    string       name;
+    name = write_stride ? "STRIDE written after a row's start" : "BASE0 written after a row's start";
+    batch_id++;
+    base0 = {4'(batch_id), 36'd0} + {24'd0, 12'($urandom_range(0, 4095)), 4'($urandom_range(0, 15))};
+    base1 = base0 + 40'h0000_8000_00;
+    stride = 32'h0000_1000 + {20'd0, 12'($urandom_range(0, 4095))};
+    new_base0 = write_stride ? base0 : base0 + 40'h0000_4000_00 + {28'd0, 8'($urandom), 4'd0};
+    new_stride = write_stride ? stride + 32'h0000_2000 + {24'd0, 4'($urandom), 4'd0} : stride;
+    cfg_base0 = base0;
+    cfg_base1 = base1;
+    cfg_stride = stride;
+    cfg_max_burst = 4'd15;
+    clear_batch();
+    rows = 0;
+
+    // Rows 0 to 4 start before the write, row 4 behind row 0 on encoder 0
+    for (int r = 0; r < 4; r++) begin
+      add_row(8'(r), 1'b0, $urandom_range(760, 840), base0, stride, 15);
+    end
+    add_row(8'd4, 1'b0, $urandom_range(20, 60), base0, stride, 15);
+
+    // Rows 5 to 8 start after it
+    for (int r = 5; r < 9; r++) begin
+      automatic logic buffer = (r == 6);
+      add_row(8'(r), buffer, $urandom_range(100, 800), buffer ? base1 : new_base0, new_stride, 15);
+    end
+    $display("batch %0d: %s, base0 %h to %h, stride 0x%0h to 0x%0h", batch_id, name, base0, new_base0, stride,
+             new_stride);
+
+    // Hold the addresses back until row 4 has started, then write
+    start_limit = 5;
+    stall_aw = 1'b1;
+    start_batch();
+    while (next_start < 5) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    if (outstanding != 0) begin
+      fail($sformatf("%s: %0d bursts accepted while AWREADY was low", name, outstanding));
+    end
+    cfg_base0 = new_base0;
+    cfg_stride = new_stride;
+    repeat (20) @(posedge clk);
+    start_limit = rows;
+    stall_aw = 1'b0;
+    finish_batch(name);
+  endtask
+
+  // A row keeps the longest burst of its start while its responses wait
+  task automatic late_burst_write();
+    int unsigned old_burst;
+    int unsigned last_outstanding;
+    int unsigned quiet;
+    logic [39:0] base;
+    logic [31:0] stride;
+    string       name;
+    name = "AXI_CTRL written after a row's start";
+    batch_id++;
+    old_burst = $urandom_range(0, 3);
+    base = {4'(batch_id), 36'd0} + {24'd0, 12'($urandom_range(0, 4095)), 4'd0};
+    stride = 32'h0000_1000;
+    cfg_base0 = base;
+    cfg_base1 = base + 40'h0000_8000_00;
+    cfg_stride = stride;
+    cfg_max_burst = 4'(old_burst);
+    clear_batch();
+    rows = 0;
+    add_row(8'd0, 1'b0, $urandom_range(1980, 2100), base, stride, old_burst);
+    add_row(8'd1, 1'b0, $urandom_range(600, 1000), base, stride, 15);
+    $display("batch %0d: %s, longest burst %0d to 16", batch_id, name, old_burst + 1);
+
+    // Hold the responses until the port stops with bursts out, then write
+    start_limit = 1;
+    stall_b = 1'b1;
+    start_batch();
+    last_outstanding = 0;
+    quiet = 0;
+    while (quiet < 100 || outstanding == 0) begin
+      @(posedge clk);
+      quiet = (outstanding == last_outstanding) ? quiet + 1 : 0;
+      last_outstanding = outstanding;
+    end
+    $display("%s: the port stopped with %0d bursts out", name, outstanding);
+    cfg_max_burst = 4'd15;
+    repeat (20) @(posedge clk);
+    start_limit = rows;
+    stall_b = 1'b0;
+    finish_batch(name);
+  endtask
+
+  // Beats of a burst on consecutive cycles at full rate
+  task automatic beat_spacing();
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_delay = 1;
+    ep_ready_percent = 100;
+    done_ready_percent = 100;
+    word_percent = 100;
+    for (int e = 0; e < 16; e++) begin
+      spacing_seen[e] = 0;
+    end
+    for (int max_burst = 0; max_burst < 16; max_burst++) begin
+      length_low = 1024;
+      length_high = LONG_BYTES;
+      make_batch(1, 8, 1'b0, max_burst, 0);
+      spacing_check = 1'b1;
+      start_batch();
+      finish_batch($sformatf("beat spacing, longest burst %0d", max_burst + 1));
+      spacing_check = 1'b0;
+    end
+    length_low = 0;
+    length_high = 0;
+    word_percent = 85;
+    $display("beat spacing: %0d bursts late, %0d with a partial last beat", spacing_late, spacing_partial);
+    for (int e = 0; e < 16; e++) begin
+      $display("beat spacing: %0d bursts of %0d beats", spacing_seen[e], e + 1);
+      if (spacing_seen[e] == 0) begin
+        fail($sformatf("beat spacing: no burst of %0d beats", e + 1));
+      end
+    end
+    if (spacing_partial == 0) begin
+      fail("beat spacing: no burst ended in a partial beat");
+    end
   endtask
 
   initial begin
@@ -810,6 +1012,17 @@ module stream_writer_tb;
     make_batch(1, 12, 1'b0, $urandom_range(0, 15), 30);
     start_batch();
     finish_batch("after the resets");
+
+    // Register writes after a row's start
+    aw_ready_percent = 70;
+    w_ready_percent = 80;
+    b_delay = 12;
+    late_base_write(1'b0);
+    late_base_write(1'b1);
+    late_burst_write();
+
+    // Beat rate within a burst
+    beat_spacing();
 
     $display("slices whose last row completed before an earlier row: %0d", early_last);
     if (early_last == 0) begin
