@@ -40,7 +40,9 @@ module sw_planner (
   // Row queue
   logic [7:0]  entry_row [3];
   logic        entry_slice_last [3];
-  logic        entry_buffer [3];
+  logic [35:0] entry_base [3];
+  logic [27:0] entry_stride [3];
+  logic [3:0]  entry_max_burst [3];
   logic        entry_ended [3];
   logic [8:0]  entry_end [3];
   logic [31:0] entry_bytes [3];
@@ -84,6 +86,8 @@ module sw_planner (
   assign queue_full = (count == 2'd3);
 
   // Keep the queue in row order
+  // Each row keeps the base, stride and longest burst of its start, so that a
+  // register write changes only rows that start after it.
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= 2'd0;
@@ -110,7 +114,9 @@ module sw_planner (
     if (row_valid) begin
       entry_row[tail] <= row_number;
       entry_slice_last[tail] <= row_slice_last;
-      entry_buffer[tail] <= row_buffer;
+      entry_base[tail] <= row_buffer ? base1 : base0;
+      entry_stride[tail] <= stride;
+      entry_max_burst[tail] <= max_burst;
     end
     if (end_valid) begin
       entry_end[receiving] <= end_pointer;
@@ -140,8 +146,8 @@ module sw_planner (
       end
     end
     if (~multiply_busy & ~address_ready) begin
-      line_address <= entry_buffer[head] ? base1 : base0;
-      multiplicand <= {8'd0, stride};
+      line_address <= entry_base[head];
+      multiplicand <= {8'd0, entry_stride[head]};
       multiplier <= entry_row[head];
     end else if (multiply_busy) begin
       if (multiplier[0]) begin
@@ -156,7 +162,7 @@ module sw_planner (
 
   // Stage one: limits of the next burst
   assign to_boundary = 9'd256 - {1'b0, line_address[7:0]};
-  assign beats_allowed = {1'b0, max_burst} + 5'd1;
+  assign beats_allowed = {1'b0, entry_max_burst[head]} + 5'd1;
   assign longest = (to_boundary < {4'd0, beats_allowed}) ? to_boundary[4:0] : beats_allowed;
 
   always_ff @(posedge clk) begin
