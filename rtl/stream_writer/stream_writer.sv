@@ -194,6 +194,7 @@ module stream_writer
   logic [3:0]   burst_tail;
   logic         beat_free;
   logic [1:0]   beat_id;
+  logic         beat_read;
   logic         beat_load;
   logic [127:0] beat_data;
 
@@ -218,6 +219,7 @@ module stream_writer
     .read_data(read_data),
     .beat_free(beat_free),
     .beat_id(beat_id),
+    .beat_read(beat_read),
     .beat_load(beat_load),
     .beat_data(beat_data)
   );
@@ -240,6 +242,7 @@ module stream_writer
     .burst_free(burst_free),
     .beat_free(beat_free),
     .beat_id(beat_id),
+    .beat_read(beat_read),
     .beat_load(beat_load),
     .beat_data(beat_data),
     .response_valid(response_valid),

@@ -13,9 +13,10 @@ module sw_axi_port (
   input  logic [3:0]   burst_tail,
   output logic         burst_free,
 
-  // Beats from the funnel
+  // Line reads into the beat buffer
   output logic         beat_free,
   output logic [1:0]   beat_id,
+  input  logic         beat_read,
   input  logic         beat_load,
   input  logic [127:0] beat_data,
 
@@ -45,6 +46,13 @@ module sw_axi_port (
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
+  // Read beats ahead into the buffer. The first beat of a burst waits until
+  // six beats, or the whole burst, are buffered, because staging writes take
+  // at most one read slot in four, and one more at the end of a row. The rest
+  // of the burst can then follow on consecutive cycles.
+  localparam logic [3:0] BUFFER_DEPTH = 4'd8;
+  localparam logic [3:0] START_BEATS = 4'd6;
+
   // Bursts whose address is out and whose beats are not all offered
   logic [1:0]  queue_id [4];
   logic [3:0]  queue_length [4];
@@ -54,6 +62,19 @@ module sw_axi_port (
   logic [1:0]  queue_write;
   logic [2:0]  queue_count;
   logic [3:0]  beat_index;
+
+  // Bursts whose lines are not all read
+  logic [1:0]  fetch_read;
+  logic [3:0]  fetch_index;
+  logic [2:0]  fetch_count;
+  logic        fetch_last;
+
+  // Beat buffer
+  logic [127:0] buffer_data [8];
+  logic [2:0]  buffer_read;
+  logic [2:0]  buffer_write;
+  logic [3:0]  buffer_count;
+  logic        buffer_room;
 
   logic        drain;
   logic        draining;
@@ -65,7 +86,10 @@ module sw_axi_port (
   logic [1:0]  b_id;
   logic        b_error;
   logic        push;
+  logic        w_free;
+  logic        start_ready;
   logic        offer;
+  logic        pop;
   logic        beat_last;
   logic [15:0] tail_strobe;
 
@@ -100,20 +124,29 @@ module sw_axi_port (
     end
   end
 
-  // Data channel: the funnel's beats, or empty beats while draining
-  assign beat_free = ~m_axi_wvalid & ~draining & (queue_count != 3'd0);
-  assign beat_id = queue_id[queue_read];
-  assign offer = ~m_axi_wvalid & (queue_count != 3'd0) & (draining | beat_load);
+  // Line reads, in burst order, while the buffer has room
+  // Reads take the drain flop rather than the reset pins, to keep the pins'
+  // fan-out short. A read in the first cycle of a reset only fills the buffer,
+  // which the drain does not use and the port reset clears.
+  assign buffer_room = ({1'b0, buffer_count} + {4'd0, beat_load}) < {1'b0, BUFFER_DEPTH};
+  assign beat_free = ~drain & (fetch_count != 3'd0) & buffer_room;
+  assign beat_id = queue_id[fetch_read];
+  assign fetch_last = (fetch_index == queue_length[fetch_read]);
+
+  // Data channel: buffered beats, or empty beats while draining
+  assign w_free = ~m_axi_wvalid | m_axi_wready;
+  assign start_ready = (beat_index != 4'd0) | (buffer_count >= START_BEATS)
+                     | (buffer_count > queue_length[queue_read]);
+  assign offer = w_free & (queue_count != 3'd0) & (draining | ((buffer_count != 4'd0) & start_ready));
+  assign pop = offer & ~draining;
   assign beat_last = (beat_index == queue_length[queue_read]);
   assign tail_strobe = 16'hFFFF >> (4'd15 - queue_tail[queue_read]);
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
       m_axi_wvalid <= 1'b0;
-    end else if (m_axi_wvalid & m_axi_wready) begin
-      m_axi_wvalid <= 1'b0;
-    end else if (offer) begin
-      m_axi_wvalid <= 1'b1;
+    end else if (w_free) begin
+      m_axi_wvalid <= offer;
     end
     if (port_reset) begin
       m_axi_wlast <= 1'b0;
@@ -125,7 +158,7 @@ module sw_axi_port (
         m_axi_wdata <= 128'd0;
         m_axi_wstrb <= 16'd0;
       end else begin
-        m_axi_wdata <= beat_data;
+        m_axi_wdata <= buffer_data[buffer_read];
         m_axi_wstrb <= (queue_final[queue_read] & beat_last) ? tail_strobe : 16'hFFFF;
       end
     end
@@ -138,6 +171,9 @@ module sw_axi_port (
       queue_write <= 2'd0;
       queue_count <= 3'd0;
       beat_index <= 4'd0;
+      fetch_read <= 2'd0;
+      fetch_index <= 4'd0;
+      fetch_count <= 3'd0;
     end else begin
       if (push) begin
         queue_write <= queue_write + 2'd1;
@@ -151,12 +187,41 @@ module sw_axi_port (
         end
       end
       queue_count <= queue_count + {2'd0, push} - {2'd0, offer & beat_last};
+      if (beat_read) begin
+        if (fetch_last) begin
+          fetch_index <= 4'd0;
+          fetch_read <= fetch_read + 2'd1;
+        end else begin
+          fetch_index <= fetch_index + 4'd1;
+        end
+      end
+      fetch_count <= fetch_count + {2'd0, push} - {2'd0, beat_read & fetch_last};
     end
     if (push) begin
       queue_id[queue_write] <= burst_id;
       queue_length[queue_write] <= burst_length;
       queue_final[queue_write] <= burst_final;
       queue_tail[queue_write] <= burst_tail;
+    end
+  end
+
+  // Beat buffer
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      buffer_read <= 3'd0;
+      buffer_write <= 3'd0;
+      buffer_count <= 4'd0;
+    end else begin
+      if (beat_load) begin
+        buffer_write <= buffer_write + 3'd1;
+      end
+      if (pop) begin
+        buffer_read <= buffer_read + 3'd1;
+      end
+      buffer_count <= buffer_count + {3'd0, beat_load} - {3'd0, pop};
+    end
+    if (beat_load) begin
+      buffer_data[buffer_write] <= beat_data;
     end
   end
 

@@ -28,6 +28,7 @@ module sw_funnel (
   // Beats to the write port
   input  logic         beat_free,
   input  logic [1:0]   beat_id,
+  output logic         beat_read,
   output logic         beat_load,
   output logic [127:0] beat_data
 );
@@ -70,8 +71,9 @@ module sw_funnel (
     end
   end
 
-  // Read one line at a time for the head burst of the port
-  assign read_start = beat_free & ~beat_load & ~write_busy[beat_id];
+  // Read a line a cycle for the port's beat buffer
+  assign read_start = beat_free & ~write_busy[beat_id];
+  assign beat_read = read_start;
 
   always_comb begin
     read_enable = 4'd0;
