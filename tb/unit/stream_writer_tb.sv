@@ -3,7 +3,7 @@
 module stream_writer_tb;
   import cabac_pkg::*;
 
-  localparam int MAX_ROWS = 48;
+  localparam int MAX_ROWS = 256;
   localparam int MAX_BYTES = 2400;
   localparam int LONG_BYTES = 5120;
   localparam int MAX_BURSTS = 320;
@@ -274,6 +274,7 @@ module stream_writer_tb;
     end
     expect_ep.delete();
     next_start = 0;
+    start_limit = MAX_ROWS;
   endtask
 
   // Add a one-row slice at the given base, stride and longest burst
@@ -300,14 +301,34 @@ module stream_writer_tb;
     rows++;
   endtask
 
+  // Expect the slices' tables in slice order
+  task automatic build_tables();
+    int index = 0;
+    int slice_start;
+    logic [31:0] header;
+    logic        slice_error;
+    while (index < rows) begin
+      slice_start = index;
+      slice_error = 1'b0;
+      while (!row_final[index]) begin
+        slice_error |= row_err[index];
+        index++;
+      end
+      slice_error |= row_err[index];
+      header = {15'd0, slice_error, 8'(index - slice_start), row_num[slice_start]};
+      expect_ep.push_back({(index == slice_start), header});
+      for (int j = slice_start; j < index; j++) begin
+        expect_ep.push_back({(j == index - 1), 32'(row_len[j])});
+      end
+      index++;
+    end
+  endtask
+
   // Build a batch: pictures of rows, slices, lengths and injected errors
   task automatic make_batch(input int pictures, input int per_picture, input logic forced, input int unsigned max_burst,
                             input int error_percent);
     int index;
     int slice_left;
-    int slice_start;
-    logic [31:0] header;
-    logic        slice_error;
     int          burst;
     batch_id++;
     rows = pictures * per_picture;
@@ -376,24 +397,7 @@ module stream_writer_tb;
       end
     end
 
-    // Tables in slice order
-    index = 0;
-    while (index < rows) begin
-      slice_start = index;
-      slice_error = 1'b0;
-      while (!row_final[index]) begin
-        slice_error |= row_err[index];
-        index++;
-      end
-      slice_error |= row_err[index];
-      header = {15'd0, slice_error, 8'(index - slice_start), row_num[slice_start]};
-      expect_ep.push_back({(index == slice_start), header});
-      for (int j = slice_start; j < index; j++) begin
-        expect_ep.push_back({(j == index - 1), 32'(row_len[j])});
-      end
-      index++;
-    end
-    start_limit = rows;
+    build_tables();
     $display("batch %0d: %0d rows, %0d pictures, longest burst %0d, stride 0x%0h, %0d tables words",
              batch_id, rows, pictures, max_burst + 1, cfg_stride, expect_ep.size());
   endtask
@@ -774,6 +778,39 @@ module stream_writer_tb;
     core_reset($urandom_range(2, 12));
   endtask
 
+  // Every picture row, as the last row of its slice and as an inner one
+  task automatic row_sweep(input int pattern);
+    logic [39:0] base;
+    logic [31:0] stride;
+    batch_id++;
+    base = {4'(batch_id), 36'd0} + {24'd0, 12'($urandom_range(0, 4095)), 4'd0};
+    stride = 32'h40;
+    cfg_base0 = base;
+    cfg_base1 = base + 40'h0000_8000_00;
+    cfg_stride = stride;
+    cfg_max_burst = 4'd15;
+    clear_batch();
+    rows = 0;
+    for (int r = 0; r < 256; r++) begin
+      add_row(8'(r), 1'b0, $urandom_range(1, 40), base, stride, 15);
+    end
+
+    // Pattern 0 ends a slice on every row, 1 on odd rows, 2 on even rows
+    for (int r = 0; r < 256; r++) begin
+      case (pattern)
+        0: row_final[r] = 1'b1;
+        1: row_final[r] = r[0];
+        default: row_final[r] = (r == 0) || !r[0] || (r == 255);
+      endcase
+      row_first[r] = (r == 0) || row_final[r - 1];
+    end
+    expect_ep.delete();
+    build_tables();
+    $display("batch %0d: row sweep, pattern %0d, %0d tables words", batch_id, pattern, expect_ep.size());
+    start_batch();
+    finish_batch($sformatf("row sweep, pattern %0d", pattern));
+  endtask
+
   // Rows keep the base and stride of their start while their bursts wait
   task automatic late_base_write(input logic write_stride);
     logic [39:0] base0;
@@ -1012,6 +1049,11 @@ module stream_writer_tb;
     make_batch(1, 12, 1'b0, $urandom_range(0, 15), 30);
     start_batch();
     finish_batch("after the resets");
+
+    // Every row of the entry-point assembler
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      row_sweep(pattern);
+    end
 
     // Register writes after a row's start
     aw_ready_percent = 70;
