@@ -40,8 +40,7 @@ module sw_planner (
   // Row queue
   logic [7:0]  entry_row [3];
   logic        entry_slice_last [3];
-  logic [35:0] entry_base [3];
-  logic [27:0] entry_stride [3];
+  logic [35:0] entry_address [3];
   logic [3:0]  entry_max_burst [3];
   logic        entry_ended [3];
   logic [8:0]  entry_end [3];
@@ -55,9 +54,13 @@ module sw_planner (
   // Substream address
   logic        address_ready;
   logic        multiply_busy;
-  logic [35:0] line_address;
+  logic        multiply_done;
+  logic [1:0]  product_entry;
   logic [35:0] multiplicand;
   logic [7:0]  multiplier;
+  logic [1:0]  sum_entry;
+  logic [35:0] addend;
+  logic [35:0] sum;
   logic [8:0]  issue_pointer;
 
   // Plan pipeline
@@ -86,8 +89,6 @@ module sw_planner (
   assign queue_full = (count == 2'd3);
 
   // Keep the queue in row order
-  // Each row keeps the base, stride and longest burst of its start, so that a
-  // register write changes only rows that start after it.
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= 2'd0;
@@ -114,8 +115,6 @@ module sw_planner (
     if (row_valid) begin
       entry_row[tail] <= row_number;
       entry_slice_last[tail] <= row_slice_last;
-      entry_base[tail] <= row_buffer ? base1 : base0;
-      entry_stride[tail] <= stride;
       entry_max_burst[tail] <= max_burst;
     end
     if (end_valid) begin
@@ -124,45 +123,51 @@ module sw_planner (
     end
   end
 
-  // Multiply the row by the stride, one bit a cycle
+  // Multiply the row by the stride into its entry, one bit a cycle
+  // The product starts on the row's start, so a row keeps the base and stride
+  // of its start. The next row of the encoder starts at least 48 cycles later,
+  // long after the eight steps end. No burst is planned while the product
+  // runs, so that the product and the granted bursts share one adder.
+  assign multiply_done = multiply_busy & (multiplier[7:1] == 7'd0);
+  assign address_ready = (count != 2'd0) & ~multiply_busy;
+  assign sum_entry = multiply_busy ? product_entry : head;
+  assign addend = multiply_busy ? (multiplicand & {36{multiplier[0]}}) : {31'd0, beats_of(burst_length)};
+  assign sum = entry_address[sum_entry] + addend;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      address_ready <= 1'b0;
       multiply_busy <= 1'b0;
       issue_pointer <= 9'd0;
     end else begin
-      if (pop) begin
-        address_ready <= 1'b0;
-      end else if (multiply_busy & multiplier == 8'd0) begin
-        address_ready <= 1'b1;
-      end
-      if (multiply_busy) begin
-        multiply_busy <= (multiplier != 8'd0);
-      end else begin
-        multiply_busy <= (count != 2'd0) & ~address_ready & ~pop;
+      if (row_valid) begin
+        multiply_busy <= 1'b1;
+      end else if (multiply_done) begin
+        multiply_busy <= 1'b0;
       end
       if (grant) begin
         issue_pointer <= issue_pointer + {4'd0, beats_of(burst_length)};
       end
     end
-    if (~multiply_busy & ~address_ready) begin
-      line_address <= entry_base[head];
-      multiplicand <= {8'd0, entry_stride[head]};
-      multiplier <= entry_row[head];
-    end else if (multiply_busy) begin
-      if (multiplier[0]) begin
-        line_address <= line_address + multiplicand;
-      end
+    if (row_valid) begin
+      product_entry <= tail;
+      multiplicand <= {8'd0, stride};
+      multiplier <= row_number;
+    end else begin
       multiplicand <= {multiplicand[34:0], 1'b0};
       multiplier <= {1'b0, multiplier[7:1]};
-    end else if (grant) begin
-      line_address <= line_address + {31'd0, beats_of(burst_length)};
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (row_valid & (tail == 2'(i))) begin
+        entry_address[i] <= row_buffer ? base1 : base0;
+      end else if ((multiply_busy | grant) & (sum_entry == 2'(i))) begin
+        entry_address[i] <= sum;
+      end
     end
   end
 
   // Stage one: limits of the next burst
-  assign to_boundary = 9'd256 - {1'b0, line_address[7:0]};
-  assign beats_allowed = {1'b0, entry_max_burst[head]} + 5'd1;
+  assign to_boundary = 9'd256 - {1'b0, entry_address[head][7:0]};
+  assign beats_allowed = beats_of(entry_max_burst[head]);
   assign longest = (to_boundary < {4'd0, beats_allowed}) ? to_boundary[4:0] : beats_allowed;
 
   always_ff @(posedge clk) begin
@@ -173,7 +178,7 @@ module sw_planner (
   end
 
   // Hold the plan back two cycles after anything it reads changes
-  assign event_now = grant | end_valid | (multiply_busy & multiplier == 8'd0);
+  assign event_now = grant | end_valid | row_valid | multiply_done;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -201,7 +206,7 @@ module sw_planner (
     burst_final <= ended_q & remaining_short;
   end
 
-  assign burst_address = line_address;
+  assign burst_address = entry_address[head];
   assign burst_row = entry_row[head];
   assign burst_bytes = entry_bytes[head];
   assign burst_slice_last = entry_slice_last[head];
