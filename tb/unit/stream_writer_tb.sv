@@ -201,6 +201,9 @@ module stream_writer_tb;
   int          enc_row [4];
   int          enc_word [4];
   int unsigned enc_wait [4];
+  int          credit_lag = 0;
+  logic [3:0]  ready_history [16];
+  logic [3:0]  ready_seen;
   int          ep_hold_until = 0;
   int          ep_ready_percent = 70;
   int          done_ready_percent = 80;
@@ -270,7 +273,10 @@ module stream_writer_tb;
     for (int e = 0; e < 4; e++) begin
       expect_bursts[e].delete();
       enc_state[e] = 0;
-      enc_wait[e] = cycle;
+      // Keep the wait after each encoder's last row
+      if (enc_wait[e] < cycle) begin
+        enc_wait[e] = cycle;
+      end
     end
     expect_ep.delete();
     next_start = 0;
@@ -403,10 +409,17 @@ module stream_writer_tb;
   endtask
 
   // Encoders: rows start in picture order, one encoder each
+  // The credit reaches the encoders credit_lag cycles late, as over a route
+  // with pipeline registers.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     row_valid <= 4'd0;
     bs_valid <= 4'd0;
+    ready_seen = (credit_lag == 0) ? bs_ready : ready_history[credit_lag - 1];
+    for (int k = 15; k > 0; k--) begin
+      ready_history[k] <= ready_history[k - 1];
+    end
+    ready_history[0] <= bs_ready;
     if (!core_rst_n) begin
       for (int e = 0; e < 4; e++) begin
         enc_state[e] = 0;
@@ -428,7 +441,7 @@ module stream_writer_tb;
         end
       end
       for (int e = 0; e < 4; e++) begin
-        if (enc_state[e] == 1 && cycle >= enc_wait[e] && bs_ready[e] && $urandom_range(0, 99) < word_percent) begin
+        if (enc_state[e] == 1 && cycle >= enc_wait[e] && ready_seen[e] && $urandom_range(0, 99) < word_percent) begin
           automatic int index = enc_row[e];
           automatic int first_byte = 4 * enc_word[e];
           automatic int left = row_len[index] - first_byte;
@@ -672,6 +685,45 @@ module stream_writer_tb;
   a_hold_data: assert property (hold_data) else fail("W payload changed before WREADY");
   a_hold_entry: assert property (hold_entry) else fail("entry-point word changed before ep_ready");
 
+  // Check the encoders' row spacing and credit latency
+  int unsigned last_start [4];
+  int unsigned last_high [4];
+  logic [3:0]  started = 4'd0;
+  int unsigned late_words = 0;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!core_rst_n) begin
+        started[e] = 1'b0;
+        last_high[e] = cycle;
+      end else begin
+        if (row_valid[e]) begin
+          if (started[e] && cycle - last_start[e] < 48) begin
+            fail($sformatf("encoder %0d started a row %0d cycles after its previous one", e,
+                           cycle - last_start[e]));
+          end
+          started[e] = 1'b1;
+          last_start[e] = cycle;
+        end
+        if (bs_ready[e]) begin
+          last_high[e] = cycle;
+        end else if (bs_valid[e]) begin
+          late_words++;
+          if (cycle - last_high[e] > 16) begin
+            fail($sformatf("encoder %0d sent a word %0d cycles after its credit fell", e, cycle - last_high[e]));
+          end
+        end
+      end
+    end
+  end
+
+  // Check that no staging holds more lines than its SRAM
+  for (genvar e = 0; e < 4; e++) begin : g_credit
+    a_staging_room: assert property (@(posedge clk) disable iff (!core_rst_n)
+      u_dut.g_lane[e].u_staging.lines_used <= 9'd256)
+      else fail($sformatf("staging %0d holds more lines than its SRAM", e));
+  end
+
   // Beat spacing within each burst
   logic        spacing_check = 1'b0;
   logic [3:0]  spacing_lengths [$];
@@ -910,6 +962,7 @@ module stream_writer_tb;
 
   // Beats of a burst on consecutive cycles at full rate
   task automatic beat_spacing();
+    int unsigned lagged_bursts [4] = '{1, 3, 7, 15};
     aw_ready_percent = 100;
     w_ready_percent = 100;
     b_delay = 1;
@@ -928,10 +981,25 @@ module stream_writer_tb;
       finish_batch($sformatf("beat spacing, longest burst %0d", max_burst + 1));
       spacing_check = 1'b0;
     end
+
+    // Repeat some lengths with the credit 15 cycles late, so that words are
+    // still arriving when the credit has fallen
+    credit_lag = 15;
+    foreach (lagged_bursts[i]) begin
+      length_low = 1024;
+      length_high = LONG_BYTES;
+      make_batch(1, 8, 1'b0, lagged_bursts[i], 0);
+      spacing_check = 1'b1;
+      start_batch();
+      finish_batch($sformatf("beat spacing, longest burst %0d, credit 15 cycles late", lagged_bursts[i] + 1));
+      spacing_check = 1'b0;
+    end
+    credit_lag = 0;
     length_low = 0;
     length_high = 0;
     word_percent = 85;
-    $display("beat spacing: %0d bursts late, %0d with a partial last beat", spacing_late, spacing_partial);
+    $display("beat spacing: %0d bursts late, %0d with a partial last beat, %0d words after the credit fell",
+             spacing_late, spacing_partial, late_words);
     for (int e = 0; e < 16; e++) begin
       $display("beat spacing: %0d bursts of %0d beats", spacing_seen[e], e + 1);
       if (spacing_seen[e] == 0) begin
