@@ -124,6 +124,8 @@ module stream_writer
   logic [31:0]  end_bytes [4];
   logic [3:0]   read_enable;
   logic [3:0]   write_busy;
+  logic [3:0]   quiet;
+  logic [3:0]   burst_waiting;
   logic [127:0] read_data [4];
   logic [3:0]   outstanding_room;
   logic [3:0]   record_room;
@@ -144,7 +146,7 @@ module stream_writer
       .in_data(bs_data[32*e +: 32]),
       .in_bytes(bs_bytes[2*e +: 2]),
       .in_last(bs_last[e]),
-      .hold(queue_full[e] | slice_gate),
+      .hold(queue_full[e] | slice_gate | burst_waiting[e]),
       .credit(bs_ready[e]),
       .committed(committed[e]),
       .end_valid(end_valid[e]),
@@ -152,6 +154,7 @@ module stream_writer
       .end_bytes(end_bytes[e]),
       .read_enable(read_enable[e]),
       .write_busy(write_busy[e]),
+      .quiet(quiet[e]),
       .read_data(read_data[e])
     );
 
@@ -245,6 +248,8 @@ module stream_writer
     .beat_read(beat_read),
     .beat_load(beat_load),
     .beat_data(beat_data),
+    .burst_waiting(burst_waiting),
+    .quiet(quiet),
     .response_valid(response_valid),
     .response_id(response_id),
     .response_error(response_error),

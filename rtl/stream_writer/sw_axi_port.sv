@@ -13,12 +13,14 @@ module sw_axi_port (
   input  logic [3:0]   burst_tail,
   output logic         burst_free,
 
-  // Line reads into the beat buffer
+  // Line reads into the skid
   output logic         beat_free,
   output logic [1:0]   beat_id,
   input  logic         beat_read,
   input  logic         beat_load,
   input  logic [127:0] beat_data,
+  output logic [3:0]   burst_waiting,
+  input  logic [3:0]   quiet,
 
   // Responses to the completion logic
   output logic         response_valid,
@@ -46,13 +48,6 @@ module sw_axi_port (
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // Read beats ahead into the buffer. The first beat of a burst waits until
-  // six beats, or the whole burst, are buffered, because staging writes take
-  // at most one read slot in four, and one more at the end of a row. The rest
-  // of the burst can then follow on consecutive cycles.
-  localparam logic [3:0] BUFFER_DEPTH = 4'd8;
-  localparam logic [3:0] START_BEATS = 4'd6;
-
   // Bursts whose address is out and whose beats are not all offered
   logic [1:0]  queue_id [4];
   logic [3:0]  queue_length [4];
@@ -64,17 +59,17 @@ module sw_axi_port (
   logic [3:0]  beat_index;
 
   // Bursts whose lines are not all read
+  logic [3:0]  queue_unread;
   logic [1:0]  fetch_read;
   logic [3:0]  fetch_index;
   logic [2:0]  fetch_count;
   logic        fetch_last;
 
-  // Beat buffer
-  logic [127:0] buffer_data [8];
-  logic [2:0]  buffer_read;
-  logic [2:0]  buffer_write;
-  logic [3:0]  buffer_count;
-  logic        buffer_room;
+  // Beats read but not yet in the W register
+  logic [127:0] skid_data [2];
+  logic        skid_read;
+  logic        skid_write;
+  logic [1:0]  skid_count;
 
   logic        drain;
   logic        draining;
@@ -87,7 +82,6 @@ module sw_axi_port (
   logic        b_error;
   logic        push;
   logic        w_free;
-  logic        start_ready;
   logic        offer;
   logic        pop;
   logic        beat_last;
@@ -124,20 +118,33 @@ module sw_axi_port (
     end
   end
 
-  // Line reads, in burst order, while the buffer has room
-  // Reads take the drain flop rather than the reset pins, to keep the pins'
-  // fan-out short. A read in the first cycle of a reset only fills the buffer,
-  // which the drain does not use and the port reset clears.
-  assign buffer_room = ({1'b0, buffer_count} + {4'd0, beat_load}) < {1'b0, BUFFER_DEPTH};
-  assign beat_free = ~drain & (fetch_count != 3'd0) & buffer_room;
+  // Line reads, in burst order, while the skid has room
+  // A burst of two beats or more is read only once its encoder has stopped
+  // sending, so that no staging write takes a read slot from it. Reads take
+  // the drain flop rather than the reset pins, to keep the pins' fan-out
+  // short. A read in the first cycle of a reset only fills the skid, which the
+  // drain does not use and the port reset clears.
+  assign beat_free = ~drain & (fetch_count != 3'd0) & ({1'b0, skid_count} + {2'd0, beat_load} <= 3'd1)
+                   & (quiet[beat_id] | ~queue_unread[fetch_read]);
   assign beat_id = queue_id[fetch_read];
   assign fetch_last = (fetch_index == queue_length[fetch_read]);
 
-  // Data channel: buffered beats, or empty beats while draining
+  // Hold the credit of each encoder with a burst of two beats or more to read
+  always_comb begin
+    burst_waiting = 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (queue_unread[k] & ~draining) begin
+        burst_waiting[queue_id[k]] = 1'b1;
+      end
+    end
+    if (push & (burst_length != 4'd0)) begin
+      burst_waiting[burst_id] = 1'b1;
+    end
+  end
+
+  // Data channel: the skid's beats, the line being loaded, or empty beats while draining
   assign w_free = ~m_axi_wvalid | m_axi_wready;
-  assign start_ready = (beat_index != 4'd0) | (buffer_count >= START_BEATS)
-                     | (buffer_count > queue_length[queue_read]);
-  assign offer = w_free & (queue_count != 3'd0) & (draining | ((buffer_count != 4'd0) & start_ready));
+  assign offer = w_free & (queue_count != 3'd0) & (draining | (skid_count != 2'd0) | beat_load);
   assign pop = offer & ~draining;
   assign beat_last = (beat_index == queue_length[queue_read]);
   assign tail_strobe = 16'hFFFF >> (4'd15 - queue_tail[queue_read]);
@@ -158,7 +165,7 @@ module sw_axi_port (
         m_axi_wdata <= 128'd0;
         m_axi_wstrb <= 16'd0;
       end else begin
-        m_axi_wdata <= buffer_data[buffer_read];
+        m_axi_wdata <= (skid_count != 2'd0) ? skid_data[skid_read] : beat_data;
         m_axi_wstrb <= (queue_final[queue_read] & beat_last) ? tail_strobe : 16'hFFFF;
       end
     end
@@ -171,10 +178,17 @@ module sw_axi_port (
       queue_write <= 2'd0;
       queue_count <= 3'd0;
       beat_index <= 4'd0;
+      queue_unread <= 4'd0;
       fetch_read <= 2'd0;
       fetch_index <= 4'd0;
       fetch_count <= 3'd0;
     end else begin
+      if (push) begin
+        queue_unread[queue_write] <= (burst_length != 4'd0);
+      end
+      if (beat_read & fetch_last) begin
+        queue_unread[fetch_read] <= 1'b0;
+      end
       if (push) begin
         queue_write <= queue_write + 2'd1;
       end
@@ -205,23 +219,23 @@ module sw_axi_port (
     end
   end
 
-  // Beat buffer
+  // Skid, filled by lines that the W register cannot take
   always_ff @(posedge clk) begin
     if (port_reset) begin
-      buffer_read <= 3'd0;
-      buffer_write <= 3'd0;
-      buffer_count <= 4'd0;
+      skid_read <= 1'b0;
+      skid_write <= 1'b0;
+      skid_count <= 2'd0;
     end else begin
-      if (beat_load) begin
-        buffer_write <= buffer_write + 3'd1;
+      if (beat_load & ~(pop & (skid_count == 2'd0))) begin
+        skid_write <= ~skid_write;
       end
-      if (pop) begin
-        buffer_read <= buffer_read + 3'd1;
+      if (pop & (skid_count != 2'd0)) begin
+        skid_read <= ~skid_read;
       end
-      buffer_count <= buffer_count + {3'd0, beat_load} - {3'd0, pop};
+      skid_count <= skid_count + {1'b0, beat_load} - {1'b0, pop};
     end
     if (beat_load) begin
-      buffer_data[buffer_write] <= beat_data;
+      skid_data[skid_write] <= beat_data;
     end
   end
 

@@ -20,11 +20,15 @@ module sw_staging (
   // Line reads for the write data
   input  logic         read_enable,
   output logic         write_busy,
+  output logic         quiet,
   output logic [127:0] read_data
 );
 
   // Lines held back for words already on their way when the credit falls
   localparam logic [8:0] CREDIT_LIMIT = 9'd236;
+
+  // Cycles after the credit falls by which the encoder's last word has landed
+  localparam logic [4:0] QUIET_CYCLES = 5'd17;
 
   logic        word_valid;
   logic [31:0] word_data;
@@ -39,6 +43,7 @@ module sw_staging (
   logic [8:0]  lines_used;
   logic        line_write;
   logic [127:0] line_data;
+  logic [4:0]  quiet_count;
 
   // Register the port
   always_ff @(posedge clk) begin
@@ -110,6 +115,21 @@ module sw_staging (
       credit <= ~hold & (lines_used <= CREDIT_LIMIT);
     end
   end
+
+  // Count the cycles since the credit fell
+  // A word may reach the port up to 16 cycles after the last cycle of a high
+  // credit, and it writes its line a cycle later. Once the count is full, and
+  // while the credit stays low, no word can arrive, so a burst's reads never
+  // meet a write.
+  always_ff @(posedge clk) begin
+    if (reset | credit) begin
+      quiet_count <= 5'd0;
+    end else if (quiet_count != QUIET_CYCLES) begin
+      quiet_count <= quiet_count + 5'd1;
+    end
+  end
+
+  assign quiet = (quiet_count == QUIET_CYCLES) & ~credit;
 
   // Writes take the SRAM first, reads fill the idle cycles
   assign write_busy = line_write;
