@@ -13,11 +13,14 @@ module sw_axi_port (
   input  logic [3:0]   burst_tail,
   output logic         burst_free,
 
-  // Beats from the funnel
+  // Line reads into the skid
   output logic         beat_free,
   output logic [1:0]   beat_id,
+  input  logic         beat_read,
   input  logic         beat_load,
   input  logic [127:0] beat_data,
+  output logic [3:0]   burst_waiting,
+  input  logic [3:0]   quiet,
 
   // Responses to the completion logic
   output logic         response_valid,
@@ -55,6 +58,19 @@ module sw_axi_port (
   logic [2:0]  queue_count;
   logic [3:0]  beat_index;
 
+  // Bursts whose lines are not all read
+  logic [3:0]  queue_unread;
+  logic [1:0]  fetch_read;
+  logic [3:0]  fetch_index;
+  logic [2:0]  fetch_count;
+  logic        fetch_last;
+
+  // Beats read but not yet in the W register
+  logic [127:0] skid_data [2];
+  logic        skid_read;
+  logic        skid_write;
+  logic [1:0]  skid_count;
+
   logic        drain;
   logic        draining;
   logic        idle;
@@ -65,7 +81,9 @@ module sw_axi_port (
   logic [1:0]  b_id;
   logic        b_error;
   logic        push;
+  logic        w_free;
   logic        offer;
+  logic        pop;
   logic        beat_last;
   logic [15:0] tail_strobe;
 
@@ -100,20 +118,42 @@ module sw_axi_port (
     end
   end
 
-  // Data channel: the funnel's beats, or empty beats while draining
-  assign beat_free = ~m_axi_wvalid & ~draining & (queue_count != 3'd0);
-  assign beat_id = queue_id[queue_read];
-  assign offer = ~m_axi_wvalid & (queue_count != 3'd0) & (draining | beat_load);
+  // Line reads, in burst order, while the skid has room
+  // A burst of two beats or more is read only once its encoder has stopped
+  // sending, so that no staging write takes a read slot from it. Reads take
+  // the drain flop rather than the reset pins, to keep the pins' fan-out
+  // short. A read in the first cycle of a reset only fills the skid, which the
+  // drain does not use and the port reset clears.
+  assign beat_free = ~drain & (fetch_count != 3'd0) & ({1'b0, skid_count} + {2'd0, beat_load} <= 3'd1)
+                   & (quiet[beat_id] | ~queue_unread[fetch_read]);
+  assign beat_id = queue_id[fetch_read];
+  assign fetch_last = (fetch_index == queue_length[fetch_read]);
+
+  // Hold the credit of each encoder with a burst of two beats or more to read
+  always_comb begin
+    burst_waiting = 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (queue_unread[k] & ~draining) begin
+        burst_waiting[queue_id[k]] = 1'b1;
+      end
+    end
+    if (push & (burst_length != 4'd0)) begin
+      burst_waiting[burst_id] = 1'b1;
+    end
+  end
+
+  // Data channel: the skid's beats, the line being loaded, or empty beats while draining
+  assign w_free = ~m_axi_wvalid | m_axi_wready;
+  assign offer = w_free & (queue_count != 3'd0) & (draining | (skid_count != 2'd0) | beat_load);
+  assign pop = offer & ~draining;
   assign beat_last = (beat_index == queue_length[queue_read]);
   assign tail_strobe = 16'hFFFF >> (4'd15 - queue_tail[queue_read]);
 
   always_ff @(posedge clk) begin
     if (port_reset) begin
       m_axi_wvalid <= 1'b0;
-    end else if (m_axi_wvalid & m_axi_wready) begin
-      m_axi_wvalid <= 1'b0;
-    end else if (offer) begin
-      m_axi_wvalid <= 1'b1;
+    end else if (w_free) begin
+      m_axi_wvalid <= offer;
     end
     if (port_reset) begin
       m_axi_wlast <= 1'b0;
@@ -125,7 +165,7 @@ module sw_axi_port (
         m_axi_wdata <= 128'd0;
         m_axi_wstrb <= 16'd0;
       end else begin
-        m_axi_wdata <= beat_data;
+        m_axi_wdata <= (skid_count != 2'd0) ? skid_data[skid_read] : beat_data;
         m_axi_wstrb <= (queue_final[queue_read] & beat_last) ? tail_strobe : 16'hFFFF;
       end
     end
@@ -138,7 +178,17 @@ module sw_axi_port (
       queue_write <= 2'd0;
       queue_count <= 3'd0;
       beat_index <= 4'd0;
+      queue_unread <= 4'd0;
+      fetch_read <= 2'd0;
+      fetch_index <= 4'd0;
+      fetch_count <= 3'd0;
     end else begin
+      if (push) begin
+        queue_unread[queue_write] <= (burst_length != 4'd0);
+      end
+      if (beat_read & fetch_last) begin
+        queue_unread[fetch_read] <= 1'b0;
+      end
       if (push) begin
         queue_write <= queue_write + 2'd1;
       end
@@ -151,12 +201,41 @@ module sw_axi_port (
         end
       end
       queue_count <= queue_count + {2'd0, push} - {2'd0, offer & beat_last};
+      if (beat_read) begin
+        if (fetch_last) begin
+          fetch_index <= 4'd0;
+          fetch_read <= fetch_read + 2'd1;
+        end else begin
+          fetch_index <= fetch_index + 4'd1;
+        end
+      end
+      fetch_count <= fetch_count + {2'd0, push} - {2'd0, beat_read & fetch_last};
     end
     if (push) begin
       queue_id[queue_write] <= burst_id;
       queue_length[queue_write] <= burst_length;
       queue_final[queue_write] <= burst_final;
       queue_tail[queue_write] <= burst_tail;
+    end
+  end
+
+  // Skid, filled by lines that the W register cannot take
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      skid_read <= 1'b0;
+      skid_write <= 1'b0;
+      skid_count <= 2'd0;
+    end else begin
+      if (beat_load & ~(pop & (skid_count == 2'd0))) begin
+        skid_write <= ~skid_write;
+      end
+      if (pop & (skid_count != 2'd0)) begin
+        skid_read <= ~skid_read;
+      end
+      skid_count <= skid_count + {1'b0, beat_load} - {1'b0, pop};
+    end
+    if (beat_load) begin
+      skid_data[skid_write] <= beat_data;
     end
   end
 
