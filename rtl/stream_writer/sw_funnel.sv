@@ -71,7 +71,7 @@ module sw_funnel (
     end
   end
 
-  // Read a line a cycle for the port's beat buffer
+  // Read a line a cycle for the port's skid
   assign read_start = beat_free & ~write_busy[beat_id];
   assign beat_read = read_start;
 
