@@ -82,6 +82,7 @@ module sw_axi_port (
   logic        b_error;
   logic        push;
   logic        w_free;
+  logic        start_ready;
   logic        offer;
   logic        pop;
   logic        beat_last;
@@ -119,8 +120,10 @@ module sw_axi_port (
   end
 
   // Line reads, in burst order, while the skid has room
-  // A burst of two beats or more is read only once its encoder has stopped
-  // sending, so that no staging write takes a read slot from it. Reads take
+  // A burst of three beats or more is read only once its encoder has stopped
+  // sending, so that no staging write takes a read slot from it. A shorter
+  // burst fits in the skid, and its first beat waits until all are read,
+  // which covers a write between its reads. Reads take
   // the drain flop rather than the reset pins, to keep the pins' fan-out
   // short. A read in the first cycle of a reset only fills the skid, which the
   // drain does not use and the port reset clears.
@@ -129,7 +132,7 @@ module sw_axi_port (
   assign beat_id = queue_id[fetch_read];
   assign fetch_last = (fetch_index == queue_length[fetch_read]);
 
-  // Hold the credit of each encoder with a burst of two beats or more to read
+  // Hold the credit of each encoder with a burst of three beats or more to read
   always_comb begin
     burst_waiting = 4'd0;
     for (int k = 0; k < 4; k++) begin
@@ -137,14 +140,17 @@ module sw_axi_port (
         burst_waiting[queue_id[k]] = 1'b1;
       end
     end
-    if (push & (burst_length != 4'd0)) begin
+    if (push & (burst_length >= 4'd2)) begin
       burst_waiting[burst_id] = 1'b1;
     end
   end
 
   // Data channel: the skid's beats, the line being loaded, or empty beats while draining
   assign w_free = ~m_axi_wvalid | m_axi_wready;
-  assign offer = w_free & (queue_count != 3'd0) & (draining | (skid_count != 2'd0) | beat_load);
+  assign start_ready = (beat_index != 4'd0) | (queue_length[queue_read] >= 4'd2)
+                     | ({2'd0, skid_count} + {3'd0, beat_load} > queue_length[queue_read]);
+  assign offer = w_free & (queue_count != 3'd0)
+               & (draining | (((skid_count != 2'd0) | beat_load) & start_ready));
   assign pop = offer & ~draining;
   assign beat_last = (beat_index == queue_length[queue_read]);
   assign tail_strobe = 16'hFFFF >> (4'd15 - queue_tail[queue_read]);
@@ -184,7 +190,7 @@ module sw_axi_port (
       fetch_count <= 3'd0;
     end else begin
       if (push) begin
-        queue_unread[queue_write] <= (burst_length != 4'd0);
+        queue_unread[queue_write] <= (burst_length >= 4'd2);
       end
       if (beat_read & fetch_last) begin
         queue_unread[fetch_read] <= 1'b0;
