@@ -47,9 +47,14 @@ set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
 # counters, read multiplexer and held read data get full clusters at a 20 um
 # pitch, with x2 gates and a BUFx4, because the D change lands there and the
 # grid's x1 spares lie too far apart to drive its nets within the 90 ps
-# transition limit. The top's grid then takes one gate of each type and
-# drive, and the region's clusters a second x1 inverter and NAND2 only,
-# which keeps the top's share within 2.2%.
+# transition limit. The D change also decodes the held address and the
+# crossing's commit, so the held address and write flag and the crossing's
+# handshake registers get full clusters too. A decode then sits beside the
+# registers that it reads, and only its result has to cross the top, on a
+# chain of spare buffers. The top's grid takes one gate of each type and
+# drive and a second BUFx4 for such chains, and the region clusters a second
+# BUFx4 to start one beside a decode, which keeps the top's share within
+# 2.2%.
 set spare_regions {}
 set spare_region_mix {}
 if {$level eq "cabac_array"} {
@@ -62,21 +67,24 @@ if {$level eq "cabac_array"} {
         NOR2x2_ASAP7_75t_L 1
         AOI21x1_ASAP7_75t_L 1
         OAI21x1_ASAP7_75t_L 1
-        BUFx4_ASAP7_75t_L 1
+        BUFx4_ASAP7_75t_L 2
     }
     set spare_regions {
         registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 20.0
+        address {u_ring_crossing.held_addr* u_ring_crossing.held_write*} 20.0
+        handshake {u_ring_crossing.u_request_sync.* u_ring_crossing.u_ring_reset_sync.* u_ring_crossing.armed*
+            u_ring_crossing.acknowledge* u_ring_crossing.held_error*} 20.0
     }
     set spare_region_mix {
-        INVx1_ASAP7_75t_L 2
+        INVx1_ASAP7_75t_L 1
         INVx2_ASAP7_75t_L 1
-        NAND2x1_ASAP7_75t_L 2
+        NAND2x1_ASAP7_75t_L 1
         NAND2x2_ASAP7_75t_L 1
         NOR2x1_ASAP7_75t_L 1
         NOR2x2_ASAP7_75t_L 1
         AOI21x1_ASAP7_75t_L 1
         OAI21x1_ASAP7_75t_L 1
-        BUFx4_ASAP7_75t_L 1
+        BUFx4_ASAP7_75t_L 2
         AO22x1_ASAP7_75t_L 1
         XOR2x2_ASAP7_75t_L 1
         SDFHx1_ASAP7_75t_L 1
