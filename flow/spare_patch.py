@@ -62,6 +62,10 @@ def distance(a, b):
     return math.hypot(a[0] - b[0], a[1] - b[1])
 
 
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
 # Spare types that can stand in for a gate, with their pins
 # A gate of another type takes its place with inputs joined: a two-input
 # gate with both inputs on one net inverts, and a 22 gate with both inputs
@@ -81,6 +85,17 @@ SUBSTITUTES = {
 }
 
 
+# Share of the spare buffer's stage length that a stand-in can drive
+# An XOR2x2 or BUFx2 reaches about two fifths as far within the transition
+# limit as a BUFx4, and an AO22x1 with its four inputs joined only a fifth.
+STAGE_SHARE = {'BUFx4': 1.0, 'BUFx2': 0.4, 'XOR2x2': 0.4, 'AO22x1': 0.2}
+
+
+def stage_share(master):
+    match = re.fullmatch(r'(\w+?x\d+)(_\w+)', master)
+    return STAGE_SHARE.get(match.group(1) if match else master, 1.0)
+
+
 def stand_ins(master, penalty):
     match = re.fullmatch(r'(\w+?x\d+)(_\w+)', master)
     if not match:
@@ -89,49 +104,15 @@ def stand_ins(master, penalty):
     return [(master, None, 0.0)] + [(other + suffix, pins, penalty) for other, pins in SUBSTITUTES.get(kind, [])]
 
 
-# Spare cells, binned for region queries
-# Each spare is filed under the bin of its centre, and a query visits rings
-# of bins around a point until no nearer spare can lie outside them, as the
-# region queries of "ClipGraphExtract" (Implementation Details) do with an
-# R-tree.
+# Free spare cells with their types and places
 class SpareIndex:
-    def __init__(self, spares, placement, size):
-        self.size = size
-        self.bins = defaultdict(list)
+    def __init__(self, spares, placement):
         self.master = {}
         self.centre = {}
         for name, master in spares:
-            centre = placement.centre[name]
             self.master[name] = master
-            self.centre[name] = centre
-            self.bins[self.bin(centre)].append(name)
+            self.centre[name] = placement.centre[name]
         self.taken = set()
-
-    def bin(self, point):
-        return (int(point[0] // self.size), int(point[1] // self.size))
-
-    def nearest(self, choices, point, reach):
-        centre_bin = self.bin(point)
-        best = None
-        rings = int(reach // self.size) + 2
-        for ring in range(rings + 1):
-            for i in range(centre_bin[0] - ring, centre_bin[0] + ring + 1):
-                for j in range(centre_bin[1] - ring, centre_bin[1] + ring + 1):
-                    if max(abs(i - centre_bin[0]), abs(j - centre_bin[1])) != ring:
-                        continue
-                    for name in self.bins.get((i, j), ()):
-                        if name in self.taken:
-                            continue
-                        for master, pins, penalty in choices:
-                            if self.master[name] != master:
-                                continue
-                            gap = distance(point, self.centre[name])
-                            if best is None or gap + penalty < best[0] + best[3]:
-                                best = (gap, name, pins, penalty)
-            if best is not None and best[0] <= ring * self.size:
-                break
-        return best
-
 
 
 FAR = 1.0e9
@@ -345,8 +326,10 @@ def bind(arguments):
         for part, (_, net, invert, gap) in enumerate(found for _, found in parts):
             point = driver_point(net)
             inverse = nearest_net(signature[net] ^ mask, point)
+            copies = sorted(other for other in by_signature[signature[net]]
+                            if other != net and driver_point(other) is not None)
             entry = {'port': port, 'net': net, 'invert': invert, 'distance': round(gap, 1),
-                     'source': terms_text(parts[part][0]),
+                     'source': terms_text(parts[part][0]), 'copies': copies,
                      'inverse': inverse[1] if inverse and inverse[0] <= arguments.reach else None}
             if len(parts) > 1:
                 entry['part'] = part
@@ -454,7 +437,7 @@ def map_patch(arguments):
         if outputs:
             continue
         spares.append((name, master))
-    index = SpareIndex(spares, placement, arguments.bin)
+    index = SpareIndex(spares, placement)
     say(f"{len(spares)} free spare gates")
 
     # Place each fixed pin of the patch
@@ -496,6 +479,39 @@ def map_patch(arguments):
             if name not in assigned:
                 where[name] = target(name)
 
+    # Take each input from the copy of its net nearest the gate
+    # The binding picks the net nearest the changed registers, but buffered
+    # copies of a register or decode often run beside the gates that read
+    # it. With --nearest-copies a pin moves to the copy whose driver lies
+    # nearest its gate, and the gates spread again.
+    copies_of = {}
+    for item in binding['inputs'] if arguments.nearest_copies else []:
+        for copy in [item['net']] + item.get('copies', []):
+            driver = start_model.driver.get(copy)
+            if driver and driver[0] != '<port>' and driver[0] in placement.centre:
+                copies_of.setdefault(item['net'], []).append((copy, placement.centre[driver[0]]))
+    for _ in range(3):
+        moved = 0
+        for name, pins in gate_pins.items():
+            for pin, net in pins.items():
+                primary = next((key for key, found in copies_of.items() if any(copy == net for copy, _ in found)), None)
+                if primary is None or start_model.direction(gates[name][0], pin) != 'input':
+                    continue
+                copy, place = min(copies_of[primary], key=lambda found: distance(found[1], where[name]))
+                if copy != net:
+                    members[net].discard(name)
+                    members[copy].add(name)
+                    pins[pin] = copy
+                    fixed[copy] = [place]
+                    moved += 1
+        nets_of = {name: set(pins.values()) for name, pins in gate_pins.items()}
+        for _ in range(30):
+            for name in gates:
+                where[name] = target(name)
+        if not moved:
+            break
+        say(f"copies: {moved} gate inputs moved to nearer copies of their nets")
+
     # Assign every gate at once at the least total distance
     # The gates' places follow the spares that their neighbours took, so the
     # assignment is solved again until it settles.
@@ -505,12 +521,31 @@ def map_patch(arguments):
     misses = []
     # Cost a spare by the wire to every point that the gate joins, and keep
     # it within reach of their centre
+    # With --net-centres a net counts once, at the centre of its other pins,
+    # so that a gate whose loads lie together is drawn to them no harder than
+    # to one input, and a decode stays beside the registers that it reads.
     def joined(name):
         points = []
         for net in nets_of[name]:
-            points.extend(fixed.get(net, ()))
-            points.extend(where[other] for other in members[net] if other != name)
+            pins = list(fixed.get(net, ())) + [where[other] for other in members[net] if other != name]
+            if arguments.net_centres and pins:
+                pins = [(sum(p[0] for p in pins) / len(pins), sum(p[1] for p in pins) / len(pins))]
+            points.extend(pins)
         return points or [anchor]
+
+    def wire_cost(stars, centre):
+        return sum(distance(star, centre) for star in stars)
+
+    # Measure a spare's reach from the centre of what a gate joins
+    # With --near-ends a spare within reach of any one point that the gate
+    # joins also serves, so that a gate between two far groups can sit
+    # beside either of them, where the spares are, and a buffer chain
+    # carries the long net.
+    def reach_gap(point, stars, centre):
+        gap = distance(point, centre)
+        if arguments.near_ends:
+            gap = min([gap] + [distance(star, centre) for star in stars])
+        return gap
 
     for _ in range(6):
         points = {name: target(name) for name in names}
@@ -523,9 +558,9 @@ def map_patch(arguments):
                 cost = FAR
                 for master, pins, penalty in choices:
                     if index.master[spare] == master:
-                        gap = distance(points[name], index.centre[spare])
+                        gap = reach_gap(points[name], stars[name], index.centre[spare])
                         if gap <= arguments.reach:
-                            wire = sum(distance(point, index.centre[spare]) for point in stars[name])
+                            wire = wire_cost(stars[name], index.centre[spare])
                             cost = min(cost, wire + penalty)
                 row.append(cost)
             costs.append(row)
@@ -563,8 +598,8 @@ def map_patch(arguments):
                     for master, pins, penalty in stand_ins(gates[name][0], arguments.substitute_cost):
                         if index.master[spare] != master:
                             continue
-                        if distance(point, index.centre[spare]) <= arguments.reach:
-                            cost = sum(distance(star, index.centre[spare]) for star in stars) + penalty
+                        if reach_gap(point, stars, index.centre[spare]) <= arguments.reach:
+                            cost = wire_cost(stars, index.centre[spare]) + penalty
                             if best is None or cost < best[0] - 1e-6:
                                 best = (cost, spare, pins)
                         break
@@ -573,18 +608,18 @@ def map_patch(arguments):
                     now = None
                     for master, pins, penalty in stand_ins(gates[name][0], arguments.substitute_cost):
                         if index.master[current] == master:
-                            now = sum(distance(star, index.centre[current]) for star in stars) + penalty
+                            now = wire_cost(stars, index.centre[current]) + penalty
                             break
-                    if distance(point, index.centre[current]) > arguments.reach or best[0] < now - 1e-6:
+                    if reach_gap(point, stars, index.centre[current]) > arguments.reach or best[0] < now - 1e-6:
                         assigned[name] = (best[1], distance(point, index.centre[best[1]]), point, best[2])
                         where[name] = index.centre[best[1]]
                         moved += 1
             if not moved:
                 break
         for name in names:
-            gap = distance(index.centre[assigned[name][0]], target(name))
+            gap = reach_gap(target(name), joined(name), index.centre[assigned[name][0]])
             if gap > arguments.reach:
-                say(f"settle: {name} ends {gap:.1f} um from the centre of what it joins")
+                say(f"settle: {name} ends {gap:.1f} um from what it joins")
                 misses.append(name)
         say(f"settle: {len(misses)} gates out of reach after settling")
     for name in misses:
@@ -600,11 +635,13 @@ def map_patch(arguments):
             gate_pins[name].update({pin: net for pin, net in old.items() if pin not in pins.values()})
         assigned[name] = (spare, gap, point)
 
-    # Buffer long nets with spare buffers beside their drivers
+    # Buffer long nets with chains of spare buffers
     # The spares are the weakest of their kind, so a net that runs farther
-    # than the buffer length from its driver gets a spare buffer, which then
-    # drives the patch's loads of that net.
-    buffers = []
+    # than the buffer length from its driver gets a spare buffer within reach
+    # of the driver. A buffer drives a wire no longer than its stage length
+    # (Manhattan), so where the loads lie farther, it drives the next spare
+    # buffer toward them, taken where it leaves the least wire beyond its own
+    # stage. The last buffer of the chain drives the patch's loads of the net.
     if not misses:
         drivers = {}
         for name, pins in gate_pins.items():
@@ -620,39 +657,101 @@ def map_patch(arguments):
                     loads[net].append(('gate', name, pin, index.centre[assigned[name][0]]))
         for register, net in register_nets.items():
             loads[net].append(('register', register, 'D', placement.centre[register]))
-        for net in sorted(loads):
+        choices = [(master, pins, 0.0 if master.startswith('XOR2x2') else penalty)
+                   for master, pins, penalty in stand_ins(arguments.buffer, arguments.substitute_cost)]
+
+        def stage(spare):
+            return arguments.stage_length * stage_share(index.master[spare])
+
+        # Serve the nets of the start first, whose buffers must sit beside
+        # their drivers, then the patch's, the longest first in each
+        sources = {}
+        for net in loads:
             source = drivers.get(net)
             if source is None:
                 driver = start_model.driver.get(net)
                 if driver is None or driver[0] == '<port>':
                     continue
                 source = placement.centre[driver[0]]
-            far = max(distance(source, point) for _, _, _, point in loads[net])
-            if far <= arguments.buffer_length:
+            sources[net] = source
+        reaches = {net: max(distance(source, point) for _, _, _, point in loads[net]) for net, source in sources.items()}
+        for net in sorted(sources, key=lambda net: (net in drivers, -reaches[net], net) if arguments.longest_first
+                          else (False, 0.0, net)):
+            source = sources[net]
+            points = [point for _, _, _, point in loads[net]]
+            far = reaches[net]
+            length = arguments.buffer_length if net in drivers else arguments.tap_length
+            if far <= length:
                 continue
-            choices = [(master, pins, 0.0 if master.startswith('XOR2x2') else penalty)
-                       for master, pins, penalty in stand_ins(arguments.buffer, arguments.substitute_cost)]
-            found = index.nearest(choices, source, arguments.reach)
-            if found is None or found[0] > arguments.reach:
+
+            # Take the first buffer within the buffer or tap length of the
+            # driver, or failing that within reach, then repeaters until the
+            # last one reaches every load
+            chain = []
+            here, limit = source, length
+            while len(chain) <= arguments.stage_limit:
+                best = None
+                for spare, centre in index.centre.items():
+                    if spare in index.taken:
+                        continue
+                    for master, pins, penalty in choices:
+                        if index.master[spare] != master:
+                            continue
+                        step = manhattan(here, centre) if chain else distance(here, centre)
+                        if step > limit:
+                            break
+                        left = max(manhattan(centre, point) for point in points)
+                        if chain and left >= max(manhattan(here, point) for point in points) - 1.0:
+                            break
+                        # A stand-in too weak to reach the next buffer only ends a chain
+                        if stage_share(master) < 0.5 and left > stage(spare):
+                            break
+                        # With stage lengths, keep a stand-in with joined inputs off
+                        # the driver's own net, which would then take several loads
+                        if arguments.stage_length < FAR and not chain and pins is not None and len(pins) > 1:
+                            break
+                        cost = max(0.0, left - stage(spare)) + penalty + (step if not chain else 0.0)
+                        if best is None or (cost, left) < (best[0], best[1]):
+                            best = (cost, left, spare, pins, step)
+                        break
+                if best is None and not chain and limit < arguments.reach:
+                    limit = arguments.reach
+                    continue
+                if best is None:
+                    break
+                _, left, spare, pins, step = best
+                index.taken.add(spare)
+                chain.append((spare, pins, step))
+                if left <= stage(spare):
+                    break
+                here, limit = index.centre[spare], stage(spare)
+            if not chain:
                 say(f"no free spare buffer within reach of the driver of {net} ({far:.1f} um long)")
                 continue
-            spare = found[1]
-            index.taken.add(spare)
-            buffered = f"{arguments.prefix}{len(new_nets)}"
-            new_nets[f"<buffer {net}>"] = buffered
+            last = chain[-1][0]
+            left = max(manhattan(index.centre[last], point) for point in points)
+            if left > stage(last):
+                say(f"buffer: {last} drives {left:.1f} um to the loads of {net}, over its {stage(last):.0f} um "
+                    f"stage, for want of a free spare buffer toward them")
+
+            # Join the chain
+            feed = net
+            for position, (spare, pins, step) in enumerate(chain):
+                buffered = f"{arguments.prefix}{len(new_nets)}"
+                key = f"<buffer {net}>" if position == 0 else f"<buffer {net} {position}>"
+                new_nets[key] = buffered
+                gate_pins[key] = {'A': feed, 'Y': buffered} if pins is None else \
+                    {**{spare_pin: feed for spare_pin in pins}, 'Y': buffered}
+                gates[key] = (arguments.buffer, {})
+                assigned[key] = (spare, step, source)
+                feed = buffered
             for kind, name, pin, _ in loads[net]:
                 if kind == 'gate':
-                    gate_pins[name][pin] = buffered
+                    gate_pins[name][pin] = feed
                 else:
-                    register_nets[name] = buffered
-            pins = {'A': net, 'Y': buffered} if found[2] is None else \
-                {**{spare_pin: net for spare_pin in found[2]}, 'Y': buffered}
-            name = f"<buffer {net}>"
-            gate_pins[name] = pins
-            gates[name] = (arguments.buffer, {})
-            assigned[name] = (spare, found[0], source)
-            buffers.append((net, spare, far))
-            say(f"buffer: {net} reaches {far:.1f} um from its driver, so {spare} drives its patch loads")
+                    register_nets[name] = feed
+            say(f"buffer: {net} reaches {far:.1f} um from its driver, so " + " and ".join(
+                f"{spare} ({stage(spare):.0f} um stage)" for spare, _, _ in chain) + " drive its patch loads")
 
     # Report the needs against the spares within reach when any gate missed
     report = [f"# Generated by flow/spare_patch.py map from {arguments.patch_netlist}",
@@ -734,9 +833,20 @@ def main():
     parser.add_argument('--settle', action='store_true',
                         help="move gates one at a time after the joint assignment, and fail a gate that ends "
                              "out of reach of the centre of what it joins (map)")
+    parser.add_argument('--tap-length', type=float,
+                        help="distance from the driver of a net of the start beyond which its patch loads get a "
+                             "spare buffer, um; the buffer length by default")
+    parser.add_argument('--net-centres', action='store_true',
+                        help="cost a gate's wire to each net's centre rather than to each pin (map)")
+    parser.add_argument('--longest-first', action='store_true',
+                        help="buffer the nets of the start and then the patch's, each in order of their reach from "
+                             "the driver, longest first (map)")
+    parser.add_argument('--nearest-copies', action='store_true',
+                        help="take each gate input from the copy of its net nearest the gate (map)")
+    parser.add_argument('--near-ends', action='store_true',
+                        help="let a gate also take a spare within reach of any one point that it joins (map)")
     parser.add_argument('--settle-rounds', type=int, default=50,
                         help="rounds of single moves before the reach check; 0 checks the joint assignment as it is")
-    parser.add_argument('--bin', type=float, default=10.0)
     parser.add_argument('--inversion-cost', type=float, default=5.0)
     parser.add_argument('--patterns', type=int, default=16384)
     parser.add_argument('--seed', type=int, default=1)
@@ -745,11 +855,17 @@ def main():
     parser.add_argument('--buffer', default='BUFx2_ASAP7_75t_L')
     parser.add_argument('--buffer-length', type=float, default=20.0,
                         help="distance from a driver beyond which its patch loads get a spare buffer, um")
+    parser.add_argument('--stage-length', type=float, default=FAR,
+                        help="longest Manhattan wire from a spare buffer to what it drives, um; a stand-in "
+                             "drives a share of it")
+    parser.add_argument('--stage-limit', type=int, default=6, help="most repeaters after a net's first buffer")
     parser.add_argument('--trial', action='store_true',
                         help="map the change onto a start that already holds it, to try its spares")
     parser.add_argument('--substitute-cost', type=float, default=5.0,
                         help="distance in um that a stand-in of another type must save")
     arguments = parser.parse_args()
+    if arguments.tap_length is None:
+        arguments.tap_length = arguments.buffer_length
     begin = time.time()
     try:
         status = bind(arguments) if arguments.step == 'bind' else map_patch(arguments)
