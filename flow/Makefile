@@ -513,8 +513,12 @@ layout-c-row_encoder layout-c-stream_writer: layout-c-%: views-c-%
 # changes are patches in eco/d_stepping/, which a copy under build/d/src
 # takes after the C stepping's. The D netlist's change is synthesized onto
 # the spare types (d_patch.sv) and mapped onto free spares of the routed C
-# top within 20 um of what each gate joins, with a spare BUFx4 on a net of
-# 15 um or more (spare_patch.py). A routed trial judges the mapping with
+# top within 20 um of the centre of what each gate joins or of any one
+# point that it joins, each input taken from the copy of its net nearest
+# the gate (spare_patch.py). A patch net of 15 um or more, and a net of the
+# C top whose patch loads lie 10 um or more from its driver, gets a spare
+# BUFx4, which drives at most 70 um of wire, so a longer net gets a chain
+# of them, the longest nets first. A routed trial judges the mapping with
 # extracted transitions, and the D database is built from it only if the
 # trial passes. The partitions stay at the C stepping.
 D_SRC := $(BUILD)/d/src
@@ -560,6 +564,8 @@ SPARE_LEF := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28
 SPARE_CELLS := BUFx2_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L \
     OAI21x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L AO22x1_ASAP7_75t_L
 D_REACH := 20
+D_TAP := 10
+D_STAGE := 70
 SPARE_ARGS = --start $(BUILD)/cabac_array/c/6_final.v --new $(D_DIR)/1_synth.v --def $(BUILD)/cabac_array/c/6_final.def \
     --lef $(SPARE_LEF) --liberty $(D_LIBERTY) --settings $(FLOW_DIR)/settings/d_patch.json \
     --binding $(D_DIR)/spares/binding.json
@@ -576,10 +582,11 @@ $(D_DIR)/spares/patch.tcl: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_arr
 	    PATCH_FILES="$(FLOW_DIR)/d_patch.sv $(D_DIR)/spares/d_patch_bound.sv" SPARE_CELLS="$(SPARE_CELLS)" \
 	    $(SPARES_SYNTH_RUN) > $(D_DIR)/spares/logs/synth.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/synth.log; exit 1; }
 	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(SPARE_ARGS) --reach $(D_REACH) --buffer BUFx4_ASAP7_75t_L --buffer-length 15 \
+	    --nearest-copies --near-ends --net-centres --tap-length $(D_TAP) --stage-length $(D_STAGE) --longest-first \
 	    --substitute-cost 2 --settle \
 	    --patch-netlist $(D_DIR)/spares/synth/patch.v --tcl $@ --report $(D_DIR)/spares/reports/map.txt \
 	    > $(D_DIR)/spares/logs/map.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/map.log; rm -f $@; exit 1; }
-	@grep -E "^spare_patch: (the patch has|mapped|buffer|the patched)" $(D_DIR)/spares/logs/map.log
+	@grep -E "^spare_patch: (the patch has|copies|mapped|buffer|the patched)" $(D_DIR)/spares/logs/map.log
 
 # Route the mapping on a copy in memory and time it on extracted wires
 # The trial fails on a patch net or a net whose pins it changed over 90 ps,
