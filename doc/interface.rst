@@ -284,8 +284,12 @@ Partition ``stream_writer``
 Encoder *k*'s fields of a packed bus lie at index *k* (bit *k*, or bits
 32k+31 to 32k for a 32-bit field, and so on).
 
-Rows start in the order of the row-start commands, so ``row_valid`` pulses
-come in that order, which is the order of the slices' tables.
+Each encoder starts its rows in the order of their commands, but rows of
+different encoders can start in any order, so ``row_valid`` pulses of
+different encoders come in any order. The top pulses ``slice_valid`` once
+for each slice, in the order of the slices' commands, after the slice's
+first row has started, and the stream writer sends the slices' tables in
+that order.
 
 ================= === ===== ==================================================
 Port              Dir Width Description
@@ -301,12 +305,17 @@ bs_valid          in  4     Substream word valid
 bs_data           in  128   Substream words
 bs_bytes          in  8     Valid bytes minus one
 bs_last           in  4     Last word of a substream
-bs_ready          out 4     Credit: at least 16 more words can be taken
-row_valid         in  4     One-cycle pulse: encoder *k* starts a row
+bs_ready          out 4     Credit: at least 16 more words can be taken. It is also
+                            low while a burst of three beats or more from that
+                            encoder waits to be read
+row_valid         in  4     One-cycle pulse: encoder *k* starts a row. Rows of one
+                            encoder start at least 48 cycles apart
 row_number        in  32    Picture row of that row
-row_slice_first   in  4     The row is the first of its slice
+row_slice_first   in  4     The row is the first of its slice (not used)
 row_slice_last    in  4     The row is the last of its slice
 row_buffer        in  4     Base address select
+slice_valid       in  1     One-cycle pulse: a slice opens
+slice_row         in  8     Picture row of the slice's first row
 cfg_base0         in  40    Base address 0, bits 3 to 0 ignored
 cfg_base1         in  40    Base address 1, bits 3 to 0 ignored
 cfg_stride        in  32    Bytes between rows' substreams, bits 3 to 0 ignored
@@ -321,6 +330,9 @@ done_ready        in  1     Credit: at least 4 more completions can be taken
 wr_error          out 1     One-cycle pulse for each SLVERR or DECERR response
 drain_busy        out 1     The write port is draining after a core reset
 ================= === ===== ==================================================
+
+A word reaches ``bs_valid`` at most 16 cycles after the last cycle in
+which its encoder's ``bs_ready`` was high.
 
 Configuration registers
 -----------------------

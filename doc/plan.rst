@@ -427,13 +427,15 @@ Each encoder's words go into its own 256x128 staging SRAM, four words to a
 line. A substream starts on a 16-byte boundary and every word but the
 last holds four bytes, so each line is exactly one AXI beat. Only the last
 beat of a substream can be partial, and it carries write strobes for its
-bytes alone. A line buffer of two lines in front of each SRAM takes the
-words while the SRAM is read.
+bytes alone. Staging writes take the SRAM first, and reads use the idle
+cycles.
 
 The substream of picture row *r* starts at the selected base address plus
 *r* times the stride. The stream writer takes the base, the stride and the
 longest burst when the row starts, so a register write changes only rows
-that start after its commit point.
+that start after its commit point. It computes the row's line address in
+the eight cycles after ``row_valid`` and keeps it, with the longest burst,
+in the row's queue entry, from which every burst of the row is cut.
 
 Bursts
 ~~~~~~
@@ -445,6 +447,16 @@ substream's end. The address of a burst is issued only once all of its
 beats are staged, so W never waits for data. Bursts from the four
 substreams are arbitrated round robin among those that are ready, the AXI
 ID is the encoder index, and W beats follow the AW order.
+
+From the grant of a burst of three beats or more until its last line is
+read, the stream writer holds that encoder's ``bs_ready`` low, and it reads
+the burst only once the credit has been low for 17 cycles, when no staging
+write of that encoder can take a read cycle. The lines then go one a cycle
+through a two-beat skid into the W register, so with ``m_axi_wready`` high
+a burst's beats leave on consecutive cycles. A burst of one or two beats is
+read into the skid while the encoder sends, and its first beat waits until
+all its beats are read. A burst's W beats can therefore trail its address
+by 17 cycles or more.
 
 Responses, errors and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
