@@ -1201,13 +1201,18 @@ cabac_array    56 um     The largest pitch that keeps a cell midway between four
 
 The top's grid clusters hold one cell of each type and drive that a small
 fix of the top's logic needs (INVx1, INVx2, NAND2x1, NAND2x2, NOR2x1,
-NOR2x2, AOI21x1, OAI21x1 and BUFx4). Over its counters, read multiplexer
-and held read data (``u_cfg_regs`` and ``u_ring_crossing.held_rdata``),
-where register fixes land, it gets full clusters at a 20 um pitch instead:
-the grid's types with a second INVx1 and NAND2x1, and an AO22x1, an XOR2x2
-and an SDFHx1. The x2 gates and the BUFx4 drive the wires of a fix within
-the 90 ps transition limit, which x1 spares 40 um or more apart could not
-do at the D stepping. The top's spares then take 2.1% of its cell area.
+NOR2x2, AOI21x1 and OAI21x1), and two BUFx4 for a chain that takes a result
+across the top. Full clusters at a 20 um pitch stand over the registers
+that a register fix reads or writes: the counters, read multiplexer and
+held read data (``u_cfg_regs``, ``u_ring_crossing.held_rdata``), the held
+address and write flag (``u_ring_crossing.held_addr``, ``held_write``), and
+the crossing's handshake registers (``u_request_sync``,
+``u_ring_reset_sync``, ``armed``, ``acknowledge``, ``held_error``). These
+hold the grid's types, an AO22x1, an XOR2x2 and an SDFHx1, so a decode can
+be built beside the registers that it reads. The x2 gates and the BUFx4
+drive a fix's wires within the 90 ps transition limit, which x1 spares
+40 um or more apart could not do. The top's spares take about 2.1% of its
+cell area.
 
 The spares' count, area share and largest cell-to-spare distance of each
 level are reported by ``flow/targets.py`` on the C database and recorded in
@@ -1280,15 +1285,21 @@ is added, removed, moved or resized:
    the error flag. Keeping the present next-state nets as inputs leaves no
    gate dead and touches none of the counters' other logic.
 3. Synthesize that logic onto the spare cell types alone, and map each gate
-   to a free spare within 20 um of what it joins (``flow/spare_patch.py``).
-   Spares are found by region queries over a bin index, as the region
-   queries of "ClipGraphExtract" (Implementation Details) do with an
-   R-tree. A patch net that reaches 15 um or more from its driver gets a
-   free spare BUFx4 (or an XOR2 or AO22 wired as a buffer) beside the
-   driver, and an x2 gate stands in for an x1 gate where it saves 2 um of
-   wire. The gates are placed again as their fan-in settles, until no
-   gate moves. A gate that no free spare within reach can take is a miss,
-   and the build stops.
+   to a free spare (``flow/spare_patch.py``). Each input is taken from the
+   copy of its net whose driver lies nearest the gate. A gate may take a
+   spare within 20 um of the centre of what it joins or of any one point
+   that it joins, and a net counts once, at its centre, in the wire cost.
+   A patch net that reaches 15 um or more from its driver, and a net of
+   the C top whose patch loads lie 10 um or more from its driver, gets a
+   spare BUFx4 (or an XOR2x2 wired as a buffer) by the driver. A BUFx4
+   drives at most 70 um of Manhattan wire and a stand-in two fifths of
+   that, so a longer net gets a chain of them. The C top's nets are
+   buffered first, then the patch's, the longest first. An x2 gate stands
+   in for an x1 gate where it saves 2 um of wire, and the gates are placed
+   again as their fan-in settles, until no gate moves. A gate that no free
+   spare within reach can take is a miss, and the build stops.
+   ``tests/flow/run_patch_spans.sh`` checks every patch net's span against
+   its driver's limit.
 4. Route and time the mapping on a copy of the routed C top in memory
    (``flow/spare_trial_routed.tcl``). The trial fails on any net over the
    90 ps transition limit, patch net or not, on a router violation, on an
@@ -1308,10 +1319,12 @@ Why these choices:
 * The patch's inputs are bound to existing nets by their function under
   random and directed simulation, not by name, because synthesis renames
   nets from one run to the next.
-* The 20 um reach and the BUFx4 on longer nets follow from the x1 spares'
-  drive: an x1 gate drives about 20 um of M2 to M5 wire within 90 ps, and
-  the full clusters over the registers (`Spare cells`_) put a spare of
-  every needed type within that reach.
+* The 20 um reach and the BUFx4 chains follow from the spares' drive: an
+  x1 gate drives about 20 um of M2 to M5 wire within 90 ps, and the full
+  clusters over the registers (`Spare cells`_) put a spare of every needed
+  type within that reach of the registers it reads. Taking each input from
+  its nearest copy keeps a decode beside the registers it decodes, so only
+  its result crosses the top, on a chain of buffers.
 * Rerouting stays on M2 to M5, so that the wiring of the other nets moves
   as little as possible. A rerouted net loses any old wire on M6 or M7,
   while V7, M8, V8 and M9, which carry the grid's upper straps, are not
