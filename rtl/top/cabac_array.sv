@@ -460,7 +460,10 @@ module cabac_array
   logic [3:0]  stream_offer;
   logic [2:0]  stream_index [4];
   logic [29:0] stream_entry [4];
+  logic [2:0]  stream_owed [4];
   logic [3:0]  stream_take;
+  logic        owe_end;
+  logic [7:0]  owe_row;
   logic [3:0]  ctu2_mark;
   logic [3:0]  beats_mark;
   logic [2:0]  mark_index [4];
@@ -489,7 +492,10 @@ module cabac_array
     .stream_offer(stream_offer),
     .stream_index(stream_index),
     .stream_entry(stream_entry),
+    .stream_owed(stream_owed),
     .stream_take(stream_take),
+    .owe_end(owe_end),
+    .owe_row(owe_row),
     .ctu2_mark(ctu2_mark),
     .beats_mark(beats_mark),
     .mark_index(mark_index),
@@ -520,7 +526,10 @@ module cabac_array
     .offer_valid(stream_offer),
     .offer_index(stream_index),
     .offer_entry(stream_entry),
+    .offer_owed(stream_owed),
     .offer_take(stream_take),
+    .owe_end(owe_end),
+    .owe_row(owe_row),
     .above_sent(above_sent),
     .command_due(command_due),
     .ctu2_mark(ctu2_mark),

@@ -18,7 +18,10 @@ module row_queue (
   output logic [3:0]  stream_offer,
   output logic [2:0]  stream_index [4],
   output logic [29:0] stream_entry [4],
+  output logic [2:0]  stream_owed [4],
   input  logic [3:0]  stream_take,
+  input  logic        owe_end,
+  input  logic [7:0]  owe_row,
   input  logic [3:0]  ctu2_mark,
   input  logic [3:0]  beats_mark,
   input  logic [2:0]  mark_index [4],
@@ -48,6 +51,7 @@ module row_queue (
   logic [DEPTH-1:0] claimed;
   logic [DEPTH-1:0] started;
   logic [DEPTH-1:0] opened;
+  logic [2:0] owed [DEPTH];
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] count;
@@ -99,10 +103,31 @@ module row_queue (
       stream_offer[k] = stream_pick[k][3];
       stream_index[k] = stream_pick[k][2:0];
       stream_entry[k] = entries[stream_pick[k][2:0]];
+      stream_owed[k] = owed[stream_pick[k][2:0]];
       start_offer[k] = start_pick[k][3];
       start_index[k] = start_pick[k][2:0];
       start_entry[k] = entries[start_pick[k][2:0]];
     end
+  end
+
+  // Count the CTU ends that a row owes from beats discarded before it
+  // became its encoder's stream row. The count saturates at seven, which
+  // the distributor takes as every CTU of the row.
+  logic [DEPTH-1:0] owe_match;
+  logic [3:0]       owe_pick;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      owe_match[i] = live[i] && !streamed[i] && entries[i][7:0] == owe_row;
+  end
+
+  assign owe_pick = oldest(owe_match, read_pointer);
+
+  always_ff @(posedge clk) begin
+    if (push)
+      owed[write_pointer] <= 3'd0;
+    if (owe_end && owe_pick[3] && owed[owe_pick[2:0]] != 3'd7)
+      owed[owe_pick[2:0]] <= owed[owe_pick[2:0]] + 3'd1;
   end
 
   // The row above an entry is the command before it, or has retired

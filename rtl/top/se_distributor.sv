@@ -15,7 +15,10 @@ module se_distributor (
   input  logic [3:0]   offer_valid,
   input  logic [2:0]   offer_index [4],
   input  logic [29:0]  offer_entry [4],
+  input  logic [2:0]   offer_owed [4],
   output logic [3:0]   offer_take,
+  output logic         owe_end,
+  output logic [7:0]   owe_row,
   input  logic [7:0]   above_sent,
   input  logic         command_due,
   output logic [3:0]   ctu2_mark,
@@ -84,6 +87,7 @@ module se_distributor (
   logic [3:0]      slot_one_seen;
   logic [3:0]      slot_first;
   logic [3:0]      slot_from_tables;
+  logic [2:0]      slot_owed [4];
 
   // Check the held beat against its encoder's stream row
   localparam logic [127:0] CTU_END_BEAT = {64'd0, 4'h3, 60'd0};
@@ -99,6 +103,9 @@ module se_distributor (
   logic         discard;
   logic         send;
   logic [3:0]   send_to;
+  logic [3:0]   owing;
+  logic [3:0]   pay;
+  logic         paying;
   logic [3:0]   ctu_end;
   logic [3:0]   finish;
 
@@ -115,13 +122,32 @@ module se_distributor (
   // holding a bare CTU_END in its place.
   assign stand_in = row_match && early && beat_last;
   assign discard = !keep && !wait_row;
-  assign send = hold_valid && (keep || stand_in) && credit[beat_encoder];
+
+  // Send the stream row's owed CTU ends ahead of its own beats. A beat
+  // discarded while its row waits behind its encoder's stream row leaves
+  // that row owing the CTU end it carried, so that the row still ends with
+  // its commanded CTU count. Owed ends take the beat bus ahead of the held
+  // beat.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      owing[k] = slot_busy[k] && slot_owed[k] != 3'd0;
+    pay = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (owing[k] && credit[k])
+        pay = 4'(1 << k);
+    end
+  end
+
+  assign paying = |pay;
+  assign send = hold_valid && (keep || stand_in) && !owing[beat_encoder] && credit[beat_encoder] && !paying;
   assign consume = send || (hold_valid && discard && !stand_in);
+  assign owe_end = hold_valid && discard && !stand_in && beat_last;
+  assign owe_row = beat_row;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       send_to[k] = send && beat_encoder == 2'(k);
-      ctu_end[k] = send_to[k] && beat_last;
+      ctu_end[k] = (send_to[k] && beat_last) || pay[k];
       finish[k] = ctu_end[k] && slot_last_ctu[k];
       ctu2_mark[k] = ctu_end[k] && (slot_one_seen[k] || slot_last_ctu[k]);
       beats_mark[k] = finish[k];
@@ -129,8 +155,8 @@ module se_distributor (
     end
   end
 
-  assign beat_valid = send_to;
-  assign beat_data = stand_in ? CTU_END_BEAT : hold_beat[127:0];
+  assign beat_valid = send_to | pay;
+  assign beat_data = stand_in || paying ? CTU_END_BEAT : hold_beat[127:0];
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -163,13 +189,18 @@ module se_distributor (
         slot_one_seen[k] <= 1'b0;
         slot_first[k] <= 1'b1;
         slot_from_tables[k] <= offer_entry[k][25];
-      end else if (send_to[k]) begin
-        slot_first[k] <= 1'b0;
-        if (beat_last) begin
+        slot_owed[k] <= offer_owed[k];
+      end else begin
+        if (send_to[k])
+          slot_first[k] <= 1'b0;
+        if (ctu_end[k]) begin
           slot_remaining[k] <= slot_remaining[k] - 9'd1;
           slot_last_ctu[k] <= slot_remaining[k] == 9'd2;
           slot_one_seen[k] <= 1'b1;
         end
+        // Seven owed ends stand for every CTU left in the row
+        if (pay[k] && slot_owed[k] != 3'd7)
+          slot_owed[k] <= slot_owed[k] - 3'd1;
       end
     end
   end
