@@ -357,6 +357,7 @@ def expect(case, check=True):
 PORT_NAMES = [
     "rows_interleaved", "rows_interleaved_long", "picture_overlap", "stray_beats",
     "discarded_ctu_end", "base_after_start", "burst_after_start", "burst_rate",
+    "queued_ctu_end",
 ]
 NAMES += PORT_NAMES
 
@@ -423,6 +424,23 @@ def build_port_case(name):
         rows = number(first + second)
         stream = [(0, 0), ("discard", 1, 0), (0, 1), (1, 1)] + whole_rows(rows, range(2, 6))
         return Case(name, rows, stream=stream, unchecked=(1,))
+
+    if name == "queued_ctu_end":
+        # Picture A's row 4, a one-row slice queued behind row 0 on encoder 0,
+        # opens with a lone CTU end before row 0's second CTU, which breaks
+        # rule 2, so that beat is discarded. Row 4 is not checked, but it must
+        # end and report. Row 5 and picture B on base 1 follow, eight commands
+        # in all, so that every command is in before the first beat.
+        gen = Generator(seed, Profile(bins=60, init_type=1))
+
+        def shaped(r, c, w):
+            return [rec.ctu_end()] if (r, c) == (4, 0) else gen.ctu()
+        first = slices([4, 1, 1], 2, shaped, 30, 1)
+        second = slices([2], 2, lambda r, c, w: gen.ctu(), 32, 1, buffer=1, picture=1, slice_base=3)
+        rows = number(first + second)
+        stream = [(0, 0), ("discard", 4, 0), (0, 1)] + whole_rows(rows, (1, 2, 3))
+        stream += [(4, 1)] + whole_rows(rows, range(5, 8))
+        return Case(name, rows, stream=stream, unchecked=(4,))
 
     if name == "base_after_start":
         # One-CTU rows in their own slices. Rows 0 to 3 give about 800 bytes
