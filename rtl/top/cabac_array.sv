@@ -456,6 +456,16 @@ module cabac_array
 
   assign port_enable = !hub_drain_busy;
 
+  // Register the end of each entry-point table
+  logic table_done;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      table_done <= 1'b0;
+    else
+      table_done <= ep_valid && ep_ready && ep_last;
+  end
+
   // Row-start queue
   logic [3:0]  stream_offer;
   logic [2:0]  stream_index [4];
@@ -508,7 +518,8 @@ module cabac_array
     .open_start(open_start),
     .open_index(open_index),
     .slice_valid(hub_slice_valid),
-    .slice_row(hub_slice_row)
+    .slice_row(hub_slice_row),
+    .table_done(table_done)
   );
 
   // Syntax-element distributor

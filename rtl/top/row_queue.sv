@@ -36,9 +36,10 @@ module row_queue (
   input  logic [3:0]  open_start,
   input  logic [2:0]  open_index [4],
 
-  // Slice openings, in command order
+  // Slice openings, in command order, and tables sent
   output logic        slice_valid,
-  output logic [7:0]  slice_row
+  output logic [7:0]  slice_row,
+  input  logic        table_done
 );
 
   localparam int DEPTH = 8;
@@ -133,12 +134,28 @@ module row_queue (
   // The row above an entry is the command before it, or has retired
   assign above_sent = {ctu2_in[DEPTH-2:0], ctu2_in[DEPTH-1]} | (8'd1 << read_pointer);
 
-  // Open slices in command order, each once its first row has started
+  // Open slices in command order, each once its first row has started.
+  // The stream writer keeps the first rows of 16 slices whose tables have
+  // not gone out, so an opening waits while 16 tables are owed. A table
+  // counts as sent on its last entry point, which the writer gives after
+  // it frees the slice's place.
+  localparam int SLICE_PLACES = 16;
+
   logic [3:0] open_pick;
   logic       open_now;
+  logic [4:0] tables_owed;
 
   assign open_pick = oldest(live & ~opened, read_pointer);
-  assign open_now = open_pick[3] && started[open_pick[2:0]];
+  assign open_now = open_pick[3] && started[open_pick[2:0]] && tables_owed != 5'(SLICE_PLACES);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tables_owed <= '0;
+    else if (open_now && !(table_done && tables_owed != '0))
+      tables_owed <= tables_owed + 5'd1;
+    else if (!open_now && table_done && tables_owed != '0)
+      tables_owed <= tables_owed - 5'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
