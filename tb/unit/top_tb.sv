@@ -741,7 +741,9 @@ module top_tb;
     add_raster(18, 19, 4);
     run_stream("rule a", 4, 2);
 
-    // Rule b: row r's first beat before all of row r-4
+    // Rule b: row r's first beat before all of row r-4. The early beat
+    // still ends a CTU of row 24 once row 20 is done, so row 24's last beat
+    // has no row left and is discarded too.
     $display("TEST order rule b");
     add_slice(20, 27, 4);
     for (int step = 0; step < 18; step++) begin
@@ -751,7 +753,7 @@ module top_tb;
       if (step == 2)
         add_beat(24, 1'b1);
     end
-    run_stream("rule b", 8, 1);
+    run_stream("rule b", 8, 2);
 
     // Per-encoder rule across pictures: 135 rows, then row 0 of the next
     $display("TEST picture boundary");
@@ -932,6 +934,81 @@ module top_tb;
       check(dut.u_row_encoder_1.stand_ins - stand_ins_before == 1, "discarded CTU end: no stand-in beat for the discarded CTU");
       check(dut.u_row_encoder_1.beats_taken - beats_before == 4, $sformatf("discarded CTU end: encoder 1 took %0d beats, expected 4",
                                                                         dut.u_row_encoder_1.beats_taken - beats_before));
+    end
+
+    // A CTU end discarded under rule b still ends a CTU of its row once the
+    // row is its encoder's stream row. Row 4 gets one, and row 8 gets eight,
+    // which stand for all its three CTUs, so its own beats are discarded
+    // while row 9 is queued.
+    $display("TEST queued CTU end");
+    begin
+      int stand_ins_before;
+      int beats_before;
+      stand_ins_before = dut.u_row_encoder_0.stand_ins;
+      beats_before = dut.u_row_encoder_0.beats_taken;
+      add_slice(0, 3, 2);
+      add_slice(4, 4, 2);
+      add_beat(0, 1'b1);
+      beats.push_back({8'd4, 7'd0, 1'b1, 64'd0, 4'h3, 60'd0});
+      add_beat(0, 1'b1);
+      add_raster(1, 3, 2);
+      add_beat(4, 1'b1);
+      run_mixed("queued CTU end", 1'b1, 5, 1, '{0, 4});
+      check(dut.u_row_encoder_0.stand_ins - stand_ins_before == 1, "queued CTU end: no stand-in beat for the discarded CTU end");
+      check(dut.u_row_encoder_0.beats_taken - beats_before == 4, $sformatf("queued CTU end: encoder 0 took %0d beats, expected 4",
+                                                                        dut.u_row_encoder_0.beats_taken - beats_before));
+
+      stand_ins_before = dut.u_row_encoder_0.stand_ins;
+      add_slice(4, 7, 2);
+      add_slice(8, 8, 3);
+      add_slice(9, 9, 1);
+      add_beat(4, 1'b1);
+      for (int i = 0; i < 8; i++)
+        beats.push_back({8'd8, 7'd0, 1'b1, 64'd0, 4'h3, 60'd0});
+      add_beat(4, 1'b1);
+      add_raster(5, 7, 2);
+      add_raster(8, 8, 3);
+      add_raster(9, 9, 1);
+      run_mixed("eight queued CTU ends", 1'b1, 6, 11, '{4, 8, 9});
+      check(dut.u_row_encoder_0.stand_ins - stand_ins_before == 3, $sformatf("eight queued CTU ends: %0d stand-in beats, expected 3",
+                                                                          dut.u_row_encoder_0.stand_ins - stand_ins_before));
+    end
+
+    // The writer keeps the first rows of 16 slices whose tables are owed.
+    // Twenty one-row slices finish while it holds its tables, and the top
+    // must hold the openings past the sixteenth until tables go out.
+    $display("TEST slice places");
+    begin
+      int rows_before;
+      int slices_before;
+      int waited;
+      rows_before = rows_done();
+      slices_before = dut.u_stream_writer.slice_log.size();
+      dut.u_stream_writer.hold_tables = 1'b1;
+      dut.u_stream_writer.most_tables = 0;
+      for (int row = 20; row < 40; row++)
+        add_slice(row, row, 1);
+      add_raster(20, 39, 1);
+      fork
+        drive();
+      join_none
+      waited = 0;
+      while (rows_done() < rows_before + 18 && waited < 20000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      core_cycles(200);
+      check(dut.u_stream_writer.most_tables <= 16, $sformatf("slice places: %0d tables owed at once, the writer keeps 16",
+                                                             dut.u_stream_writer.most_tables));
+      #0.1;
+      dut.u_stream_writer.hold_tables = 1'b0;
+      wait_rows(rows_before + 20, 20000);
+      wait (drivers_done);
+      core_cycles(100);
+      check(dut.u_stream_writer.slice_log.size() - slices_before == 20, $sformatf("slice places: %0d slices opened, expected 20",
+                                                                               dut.u_stream_writer.slice_log.size() - slices_before));
+      check(stub_errors() == 0, "slice places: stand-ins report errors");
+      $display("slice places: at most %0d tables owed", dut.u_stream_writer.most_tables);
     end
 
     // Saturation of the hand-off time and the order error count

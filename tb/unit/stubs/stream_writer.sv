@@ -68,6 +68,9 @@ module stream_writer
   int  errors = 0;
   int  words [4] = '{0, 0, 0, 0};
   int  slice_log [$];
+  bit  hold_tables = 0;
+  int  tables_owed = 0;
+  int  most_tables = 0;
 
   assign scan_out = scan_in;
   assign m_axi_awvalid = 1'b0;
@@ -79,9 +82,7 @@ module stream_writer
   assign m_axi_wstrb = '0;
   assign m_axi_wlast = 1'b0;
   assign m_axi_bready = 1'b0;
-  assign ep_valid = 1'b0;
   assign ep_data = '0;
-  assign ep_last = 1'b0;
 
   // Ignore the power-up state until a reset longer than the top's reset
   // tree has been seen, because the tree itself starts from random values
@@ -142,7 +143,11 @@ module stream_writer
     done_valid <= 1'b0;
     wr_error <= 1'b0;
     bs_ready <= '0;
+    if (ep_valid && ep_ready)
+      ep_valid <= 1'b0;
     if (!in_rst_n || !in_noc_rst_n) begin
+      tables_owed <= 0;
+      ep_valid <= 1'b0;
       for (int k = 0; k < 4; k++) begin
         rows[k].delete();
         bytes[k] <= '0;
@@ -153,6 +158,22 @@ module stream_writer
       wr_error <= wr_error_on;
       if (in_slice_valid)
         slice_log.push_back(int'(in_slice_row));
+
+      // Keep the first rows of 16 slices, as the entry-point assembler
+      // does, and send each table as one entry point once they are let go
+      if (in_slice_valid && tables_owed == 16) begin
+        $display("STUB writer: slice opening for row %0d with 16 tables owed", in_slice_row);
+        errors++;
+      end
+      if (tables_owed + 32'(in_slice_valid) > most_tables)
+        most_tables <= tables_owed + 32'(in_slice_valid);
+      if (!hold_tables && tables_owed > 0 && (!ep_valid || ep_ready)) begin
+        ep_valid <= 1'b1;
+        ep_last <= 1'b1;
+        tables_owed <= tables_owed + 32'(in_slice_valid) - 1;
+      end else begin
+        tables_owed <= tables_owed + 32'(in_slice_valid);
+      end
       for (int k = 0; k < 4; k++) begin
         if (in_row_valid[k])
           rows[k].push_back(in_row_number[8*k +: 8]);
