@@ -2441,13 +2441,15 @@ module cabac_array_tb;
         run_case("order_errors");
         run_case("raster");
         run_case("picture_wrap");
-        // Rows interleaved within the stream rules, stray beats and discarded CTU ends
+        // Rows interleaved within the stream rules, stray beats, discarded CTU
+        // ends and a stream row offered from the tail of a full queue
         if (case_override == "") begin
           run_stream_interleave();
           set_profile(5, 5, 2, 5, 1, 5);
           run_port_case("stray_beats", 1'b0);
           run_port_case("discarded_ctu_end", 1'b1);
           run_port_case("queued_ctu_end", 1'b1);
+          run_port_case("tail_offer", 1'b0);
         end
       end
       "write_errors": begin
@@ -2483,6 +2485,10 @@ module cabac_array_tb;
       "queued_ctu_end": begin
         set_profile(5, 5, 2, 5, 1, 5);
         run_port_case(case_override != "" ? case_override : "queued_ctu_end", 1'b1);
+      end
+      "tail_offer": begin
+        set_profile(5, 5, 2, 5, 1, 5);
+        run_port_case(case_override != "" ? case_override : "tail_offer", 1'b0);
       end
       "config_at_start": run_config_at_start();
       "w_beat_rate": run_w_beat_rate();

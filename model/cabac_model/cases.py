@@ -357,7 +357,7 @@ def expect(case, check=True):
 PORT_NAMES = [
     "rows_interleaved", "rows_interleaved_long", "picture_overlap", "stray_beats",
     "discarded_ctu_end", "base_after_start", "burst_after_start", "burst_rate",
-    "queued_ctu_end",
+    "queued_ctu_end", "tail_offer",
 ]
 NAMES += PORT_NAMES
 
@@ -441,6 +441,23 @@ def build_port_case(name):
         stream = [(0, 0), ("discard", 4, 0), (0, 1)] + whole_rows(rows, (1, 2, 3))
         stream += [(4, 1)] + whole_rows(rows, range(5, 8))
         return Case(name, rows, stream=stream, unchecked=(4,))
+
+    if name == "tail_offer":
+        # Two pictures of one-row slices of two tiny CTUs, 14 and 12 rows, so
+        # that row 3 of each sits two queue places apart. Row 3 owes its
+        # second CTU while rows 4 to 6, 8 and 9 are sent, so encoder 2's next
+        # row, row 10, is the eighth entry of a full queue when row 6 ends.
+        gen = Generator(seed, Profile(init_type=1))
+        first = slices([1] * 14, 2, lambda r, c, w: gen.tiny_ctu(), 30, 1)
+        second = slices([1] * 12, 2, lambda r, c, w: gen.tiny_ctu(), 30, 1, buffer=1, picture=1, slice_base=14)
+        rows = number(first + second)
+
+        def picture(start, rest):
+            steps = whole_rows(rows, [start + r for r in (0, 1, 2)]) + [(start + 3, 0)]
+            steps += whole_rows(rows, [start + r for r in (4, 5, 6, 8, 9)]) + [(start + 3, 1)]
+            return steps + whole_rows(rows, [start + r for r in (7, 10, 11) + rest])
+        stream = picture(0, (12, 13)) + picture(14, ())
+        return Case(name, rows, stream=stream)
 
     if name == "base_after_start":
         # One-CTU rows in their own slices. Rows 0 to 3 give about 800 bytes
