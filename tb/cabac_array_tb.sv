@@ -1704,6 +1704,22 @@ module cabac_array_tb;
       run_arbitration();
   endtask
 
+  // Row 1 of the smoke case gives the only hand-off, to encoder 1. The rows
+  // of slices_w1 all start from the tables, so HANDOFF_MAX keeps its value.
+  task automatic run_handoff_alone();
+    logic [31:0] smoke_handoff;
+    logic [31:0] later_handoff;
+    reg_read(REG_HANDOFF_MAX, smoke_handoff);
+    note($sformatf("smoke handoff_cycles %0d", smoke_handoff));
+    if (smoke_handoff == 0 || smoke_handoff > 110)
+      fail($sformatf("smoke handoff_cycles %0d is outside 1 to 110", smoke_handoff));
+    set_profile(5, 5, 2, 5, 1, 5);
+    run_case("slices_w1");
+    reg_read(REG_HANDOFF_MAX, later_handoff);
+    if (later_handoff != smoke_handoff)
+      fail($sformatf("HANDOFF_MAX went from %0d to %0d over rows that start from the tables", smoke_handoff, later_handoff));
+  endtask
+
   // Hold AWREADY low until every substream has several bursts staged. The
   // port's queue of four was filled in the block, so the grants after it
   // must then rotate through all four IDs.
@@ -2405,6 +2421,8 @@ module cabac_array_tb;
       "smoke": begin
         set_profile(10, 10, 3, 10, 1, 10);
         run_case(case_override != "" ? case_override : "smoke");
+        if (case_override == "")
+          run_handoff_alone();
       end
       "slices": begin
         set_profile(5, 5, 2, 5, 1, 5);
