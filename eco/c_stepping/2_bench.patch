@@ -943,6 +943,13 @@ index 0000000..5b290d0
 +++ b/tests/cases/picture_wrap/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
+diff --git a/tests/cases/queued_ctu_end/record_errors.hex b/tests/cases/queued_ctu_end/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/queued_ctu_end/record_errors.hex
+@@ -0,0 +1 @@
++00000000
 diff --git a/tests/cases/raster/record_errors.hex b/tests/cases/raster/record_errors.hex
 new file mode 100644
 index 0000000..5b290d0
@@ -1032,6 +1039,13 @@ new file mode 100644
 index 0000000..5b290d0
 --- /dev/null
 +++ b/tests/cases/stray_beats/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/tail_offer/record_errors.hex b/tests/cases/tail_offer/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/tail_offer/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
 diff --git a/tests/cases/tu_sizes/record_errors.hex b/tests/cases/tu_sizes/record_errors.hex

@@ -153,6 +153,6 @@ diff --git a/tb/cabac_array_tb.sv b/tb/cabac_array_tb.sv
          run_case("raster");
          run_case("picture_wrap");
 +        run_clear_in_discards();
-         // Rows interleaved within the stream rules, stray beats and a discarded CTU end
+         // Rows interleaved within the stream rules, stray beats, discarded CTU
+         // ends and a stream row offered from the tail of a full queue
          if (case_override == "") begin
-           run_stream_interleave();
