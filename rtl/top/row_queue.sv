@@ -138,22 +138,26 @@ module row_queue (
   // The stream writer keeps the first rows of 16 slices whose tables have
   // not gone out, so an opening waits while 16 tables are owed. A table
   // counts as sent on its last entry point, which the writer gives after
-  // it frees the slice's place.
+  // it frees the slice's place. The count takes each opening a cycle late,
+  // from slice_valid, to keep its adder off the search, so the limit also
+  // counts the opening in that register.
   localparam int SLICE_PLACES = 16;
 
   logic [3:0] open_pick;
   logic       open_now;
   logic [4:0] tables_owed;
+  logic       places_full;
 
+  assign places_full = tables_owed == 5'(SLICE_PLACES) || (tables_owed == 5'(SLICE_PLACES - 1) && slice_valid);
   assign open_pick = oldest(live & ~opened, read_pointer);
-  assign open_now = open_pick[3] && started[open_pick[2:0]] && tables_owed != 5'(SLICE_PLACES);
+  assign open_now = open_pick[3] && started[open_pick[2:0]] && !places_full;
 
   always_ff @(posedge clk) begin
     if (rst)
       tables_owed <= '0;
-    else if (open_now && !(table_done && tables_owed != '0))
+    else if (slice_valid && !(table_done && tables_owed != '0))
       tables_owed <= tables_owed + 5'd1;
-    else if (!open_now && table_done && tables_owed != '0)
+    else if (!slice_valid && table_done && tables_owed != '0)
       tables_owed <= tables_owed - 5'd1;
   end
 
