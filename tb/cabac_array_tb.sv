@@ -1704,6 +1704,22 @@ module cabac_array_tb;
       run_arbitration();
   endtask
 
+  // Row 1 of the smoke case gives the only hand-off, to encoder 1. The rows
+  // of slices_w1 all start from the tables, so HANDOFF_MAX keeps its value.
+  task automatic run_handoff_alone();
+    logic [31:0] smoke_handoff;
+    logic [31:0] later_handoff;
+    reg_read(REG_HANDOFF_MAX, smoke_handoff);
+    note($sformatf("smoke handoff_cycles %0d", smoke_handoff));
+    if (smoke_handoff == 0 || smoke_handoff > 110)
+      fail($sformatf("smoke handoff_cycles %0d is outside 1 to 110", smoke_handoff));
+    set_profile(5, 5, 2, 5, 1, 5);
+    run_case("slices_w1");
+    reg_read(REG_HANDOFF_MAX, later_handoff);
+    if (later_handoff != smoke_handoff)
+      fail($sformatf("HANDOFF_MAX went from %0d to %0d over rows that start from the tables", smoke_handoff, later_handoff));
+  endtask
+
   // Hold AWREADY low until every substream has several bursts staged. The
   // port's queue of four was filled in the block, so the grants after it
   // must then rotate through all four IDs.
@@ -2405,6 +2421,8 @@ module cabac_array_tb;
       "smoke": begin
         set_profile(10, 10, 3, 10, 1, 10);
         run_case(case_override != "" ? case_override : "smoke");
+        if (case_override == "")
+          run_handoff_alone();
       end
       "slices": begin
         set_profile(5, 5, 2, 5, 1, 5);
@@ -2441,12 +2459,15 @@ module cabac_array_tb;
         run_case("order_errors");
         run_case("raster");
         run_case("picture_wrap");
-        // Rows interleaved within the stream rules, stray beats and a discarded CTU end
+        // Rows interleaved within the stream rules, stray beats, discarded CTU
+        // ends and a stream row offered from the tail of a full queue
         if (case_override == "") begin
           run_stream_interleave();
           set_profile(5, 5, 2, 5, 1, 5);
           run_port_case("stray_beats", 1'b0);
           run_port_case("discarded_ctu_end", 1'b1);
+          run_port_case("queued_ctu_end", 1'b1);
+          run_port_case("tail_offer", 1'b0);
         end
       end
       "write_errors": begin
@@ -2478,6 +2499,14 @@ module cabac_array_tb;
       "discarded_ctu_end": begin
         set_profile(5, 5, 2, 5, 1, 5);
         run_port_case(case_override != "" ? case_override : "discarded_ctu_end", 1'b1);
+      end
+      "queued_ctu_end": begin
+        set_profile(5, 5, 2, 5, 1, 5);
+        run_port_case(case_override != "" ? case_override : "queued_ctu_end", 1'b1);
+      end
+      "tail_offer": begin
+        set_profile(5, 5, 2, 5, 1, 5);
+        run_port_case(case_override != "" ? case_override : "tail_offer", 1'b0);
       end
       "config_at_start": run_config_at_start();
       "w_beat_rate": run_w_beat_rate();

@@ -456,11 +456,24 @@ module cabac_array
 
   assign port_enable = !hub_drain_busy;
 
+  // Register the end of each entry-point table
+  logic table_done;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      table_done <= 1'b0;
+    else
+      table_done <= ep_valid && ep_ready && ep_last;
+  end
+
   // Row-start queue
   logic [3:0]  stream_offer;
   logic [2:0]  stream_index [4];
   logic [29:0] stream_entry [4];
+  logic [2:0]  stream_owed [4];
   logic [3:0]  stream_take;
+  logic        owe_end;
+  logic [7:0]  owe_row;
   logic [3:0]  ctu2_mark;
   logic [3:0]  beats_mark;
   logic [2:0]  mark_index [4];
@@ -489,7 +502,10 @@ module cabac_array
     .stream_offer(stream_offer),
     .stream_index(stream_index),
     .stream_entry(stream_entry),
+    .stream_owed(stream_owed),
     .stream_take(stream_take),
+    .owe_end(owe_end),
+    .owe_row(owe_row),
     .ctu2_mark(ctu2_mark),
     .beats_mark(beats_mark),
     .mark_index(mark_index),
@@ -502,7 +518,8 @@ module cabac_array
     .open_start(open_start),
     .open_index(open_index),
     .slice_valid(hub_slice_valid),
-    .slice_row(hub_slice_row)
+    .slice_row(hub_slice_row),
+    .table_done(table_done)
   );
 
   // Syntax-element distributor
@@ -520,7 +537,10 @@ module cabac_array
     .offer_valid(stream_offer),
     .offer_index(stream_index),
     .offer_entry(stream_entry),
+    .offer_owed(stream_owed),
     .offer_take(stream_take),
+    .owe_end(owe_end),
+    .owe_row(owe_row),
     .above_sent(above_sent),
     .command_due(command_due),
     .ctu2_mark(ctu2_mark),

@@ -18,7 +18,10 @@ module row_queue (
   output logic [3:0]  stream_offer,
   output logic [2:0]  stream_index [4],
   output logic [29:0] stream_entry [4],
+  output logic [2:0]  stream_owed [4],
   input  logic [3:0]  stream_take,
+  input  logic        owe_end,
+  input  logic [7:0]  owe_row,
   input  logic [3:0]  ctu2_mark,
   input  logic [3:0]  beats_mark,
   input  logic [2:0]  mark_index [4],
@@ -33,9 +36,10 @@ module row_queue (
   input  logic [3:0]  open_start,
   input  logic [2:0]  open_index [4],
 
-  // Slice openings, in command order
+  // Slice openings, in command order, and tables sent
   output logic        slice_valid,
-  output logic [7:0]  slice_row
+  output logic [7:0]  slice_row,
+  input  logic        table_done
 );
 
   localparam int DEPTH = 8;
@@ -48,6 +52,7 @@ module row_queue (
   logic [DEPTH-1:0] claimed;
   logic [DEPTH-1:0] started;
   logic [DEPTH-1:0] opened;
+  logic [2:0] owed [DEPTH];
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] count;
@@ -99,21 +104,62 @@ module row_queue (
       stream_offer[k] = stream_pick[k][3];
       stream_index[k] = stream_pick[k][2:0];
       stream_entry[k] = entries[stream_pick[k][2:0]];
+      stream_owed[k] = owed[stream_pick[k][2:0]];
       start_offer[k] = start_pick[k][3];
       start_index[k] = start_pick[k][2:0];
       start_entry[k] = entries[start_pick[k][2:0]];
     end
   end
 
+  // Count the CTU ends that a row owes from beats discarded before it
+  // became its encoder's stream row. The count saturates at seven, which
+  // the distributor takes as every CTU of the row.
+  logic [DEPTH-1:0] owe_match;
+  logic [3:0]       owe_pick;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++)
+      owe_match[i] = live[i] && !streamed[i] && entries[i][7:0] == owe_row;
+  end
+
+  assign owe_pick = oldest(owe_match, read_pointer);
+
+  always_ff @(posedge clk) begin
+    if (push)
+      owed[write_pointer] <= 3'd0;
+    if (owe_end && owe_pick[3] && owed[owe_pick[2:0]] != 3'd7)
+      owed[owe_pick[2:0]] <= owed[owe_pick[2:0]] + 3'd1;
+  end
+
   // The row above an entry is the command before it, or has retired
   assign above_sent = {ctu2_in[DEPTH-2:0], ctu2_in[DEPTH-1]} | (8'd1 << read_pointer);
 
-  // Open slices in command order, each once its first row has started
+  // Open slices in command order, each once its first row has started.
+  // The stream writer keeps the first rows of 16 slices whose tables have
+  // not gone out, so an opening waits while 16 tables are owed. A table
+  // counts as sent on its last entry point, which the writer gives after
+  // it frees the slice's place. The count takes each opening a cycle late,
+  // from slice_valid, to keep its adder off the search, so the limit also
+  // counts the opening in that register.
+  localparam int SLICE_PLACES = 16;
+
   logic [3:0] open_pick;
   logic       open_now;
+  logic [4:0] tables_owed;
+  logic       places_full;
 
+  assign places_full = tables_owed == 5'(SLICE_PLACES) || (tables_owed == 5'(SLICE_PLACES - 1) && slice_valid);
   assign open_pick = oldest(live & ~opened, read_pointer);
-  assign open_now = open_pick[3] && started[open_pick[2:0]];
+  assign open_now = open_pick[3] && started[open_pick[2:0]] && !places_full;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      tables_owed <= '0;
+    else if (slice_valid && !(table_done && tables_owed != '0))
+      tables_owed <= tables_owed + 5'd1;
+    else if (!slice_valid && table_done && tables_owed != '0)
+      tables_owed <= tables_owed - 5'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
