@@ -76,7 +76,10 @@ receives one status word per finished substream on ``seq_sts_``. It must
 keep these rules:
 
 * Commands go in row order, and a row's command goes before the row's first
-  beat on the input stream. A beat of a row without a command is discarded.
+  beat on the input stream. A beat of a row without a command is discarded
+  while the array's command queue holds other commands and has room, and
+  waits while the queue is empty or full, because its command may still
+  come.
 * Slices consist of whole CTU rows. ``seq_cmd_slice_first`` and
   ``seq_cmd_slice_last`` mark the first and last row of each slice.
 * A picture's first row starts a slice, and row numbers start at 0 in every
@@ -86,7 +89,9 @@ keep these rules:
 
 Each encoder's statuses come in the order of its rows' commands; the order
 across encoders is free. A row reports once its byte count has entered the
-entry-point buffer, so a row whose count waits reports late. A set error bit
+entry-point buffer, so a row whose count waits reports late. At most 16 slices
+wait for their tables: a later slice's first row still starts, and its
+slice opens once a table has gone out. A set error bit
 means that a write of that substream got SLVERR or DECERR, and its data in
 memory cannot be trusted.
 
@@ -106,7 +111,14 @@ goes to encoder *r* mod 4):
    to the same encoder, also when that row belongs to the previous picture.
 
 A beat that breaks a rule is accepted, discarded and counted in
-``ORDER_ERRORS``, and the row it belongs to will be wrong. Raster order
+``ORDER_ERRORS``. The row it belongs to still ends and reports, with wrong
+data, because a discarded beat with ``se_tlast`` still ends one of its
+CTUs. Seven or more such beats for one row end all of its CTUs, and the
+row's own beats are then discarded and counted too. Later rows and pictures
+are coded exactly. Rows of different encoders start on their own, so a
+stream that keeps both rules completes, within the array's storage of
+eight commands and 256 beats an encoder (plan, "Distributor and stream
+rules"). Raster order
 keeps both rules but runs one row at a time. Keep each CTU of about 1,500
 bins within about 160 beats, so that the stream stays under half busy at
 the target throughput.

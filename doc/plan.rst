@@ -480,7 +480,8 @@ The assembler keeps 256 byte counts of 32 bits, two to a word of the
 keep, for each row, whether it is complete, whether it ends its slice, and
 its error bit. A count that would overwrite an entry not yet sent waits.
 
-A slice's table is sent when every row of the slice is complete and every
+Slices are opened by ``slice_valid``, one a cycle, in slice order. A
+slice's table is sent when every row of the slice is complete and every
 earlier slice's table has gone out. Its error bit is taken at that moment,
 from every row of the slice. A table is a header word followed by one word
 per entry point, in row order, with ``ep_last`` on its final word. The
@@ -496,9 +497,13 @@ Distributor and stream rules
 
 The distributor registers each input beat and steers it to the FIFO of the
 encoder that owns its row (``se_tuser`` is the picture row, and
-``se_tlast`` ends a CTU). Row *r* belongs to encoder *r* mod 4. The
-distributor counts each row's CTUs against the row's command, and checks
-two rules, stated per encoder:
+``se_tlast`` ends a CTU). Row *r* belongs to encoder *r* mod 4. Each
+encoder has a stream row, the oldest of its rows that still owes beats,
+and a beat goes to its encoder's FIFO as soon as its row is that stream
+row, waiting only for the FIFO's credit, so rows of different encoders
+interleave at CTU granularity. The distributor counts each stream row's
+CTU ends against the row's command, and the encoder's next row becomes its
+stream row with the last one. It checks two rules, stated per encoder:
 
 1. Before the first beat of a row that loads a snapshot, every beat of the
    second CTU of the row above must have arrived.
@@ -509,19 +514,49 @@ two rules, stated per encoder:
 
 A beat that breaks a rule, or that belongs to a row without a command, is
 accepted and discarded, and ``ORDER_ERRORS`` counts it, so that no reset
-is needed to recover. The rules prevent a FIFO from filling with a row that
-cannot start while the row that would free it waits behind it in the
-stream. Raster order obeys both rules but runs one row at a time.
+is needed to recover. A discarded beat with ``se_tlast`` still ends a CTU
+of its row. If it is the early first beat of a loading row, the encoder
+gets a bare CTU_END beat in its place. If its row waits behind its
+encoder's stream row, the row owes that end (a three-bit count in its
+queue entry), and once the row becomes the stream row the distributor
+sends one bare CTU_END beat for each owed end ahead of the row's own
+beats. Seven or more owed ends end every CTU of the row, and its own beats
+are then discarded. Either way the row ends with its commanded CTU count
+and reports, with wrong data. A beat of a row without a command is
+discarded while the command queue holds other commands and has room. It is
+held while the queue is empty or full, and in the cycle after the command
+port opens, because its command may still come. Raster order obeys both
+rules but runs one row at a time.
+
+Because every beat goes to its FIFO as soon as its row is the stream row,
+and every encoder starts its rows on its own, a stream that keeps both
+rules completes within the array's storage. Three limits remain, and no
+finite design removes them:
+
+* A slice's first row that saves a snapshot while its snapshot SRAM still
+  holds an unread save waits at its save. The stream stops if it sends
+  more of that row's beats than its FIFO holds (256, with the credit at 16
+  free) before the beats that let the save's reader start.
+* The queue holds eight commands and retires them in order. A source that
+  needs more than eight commands accepted ahead of the beats that retire
+  the oldest one stops.
+* A beat of a row without a command waits while the queue is full. If the
+  queued rows need beats behind it, the stream stops.
 
 Row-start queue and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Commands from ``seq_cmd_`` enter a queue of eight. The scoreboard takes
-them in order and starts row *r* on encoder *r* mod 4 once that encoder has
-finished its previous row and every earlier row has started. Rows therefore
-start in the order of their commands. A row that initializes from the
-tables starts as soon as that holds, with no further wait. A row that loads
-a snapshot also starts then, and takes its words in one of two ways:
+Commands from ``seq_cmd_`` enter a queue of eight. Each entry holds the
+command, the attributes derived on entry and the count of owed CTU ends.
+The queue offers each encoder its oldest row not yet streamed, to the
+distributor, and its oldest row not yet taken for a start, to the
+scoreboard. An entry retires once all its beats are in, its encoder has
+taken it and its slice has opened. The scoreboard starts row *r* on encoder
+*r* mod 4 once that encoder has finished its previous row, so each encoder
+starts its rows in command order and never waits for another encoder. A
+row from the tables starts as soon as its encoder is idle, and a loading
+row starts when its snapshot store allows, taking its words in one of two
+ways:
 
 * If row *r* - 1 has not begun its save when row *r* starts, row *r*'s
   encoder takes the saved words as they are written, through the
@@ -533,12 +568,13 @@ The scoreboard drives ``row_from_tables`` from ``seq_cmd_slice_first`` or a
 one-CTU row, and ``row_save`` when the row does not end its slice and has at
 least two CTUs. It passes ``done_`` completions on to ``seq_sts_``.
 
-The start order matters because the stream writer opens slices in the
-order of their rows' starts and sends their tables in that order. If a
-slice's first row, which needs no snapshot, could start as soon as its
-encoder was free, a later one-row slice could start ahead of an earlier one
-and its table would go out first. The wait costs nothing in the wavefront,
-where each row starts after its predecessor's save anyway.
+The stream writer sends tables in the order of the slices' openings, so
+the queue opens slices in command order on ``slice_valid`` and
+``slice_row``, each once its first row has started. A started first row
+waits for every earlier slice to open. The entry-point assembler keeps the
+first rows of 16 slices whose tables have not gone out, so the queue holds
+an opening while 16 tables are owed, and counts a table as sent on its last
+entry point.
 
 Snapshot SRAMs
 ~~~~~~~~~~~~~~
@@ -546,11 +582,11 @@ Snapshot SRAMs
 Snapshot SRAM *k* holds the contexts written by encoder *k* and read by
 encoder (*k* + 1) mod 4. Each SRAM has a full flag. A save sets it, and it
 is cleared once the next row has loaded the 48 words. A save waits, with
-``snap_grant`` held low, while the flag is set, so a new slice's row can
-never overwrite a snapshot not yet read. With rows starting in order, the
-row that reads a snapshot has taken its words before any later row of the
-same encoder can reach its save, so the flag is a second guard that the
-start order already makes redundant.
+``snap_grant`` held low, while the flag is set. Saves and loads pair up in
+command order, because each encoder starts its rows in that order, so the
+flag is what stops a new slice's first row, started ahead of the row that
+reads the last save, from overwriting that snapshot. That row waits at its
+save.
 
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,11 +726,11 @@ the four snapshot SRAMs sit at the hub where the spines cross, two SRAMs
 on each side of it. The ring node sits at the vertical spine's north end
 and the scoreboard at its south end.
 
-The south half is narrower than the die: the stream writer is 129 um wide,
-so encoders 3 and 2, the spine and the stream writer need 290 um of the
+The south half is narrower than the die: the stream writer is 137 um wide,
+so encoders 3 and 2, the spine and the stream writer need 298 um of the
 308 um. The stream writer stays against the east and south edges and
 encoder 2 is moved east to within 5.4 um of it, so the vertical spine is
-26 um wide north of the hub and 42 um south of it. The spare width thus
+26 um wide north of the hub and 33 um south of it. The spare width thus
 goes to the top's own logic rather than to a channel between partitions,
 and every plain channel stays within 10 um.
 
@@ -1809,15 +1845,20 @@ and every later stage and sign-off time it at 1,250 ps.
 RTL freeze
 ----------
 
-The RTL is frozen from commit 62e53b7 onwards, the commit that made rows
-start in command order, after the first whole sign-off runs, the scan
-shift, the four-state simulations and the flat timing of every level had
-been read. An RTL change after the freeze needs, in its commit message, its
-reason from a sign-off report, a review finding or a failing test. Two
-have been made: the stream writer's ``done_error`` is qualified by the
-completion it goes with (from the four-state report), and the bin grouper
-drains long bypass runs (a test of back-to-back BYP records hung the row
-encoder). The C stepping's level limit (from the open point on large
+The RTL is frozen from commit 62e53b7 onwards, after the first whole
+sign-off runs, the scan shift, the four-state simulations and the flat
+timing of every level had been read. An RTL change after the freeze needs,
+in its commit message, its reason from a sign-off report, a review finding
+or a failing test. These have been made: the stream writer's
+``done_error`` is qualified by the completion it goes with (from the
+four-state report); the bin grouper drains long bypass runs (a test of
+back-to-back BYP records hung the row encoder); and, each from a failing
+test at the array's ports, the top steers every beat to its encoder's
+stream row, starts each encoder's rows on its own, opens slices in command
+order on two new stream writer inputs and keeps a discarded CTU end in its
+row's count, while the stream writer keeps each row's line address and
+longest burst from its start and sends a burst's W beats on consecutive
+cycles. The C stepping's level limit (from the open point on large
 levels) is a patch to a copy, so the frozen RTL itself is unchanged. The
 outlines that the floorplan scripts compute from the starting utilization,
 on the synthesized scan netlists of the frozen RTL, are these (figures of
@@ -1827,7 +1868,7 @@ the routed layouts, run ``routed_layout`` and later):
 Level          Width (um)  Height (um)  Area (um2)   Note
 ============== =========== ============ ============ =====================================
 row_encoder    61.992      150.120      9,306        53.5% utilization at the floorplan
-stream_writer  129.114     96.390       12,445       52.3% utilization at the floorplan
+stream_writer  136.566     96.390       13,164       52.2% utilization at the floorplan
 cabac_array    307.584     341.280      104,972      bounding box; the L is 78,729 um2
 ============== =========== ============ ============ =====================================
 
@@ -1846,8 +1887,9 @@ Open points
 * The row encoder synthesized to 22,818 cells at ``BYPASS_BINS`` 3 and to
   23,209 at 4, against the estimate of 22,000, so the parameter is 3. The
   stream writer came to 16,460 cells against 19,000 and the top's own logic
-  to 8,751 against 12,000. Both are below their estimates with the function
-  complete, and nothing was added to reach a size.
+  to 8,751 against 12,000 at the freeze. The mends of the stream order, the
+  row values and the W beat rate brought them to 18,604 and 10,608 cells,
+  still below their estimates.
 * The FIFO lowers its credit for one cycle to make room for each read while
   its input runs, and the unit bench measured the cost at 12 to 16% of the
   input rate during a full-rate burst. The input stream is less than half
