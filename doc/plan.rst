@@ -727,7 +727,7 @@ on each side of it. The ring node sits at the vertical spine's north end
 and the scoreboard at its south end.
 
 The south half is narrower than the die: the stream writer is 137 um wide,
-so encoders 3 and 2, the spine and the stream writer need 298 um of the
+so encoders 3 and 2, the spine and the stream writer need about 300 um of the
 308 um. The stream writer stays against the east and south edges and
 encoder 2 is moved east to within 5.4 um of it, so the vertical spine is
 26 um wide north of the hub and 33 um south of it. The spare width thus
