@@ -661,7 +661,8 @@ command is `make test`, which `.ci/run` calls after installing pytest.
 | `make views` | Writes the partitions' LEF and Liberty views |
 | `make layout-b THREADS=8` | Builds the B stepping of every level by ECO on the routed A databases |
 | `make layout-c THREADS=8` | Builds the C stepping of every level by ECO on the routed B databases, with the patched copy in `build/c/src` |
-| `make layout-d THREADS=8` | Builds the top's D stepping on the routed C top from attempt 3's connection list (`flow/settings/d_attempt3.json`), with attempt 1's build from spares and the routed trials of attempts 2 and 3, and the patched copy in `build/d/src` |
+| `make layout-d THREADS=8` | Builds the top's D stepping on the routed C top: the change mapped onto the C top's spare cells, its routed trial, and the D database from it once the trial passes, with the patched copy in `build/d/src` |
+| `make mix-sweep` | Runs 20 random regions of each throughput mix (bypass runs of about 11 and 12 bins) through the array bench in the simulator, four at a time, and fails below 4.5 bins a cycle; not in CI |
 | `make layout-900 THREADS=8` | Builds every level of the 900 MHz grade from the D copy's RTL at 1.111 ns under `build/g900`, in the 800 MHz part's outlines and pins (the 800 MHz floorplans are built first) |
 | `make spares-900 THREADS=8` | Maps the D change onto the grade's routed top's spares within 20 um, then routes and times it on a scratch copy, without changing the database |
 | `make check-early-900 THREADS=4` | The grade's row encoder through placement with its early sign-off, as CI runs it |
