@@ -89,7 +89,7 @@ global_route -start_incremental
 remove_fillers
 
 # Repair transitions
-repair_design -slew_margin $eco_slew_margin
+repair_design -slew_margin [dict get $eco_slew_margin $level]
 note_figures "after transition repair"
 
 # Repair hold where it misses the level's margin
