@@ -726,11 +726,11 @@ the four snapshot SRAMs sit at the hub where the spines cross, two SRAMs
 on each side of it. The ring node sits at the vertical spine's north end
 and the scoreboard at its south end.
 
-The south half is narrower than the die: the stream writer is 137 um wide,
-so encoders 3 and 2, the spine and the stream writer need about 300 um of the
+The south half is narrower than the die: the stream writer is 129 um wide,
+so encoders 3 and 2, the spine and the stream writer need 290 um of the
 308 um. The stream writer stays against the east and south edges and
 encoder 2 is moved east to within 5.4 um of it, so the vertical spine is
-26 um wide north of the hub and 33 um south of it. The spare width thus
+26 um wide north of the hub and 42 um south of it. The spare width thus
 goes to the top's own logic rather than to a channel between partitions,
 and every plain channel stays within 10 um.
 
@@ -1860,15 +1860,16 @@ row's count, while the stream writer keeps each row's line address and
 longest burst from its start and sends a burst's W beats on consecutive
 cycles. The C stepping's level limit (from the open point on large
 levels) is a patch to a copy, so the frozen RTL itself is unchanged. The
-outlines that the floorplan scripts compute from the starting utilization,
-on the synthesized scan netlists of the frozen RTL, are these (figures of
+outlines that the floorplan scripts computed from the starting utilization,
+on the synthesized scan netlists of the frozen RTL, are these, and they stay
+frozen through later RTL changes (figures of
 the routed layouts, run ``routed_layout`` and later):
 
 ============== =========== ============ ============ =====================================
 Level          Width (um)  Height (um)  Area (um2)   Note
 ============== =========== ============ ============ =====================================
 row_encoder    61.992      150.120      9,306        53.5% utilization at the floorplan
-stream_writer  136.566     96.390       13,164       52.2% utilization at the floorplan
+stream_writer  129.060     96.390       12,440       52.3% utilization at the floorplan
 cabac_array    307.584     341.280      104,972      bounding box; the L is 78,729 um2
 ============== =========== ============ ============ =====================================
 

@@ -102,23 +102,66 @@ if {[worst_slack -min -corner ss] < $hold_margin || [worst_slack -min -corner ff
     note "hold: every end meets the margin of $hold_margin ps, nothing padded"
 }
 
-# Place the new and resized cells
-# Every other cell of the start is held, so that only what the ECO added or
-# changed can move.
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
+# Place the new and resized cells, fill the rows, route the changed nets
+# and extract them. Every other cell of the start is held, so that only
+# what the ECO added or changed can move.
+proc place_route_extract {} {
+    global block start fill_cells eco_dir route_iterations platform violations
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    global_route -end_incremental
+    set violations_file $eco_dir/reports/route_drc.rpt
+    detailed_route -output_drc $violations_file -droute_end_iter $route_iterations \
+        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
+    set violations 0
+    if {[file exists $violations_file]} {
+        set in [open $violations_file]
+        while {[gets $in line] >= 0} {
+            if {[string match "violation type*" $line]} {
+                incr violations
+            }
+        }
+        close $in
+    }
+    note "route: $violations router violations"
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $eco_dir/6_final.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $eco_dir/6_final.spef
     }
 }
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+place_route_extract
+note_figures "after routing"
+
+# Repair again on the extracted wires
+# A net that the repair judged on its estimate can come out over the limit
+# once routed, so a second round repairs it on the extracted wires.
+if {[slew_misses] > 0} {
+    global_route -start_incremental
+    remove_fillers
+    repair_design -slew_margin [dict get $eco_slew_margin $level]
+    note_figures "after the second transition repair"
+    place_route_extract
+    note_figures "after routing again"
 }
-check_placement
 
 # Count what changed
 set added 0
@@ -153,40 +196,11 @@ set removed [expr {[dict size $start] + $added - $now}]
 note [format "changes: %d cells added, %d resized, %d moved (%.2f%% of %d), %d removed" \
     $added $resized $moved [expr {100.0 * $moved / [dict size $start]}] [dict size $start] $removed]
 
-# Fill the rows again
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# Route the changed nets
-global_route -end_incremental
-set violations_file $eco_dir/reports/route_drc.rpt
-detailed_route -output_drc $violations_file -droute_end_iter $route_iterations \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
-set violations 0
-if {[file exists $violations_file]} {
-    set in [open $violations_file]
-    while {[gets $in line] >= 0} {
-        if {[string match "violation type*" $line]} {
-            incr violations
-        }
-    }
-    close $in
-}
-note "route: $violations router violations"
-
 # Save the B database, its netlist and DEF
 write_db $eco_dir/6_final.odb
 write_def $eco_dir/6_final.def
 write_verilog $eco_dir/6_final.v
 
-# Extract the wires and time both corners on them
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/6_final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $eco_dir/6_final.spef
-}
-note_figures "after routing"
 report_checks -path_delay max -corner ss -group_path_count 20 -format full_clock_expanded \
     -fields {fanout cap slew} > $eco_dir/reports/6_final_setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 20 -format full_clock_expanded \

@@ -10,6 +10,9 @@ import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 UTILIZATION = {"row_encoder": 54.0, "stream_writer": 52.0}
+# Outlines frozen at the RTL freeze, die width and height in um; their
+# utilization is recorded, not judged
+FROZEN_OUTLINE = {"stream_writer": (129.060, 96.390)}
 UTILIZATION_TOLERANCE = 2.0
 SLVT_LIMIT = 25.0
 CHANNEL_LIMIT = 10.0
@@ -163,6 +166,21 @@ def check_utilization(report, level, floorplan_def, floorplan_log, sizes, judged
         report.item("utilization", abs(share - target) <= UTILIZATION_TOLERANCE, round(share, 2), detail)
     except Unreadable as error:
         report.item("utilization", False, None, f"unreadable: {error}")
+
+
+# Frozen outline
+def check_frozen_outline(report, level, floorplan_def):
+    width, height = FROZEN_OUTLINE[level]
+    try:
+        design = Def(floorplan_def)
+        x0, y0, x1, y1 = design.die
+        die_width, die_height = x1 - x0, y1 - y0
+        same = abs(die_width - width) < 0.001 and abs(die_height - height) < 0.001
+        report.item("outline_frozen", same, round(die_width * die_height, 1),
+                    f"die {die_width:.3f} x {die_height:.3f} um against the outline frozen at the RTL freeze, "
+                    f"{width:.3f} x {height:.3f} um")
+    except Unreadable as error:
+        report.item("outline_frozen", False, None, f"unreadable: {error}")
 
 
 # Threshold mix
@@ -497,8 +515,12 @@ def main():
             floorplan_log = args.floorplan_log
             if floorplan_log is None and not args.floorplan_def:
                 floorplan_log = os.path.join(level_build, "logs", "2_1_floorplan.log")
-            check_utilization(report, level, args.floorplan_def or os.path.join(level_build, "2_1_floorplan.def"),
-                              floorplan_log, sizes, judged=not (args.grade_reference or args.compact))
+            floorplan_def = args.floorplan_def or os.path.join(level_build, "2_1_floorplan.def")
+            frozen = level in FROZEN_OUTLINE and not args.compact
+            if frozen:
+                check_frozen_outline(report, level, floorplan_def)
+            check_utilization(report, level, floorplan_def, floorplan_log, sizes,
+                              judged=not (args.grade_reference or args.compact or frozen))
 
         final_def = args.final_def or os.path.join(level_build, "6_final.def")
         try:

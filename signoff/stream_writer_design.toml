@@ -43,8 +43,8 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 # Inputs the partition does not read
 [[allow]]
 what = "unread_input"
-names = ["cfg_base0[0]", "cfg_base0[1]", "cfg_base0[2]", "cfg_base0[3]", "cfg_base1[0]", "cfg_base1[1]", "cfg_base1[2]", "cfg_base1[3]", "cfg_stride[0]", "cfg_stride[1]", "cfg_stride[2]", "cfg_stride[3]", "test_mode", "m_axi_bresp[0]"]
-reason = "substreams start on 16-byte lines, so bits 3 to 0 of the base addresses and the stride are ignored, as the interface states; test_mode selects nothing here because every flop is on a chain; BRESP bit 1 alone tells SLVERR and DECERR from OKAY and EXOKAY"
+names = ["cfg_base0[0]", "cfg_base0[1]", "cfg_base0[2]", "cfg_base0[3]", "cfg_base1[0]", "cfg_base1[1]", "cfg_base1[2]", "cfg_base1[3]", "cfg_stride[0]", "cfg_stride[1]", "cfg_stride[2]", "cfg_stride[3]", "test_mode", "m_axi_bresp[0]", "row_slice_first[0]", "row_slice_first[1]", "row_slice_first[2]", "row_slice_first[3]"]
+reason = "substreams start on 16-byte lines, so bits 3 to 0 of the base addresses and the stride are ignored, as the interface states; test_mode selects nothing here because every flop is on a chain; BRESP bit 1 alone tells SLVERR and DECERR from OKAY and EXOKAY; slices open on slice_valid and slice_row in command order, so row_slice_first stays in the row start's fields at the boundary but is not read"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,10 +1,7 @@
 # B stepping ECO settings
 
 # Transition margin, in percent of the 90 ps limit
-# Two stream writer nets that the repair judged on its estimate came out
-# 12 to 18% over it after detailed routing (106 ps), so the stream writer
-# repairs with 20%.
-set eco_slew_margin [dict create row_encoder 3 stream_writer 20 cabac_array 3]
+set eco_slew_margin [dict create row_encoder 3 stream_writer 3 cabac_array 3]
 
 # Hold margin, in ps
 # The partitions need none beyond the 10 ps uncertainty. The top's port

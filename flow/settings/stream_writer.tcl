@@ -1,7 +1,10 @@
 # Stream writer settings
 
 # Floorplan
+# The outline was sized at 52% from the scan netlist at the RTL freeze and is
+# frozen since, so later RTL changes keep its core.
 set utilization 0.52
+set core_size {126.900 94.230}
 set max_signal_layer M6
 set macro_edge south
 set macro_channel 5.0

@@ -2,7 +2,7 @@
 
 # Floorplan
 # Keep the 800 MHz part's core, so that the outline and pins stay
-set core_size {134.406 94.230}
+set core_size {126.900 94.230}
 
 # Spares
 # The grid of the C stepping, with the grade's mix. At 24 um every cell,
