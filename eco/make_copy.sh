@@ -27,9 +27,10 @@ for stepping in $steppings; do
 done
 
 # Keep the copy while its sources and patches are unchanged
-# The hash covers every tracked file of the working tree and the patches, so
-# an uncommitted change to the release sources also makes a new copy.
-hash=$( { git ls-files -z | xargs -0 sha256sum; sha256sum $patch_files; } | sha256sum | cut -d' ' -f1)
+# The hash covers every tracked file of the working tree but the run
+# records, and the patches, so an uncommitted change to the release sources
+# also makes a new copy, while a sign-off that records its figures does not.
+hash=$( { git ls-files -z -- . ':!runs' | xargs -0 sha256sum; sha256sum $patch_files; } | sha256sum | cut -d' ' -f1)
 if [ -f "$dest/.copy_stamp" ] && [ "$(cat "$dest/.copy_stamp")" = "$hash" ]; then
     echo "make_copy: $dest is up to date"
     exit 0
