@@ -96,6 +96,21 @@ def stage_share(master):
     return STAGE_SHARE.get(match.group(1) if match else master, 1.0)
 
 
+# Longest Manhattan wire that a driver of any type takes on
+# A buffer of x4 or more drives the full stage, the kinds above their share
+# of it, and any other gate the gate stage.
+def driver_stage(master, stage_length, gate_stage):
+    match = re.match(r'(\w+?)x(\d+)', master)
+    if not match:
+        return gate_stage
+    kind, drive = match.group(1), int(match.group(2))
+    if f"{kind}x{drive}" in STAGE_SHARE:
+        return stage_length * STAGE_SHARE[f"{kind}x{drive}"]
+    if kind == 'BUF':
+        return stage_length * (1.0 if drive >= 4 else STAGE_SHARE['BUFx2'])
+    return gate_stage
+
+
 def stand_ins(master, penalty):
     match = re.fullmatch(r'(\w+?x\d+)(_\w+)', master)
     if not match:
@@ -312,17 +327,32 @@ def bind(arguments):
             continue
         label = terms_text(source['terms'])
         best = carrier(source['terms'])
+        terms = expand_cases(source['terms'])
+        product = len(terms) == 1 and len(terms[0]) > 1
+
+        # With --local-products, build a product of registers beside them
+        # when every net that carries it is driven far from all of them
+        # The placer can put such a decode by its far loads, and a tap of it
+        # then needs a chain of buffers that the decode's own result could
+        # have taken.
+        if best is not None and product and arguments.local_products:
+            registers = [placement.centre[find_register(start, name, start_model)] for name in terms[0]]
+            points = [driver_point(net) for net in by_signature[signature[best[1]]]]
+            gaps = [min(distance(point, register) for register in registers) for point in points if point]
+            if gaps and min(gaps) > arguments.reach:
+                say(f"input {port}: every net that carries {label} is driven {min(gaps):.1f} um or more from "
+                    f"its registers, so the patch builds it beside them")
+                best = None
         if best is not None:
             parts = [(source['terms'], best)]
         else:
-            # Build a product that no net carries from its literals, where
-            # each literal has a net; the patch then takes one gate more
-            terms = expand_cases(source['terms'])
+            # Build a product from its literals, where each literal has a
+            # net; the patch then takes more gates
             parts = [([{name: str(value)}], carrier([{name: str(value)}])) for name, value in terms[0].items()] \
-                if len(terms) == 1 and len(terms[0]) > 1 else []
+                if product else []
             if not parts or any(found is None for _, found in parts):
                 raise PatchError(f"no net carries {label} or its inverse")
-            say(f"input {port}: no net carries {label}, so the patch builds it from {len(parts)} literals")
+            say(f"input {port}: the patch builds {label} from {len(parts)} literals")
         for part, (_, net, invert, gap) in enumerate(found for _, found in parts):
             point = driver_point(net)
             inverse = nearest_net(signature[net] ^ mask, point)
@@ -642,13 +672,16 @@ def map_patch(arguments):
     # (Manhattan), so where the loads lie farther, it drives the next spare
     # buffer toward them, taken where it leaves the least wire beyond its own
     # stage. The last buffer of the chain drives the patch's loads of the net.
+    short = []
     if not misses:
         drivers = {}
+        driver_masters = {}
         for name, pins in gate_pins.items():
             master = index.master[assigned[name][0]]
             for pin, net in pins.items():
                 if start_model.direction(master, pin) != 'input':
                     drivers[net] = index.centre[assigned[name][0]]
+                    driver_masters[net] = master
         loads = defaultdict(list)
         for name, pins in gate_pins.items():
             master = index.master[assigned[name][0]]
@@ -663,42 +696,33 @@ def map_patch(arguments):
         def stage(spare):
             return arguments.stage_length * stage_share(index.master[spare])
 
-        # Serve the nets of the start first, whose buffers must sit beside
-        # their drivers, then the patch's, the longest first in each
-        sources = {}
-        for net in loads:
-            source = drivers.get(net)
-            if source is None:
-                driver = start_model.driver.get(net)
-                if driver is None or driver[0] == '<port>':
-                    continue
-                source = placement.centre[driver[0]]
-            sources[net] = source
-        reaches = {net: max(distance(source, point) for _, _, _, point in loads[net]) for net, source in sources.items()}
-        for net in sorted(sources, key=lambda net: (net in drivers, -reaches[net], net) if arguments.longest_first
-                          else (False, 0.0, net)):
-            source = sources[net]
-            points = [point for _, _, _, point in loads[net]]
-            far = reaches[net]
-            length = arguments.buffer_length if net in drivers else arguments.tap_length
-            if far <= length:
-                continue
+        def start_driver(net):
+            driver = start_model.driver.get(net)
+            if driver is None or driver[0] == '<port>' or driver[0] not in placement.centre:
+                return None
+            return placement.centre[driver[0]], placement.master[driver[0]]
 
-            # Take the first buffer within the buffer or tap length of the
-            # driver, or failing that within reach, then repeaters until the
-            # last one reaches every load
-            chain = []
+        # Chain spare buffers from a driver toward the points
+        # The first buffer lies within the driver's own stage as well as
+        # within the length, or failing that within reach, of the driver.
+        def build_chain(source, first_stage, points, length, begun=()):
+            chain = list(begun)
+            used = {spare for spare, _, _ in chain}
             here, limit = source, length
+            if chain:
+                if max(manhattan(index.centre[chain[-1][0]], point) for point in points) <= stage(chain[-1][0]):
+                    return chain
+                here, limit = index.centre[chain[-1][0]], stage(chain[-1][0])
             while len(chain) <= arguments.stage_limit:
                 best = None
                 for spare, centre in index.centre.items():
-                    if spare in index.taken:
+                    if spare in index.taken or spare in used:
                         continue
                     for master, pins, penalty in choices:
                         if index.master[spare] != master:
                             continue
                         step = manhattan(here, centre) if chain else distance(here, centre)
-                        if step > limit:
+                        if step > limit or (not chain and manhattan(here, centre) > first_stage):
                             break
                         left = max(manhattan(centre, point) for point in points)
                         if chain and left >= max(manhattan(here, point) for point in points) - 1.0:
@@ -720,23 +744,140 @@ def map_patch(arguments):
                 if best is None:
                     break
                 _, left, spare, pins, step = best
-                index.taken.add(spare)
+                used.add(spare)
                 chain.append((spare, pins, step))
                 if left <= stage(spare):
                     break
                 here, limit = index.centre[spare], stage(spare)
+            return chain
+
+        # Measure the wire of a chain and the loads that its last buffer
+        # leaves beyond its stage
+        def chain_wire(source, chain, points):
             if not chain:
-                say(f"no free spare buffer within reach of the driver of {net} ({far:.1f} um long)")
+                return max(manhattan(source, point) for point in points), 0.0
+            wire = manhattan(source, index.centre[chain[0][0]])
+            for before, after in zip(chain, chain[1:]):
+                wire += manhattan(index.centre[before[0]], index.centre[after[0]])
+            left = max(manhattan(index.centre[chain[-1][0]], point) for point in points)
+            return wire + left, max(0.0, left - stage(chain[-1][0]))
+
+        # Group each net of the start with its copies
+        # With --nearest-copies the taps of a net of the start can come from
+        # any copy of it, so that a driver left in a gap of the spares does
+        # not strand them.
+        copies_by_net = {}
+        for item in binding['inputs'] if arguments.nearest_copies else []:
+            group = [item['net']] + item.get('copies', [])
+            for copy in group:
+                copies_by_net.setdefault(copy, group)
+
+        # Serve the nets of the start first, whose buffers must sit beside
+        # their drivers, then the patch's, the longest first in each
+        sources = {}
+        for net in loads:
+            source = drivers.get(net)
+            if source is None:
+                found = start_driver(net)
+                if found is None:
+                    continue
+                source = found[0]
+            sources[net] = source
+        reaches = {net: max(distance(source, point) for _, _, _, point in loads[net]) for net, source in sources.items()}
+        order = sorted(sources, key=lambda net: (net in drivers, -reaches[net], net) if arguments.longest_first
+                       else (False, 0.0, net))
+
+        # List the drivers that can feed the patch loads of a net, each with
+        # its own stage: the driver of a patch net, and for a net of the
+        # start the driver of the net and of each copy of it
+        def feeds(net):
+            if net in drivers:
+                return [(net, drivers[net], driver_stage(driver_masters[net], arguments.stage_length,
+                                                         arguments.gate_stage))]
+            options = []
+            for copy in [net] + [other for other in copies_by_net.get(net, []) if other != net]:
+                found = start_driver(copy)
+                if found is not None:
+                    options.append((copy, found[0], driver_stage(found[1], arguments.stage_length,
+                                                                 arguments.gate_stage)))
+            return options
+
+        # Count the free buffers that could start a net's chain
+        def first_buffers(net):
+            found = set()
+            for _, source, first_stage in feeds(net):
+                for spare, centre in index.centre.items():
+                    if spare not in index.taken and any(index.master[spare] == master for master, _, _ in choices) \
+                            and distance(source, centre) <= arguments.reach \
+                            and manhattan(source, centre) <= first_stage:
+                        found.add(spare)
+            return len(found)
+
+        # Take the first buffer of every net before any repeater
+        # Each net's first buffer must sit beside its driver, and a repeater
+        # of an earlier chain could otherwise take the last one there. The
+        # nets with the fewest free buffers by their drivers go first. The
+        # chain is planned from the driver, or for a net of the start from
+        # whichever copy gives the least wire, and a copy whose driver lies
+        # within the tap length of every load takes no buffer.
+        needy = [net for net in order
+                 if reaches[net] > (arguments.buffer_length if net in drivers else arguments.tap_length)]
+        counts = {net: first_buffers(net) for net in needy}
+        plans = {}
+        for net in sorted(needy, key=lambda net: (counts[net], order.index(net))):
+            points = [point for _, _, _, point in loads[net]]
+            far = reaches[net]
+            length = arguments.buffer_length if net in drivers else arguments.tap_length
+            options = feeds(net)
+            best = None
+            for copy, source, first_stage in options:
+                if max(distance(source, point) for point in points) <= length:
+                    chain = []
+                else:
+                    chain = build_chain(source, first_stage, points, length)
+                    if not chain:
+                        continue
+                wire, over = chain_wire(source, chain, points)
+                if best is None or (over > 0.0, wire) < (best[0] > 0.0, best[1]):
+                    best = (over, wire, copy, source, chain[:1], first_stage)
+            # A net whose loads all lie within its driver's own stage can go
+            # without a buffer where none is free
+            if best is None and options and max(manhattan(options[0][1], point) for point in points) <= options[0][2]:
+                say(f"buffer: no free spare buffer by the driver of {net}, whose loads lie within its "
+                    f"{options[0][2]:.0f} um stage, so it drives them itself")
                 continue
-            last = chain[-1][0]
-            left = max(manhattan(index.centre[last], point) for point in points)
-            if left > stage(last):
-                say(f"buffer: {last} drives {left:.1f} um to the loads of {net}, over its {stage(last):.0f} um "
-                    f"stage, for want of a free spare buffer toward them")
+            if best is None:
+                source = sources[net]
+                say(f"no free spare buffer within reach of the driver of {net} at ({source[0]:.1f}, {source[1]:.1f}) "
+                    f"or of a copy of it ({far:.1f} um long)")
+                short.append(net)
+                continue
+            plans[net] = best[2:]
+            for spare, _, _ in best[4]:
+                index.taken.add(spare)
+
+        # Add the repeaters, the longest nets first
+        for net in order:
+            if net not in plans:
+                continue
+            copy, source, begun, first_stage = plans[net]
+            points = [point for _, _, _, point in loads[net]]
+            chain = build_chain(source, first_stage, points, None, begun) if begun else []
+            if copy != net:
+                say(f"copy: the taps of {net} come from its copy {copy}, whose driver lies "
+                    f"{max(distance(source, point) for point in points):.1f} um from them")
+            if chain:
+                last = chain[-1][0]
+                left = max(manhattan(index.centre[last], point) for point in points)
+                if left > stage(last):
+                    say(f"buffer: {last} drives {left:.1f} um to the loads of {net}, over its {stage(last):.0f} um "
+                        f"stage, for want of a free spare buffer toward them")
+                    short.append(net)
 
             # Join the chain
-            feed = net
+            feed = copy
             for position, (spare, pins, step) in enumerate(chain):
+                index.taken.add(spare)
                 buffered = f"{arguments.prefix}{len(new_nets)}"
                 key = f"<buffer {net}>" if position == 0 else f"<buffer {net} {position}>"
                 new_nets[key] = buffered
@@ -750,8 +891,10 @@ def map_patch(arguments):
                     gate_pins[name][pin] = feed
                 else:
                     register_nets[name] = feed
-            say(f"buffer: {net} reaches {far:.1f} um from its driver, so " + " and ".join(
-                f"{spare} ({stage(spare):.0f} um stage)" for spare, _, _ in chain) + " drive its patch loads")
+            if chain:
+                say(f"buffer: {copy} reaches {max(distance(source, point) for point in points):.1f} um from its "
+                    f"driver, so " + " and ".join(f"{spare} ({stage(spare):.0f} um stage)" for spare, _, _ in chain)
+                    + " drive its patch loads")
 
     # Report the needs against the spares within reach when any gate missed
     report = [f"# Generated by flow/spare_patch.py map from {arguments.patch_netlist}",
@@ -770,8 +913,14 @@ def map_patch(arguments):
         spare, gap, point = assigned[name]
         report.append(f"{name}  {gates[name][0]}  {spare} ({index.master[spare]})  "
                       f"{distance(index.centre[spare], target(name)) if name in nets_of else gap:.1f}")
+    for net in short:
+        report.append(f"unbuffered: {net} has patch loads beyond its driver's reach and no chain of free spare "
+                      f"buffers to them")
     with open(arguments.report, 'w') as handle:
         handle.write("\n".join(report) + "\n")
+    if short:
+        say(f"FAIL {len(short)} nets need a spare buffer that the mapping could not find; see {arguments.report}")
+        return 1
     if misses:
         say(f"FAIL {len(misses)} gates have no free spare within reach; see {arguments.report}")
         return 1
@@ -841,6 +990,9 @@ def main():
     parser.add_argument('--longest-first', action='store_true',
                         help="buffer the nets of the start and then the patch's, each in order of their reach from "
                              "the driver, longest first (map)")
+    parser.add_argument('--local-products', action='store_true',
+                        help="build a product of registers from its literals when every net that carries it is "
+                             "driven farther than the reach from all of its registers (bind)")
     parser.add_argument('--nearest-copies', action='store_true',
                         help="take each gate input from the copy of its net nearest the gate (map)")
     parser.add_argument('--near-ends', action='store_true',
@@ -858,6 +1010,8 @@ def main():
     parser.add_argument('--stage-length', type=float, default=FAR,
                         help="longest Manhattan wire from a spare buffer to what it drives, um; a stand-in "
                              "drives a share of it")
+    parser.add_argument('--gate-stage', type=float, default=FAR,
+                        help="longest Manhattan wire from a logic gate to the first buffer of its net, um")
     parser.add_argument('--stage-limit', type=int, default=6, help="most repeaters after a net's first buffer")
     parser.add_argument('--trial', action='store_true',
                         help="map the change onto a start that already holds it, to try its spares")
