@@ -44,17 +44,20 @@ set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
 # Regions with clusters of their own
 # Each entry is a name, a list of instance name patterns and a pitch in um.
 # A region's clusters take the region mix where one is given. The top's
-# counters, read multiplexer and held read data get full clusters at a 20 um
-# pitch, with x2 gates and a BUFx4, because the D change lands there and the
-# grid's x1 spares lie too far apart to drive its nets within the 90 ps
-# transition limit. The D change also decodes the held address and the
-# crossing's commit, so the held address and write flag and the crossing's
-# handshake registers get full clusters too. A decode then sits beside the
-# registers that it reads, and only its result has to cross the top, on a
-# chain of spare buffers. The top's grid takes one gate of each type and
-# drive and a second BUFx4 for such chains, and the region clusters a second
-# BUFx4 to start one beside a decode, which keeps the top's share within
-# 2.2%.
+# counters, read multiplexer and held read data get full clusters with x2
+# gates and BUFx4, because the D change lands there and the grid's x1 spares
+# lie too far apart to drive its nets within the 90 ps transition limit. The
+# D change also decodes the held address and the crossing's commit, so the
+# held address and write flag and the crossing's handshake registers get
+# full clusters too. A decode then sits beside the registers that it reads,
+# and only its result has to cross the top, on a chain of spare buffers. The
+# grid takes one gate of each type and drive and a second BUFx4 for such
+# chains. A region cluster takes three BUFx4, because the decodes' taps and
+# the chains that start beside them compete for the same cluster.
+# The counters' region has a 24 um pitch, which keeps every point within
+# 17 um of one, and the top's region clusters carry no spare flop, since a
+# metal fix of the top adds no register. Both keep the top's share under
+# 2.2% on the final placement, where the counters spread over 122 um.
 set spare_regions {}
 set spare_region_mix {}
 if {$level eq "cabac_array"} {
@@ -70,7 +73,7 @@ if {$level eq "cabac_array"} {
         BUFx4_ASAP7_75t_L 2
     }
     set spare_regions {
-        registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 20.0
+        registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 24.0
         address {u_ring_crossing.held_addr* u_ring_crossing.held_write*} 20.0
         handshake {u_ring_crossing.u_request_sync.* u_ring_crossing.u_ring_reset_sync.* u_ring_crossing.armed*
             u_ring_crossing.acknowledge* u_ring_crossing.held_error*} 20.0
@@ -84,9 +87,8 @@ if {$level eq "cabac_array"} {
         NOR2x2_ASAP7_75t_L 1
         AOI21x1_ASAP7_75t_L 1
         OAI21x1_ASAP7_75t_L 1
-        BUFx4_ASAP7_75t_L 2
+        BUFx4_ASAP7_75t_L 3
         AO22x1_ASAP7_75t_L 1
         XOR2x2_ASAP7_75t_L 1
-        SDFHx1_ASAP7_75t_L 1
     }
 }
