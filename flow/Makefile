@@ -518,9 +518,12 @@ layout-c-row_encoder layout-c-stream_writer: layout-c-%: views-c-%
 # the gate (spare_patch.py). A patch net of 15 um or more, and a net of the
 # C top whose patch loads lie 10 um or more from its driver, gets a spare
 # BUFx4, which drives at most 70 um of wire, so a longer net gets a chain
-# of them, the longest nets first. A routed trial judges the mapping with
-# extracted transitions, and the D database is built from it only if the
-# trial passes. The partitions stay at the C stepping.
+# of them, the longest nets first. The first buffer lies within 22 um of a
+# logic driver (Manhattan), and the taps of a C top net come from whichever
+# copy of it gives the least wire. A net left without its buffers fails the
+# mapping. A routed trial judges the mapping with extracted transitions, and
+# the D database is built from it only if the trial passes. The partitions
+# stay at the C stepping.
 D_SRC := $(BUILD)/d/src
 D_RTL_cabac_array := $(patsubst $(ROOT)/%,$(D_SRC)/%,$(RTL_cabac_array))
 D_DIR := $(BUILD)/cabac_array/d
@@ -566,9 +569,13 @@ SPARE_CELLS := BUFx2_ASAP7_75t_L INVx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_AS
 D_REACH := 20
 D_TAP := 10
 D_STAGE := 70
+D_GATE_STAGE := 22
 SPARE_ARGS = --start $(BUILD)/cabac_array/c/6_final.v --new $(D_DIR)/1_synth.v --def $(BUILD)/cabac_array/c/6_final.def \
     --lef $(SPARE_LEF) --liberty $(D_LIBERTY) --settings $(FLOW_DIR)/settings/d_patch.json \
     --binding $(D_DIR)/spares/binding.json
+D_MAP_ARGS = --reach $(D_REACH) --buffer BUFx4_ASAP7_75t_L --buffer-length 15 --nearest-copies --near-ends \
+    --net-centres --tap-length $(D_TAP) --stage-length $(D_STAGE) --gate-stage $(D_GATE_STAGE) --longest-first \
+    --substitute-cost 2 --settle
 spares-d-cabac_array: $(D_DIR)/spares/patch.tcl
 
 $(D_DIR)/spares/patch.tcl: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_array/c/6_final.v $(D_DIR)/1_synth.v \
@@ -576,17 +583,15 @@ $(D_DIR)/spares/patch.tcl: $(BUILD)/cabac_array/c/6_final.odb $(BUILD)/cabac_arr
     $(SPARES_SYNTH_SCRIPT)
 	@echo "== cabac_array D stepping: the change mapped onto spare cells"
 	@mkdir -p $(D_DIR)/spares/logs $(D_DIR)/spares/reports
-	$(PYTHON) $(FLOW_DIR)/spare_patch.py bind $(SPARE_ARGS) --wrapper $(D_DIR)/spares/d_patch_bound.sv \
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py bind $(SPARE_ARGS) --local-products --wrapper $(D_DIR)/spares/d_patch_bound.sv \
 	    > $(D_DIR)/spares/logs/bind.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/bind.log; exit 1; }
 	OUT_DIR=$(D_DIR)/spares/synth PATCH_TOP=d_patch_bound \
 	    PATCH_FILES="$(FLOW_DIR)/d_patch.sv $(D_DIR)/spares/d_patch_bound.sv" SPARE_CELLS="$(SPARE_CELLS)" \
 	    $(SPARES_SYNTH_RUN) > $(D_DIR)/spares/logs/synth.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/synth.log; exit 1; }
-	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(SPARE_ARGS) --reach $(D_REACH) --buffer BUFx4_ASAP7_75t_L --buffer-length 15 \
-	    --nearest-copies --near-ends --net-centres --tap-length $(D_TAP) --stage-length $(D_STAGE) --longest-first \
-	    --substitute-cost 2 --settle \
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(SPARE_ARGS) $(D_MAP_ARGS) \
 	    --patch-netlist $(D_DIR)/spares/synth/patch.v --tcl $@ --report $(D_DIR)/spares/reports/map.txt \
 	    > $(D_DIR)/spares/logs/map.log 2>&1 || { tail -20 $(D_DIR)/spares/logs/map.log; rm -f $@; exit 1; }
-	@grep -E "^spare_patch: (the patch has|copies|mapped|buffer|the patched)" $(D_DIR)/spares/logs/map.log
+	@grep -E "^spare_patch: (the patch has|copies|copy|mapped|buffer|the patched)" $(D_DIR)/spares/logs/map.log
 
 # Route the mapping on a copy in memory and time it on extracted wires
 # The trial fails on a patch net or a net whose pins it changed over 90 ps,
