@@ -515,15 +515,16 @@ layout-c-row_encoder layout-c-stream_writer: layout-c-%: views-c-%
 # the spare types (d_patch.sv) and mapped onto free spares of the routed C
 # top within 20 um of the centre of what each gate joins or of any one
 # point that it joins, each input taken from the copy of its net nearest
-# the gate (spare_patch.py). A patch net of 15 um or more, and a net of the
-# C top whose patch loads lie 10 um or more from its driver, gets a spare
-# BUFx4, which drives at most 70 um of wire, so a longer net gets a chain
-# of them, the longest nets first. The first buffer lies within 22 um of a
-# logic driver (Manhattan), and the taps of a C top net come from whichever
-# copy of it gives the least wire. A net left without its buffers fails the
-# mapping. A routed trial judges the mapping with extracted transitions, and
-# the D database is built from it only if the trial passes. The partitions
-# stay at the C stepping.
+# the gate (spare_patch.py). A product of registers that the C top decodes
+# far from all of them is built from its literals beside them. A patch net
+# of 15 um or more, and a net of the C top whose patch loads lie 10 um or
+# more from its driver, gets a spare BUFx4, which drives at most 70 um of
+# wire, so a longer net gets a chain of them, the longest nets first. The
+# first buffer lies within 22 um of a logic driver (Manhattan), and the
+# taps of a C top net come from whichever copy of it gives the least wire.
+# A net left without its buffers fails the mapping. A routed trial judges
+# the mapping with extracted transitions, and the D database is built from
+# it only if the trial passes. The partitions stay at the C stepping.
 D_SRC := $(BUILD)/d/src
 D_RTL_cabac_array := $(patsubst $(ROOT)/%,$(D_SRC)/%,$(RTL_cabac_array))
 D_DIR := $(BUILD)/cabac_array/d
