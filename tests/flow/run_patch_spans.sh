@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 build=$(realpath -m "${1:-${BUILD:-build}}")
 patch=${2:-$build/cabac_array/d/spares/patch.tcl}
-start=$build/cabac_array/c/6_final.def
+start=${3:-$build/cabac_array/c/6_final.def}
 
 for file in "$patch" "$start"; do
   if [ ! -s "$file" ]; then
