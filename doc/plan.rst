@@ -1238,17 +1238,31 @@ cabac_array    56 um     The largest pitch that keeps a cell midway between four
 The top's grid clusters hold one cell of each type and drive that a small
 fix of the top's logic needs (INVx1, INVx2, NAND2x1, NAND2x2, NOR2x1,
 NOR2x2, AOI21x1 and OAI21x1), and two BUFx4 for a chain that takes a result
-across the top. Full clusters at a 20 um pitch stand over the registers
-that a register fix reads or writes: the counters, read multiplexer and
-held read data (``u_cfg_regs``, ``u_ring_crossing.held_rdata``), the held
-address and write flag (``u_ring_crossing.held_addr``, ``held_write``), and
-the crossing's handshake registers (``u_request_sync``,
-``u_ring_reset_sync``, ``armed``, ``acknowledge``, ``held_error``). These
-hold the grid's types, an AO22x1, an XOR2x2 and an SDFHx1, so a decode can
-be built beside the registers that it reads. The x2 gates and the BUFx4
-drive a fix's wires within the 90 ps transition limit, which x1 spares
-40 um or more apart could not do. The top's spares take about 2.1% of its
-cell area.
+across the top. Full clusters stand over the registers that a register fix
+reads or writes:
+
+========= ============================================================ ===== ========
+Region    Registers                                                    Pitch Clusters
+========= ============================================================ ===== ========
+registers Counters, read multiplexer and held read data                24 um 11
+          (``u_cfg_regs``, ``u_ring_crossing.held_rdata``)
+address   Held address and write flag (``held_addr``, ``held_write``)  20 um 3
+handshake The crossing's handshake (``u_request_sync``,                20 um 2
+          ``u_ring_reset_sync``, ``armed``, ``acknowledge``,
+          ``held_error``)
+========= ============================================================ ===== ========
+
+The cluster counts are those of the final top's placement. These clusters
+hold the grid's types, a third BUFx4, an AO22x1 and an XOR2x2, so a decode
+can be built beside the registers that it reads, and its taps and the
+chain that carries its result both find a buffer there. The x2 gates and
+the BUFx4 drive a fix's wires within the 90 ps transition limit, which x1
+spares 40 um or more apart could not do. The top's clusters carry no spare
+flop, because a metal fix of the top adds no register, and the counters'
+24 um pitch still puts every point of that region within 17 um of a
+cluster. On the final top's placement the counters spread over 122 um by
+68 um, and the top's 38 clusters take 1.95% of its cell area, under the
+2.2% limit.
 
 The spares' count, area share and largest cell-to-spare distance of each
 level are reported by ``flow/targets.py`` on the C database and recorded in
@@ -1321,8 +1335,11 @@ is added, removed, moved or resized:
    the error flag. Keeping the present next-state nets as inputs leaves no
    gate dead and touches none of the counters' other logic.
 3. Synthesize that logic onto the spare cell types alone, and map each gate
-   to a free spare (``flow/spare_patch.py``). Each input is taken from the
-   copy of its net whose driver lies nearest the gate. A gate may take a
+   to a free spare (``flow/spare_patch.py``). A product of registers (the
+   held address's low bits, the commit) is built from its literals beside
+   the registers when every net of the C top that carries it is driven
+   more than 40 um from all of them. Each input is taken from the copy of
+   its net whose driver lies nearest the gate. A gate may take a
    spare within 20 um of the centre of what it joins or of any one point
    that it joins, and a net counts once, at its centre, in the wire cost.
    A patch net that reaches 15 um or more from its driver, and a net of
@@ -1330,12 +1347,30 @@ is added, removed, moved or resized:
    spare BUFx4 (or an XOR2x2 wired as a buffer) by the driver. A BUFx4
    drives at most 70 um of Manhattan wire and a stand-in two fifths of
    that, so a longer net gets a chain of them. The C top's nets are
-   buffered first, then the patch's, the longest first. An x2 gate stands
-   in for an x1 gate where it saves 2 um of wire, and the gates are placed
-   again as their fan-in settles, until no gate moves. A gate that no free
-   spare within reach can take is a miss, and the build stops.
-   ``tests/flow/run_patch_spans.sh`` checks every patch net's span against
-   its driver's limit.
+   buffered first, then the patch's, the longest first. The first buffer
+   of a chain must also lie within its driver's own limit (below), and the
+   taps of a C top net are taken from whichever copy of the net gives the
+   least wire. An x2 gate stands in for an x1 gate where it saves 2 um of
+   wire, and the gates are placed again as their fan-in settles, until no
+   gate moves. A gate that no free spare within reach can take is a miss,
+   and a net that needs a buffer and gets none, or whose chain stops short
+   of its loads, is unbuffered. Either stops the build.
+   ``tests/flow/run_patch_spans.sh`` checks the Manhattan span from the
+   driver of every patch net, and of every C top net that the patch taps,
+   to its farthest patch load against the driver's limit:
+
+   ========================================= ========
+   Driver                                    Limit
+   ========================================= ========
+   BUFx4 or a larger buffer                  70 um
+   BUFx2, BUFx3 or an XOR2x2 wired as buffer 28 um
+   AO22x1 with its inputs joined             14 um
+   Any other cell                            22 um
+   ========================================= ========
+
+   ``tests/flow/run_patch_gap_bad.sh`` moves the drivers of one input and
+   of all its copies onto the C top's cell farthest from every spare, and
+   the mapping must then fail.
 4. Route and time the mapping on a copy of the routed C top in memory
    (``flow/spare_trial_routed.tcl``). The trial fails on any net over the
    90 ps transition limit, patch net or not, on a router violation, on an
@@ -1361,6 +1396,14 @@ Why these choices:
   type within that reach of the registers it reads. Taking each input from
   its nearest copy keeps a decode beside the registers it decodes, so only
   its result crosses the top, on a chain of buffers.
+* The top's grid puts a spare within 40 um of every cell, not within 20 um,
+  and the placer may put a decode of the held address far from the
+  registers that it reads, so a tapped net's own driver can lie in a gap
+  between clusters with no buffer in reach. Building such a decode from
+  the registers' own outputs avoids the long tap, and for other nets a
+  chain from one of the placer's buffered copies usually serves. Where
+  none does, the mapping fails rather than leave a long tap on a weak
+  driver, which the routed trial would find only after the route.
 * Rerouting stays on M2 to M5, so that the wiring of the other nets moves
   as little as possible. A rerouted net loses any old wire on M6 or M7,
   while V7, M8, V8 and M9, which carry the grid's upper straps, are not
