@@ -54,10 +54,11 @@ set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
 # grid takes one gate of each type and drive and a second BUFx4 for such
 # chains. A region cluster takes three BUFx4, because the decodes' taps and
 # the chains that start beside them compete for the same cluster.
-# The counters' region has a 24 um pitch, which keeps every point within
-# 17 um of one, and the top's region clusters carry no spare flop, since a
-# metal fix of the top adds no register. Both keep the top's share under
-# 2.2% on the final placement, where the counters spread over 122 um.
+# The counters' region has a 28 um pitch, the largest that keeps every
+# point within the D mapping's 20 um reach of one, because the counters
+# spread over 120 um or more and a 20 um pitch took the top past 2.2% of
+# its cell area. The top's region clusters carry no spare flop, since a
+# metal fix of the top adds no register.
 set spare_regions {}
 set spare_region_mix {}
 if {$level eq "cabac_array"} {
@@ -73,7 +74,7 @@ if {$level eq "cabac_array"} {
         BUFx4_ASAP7_75t_L 2
     }
     set spare_regions {
-        registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 24.0
+        registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 28.0
         address {u_ring_crossing.held_addr* u_ring_crossing.held_write*} 20.0
         handshake {u_ring_crossing.u_request_sync.* u_ring_crossing.u_ring_reset_sync.* u_ring_crossing.armed*
             u_ring_crossing.acknowledge* u_ring_crossing.held_error*} 20.0
