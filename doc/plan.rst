@@ -1244,7 +1244,7 @@ reads or writes:
 ========= ============================================================ ===== ========
 Region    Registers                                                    Pitch Clusters
 ========= ============================================================ ===== ========
-registers Counters, read multiplexer and held read data                24 um 11
+registers Counters, read multiplexer and held read data                28 um 11
           (``u_cfg_regs``, ``u_ring_crossing.held_rdata``)
 address   Held address and write flag (``held_addr``, ``held_write``)  20 um 3
 handshake The crossing's handshake (``u_request_sync``,                20 um 2
@@ -1258,11 +1258,12 @@ can be built beside the registers that it reads, and its taps and the
 chain that carries its result both find a buffer there. The x2 gates and
 the BUFx4 drive a fix's wires within the 90 ps transition limit, which x1
 spares 40 um or more apart could not do. The top's clusters carry no spare
-flop, because a metal fix of the top adds no register, and the counters'
-24 um pitch still puts every point of that region within 17 um of a
-cluster. On the final top's placement the counters spread over 122 um by
-68 um, and the top's 38 clusters take 1.95% of its cell area, under the
-2.2% limit.
+flop, because a metal fix of the top adds no register. The counters'
+pitch of 28 um is the largest that keeps every point of their region
+within the D mapping's 20 um reach of a cluster. The counters spread over
+120 um or more, so a 20 um pitch there took the top's spares past 2.2% of
+its cell area. On the final top's placement the 38 clusters take 1.95%,
+and on a second placement of the same sources at a lower density 1.98%.
 
 The spares' count, area share and largest cell-to-spare distance of each
 level are reported by ``flow/targets.py`` on the C database and recorded in
