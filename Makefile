@@ -239,6 +239,7 @@ signoff-d: designs d-source c-source
 	echo "== routed trial of the spare mapping"; grep "^result:" build/cabac_array/d/spares/reports/routed.txt || status=1; \
 	grep -q "^result: PASS" build/cabac_array/d/spares/reports/routed.txt || status=1; \
 	echo "== wire spans of the spare mapping against its drivers"; tests/flow/run_patch_spans.sh || status=1; \
+	echo "== the spare mapping with a tap stranded in a gap of the spares"; tests/flow/run_patch_gap_bad.sh || status=1; \
 	echo "== bump sources of the top, D stepping"; \
 	$(PYTHON) flow/bump_sources.py --check --def build/cabac_array/d/6_final.def --out signoff/cabac_array_bumps.toml || status=1; \
 	echo "== sign-off cabac_array_d"; \
