@@ -480,7 +480,8 @@ The assembler keeps 256 byte counts of 32 bits, two to a word of the
 keep, for each row, whether it is complete, whether it ends its slice, and
 its error bit. A count that would overwrite an entry not yet sent waits.
 
-A slice's table is sent when every row of the slice is complete and every
+Slices are opened by ``slice_valid``, one a cycle, in slice order. A
+slice's table is sent when every row of the slice is complete and every
 earlier slice's table has gone out. Its error bit is taken at that moment,
 from every row of the slice. A table is a header word followed by one word
 per entry point, in row order, with ``ep_last`` on its final word. The
@@ -496,9 +497,13 @@ Distributor and stream rules
 
 The distributor registers each input beat and steers it to the FIFO of the
 encoder that owns its row (``se_tuser`` is the picture row, and
-``se_tlast`` ends a CTU). Row *r* belongs to encoder *r* mod 4. The
-distributor counts each row's CTUs against the row's command, and checks
-two rules, stated per encoder:
+``se_tlast`` ends a CTU). Row *r* belongs to encoder *r* mod 4. Each
+encoder has a stream row, the oldest of its rows that still owes beats,
+and a beat goes to its encoder's FIFO as soon as its row is that stream
+row, waiting only for the FIFO's credit, so rows of different encoders
+interleave at CTU granularity. The distributor counts each stream row's
+CTU ends against the row's command, and the encoder's next row becomes its
+stream row with the last one. It checks two rules, stated per encoder:
 
 1. Before the first beat of a row that loads a snapshot, every beat of the
    second CTU of the row above must have arrived.
@@ -509,19 +514,49 @@ two rules, stated per encoder:
 
 A beat that breaks a rule, or that belongs to a row without a command, is
 accepted and discarded, and ``ORDER_ERRORS`` counts it, so that no reset
-is needed to recover. The rules prevent a FIFO from filling with a row that
-cannot start while the row that would free it waits behind it in the
-stream. Raster order obeys both rules but runs one row at a time.
+is needed to recover. A discarded beat with ``se_tlast`` still ends a CTU
+of its row. If it is the early first beat of a loading row, the encoder
+gets a bare CTU_END beat in its place. If its row waits behind its
+encoder's stream row, the row owes that end (a three-bit count in its
+queue entry), and once the row becomes the stream row the distributor
+sends one bare CTU_END beat for each owed end ahead of the row's own
+beats. Seven or more owed ends end every CTU of the row, and its own beats
+are then discarded. Either way the row ends with its commanded CTU count
+and reports, with wrong data. A beat of a row without a command is
+discarded while the command queue holds other commands and has room. It is
+held while the queue is empty or full, and in the cycle after the command
+port opens, because its command may still come. Raster order obeys both
+rules but runs one row at a time.
+
+Because every beat goes to its FIFO as soon as its row is the stream row,
+and every encoder starts its rows on its own, a stream that keeps both
+rules completes within the array's storage. Three limits remain, and no
+finite design removes them:
+
+* A slice's first row that saves a snapshot while its snapshot SRAM still
+  holds an unread save waits at its save. The stream stops if it sends
+  more of that row's beats than its FIFO holds (256, with the credit at 16
+  free) before the beats that let the save's reader start.
+* The queue holds eight commands and retires them in order. A source that
+  needs more than eight commands accepted ahead of the beats that retire
+  the oldest one stops.
+* A beat of a row without a command waits while the queue is full. If the
+  queued rows need beats behind it, the stream stops.
 
 Row-start queue and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Commands from ``seq_cmd_`` enter a queue of eight. The scoreboard takes
-them in order and starts row *r* on encoder *r* mod 4 once that encoder has
-finished its previous row and every earlier row has started. Rows therefore
-start in the order of their commands. A row that initializes from the
-tables starts as soon as that holds, with no further wait. A row that loads
-a snapshot also starts then, and takes its words in one of two ways:
+Commands from ``seq_cmd_`` enter a queue of eight. Each entry holds the
+command, the attributes derived on entry and the count of owed CTU ends.
+The queue offers each encoder its oldest row not yet streamed, to the
+distributor, and its oldest row not yet taken for a start, to the
+scoreboard. An entry retires once all its beats are in, its encoder has
+taken it and its slice has opened. The scoreboard starts row *r* on encoder
+*r* mod 4 once that encoder has finished its previous row, so each encoder
+starts its rows in command order and never waits for another encoder. A
+row from the tables starts as soon as its encoder is idle, and a loading
+row starts when its snapshot store allows, taking its words in one of two
+ways:
 
 * If row *r* - 1 has not begun its save when row *r* starts, row *r*'s
   encoder takes the saved words as they are written, through the
@@ -533,12 +568,13 @@ The scoreboard drives ``row_from_tables`` from ``seq_cmd_slice_first`` or a
 one-CTU row, and ``row_save`` when the row does not end its slice and has at
 least two CTUs. It passes ``done_`` completions on to ``seq_sts_``.
 
-The start order matters because the stream writer opens slices in the
-order of their rows' starts and sends their tables in that order. If a
-slice's first row, which needs no snapshot, could start as soon as its
-encoder was free, a later one-row slice could start ahead of an earlier one
-and its table would go out first. The wait costs nothing in the wavefront,
-where each row starts after its predecessor's save anyway.
+The stream writer sends tables in the order of the slices' openings, so
+the queue opens slices in command order on ``slice_valid`` and
+``slice_row``, each once its first row has started. A started first row
+waits for every earlier slice to open. The entry-point assembler keeps the
+first rows of 16 slices whose tables have not gone out, so the queue holds
+an opening while 16 tables are owed, and counts a table as sent on its last
+entry point.
 
 Snapshot SRAMs
 ~~~~~~~~~~~~~~
@@ -546,11 +582,11 @@ Snapshot SRAMs
 Snapshot SRAM *k* holds the contexts written by encoder *k* and read by
 encoder (*k* + 1) mod 4. Each SRAM has a full flag. A save sets it, and it
 is cleared once the next row has loaded the 48 words. A save waits, with
-``snap_grant`` held low, while the flag is set, so a new slice's row can
-never overwrite a snapshot not yet read. With rows starting in order, the
-row that reads a snapshot has taken its words before any later row of the
-same encoder can reach its save, so the flag is a second guard that the
-start order already makes redundant.
+``snap_grant`` held low, while the flag is set. Saves and loads pair up in
+command order, because each encoder starts its rows in that order, so the
+flag is what stops a new slice's first row, started ahead of the row that
+reads the last save, from overwriting that snapshot. That row waits at its
+save.
 
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1201,13 +1237,33 @@ cabac_array    56 um     The largest pitch that keeps a cell midway between four
 
 The top's grid clusters hold one cell of each type and drive that a small
 fix of the top's logic needs (INVx1, INVx2, NAND2x1, NAND2x2, NOR2x1,
-NOR2x2, AOI21x1, OAI21x1 and BUFx4). Over its counters, read multiplexer
-and held read data (``u_cfg_regs`` and ``u_ring_crossing.held_rdata``),
-where register fixes land, it gets full clusters at a 20 um pitch instead:
-the grid's types with a second INVx1 and NAND2x1, and an AO22x1, an XOR2x2
-and an SDFHx1. The x2 gates and the BUFx4 drive the wires of a fix within
-the 90 ps transition limit, which x1 spares 40 um or more apart could not
-do at the D stepping. The top's spares then take 2.1% of its cell area.
+NOR2x2, AOI21x1 and OAI21x1), and two BUFx4 for a chain that takes a result
+across the top. Full clusters stand over the registers that a register fix
+reads or writes:
+
+========= ============================================================ ===== ========
+Region    Registers                                                    Pitch Clusters
+========= ============================================================ ===== ========
+registers Counters, read multiplexer and held read data                28 um 11
+          (``u_cfg_regs``, ``u_ring_crossing.held_rdata``)
+address   Held address and write flag (``held_addr``, ``held_write``)  20 um 3
+handshake The crossing's handshake (``u_request_sync``,                20 um 2
+          ``u_ring_reset_sync``, ``armed``, ``acknowledge``,
+          ``held_error``)
+========= ============================================================ ===== ========
+
+The cluster counts are those of the final top's placement. These clusters
+hold the grid's types, a third BUFx4, an AO22x1 and an XOR2x2, so a decode
+can be built beside the registers that it reads, and its taps and the
+chain that carries its result both find a buffer there. The x2 gates and
+the BUFx4 drive a fix's wires within the 90 ps transition limit, which x1
+spares 40 um or more apart could not do. The top's clusters carry no spare
+flop, because a metal fix of the top adds no register. The counters'
+pitch of 28 um is the largest that keeps every point of their region
+within the D mapping's 20 um reach of a cluster. The counters spread over
+120 um or more, so a 20 um pitch there took the top's spares past 2.2% of
+its cell area. On the final top's placement the 38 clusters take 1.95%,
+and on a second placement of the same sources at a lower density 1.98%.
 
 The spares' count, area share and largest cell-to-spare distance of each
 level are reported by ``flow/targets.py`` on the C database and recorded in
@@ -1280,15 +1336,42 @@ is added, removed, moved or resized:
    the error flag. Keeping the present next-state nets as inputs leaves no
    gate dead and touches none of the counters' other logic.
 3. Synthesize that logic onto the spare cell types alone, and map each gate
-   to a free spare within 20 um of what it joins (``flow/spare_patch.py``).
-   Spares are found by region queries over a bin index, as the region
-   queries of "ClipGraphExtract" (Implementation Details) do with an
-   R-tree. A patch net that reaches 15 um or more from its driver gets a
-   free spare BUFx4 (or an XOR2 or AO22 wired as a buffer) beside the
-   driver, and an x2 gate stands in for an x1 gate where it saves 2 um of
-   wire. The gates are placed again as their fan-in settles, until no
+   to a free spare (``flow/spare_patch.py``). A product of registers (the
+   held address's low bits, the commit) is built from its literals beside
+   the registers when every net of the C top that carries it is driven
+   more than 40 um from all of them. Each input is taken from the copy of
+   its net whose driver lies nearest the gate. A gate may take a
+   spare within 20 um of the centre of what it joins or of any one point
+   that it joins, and a net counts once, at its centre, in the wire cost.
+   A patch net that reaches 15 um or more from its driver, and a net of
+   the C top whose patch loads lie 10 um or more from its driver, gets a
+   spare BUFx4 (or an XOR2x2 wired as a buffer) by the driver. A BUFx4
+   drives at most 70 um of Manhattan wire and a stand-in two fifths of
+   that, so a longer net gets a chain of them. The C top's nets are
+   buffered first, then the patch's, the longest first. The first buffer
+   of a chain must also lie within its driver's own limit (below), and the
+   taps of a C top net are taken from whichever copy of the net gives the
+   least wire. An x2 gate stands in for an x1 gate where it saves 2 um of
+   wire, and the gates are placed again as their fan-in settles, until no
    gate moves. A gate that no free spare within reach can take is a miss,
-   and the build stops.
+   and a net that needs a buffer and gets none, or whose chain stops short
+   of its loads, is unbuffered. Either stops the build.
+   ``tests/flow/run_patch_spans.sh`` checks the Manhattan span from the
+   driver of every patch net, and of every C top net that the patch taps,
+   to its farthest patch load against the driver's limit:
+
+   ========================================= ========
+   Driver                                    Limit
+   ========================================= ========
+   BUFx4 or a larger buffer                  70 um
+   BUFx2, BUFx3 or an XOR2x2 wired as buffer 28 um
+   AO22x1 with its inputs joined             14 um
+   Any other cell                            22 um
+   ========================================= ========
+
+   ``tests/flow/run_patch_gap_bad.sh`` moves the drivers of one input and
+   of all its copies onto the C top's cell farthest from every spare, and
+   the mapping must then fail.
 4. Route and time the mapping on a copy of the routed C top in memory
    (``flow/spare_trial_routed.tcl``). The trial fails on any net over the
    90 ps transition limit, patch net or not, on a router violation, on an
@@ -1308,10 +1391,20 @@ Why these choices:
 * The patch's inputs are bound to existing nets by their function under
   random and directed simulation, not by name, because synthesis renames
   nets from one run to the next.
-* The 20 um reach and the BUFx4 on longer nets follow from the x1 spares'
-  drive: an x1 gate drives about 20 um of M2 to M5 wire within 90 ps, and
-  the full clusters over the registers (`Spare cells`_) put a spare of
-  every needed type within that reach.
+* The 20 um reach and the BUFx4 chains follow from the spares' drive: an
+  x1 gate drives about 20 um of M2 to M5 wire within 90 ps, and the full
+  clusters over the registers (`Spare cells`_) put a spare of every needed
+  type within that reach of the registers it reads. Taking each input from
+  its nearest copy keeps a decode beside the registers it decodes, so only
+  its result crosses the top, on a chain of buffers.
+* The top's grid puts a spare within 40 um of every cell, not within 20 um,
+  and the placer may put a decode of the held address far from the
+  registers that it reads, so a tapped net's own driver can lie in a gap
+  between clusters with no buffer in reach. Building such a decode from
+  the registers' own outputs avoids the long tap, and for other nets a
+  chain from one of the placer's buffered copies usually serves. Where
+  none does, the mapping fails rather than leave a long tap on a weak
+  driver, which the routed trial would find only after the route.
 * Rerouting stays on M2 to M5, so that the wiring of the other nets moves
   as little as possible. A rerouted net loses any old wire on M6 or M7,
   while V7, M8, V8 and M9, which carry the grid's upper straps, are not
@@ -1796,25 +1889,31 @@ and every later stage and sign-off time it at 1,250 ps.
 RTL freeze
 ----------
 
-The RTL is frozen from commit 62e53b7 onwards, the commit that made rows
-start in command order, after the first whole sign-off runs, the scan
-shift, the four-state simulations and the flat timing of every level had
-been read. An RTL change after the freeze needs, in its commit message, its
-reason from a sign-off report, a review finding or a failing test. Two
-have been made: the stream writer's ``done_error`` is qualified by the
-completion it goes with (from the four-state report), and the bin grouper
-drains long bypass runs (a test of back-to-back BYP records hung the row
-encoder). The C stepping's level limit (from the open point on large
+The RTL is frozen from commit 62e53b7 onwards, after the first whole
+sign-off runs, the scan shift, the four-state simulations and the flat
+timing of every level had been read. An RTL change after the freeze needs,
+in its commit message, its reason from a sign-off report, a review finding
+or a failing test. These have been made: the stream writer's
+``done_error`` is qualified by the completion it goes with (from the
+four-state report); the bin grouper drains long bypass runs (a test of
+back-to-back BYP records hung the row encoder); and, each from a failing
+test at the array's ports, the top steers every beat to its encoder's
+stream row, starts each encoder's rows on its own, opens slices in command
+order on two new stream writer inputs and keeps a discarded CTU end in its
+row's count, while the stream writer keeps each row's line address and
+longest burst from its start and sends a burst's W beats on consecutive
+cycles. The C stepping's level limit (from the open point on large
 levels) is a patch to a copy, so the frozen RTL itself is unchanged. The
-outlines that the floorplan scripts compute from the starting utilization,
-on the synthesized scan netlists of the frozen RTL, are these (figures of
+outlines that the floorplan scripts computed from the starting utilization,
+on the synthesized scan netlists of the frozen RTL, are these, and they stay
+frozen through later RTL changes (figures of
 the routed layouts, run ``routed_layout`` and later):
 
 ============== =========== ============ ============ =====================================
 Level          Width (um)  Height (um)  Area (um2)   Note
 ============== =========== ============ ============ =====================================
 row_encoder    61.992      150.120      9,306        53.5% utilization at the floorplan
-stream_writer  129.114     96.390       12,445       52.3% utilization at the floorplan
+stream_writer  129.060     96.390       12,440       52.3% utilization at the floorplan
 cabac_array    307.584     341.280      104,972      bounding box; the L is 78,729 um2
 ============== =========== ============ ============ =====================================
 
@@ -1833,8 +1932,9 @@ Open points
 * The row encoder synthesized to 22,818 cells at ``BYPASS_BINS`` 3 and to
   23,209 at 4, against the estimate of 22,000, so the parameter is 3. The
   stream writer came to 16,460 cells against 19,000 and the top's own logic
-  to 8,751 against 12,000. Both are below their estimates with the function
-  complete, and nothing was added to reach a size.
+  to 8,751 against 12,000 at the freeze. The mends of the stream order, the
+  row values and the W beat rate brought them to 18,604 and 10,608 cells,
+  still below their estimates.
 * The FIFO lowers its credit for one cycle to make room for each read while
   its input runs, and the unit bench measured the cost at 12 to 16% of the
   input rate during a full-rate burst. The input stream is less than half

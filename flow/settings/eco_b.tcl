@@ -1,7 +1,7 @@
 # B stepping ECO settings
 
 # Transition margin, in percent of the 90 ps limit
-set eco_slew_margin 3
+set eco_slew_margin [dict create row_encoder 3 stream_writer 3 cabac_array 3]
 
 # Hold margin, in ps
 # The partitions need none beyond the 10 ps uncertainty. The top's port

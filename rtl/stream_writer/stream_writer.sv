@@ -22,9 +22,15 @@ module stream_writer
   // Row starts
   input  logic [3:0]   row_valid,
   input  logic [31:0]  row_number,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   row_slice_first,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]   row_slice_last,
   input  logic [3:0]   row_buffer,
+
+  // Slice openings
+  input  logic         slice_valid,
+  input  logic [7:0]   slice_row,
 
   // Configuration
   /* verilator lint_off UNUSEDSIGNAL */
@@ -97,7 +103,6 @@ module stream_writer
   // Row start registers
   logic [3:0]   start_valid;
   logic [7:0]   start_row [4];
-  logic [3:0]   start_first;
   logic [3:0]   start_last;
   logic [3:0]   start_buffer;
 
@@ -110,9 +115,21 @@ module stream_writer
     for (int e = 0; e < 4; e++) begin
       start_row[e] <= row_number[8*e +: 8];
     end
-    start_first <= row_slice_first;
     start_last <= row_slice_last;
     start_buffer <= row_buffer;
+  end
+
+  // Slice opening registers
+  logic         open_valid;
+  logic [7:0]   open_row;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      open_valid <= 1'b0;
+    end else begin
+      open_valid <= slice_valid;
+    end
+    open_row <= slice_row;
   end
 
   // Encoder lanes
@@ -124,6 +141,8 @@ module stream_writer
   logic [31:0]  end_bytes [4];
   logic [3:0]   read_enable;
   logic [3:0]   write_busy;
+  logic [3:0]   quiet;
+  logic [3:0]   burst_waiting;
   logic [127:0] read_data [4];
   logic [3:0]   outstanding_room;
   logic [3:0]   record_room;
@@ -144,7 +163,7 @@ module stream_writer
       .in_data(bs_data[32*e +: 32]),
       .in_bytes(bs_bytes[2*e +: 2]),
       .in_last(bs_last[e]),
-      .hold(queue_full[e] | slice_gate),
+      .hold(queue_full[e] | slice_gate | burst_waiting[e]),
       .credit(bs_ready[e]),
       .committed(committed[e]),
       .end_valid(end_valid[e]),
@@ -152,6 +171,7 @@ module stream_writer
       .end_bytes(end_bytes[e]),
       .read_enable(read_enable[e]),
       .write_busy(write_busy[e]),
+      .quiet(quiet[e]),
       .read_data(read_data[e])
     );
 
@@ -194,6 +214,7 @@ module stream_writer
   logic [3:0]   burst_tail;
   logic         beat_free;
   logic [1:0]   beat_id;
+  logic         beat_read;
   logic         beat_load;
   logic [127:0] beat_data;
 
@@ -218,6 +239,7 @@ module stream_writer
     .read_data(read_data),
     .beat_free(beat_free),
     .beat_id(beat_id),
+    .beat_read(beat_read),
     .beat_load(beat_load),
     .beat_data(beat_data)
   );
@@ -240,8 +262,11 @@ module stream_writer
     .burst_free(burst_free),
     .beat_free(beat_free),
     .beat_id(beat_id),
+    .beat_read(beat_read),
     .beat_load(beat_load),
     .beat_data(beat_data),
+    .burst_waiting(burst_waiting),
+    .quiet(quiet),
     .response_valid(response_valid),
     .response_id(response_id),
     .response_error(response_error),
@@ -302,8 +327,8 @@ module stream_writer
   sw_entry_points u_entry_points (
     .clk(core_clk),
     .reset(reset),
-    .start_valid(start_valid & start_first),
-    .start_row(start_row),
+    .open_valid(open_valid),
+    .open_row(open_row),
     .slice_gate(slice_gate),
     .offer_valid(offer_valid),
     .offer_row(offer_row),
