@@ -22,8 +22,7 @@ sdc = ["constraints/cabac_array.sdc", "constraints/b_stepping.sdc"]
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "outline", "clock_tree", "logic", "placement"]
-except = ["spare_*_sdfh*"]
-reason = "the top's own RTL is unchanged at the C stepping: it seeds spare cells in free sites of the routed B database and repairs only what the C partitions' views call for, so the logic and every placed cell stay as at B. The spare flops are listed under except: their clock and inputs are tied low, so they join no clock tree, chain or logic until a metal fix uses them"
+reason = "the top's own RTL is unchanged at the C stepping: it seeds spare cells in free sites of the routed B database and repairs only what the C partitions' views call for, so the logic and every placed cell stay as at B. The top's spare clusters hold no flop, since a metal fix of the top adds no register"
 
 # Moved cells, as a share of the B database's placed cells
 [[goal]]
