@@ -354,8 +354,8 @@ the top alone, so ``build/handoff/d/`` holds only ``cabac_array``, whose GDS
 merges the C partitions: use the C partitions' views with the D top. The D
 top is a metal-only change of the C top. Its cells, their places and the
 base layers are those of C, and only metal from M1 to M7 and the vias
-between them change, on 67 nets: M1 64, M2 65, M3 66, M4 40, M5 18, M6 5
-and M7 2 (M6 and M7 where rerouted nets lose old wires). V7, M8, V8 and
+between them change: M1 on 115 nets, M2 172, M3 179, M4 112, M5 71, M6 13
+and M7 7 (M6 and M7 where rerouted nets lose old wires). V7, M8, V8 and
 M9, which carry the grid, and the clock tree are as at C. The
 900 MHz grade's views are in ``build/g900/handoff/g900/`` and the compact
 derivative's in ``build/compact/handoff/compact/``, all three levels. Use

@@ -1030,6 +1030,48 @@ RTL run at 3 is recorded beside it. The testbench prints
 the figure from the region's first beat on ``se_`` to its last status on
 ``seq_sts_``.
 
+Measured on the RTL, row 0's first bin comes 57 cycles after the first
+beat (the table initialization), *H* is 61 cycles, and the last status
+comes 68 cycles after the last bin, so a region takes 38\ *T* + 308
+cycles. A row encoder codes every CTU in the least number of groups that
+one regular bin and three bypass bins in stream order allow, so a bypass
+run of *L* bins between two regular bins costs ceil((*L* - 6) / 3)
+bypass-only cycles: one for runs of 7 to 9 bins, two for 10 to 12 and
+three for 13 to 15. Regions whose bypass runs average about 20 bins or
+more cannot meet the target at ``BYPASS_BINS`` = 3. Two mixes with longer
+runs are held to the target besides the workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 28 18 18
+
+   * - Mix
+     - Bins a CTU
+     - Sub-blocks a CTU (regular and bypass bins)
+     - *T*, row 3
+     - Bins a cycle, 20 regions
+   * - Workload
+     - 1,528
+     - 
+     - 1,112
+     - 4.60 (one region)
+   * - Mix 1
+     - 1,500 to 1,525
+     - 44 (23 and 11)
+     - 1,107 to 1,119
+     - 4.518 to 4.560
+   * - Mix 2
+     - 1,420 to 1,445
+     - 40 (22 and 12)
+     - 1,036 to 1,051
+     - 4.553 to 4.630
+
+The testbench's residual run holds three regions of each mix to 4.5 and
+prints ``FIGURE mixN_S_bins_per_cycle``, and ``make mix-sweep`` runs 20
+regions of each. The figures of 20 regions come from the RTL before the
+mends of the port-level faults; the bench's six regions give the same
+figures to the last digit on the present RTL.
+
 Hand-off
 ~~~~~~~~
 
