@@ -152,3 +152,14 @@ release_1_5,row_encoder,compact,signoff,82.2,0.0,7.2,,0,4231.7,29519,67.9,,81.4,
 release_1_5,stream_writer,compact,signoff,49.0,0.0,3.1,,0,3293.9,23686,45.1,,73.8,5.0,release.rst
 release_1_5,cabac_array,compact,signoff,138.1,0.0,5.4,,0,2335.6,16520,,,56.6,3.8,release.rst
 row_encoder_record,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.5,,65.9,0.2,row_encoder_record.rst
+port_faults,row_encoder,A,signoff,81.8,0.0,8.6,,0,4004.6,26990,53.6,,65.9,,port_faults.rst
+port_faults,stream_writer,A,signoff,57.0,0.0,9.9,,0,3525.8,23886,59.5,,80.4,,port_faults.rst
+port_faults,cabac_array,A,signoff,153.0,0.0,7.4,,0,2522.4,18297,,,51.0,,port_faults.rst
+port_faults,row_encoder,B,signoff,81.8,0.0,3.6,,0,4004.6,26990,,,65.9,,port_faults.rst
+port_faults,stream_writer,B,signoff,57.0,0.0,4.9,,0,3525.8,23887,,,80.4,,port_faults.rst
+port_faults,row_encoder,C,signoff,68.7,0.0,3.6,,0,4061.3,27594,,,66.5,,port_faults.rst
+port_faults,stream_writer,C,signoff,57.3,0.0,4.9,,0,3575.5,24415,,,80.8,,port_faults.rst
+port_faults,cabac_array,D,signoff,152.7,0.0,8.3,,0,2599.7,19185,,,51.0,,port_faults.rst
+port_faults,row_encoder,900 MHz,signoff,51.8,0.0,1.5,,0,4222.7,29538,,,68.3,,port_faults.rst
+port_faults,stream_writer,900 MHz,signoff,32.2,0.0,6.8,,0,3807.9,27099,,,82.7,,port_faults.rst
+port_faults_wide_outline,stream_writer,A,signoff,47.6,0.0,9.2,,0,3572.8,24343,52.2,,,,port_faults.rst

@@ -1,20 +1,25 @@
 name,figure,value
 cabac_array,bench_bins_per_cycle,4.6
-cabac_array,bench_cycles,42495
+cabac_array,bench_cycles,42482
 cabac_array,bench_handoff_cycles,62
-cabac_array,cell_area_um2,2193.95
+cabac_array,bench_mix1_1_bins_per_cycle,4.572
+cabac_array,bench_mix1_2_bins_per_cycle,4.549
+cabac_array,bench_mix1_3_bins_per_cycle,4.567
+cabac_array,bench_mix2_1_bins_per_cycle,4.578
+cabac_array,bench_mix2_2_bins_per_cycle,4.594
+cabac_array,bench_mix2_3_bins_per_cycle,4.614
+cabac_array,cell_area_um2,2522.43
 cabac_array,core_area_um2,103575
 cabac_array,die_area_um2,104972
 cabac_array,excepted_endpoints,964
 cabac_array,exceptions,8
-cabac_array,hold_slack_ns,0.006399
+cabac_array,hold_slack_ns,0.007385
 cabac_array,max_delays_ns,1.25
 cabac_array,period_ns,1.25
-cabac_array,power_mw,121.989
-cabac_array,setup_slack_ns,0.123277
-cabac_array,synth_cells,8825
-cabac_array,timed_endpoints,15326
-cabac_array,wire_length_um,220273
+cabac_array,setup_slack_ns,0.152963
+cabac_array,synth_cells,11160
+cabac_array,timed_endpoints,15840
+cabac_array,wire_length_um,235811
 cabac_array_900,bench_bins_per_cycle,4.6
 cabac_array_900,bench_cycles,42495
 cabac_array_900,bench_handoff_cycles,62
@@ -82,24 +87,36 @@ cabac_array_compact,synth_cells,8862
 cabac_array_compact,timed_endpoints,15326
 cabac_array_compact,wire_length_um,199386
 cabac_array_d,bench_bins_per_cycle,4.6
-cabac_array_d,bench_cycles,42495
+cabac_array_d,bench_cycles,42482
 cabac_array_d,bench_handoff_cycles,62
-cabac_array_d,cell_area_um2,2273.59
+cabac_array_d,bench_mix1_1_bins_per_cycle,4.572
+cabac_array_d,bench_mix1_2_bins_per_cycle,4.549
+cabac_array_d,bench_mix1_3_bins_per_cycle,4.567
+cabac_array_d,bench_mix2_1_bins_per_cycle,4.578
+cabac_array_d,bench_mix2_2_bins_per_cycle,4.594
+cabac_array_d,bench_mix2_3_bins_per_cycle,4.614
+cabac_array_d,cell_area_um2,2599.7
 cabac_array_d,core_area_um2,103575
 cabac_array_d,die_area_um2,104972
 cabac_array_d,excepted_endpoints,964
 cabac_array_d,exceptions,8
-cabac_array_d,hold_slack_ns,0.00881
+cabac_array_d,hold_slack_ns,0.008301
 cabac_array_d,max_delays_ns,1.25
 cabac_array_d,period_ns,1.25
-cabac_array_d,power_mw,121.659
-cabac_array_d,setup_slack_ns,0.101871
-cabac_array_d,synth_cells,8862
-cabac_array_d,timed_endpoints,15326
-cabac_array_d,wire_length_um,221453
+cabac_array_d,power_mw,122.621
+cabac_array_d,setup_slack_ns,0.152725
+cabac_array_d,synth_cells,11182
+cabac_array_d,timed_endpoints,15840
+cabac_array_d,wire_length_um,237568
 row_encoder,bench_bins_per_cycle,4.6
-row_encoder,bench_cycles,42495
+row_encoder,bench_cycles,42482
 row_encoder,bench_handoff_cycles,62
+row_encoder,bench_mix1_1_bins_per_cycle,4.572
+row_encoder,bench_mix1_2_bins_per_cycle,4.549
+row_encoder,bench_mix1_3_bins_per_cycle,4.567
+row_encoder,bench_mix2_1_bins_per_cycle,4.578
+row_encoder,bench_mix2_2_bins_per_cycle,4.594
+row_encoder,bench_mix2_3_bins_per_cycle,4.614
 row_encoder,cell_area_um2,4004.56
 row_encoder,core_area_um2,8852.74
 row_encoder,die_area_um2,9306.24
@@ -107,14 +124,20 @@ row_encoder,excepted_endpoints,0
 row_encoder,exceptions,2
 row_encoder,hold_slack_ns,0.008565
 row_encoder,period_ns,1.25
-row_encoder,power_mw,19.591
+row_encoder,power_mw,19.5917
 row_encoder,setup_slack_ns,0.081807
 row_encoder,synth_cells,22934
 row_encoder,timed_endpoints,20250
 row_encoder,wire_length_um,156971
 row_encoder_900,bench_bins_per_cycle,4.6
-row_encoder_900,bench_cycles,42495
+row_encoder_900,bench_cycles,42482
 row_encoder_900,bench_handoff_cycles,62
+row_encoder_900,bench_mix1_1_bins_per_cycle,4.572
+row_encoder_900,bench_mix1_2_bins_per_cycle,4.549
+row_encoder_900,bench_mix1_3_bins_per_cycle,4.567
+row_encoder_900,bench_mix2_1_bins_per_cycle,4.578
+row_encoder_900,bench_mix2_2_bins_per_cycle,4.594
+row_encoder_900,bench_mix2_3_bins_per_cycle,4.614
 row_encoder_900,cell_area_um2,4222.69
 row_encoder_900,core_area_um2,8852.74
 row_encoder_900,die_area_um2,9306.24
@@ -128,8 +151,14 @@ row_encoder_900,synth_cells,22949
 row_encoder_900,timed_endpoints,20254
 row_encoder_900,wire_length_um,153764
 row_encoder_b,bench_bins_per_cycle,4.6
-row_encoder_b,bench_cycles,42495
+row_encoder_b,bench_cycles,42482
 row_encoder_b,bench_handoff_cycles,62
+row_encoder_b,bench_mix1_1_bins_per_cycle,4.572
+row_encoder_b,bench_mix1_2_bins_per_cycle,4.549
+row_encoder_b,bench_mix1_3_bins_per_cycle,4.567
+row_encoder_b,bench_mix2_1_bins_per_cycle,4.578
+row_encoder_b,bench_mix2_2_bins_per_cycle,4.594
+row_encoder_b,bench_mix2_3_bins_per_cycle,4.614
 row_encoder_b,cell_area_um2,4004.56
 row_encoder_b,cells_moved_pct,0
 row_encoder_b,core_area_um2,8852.74
@@ -138,14 +167,20 @@ row_encoder_b,excepted_endpoints,0
 row_encoder_b,exceptions,2
 row_encoder_b,hold_slack_ns,0.003565
 row_encoder_b,period_ns,1.25
-row_encoder_b,power_mw,19.591
+row_encoder_b,power_mw,19.5917
 row_encoder_b,setup_slack_ns,0.081807
 row_encoder_b,synth_cells,22934
 row_encoder_b,timed_endpoints,20250
 row_encoder_b,wire_length_um,156971
 row_encoder_c,bench_bins_per_cycle,4.6
-row_encoder_c,bench_cycles,42495
+row_encoder_c,bench_cycles,42482
 row_encoder_c,bench_handoff_cycles,62
+row_encoder_c,bench_mix1_1_bins_per_cycle,4.572
+row_encoder_c,bench_mix1_2_bins_per_cycle,4.549
+row_encoder_c,bench_mix1_3_bins_per_cycle,4.567
+row_encoder_c,bench_mix2_1_bins_per_cycle,4.578
+row_encoder_c,bench_mix2_2_bins_per_cycle,4.594
+row_encoder_c,bench_mix2_3_bins_per_cycle,4.614
 row_encoder_c,cell_area_um2,4061.32
 row_encoder_c,cells_moved_pct,0.0111152
 row_encoder_c,core_area_um2,8852.74
@@ -154,7 +189,7 @@ row_encoder_c,excepted_endpoints,0
 row_encoder_c,exceptions,2
 row_encoder_c,hold_slack_ns,0.003604
 row_encoder_c,period_ns,1.25
-row_encoder_c,power_mw,19.5942
+row_encoder_c,power_mw,19.5947
 row_encoder_c,setup_slack_ns,0.068674
 row_encoder_c,synth_cells,23040
 row_encoder_c,timed_endpoints,20250
@@ -175,67 +210,91 @@ row_encoder_compact,synth_cells,23013
 row_encoder_compact,timed_endpoints,20254
 row_encoder_compact,wire_length_um,145667
 stream_writer,bench_bins_per_cycle,4.6
-stream_writer,bench_cycles,42495
+stream_writer,bench_cycles,42482
 stream_writer,bench_handoff_cycles,62
-stream_writer,cell_area_um2,3106.71
+stream_writer,bench_mix1_1_bins_per_cycle,4.572
+stream_writer,bench_mix1_2_bins_per_cycle,4.549
+stream_writer,bench_mix1_3_bins_per_cycle,4.567
+stream_writer,bench_mix2_1_bins_per_cycle,4.578
+stream_writer,bench_mix2_2_bins_per_cycle,4.594
+stream_writer,bench_mix2_3_bins_per_cycle,4.614
+stream_writer,cell_area_um2,3525.75
 stream_writer,core_area_um2,11957.8
 stream_writer,die_area_um2,12440.1
 stream_writer,excepted_endpoints,0
 stream_writer,exceptions,2
-stream_writer,hold_slack_ns,0.010724
+stream_writer,hold_slack_ns,0.009869
 stream_writer,period_ns,1.25
-stream_writer,power_mw,26.2726
-stream_writer,setup_slack_ns,0.055513
-stream_writer,synth_cells,17001
-stream_writer,timed_endpoints,18094
-stream_writer,wire_length_um,150647
+stream_writer,power_mw,27.0464
+stream_writer,setup_slack_ns,0.05703
+stream_writer,synth_cells,18599
+stream_writer,timed_endpoints,20446
+stream_writer,wire_length_um,168345
 stream_writer_900,bench_bins_per_cycle,4.6
-stream_writer_900,bench_cycles,42495
+stream_writer_900,bench_cycles,42482
 stream_writer_900,bench_handoff_cycles,62
-stream_writer_900,cell_area_um2,3314.89
+stream_writer_900,bench_mix1_1_bins_per_cycle,4.572
+stream_writer_900,bench_mix1_2_bins_per_cycle,4.549
+stream_writer_900,bench_mix1_3_bins_per_cycle,4.567
+stream_writer_900,bench_mix2_1_bins_per_cycle,4.578
+stream_writer_900,bench_mix2_2_bins_per_cycle,4.594
+stream_writer_900,bench_mix2_3_bins_per_cycle,4.614
+stream_writer_900,cell_area_um2,3807.87
 stream_writer_900,core_area_um2,11957.8
 stream_writer_900,die_area_um2,12440.1
 stream_writer_900,excepted_endpoints,0
 stream_writer_900,exceptions,2
-stream_writer_900,hold_slack_ns,0.007688
+stream_writer_900,hold_slack_ns,0.006831
 stream_writer_900,period_ns,1.111
-stream_writer_900,power_mw,29.5112
-stream_writer_900,setup_slack_ns,0.02678
-stream_writer_900,synth_cells,16399
-stream_writer_900,timed_endpoints,18094
-stream_writer_900,wire_length_um,150844
+stream_writer_900,power_mw,30.4109
+stream_writer_900,setup_slack_ns,0.032152
+stream_writer_900,synth_cells,18596
+stream_writer_900,timed_endpoints,20446
+stream_writer_900,wire_length_um,176364
 stream_writer_b,bench_bins_per_cycle,4.6
-stream_writer_b,bench_cycles,42495
+stream_writer_b,bench_cycles,42482
 stream_writer_b,bench_handoff_cycles,62
-stream_writer_b,cell_area_um2,3106.71
+stream_writer_b,bench_mix1_1_bins_per_cycle,4.572
+stream_writer_b,bench_mix1_2_bins_per_cycle,4.549
+stream_writer_b,bench_mix1_3_bins_per_cycle,4.567
+stream_writer_b,bench_mix2_1_bins_per_cycle,4.578
+stream_writer_b,bench_mix2_2_bins_per_cycle,4.594
+stream_writer_b,bench_mix2_3_bins_per_cycle,4.614
+stream_writer_b,cell_area_um2,3525.81
 stream_writer_b,cells_moved_pct,0
 stream_writer_b,core_area_um2,11957.8
 stream_writer_b,die_area_um2,12440.1
 stream_writer_b,excepted_endpoints,0
 stream_writer_b,exceptions,2
-stream_writer_b,hold_slack_ns,0.005724
+stream_writer_b,hold_slack_ns,0.004869
 stream_writer_b,period_ns,1.25
-stream_writer_b,power_mw,26.2726
-stream_writer_b,setup_slack_ns,0.055513
-stream_writer_b,synth_cells,17001
-stream_writer_b,timed_endpoints,18094
-stream_writer_b,wire_length_um,150647
+stream_writer_b,power_mw,27.0465
+stream_writer_b,setup_slack_ns,0.05703
+stream_writer_b,synth_cells,18599
+stream_writer_b,timed_endpoints,20446
+stream_writer_b,wire_length_um,168346
 stream_writer_c,bench_bins_per_cycle,4.6
-stream_writer_c,bench_cycles,42495
+stream_writer_c,bench_cycles,42482
 stream_writer_c,bench_handoff_cycles,62
-stream_writer_c,cell_area_um2,3156.4
+stream_writer_c,bench_mix1_1_bins_per_cycle,4.572
+stream_writer_c,bench_mix1_2_bins_per_cycle,4.549
+stream_writer_c,bench_mix1_3_bins_per_cycle,4.567
+stream_writer_c,bench_mix2_1_bins_per_cycle,4.578
+stream_writer_c,bench_mix2_2_bins_per_cycle,4.594
+stream_writer_c,bench_mix2_3_bins_per_cycle,4.614
+stream_writer_c,cell_area_um2,3575.5
 stream_writer_c,cells_moved_pct,0
 stream_writer_c,core_area_um2,11957.8
 stream_writer_c,die_area_um2,12440.1
 stream_writer_c,excepted_endpoints,0
 stream_writer_c,exceptions,2
-stream_writer_c,hold_slack_ns,0.005728
+stream_writer_c,hold_slack_ns,0.004869
 stream_writer_c,period_ns,1.25
-stream_writer_c,power_mw,26.273
-stream_writer_c,setup_slack_ns,0.055521
-stream_writer_c,synth_cells,17001
-stream_writer_c,timed_endpoints,18094
-stream_writer_c,wire_length_um,151036
+stream_writer_c,power_mw,27.047
+stream_writer_c,setup_slack_ns,0.057255
+stream_writer_c,synth_cells,18599
+stream_writer_c,timed_endpoints,20446
+stream_writer_c,wire_length_um,168784
 stream_writer_compact,bench_bins_per_cycle,4.6
 stream_writer_compact,bench_cycles,42495
 stream_writer_compact,bench_handoff_cycles,62

@@ -18,6 +18,96 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 [design review](doc/design_review.rst). The RTL is frozen (see the plan's
 "RTL freeze" section).
 
+## Port-level function faults mended
+
+After release 1.5, six faults were found by stimuli at the array's ports,
+each in the release RTL and so in every configuration. Five are mended in
+the RTL (plan, "RTL freeze"), each with a test in the array bench that
+fails on the release RTL and passes now; the sixth did not reproduce (run
+record [port_faults](runs/port_faults.rst)):
+
+| Fault | Mend | Test in the array bench |
+|---|---|---|
+| Streams that keep both stream rules stalled the array | Every beat goes to its encoder's stream row at once; each encoder starts its rows on its own; slices open in command order on two new stream writer inputs | `rows_interleaved`, `rows_interleaved_long`, `picture_overlap` (run `order`) |
+| A beat of a row without a command stalled the array | Discarded and counted while the command queue holds other commands and has room | `stray_beats` (run `order`) |
+| A discarded beat that ended a CTU left its row short | The discarded end still ends one of its row's CTUs | `discarded_ctu_end`, `queued_ctu_end` (run `order`) |
+| Base, stride and longest burst read after the row's start | Taken at the row's start and kept with the queued row | `base_after_start`, `burst_after_start` (run `write_errors`) |
+| W beats of a burst one every three cycles | The encoder's credit is held while a burst is read, and beats leave on consecutive cycles | `burst_rate` and a W check in every run |
+| Throughput under 4.5 bins a cycle on mixes with bypass runs of 11 and 12 bins | Not reproduced: 20 regions of each mix gave 4.518 to 4.630 on the release RTL; no RTL change | three regions of each mix in run `residual`, and `make mix-sweep` |
+
+The changes form one change, laid out once from RTL at every level: the
+A databases from the new RTL, the B and C steppings by their ECO scripts
+on them, and the D top as a metal-only change of the new C top. The D
+change is now mapped onto the C top's spare cells by script
+(`flow/spare_patch.py`), which full spare clusters over the top's
+registers make possible; the written connection lists of release 1.5's D
+(`flow/hand_patch.py`, `flow/settings/d_attempt2.json` and
+`d_attempt3.json`, with their test `tests/flow/run_hand_patch_bad.sh`) stay
+in the tree outside the build and CI, and run at commit `8fae638`. The
+stream writer keeps the outline frozen at the RTL freeze, so it now starts
+at 59.5% utilization. The specification's text on status order, ring
+timing, records, registers and the reset tree was also made true (plan,
+interface and integration notes), and the row encoder's sign-off record
+was refreshed.
+
+The figures below come from one build of every level at eight threads in
+a working checkout whose sources equal commit `f8eb6cd` (the sign-off
+configurations of the C top and the D sign-off's checks were committed on
+the way, and no RTL, bench or layout script changed after the layouts), and
+from `signoff run ... --record` of each configuration on that build:
+
+| Configuration | Verdict | Setup (ps) | Hold, SS and FF (ps) | IR drop | Synthesized cells | Mutants caught, all and control |
+|---|---|---|---|---|---|---|
+| row_encoder | SIGNOFF PASS | +81.8 | +24.0, +8.6 | 0.47% | 22,934 | 96.7%, 95% |
+| stream_writer | SIGNOFF PASS | +57.0 | +23.5, +9.9 | 0.41% | 18,599 | 86.7%, 95% |
+| cabac_array | FAIL on `power`, `ir`, `levels` (no stream writer report yet); those three pass alone | +153.0 | +19.7, +7.4 | 1.75% | 11,160 | 93.3%, 95% |
+| row_encoder_b | SIGNOFF PASS | +81.8 | +19.0, +3.6 | 0.47% | 22,934 | 96.7%, 95% |
+| stream_writer_b | SIGNOFF PASS | +57.0 | +18.5, +4.9 | 0.41% | 18,599 | 86.7%, 95% |
+| cabac_array_b | not finished: 28 checks passed, mutants still running at this commit | | | | | |
+| row_encoder_c | SIGNOFF PASS | +68.7 | +19.0, +3.6 | 0.47% | 23,040 | 96.7%, 95% |
+| stream_writer_c | SIGNOFF PASS | +57.3 | +18.7, +4.9 | 0.40% | 18,599 | 86.7%, 95% |
+| cabac_array_c | not finished: stopped after 18 checks, all passed | | | | | |
+| cabac_array_d | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,182 | 93.3%, 95% |
+| row_encoder_900 | SIGNOFF PASS | +51.8 | +13.9, +1.5 | 0.45% | 22,949 | 96.7%, 95% |
+| stream_writer_900 | SIGNOFF PASS | +32.2 | +27.1, +6.8 | 0.55% | 18,596 | 86.7%, 95% |
+| cabac_array_900 | not run; laid out | | | | | |
+| row_encoder_compact | not run; laid out | | | | | |
+| stream_writer_compact | not run; laid out | | | | | |
+| cabac_array_compact | not run; laid out | | | | | |
+
+- Every partition configuration of A, B and C gives SIGNOFF PASS, and so do
+  the grade's two partitions and `cabac_array_d`, whose `frozen` table
+  keeps the C top's base layers, clock tree and V7 to M9.
+- `cabac_array` ran every check and passed all but `power`, `ir` and
+  `levels`, which found no stream writer report because the stream
+  writer's own sign-off was still running; those three pass in a run of
+  them alone (IR 1.75%, 122.6 mW), but the configuration has no single
+  SIGNOFF PASS at this commit. A second full run was ended when the
+  machine ran out of memory with six sign-offs side by side.
+- `cabac_array_b` was still running when this commit was made, and
+  `cabac_array_c` was stopped after 18 checks to free the machine, every
+  finished check of both passing, so the B and C tops have no sign-off at
+  this commit.
+- The sign-off record holds the new figures of every configuration above
+  that ran to its end; the rows of `cabac_array_b`, `cabac_array_c`, the
+  grade's top and the derivative still hold release 1.5's, so their next
+  sign-off must run with `--record`.
+- The compact derivative's three levels and the grade's top are laid out
+  (the grade's top at +65.2 ps by the flow) but not signed off.
+- Checked besides the sign-off, on the same build: the array bench in both
+  simulators (24 runs pass), the D stepping's routed trial (PASS, worst
+  88.5 ps), its wire spans and the gap test of the mapping, the targets of
+  the D top (the top's spares 2.08% of its cells, reach 32.4 um), the D
+  netlist proved equal to the D RTL's netlist with the C netlist failing
+  against it, and the frozen stream writer outline. Not run on the merged
+  sources: the unit benches (`make unit`), the C and D copies' benches
+  (`make bench-c bench-d`), flat timing, scan shift, four-state reset, the
+  B-against-A equivalence, the grade's and the derivative's own checks, a
+  fresh clone's CI and a release run. The unit benches and the copies'
+  benches passed on the branches that made the mends, each with the other
+  mends' RTL of its time.
+
+
 ## Release 1.5
 
 Release 1.5 is commit `fcf0aa5`. It makes the top's D stepping the
@@ -155,6 +245,11 @@ items open at release 1.2 stay open. The section "Status" below gives
 each in full.
 
 ## Release 1.2
+
+This section and its stepping tables give the figures of releases 1.2 to
+1.5, made from the RTL before the mends of the port-level faults; the
+present RTL's figures are in the section "Port-level function faults
+mended" above.
 
 Release 1.3 gave every figure of this section unchanged. Release 1.2 is
 commit `43a4e96`. It adds the top's D stepping to release
@@ -333,6 +428,9 @@ nearer to the estimate.
 
 ## 900 MHz grade
 
+The figures of this section are release 1.5's, from the RTL before the
+mends of the port-level faults.
+
 The 900 MHz grade is the D stepping's function built afresh from RTL at
 every level for a core clock of 1.111 ns, in the 800 MHz part's outlines,
 pins, SRAM and partition places, channels and power grid, so that it drops
@@ -381,6 +479,9 @@ top's scan fan-out drives that pin, reads +7.8 ps at FF. The top's IR
 drop is within 2% by 0.04 points, at the snapshot SRAMs.
 
 ## Compact derivative
+
+The figures of this section are release 1.5's, from the RTL before the
+mends of the port-level faults.
 
 The compact derivative is the D stepping's function built afresh from RTL
 at every level at 800 MHz for a smaller slot: the bounding box of its L is
@@ -572,8 +673,38 @@ Closed:
   every own check passing, and `make handoff` in that clone wrote every
   view (run record [release](runs/release.rst)).
 
+- The specification says what the array does where it was false or silent:
+  status order, ring forwarding and request spacing, error responses after
+  a reset, REG context range, the split of levels among LVL records, the
+  TU's last position, ignored record and register bits, outstanding bursts,
+  the throughput window and the reset tree (plan, interface, integration
+  notes, and the D stepping's interface text).
+- The row encoder's sign-off record was refreshed from the released layout,
+  and every other row of `runs/signoff.csv` was read against the README
+  (run [row_encoder_record](runs/row_encoder_record.rst)); the sign-offs
+  listed in the section "Port-level function faults mended" recorded their
+  figures again.
+- The port-level function faults: five mended in the RTL, each with a test
+  in the array bench that fails on the release RTL, and the throughput
+  mixes added to the bench (run [port_faults](runs/port_faults.rst)).
+
 Open:
 
+- No release has been made of the mended RTL, and `make signoff` has not
+  run on it from an empty build folder; the section "Port-level function
+  faults mended" lists which configurations were signed off in the working
+  checkout and which were not.
+- Surviving mutants of the mended RTL, with no new test yet: the top's #5
+  (the ring crossing's `armed` held at 1 by a core reset), #28 (lane 1's
+  staging hold without the queue and slice gate) and #91 (control: row
+  encoder 2's CTU count taken on the wrong start edge), 28 of 30 and 19 of
+  20 caught; the stream writer's #3 (bit 3 of a queued burst length), #5
+  (the eight-table gate stuck open), #17 (bit 25 of a byte count, which needs
+  a substream of 32 MiB), #21 (a completion record never cleared) and #109
+  (control: the completion offer's rotation, whose order the interface
+  leaves free), 26 of 30 and 19 of 20 caught. The top's queue holds slice
+  openings while 16 tables are owed, so the stream writer's own gate at
+  eight tables may no longer be reachable from the ports.
 - The compact derivative's plan and review came after its first runs,
   not before them. The 150 um rule for top routes between registers is
   kept by neither part; the port budgets are met by timing (plan,
@@ -588,22 +719,35 @@ Open:
 - The locked bench steps time by 1 ps, so it cannot run at exactly
   1.111 ns (a request gives 1.112 ns). The grade's runner uses 1.110 ns,
   and measures the period in 3 of its 12 runs.
-- The metal-only D rests on cells at two registers: spares alone could
-  not build it, because the third bit of the record error count leaves an
-  x1 register 20 um from the nearest spare (attempt 2, 98.2 ps), and the
-  plan and lists were worked out with routed trials of draft lists before
-  the review. Attempt 3 reuses attempt 2's spares for six of the eight
-  registers.
+- The D top is now mapped onto the C top's spares by script, and its
+  routed trial passes with little margin on the C top's own nets: the
+  worst changed net reads 88.5 ps against 90 ps (patch nets 66.2 ps). The
+  mapping was tried on three placements of the top and passed on the two
+  that its final rules were made on and on the final top; a placement on
+  which it fails stops the build.
+- Streams that keep both stream rules complete within the array's storage,
+  but three cases of storage remain in which a stream can stop (plan,
+  "Distributor and stream rules"): a slice's first row that saves while its
+  snapshot SRAM holds an unread save, more than eight commands needed ahead
+  of the beats that retire the oldest, and a beat without a command while
+  the queue is full. A beat of a row without a command waits, rather than
+  being discarded, while the queue is empty or full.
+- The throughput fault on mixes with bypass runs of 11 and 12 bins did not
+  reproduce with mixes built to its statistics; mix 1's worst region leaves
+  0.018 bins a cycle over 4.5, and a region whose bypass runs average about
+  20 bins or more cannot meet 4.5 at three bypass bins.
+- The stream writer's W beats can trail their address by 17 cycles or more,
+  and its credit rule (a word at most 16 cycles after the credit was last
+  high) has one cycle of margin in the unit bench.
 - Release 1.0 (A and B) still binarizes a coefficient level above about
   32,800 wrongly; only the C stepping fixes it.
 - The row encoder's C setup slack is 13 ps lower than at B (+68.7 ps
   against +81.8 ps), through the level limit logic.
 - The row encoder's B and C hold slack is the thinnest figure of the release,
   +3.6 ps at sign-off.
-- The top's spare cells take 2.04% of its cell area, read against "about
-  1 to 2%"; the partitions' take 1.24% and 1.60%. Near the top's register
-  block they are too few for the D change alone (attempts 1 and 2), which
-  the grade's and the derivative's spare plans address.
+- The top's spare cells take 2.08% of its cell area at C, read against
+  "about 1 to 2%", and hold no flop, so a later metal fix of the top has no
+  spare register.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
   in the requirements (review case R3-6). The compact derivative's is
   19.2 um, as wide as north of the hub.
@@ -629,7 +773,7 @@ Open:
   release 1.5 run. CI does not run the B, C or D
   configurations' full function checks, the grade's or the derivative's,
   nor the unit benches; `make signoff` runs them.
-- Two mutants of the top survive with no legal test: the ring crossing's
+- At release 1.5, two mutants of the top survived with no legal test: the ring crossing's
   guard (#6), because the ring withdraws its request within 31 ns of a
   legal reset and the request is low 3 core edges before the crossing
   leaves reset (figures in run [d_metal_only](runs/d_metal_only.rst),
