@@ -148,7 +148,7 @@ stream_writer         SIGNOFF PASS                                         +57.0
 cabac_array           FAIL: power, ir, levels read no stream writer report +153.0     +19.7, +7.4          1.75%   11,160            93.3%, 95%
 row_encoder_b         SIGNOFF PASS                                         +81.8      +19.0, +3.6          0.47%   22,934            96.7%, 95%
 stream_writer_b       SIGNOFF PASS                                         +57.0      +18.5, +4.9          0.41%   18,599            86.7%, 95%
-cabac_array_b         not finished: 28 checks passed, mutants running
+cabac_array_b         SIGNOFF PASS                                         +152.7     +27.0, +8.3          1.75%   11,160            93.3%, 95%
 row_encoder_c         SIGNOFF PASS                                         +68.7      +19.0, +3.6          0.47%   23,040            96.7%, 95%
 stream_writer_c       SIGNOFF PASS                                         +57.3      +18.7, +4.9          0.40%   18,599            86.7%, 95%
 cabac_array_c         not finished: stopped after 18 checks, all passed
@@ -167,8 +167,7 @@ its report; a run of those three checks alone passed (IR 1.75%, 122.6 mW),
 and a second full run was ended when the machine ran out of memory (the
 router check's process was killed with six sign-offs running). The B and C
 tops' first runs failed the same way and were started again; the B run
-had not finished when this record was written, and the C run was stopped
-to free the machine. The grade's top and the compact derivative were laid
+then passed, and the C run was stopped to free the machine. The grade's top and the compact derivative were laid
 out and not signed off.
 
 Not run on the merged sources: the unit benches, the C and D copies'

@@ -163,3 +163,4 @@ port_faults,cabac_array,D,signoff,152.7,0.0,8.3,,0,2599.7,19185,,,51.0,,port_fau
 port_faults,row_encoder,900 MHz,signoff,51.8,0.0,1.5,,0,4222.7,29538,,,68.3,,port_faults.rst
 port_faults,stream_writer,900 MHz,signoff,32.2,0.0,6.8,,0,3807.9,27099,,,82.7,,port_faults.rst
 port_faults_wide_outline,stream_writer,A,signoff,47.6,0.0,9.2,,0,3572.8,24343,52.2,,,,port_faults.rst
+port_faults,cabac_array,B,signoff,152.7,0.0,8.3,,0,2546.8,18597,,,51.0,,port_faults.rst

@@ -37,22 +37,28 @@ cabac_array_900,synth_cells,8851
 cabac_array_900,timed_endpoints,15326
 cabac_array_900,wire_length_um,220720
 cabac_array_b,bench_bins_per_cycle,4.6
-cabac_array_b,bench_cycles,42495
+cabac_array_b,bench_cycles,42482
 cabac_array_b,bench_handoff_cycles,62
-cabac_array_b,cell_area_um2,2228.04
-cabac_array_b,cells_moved_pct,0
+cabac_array_b,bench_mix1_1_bins_per_cycle,4.572
+cabac_array_b,bench_mix1_2_bins_per_cycle,4.549
+cabac_array_b,bench_mix1_3_bins_per_cycle,4.567
+cabac_array_b,bench_mix2_1_bins_per_cycle,4.578
+cabac_array_b,bench_mix2_2_bins_per_cycle,4.594
+cabac_array_b,bench_mix2_3_bins_per_cycle,4.614
+cabac_array_b,cell_area_um2,2546.78
+cabac_array_b,cells_moved_pct,0.043723
 cabac_array_b,core_area_um2,103575
 cabac_array_b,die_area_um2,104972
 cabac_array_b,excepted_endpoints,964
 cabac_array_b,exceptions,8
-cabac_array_b,hold_slack_ns,0.008809
+cabac_array_b,hold_slack_ns,0.008302
 cabac_array_b,max_delays_ns,1.25
 cabac_array_b,period_ns,1.25
-cabac_array_b,power_mw,121.647
-cabac_array_b,setup_slack_ns,0.101872
-cabac_array_b,synth_cells,8825
-cabac_array_b,timed_endpoints,15326
-cabac_array_b,wire_length_um,220564
+cabac_array_b,power_mw,122.61
+cabac_array_b,setup_slack_ns,0.152725
+cabac_array_b,synth_cells,11160
+cabac_array_b,timed_endpoints,15840
+cabac_array_b,wire_length_um,236044
 cabac_array_c,bench_bins_per_cycle,4.6
 cabac_array_c,bench_cycles,42495
 cabac_array_c,bench_handoff_cycles,62

@@ -63,7 +63,7 @@ from `signoff run ... --record` of each configuration on that build:
 | cabac_array | FAIL on `power`, `ir`, `levels` (no stream writer report yet); those three pass alone | +153.0 | +19.7, +7.4 | 1.75% | 11,160 | 93.3%, 95% |
 | row_encoder_b | SIGNOFF PASS | +81.8 | +19.0, +3.6 | 0.47% | 22,934 | 96.7%, 95% |
 | stream_writer_b | SIGNOFF PASS | +57.0 | +18.5, +4.9 | 0.41% | 18,599 | 86.7%, 95% |
-| cabac_array_b | not finished: 28 checks passed, mutants still running at this commit | | | | | |
+| cabac_array_b | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,160 | 93.3%, 95% |
 | row_encoder_c | SIGNOFF PASS | +68.7 | +19.0, +3.6 | 0.47% | 23,040 | 96.7%, 95% |
 | stream_writer_c | SIGNOFF PASS | +57.3 | +18.7, +4.9 | 0.40% | 18,599 | 86.7%, 95% |
 | cabac_array_c | not finished: stopped after 18 checks, all passed | | | | | |
@@ -76,21 +76,19 @@ from `signoff run ... --record` of each configuration on that build:
 | cabac_array_compact | not run; laid out | | | | | |
 
 - Every partition configuration of A, B and C gives SIGNOFF PASS, and so do
-  the grade's two partitions and `cabac_array_d`, whose `frozen` table
-  keeps the C top's base layers, clock tree and V7 to M9.
+  the grade's two partitions, `cabac_array_b` and `cabac_array_d`, whose
+  `frozen` table keeps the C top's base layers, clock tree and V7 to M9.
 - `cabac_array` ran every check and passed all but `power`, `ir` and
   `levels`, which found no stream writer report because the stream
   writer's own sign-off was still running; those three pass in a run of
   them alone (IR 1.75%, 122.6 mW), but the configuration has no single
   SIGNOFF PASS at this commit. A second full run was ended when the
   machine ran out of memory with six sign-offs side by side.
-- `cabac_array_b` was still running when this commit was made, and
-  `cabac_array_c` was stopped after 18 checks to free the machine, every
-  finished check of both passing, so the B and C tops have no sign-off at
-  this commit.
+- `cabac_array_c` was stopped after 18 checks to free the machine, every
+  one of them passing, so the C top has no sign-off at this commit.
 - The sign-off record holds the new figures of every configuration above
-  that ran to its end; the rows of `cabac_array_b`, `cabac_array_c`, the
-  grade's top and the derivative still hold release 1.5's, so their next
+  that ran to its end; the rows of `cabac_array_c`, the grade's top and the
+  derivative still hold release 1.5's, so their next
   sign-off must run with `--record`.
 - The compact derivative's three levels and the grade's top are laid out
   (the grade's top at +65.2 ps by the flow) but not signed off.
