@@ -16,26 +16,33 @@ cabac_array,exceptions,8
 cabac_array,hold_slack_ns,0.007385
 cabac_array,max_delays_ns,1.25
 cabac_array,period_ns,1.25
+cabac_array,power_mw,122.604
 cabac_array,setup_slack_ns,0.152963
 cabac_array,synth_cells,11160
 cabac_array,timed_endpoints,15840
 cabac_array,wire_length_um,235811
 cabac_array_900,bench_bins_per_cycle,4.6
-cabac_array_900,bench_cycles,42495
+cabac_array_900,bench_cycles,42482
 cabac_array_900,bench_handoff_cycles,62
-cabac_array_900,cell_area_um2,2348.6
+cabac_array_900,bench_mix1_1_bins_per_cycle,4.572
+cabac_array_900,bench_mix1_2_bins_per_cycle,4.549
+cabac_array_900,bench_mix1_3_bins_per_cycle,4.567
+cabac_array_900,bench_mix2_1_bins_per_cycle,4.578
+cabac_array_900,bench_mix2_2_bins_per_cycle,4.594
+cabac_array_900,bench_mix2_3_bins_per_cycle,4.614
+cabac_array_900,cell_area_um2,2724.29
 cabac_array_900,core_area_um2,103575
 cabac_array_900,die_area_um2,104972
 cabac_array_900,excepted_endpoints,964
 cabac_array_900,exceptions,8
-cabac_array_900,hold_slack_ns,0.007714
+cabac_array_900,hold_slack_ns,0.008386
 cabac_array_900,max_delays_ns,1.111
 cabac_array_900,period_ns,1.111
-cabac_array_900,power_mw,136.704
-cabac_array_900,setup_slack_ns,0.074758
-cabac_array_900,synth_cells,8851
-cabac_array_900,timed_endpoints,15326
-cabac_array_900,wire_length_um,220720
+cabac_array_900,power_mw,137.811
+cabac_array_900,setup_slack_ns,0.068848
+cabac_array_900,synth_cells,11089
+cabac_array_900,timed_endpoints,15840
+cabac_array_900,wire_length_um,241304
 cabac_array_b,bench_bins_per_cycle,4.6
 cabac_array_b,bench_cycles,42482
 cabac_array_b,bench_handoff_cycles,62
@@ -60,38 +67,50 @@ cabac_array_b,synth_cells,11160
 cabac_array_b,timed_endpoints,15840
 cabac_array_b,wire_length_um,236044
 cabac_array_c,bench_bins_per_cycle,4.6
-cabac_array_c,bench_cycles,42495
+cabac_array_c,bench_cycles,42482
 cabac_array_c,bench_handoff_cycles,62
-cabac_array_c,cell_area_um2,2273.59
+cabac_array_c,bench_mix1_1_bins_per_cycle,4.572
+cabac_array_c,bench_mix1_2_bins_per_cycle,4.549
+cabac_array_c,bench_mix1_3_bins_per_cycle,4.567
+cabac_array_c,bench_mix2_1_bins_per_cycle,4.578
+cabac_array_c,bench_mix2_2_bins_per_cycle,4.594
+cabac_array_c,bench_mix2_3_bins_per_cycle,4.614
+cabac_array_c,cell_area_um2,2599.7
 cabac_array_c,cells_moved_pct,0
 cabac_array_c,core_area_um2,103575
 cabac_array_c,die_area_um2,104972
 cabac_array_c,excepted_endpoints,964
 cabac_array_c,exceptions,8
-cabac_array_c,hold_slack_ns,0.008809
+cabac_array_c,hold_slack_ns,0.008302
 cabac_array_c,max_delays_ns,1.25
 cabac_array_c,period_ns,1.25
-cabac_array_c,power_mw,121.66
-cabac_array_c,setup_slack_ns,0.101872
-cabac_array_c,synth_cells,8825
-cabac_array_c,timed_endpoints,15326
-cabac_array_c,wire_length_um,220803
+cabac_array_c,power_mw,122.622
+cabac_array_c,setup_slack_ns,0.152725
+cabac_array_c,synth_cells,11160
+cabac_array_c,timed_endpoints,15840
+cabac_array_c,wire_length_um,236297
 cabac_array_compact,bench_bins_per_cycle,4.6
-cabac_array_compact,bench_cycles,42495
+cabac_array_compact,bench_cycles,42482
 cabac_array_compact,bench_handoff_cycles,62
-cabac_array_compact,cell_area_um2,2335.64
+cabac_array_compact,bench_mix1_1_bins_per_cycle,4.572
+cabac_array_compact,bench_mix1_2_bins_per_cycle,4.549
+cabac_array_compact,bench_mix1_3_bins_per_cycle,4.567
+cabac_array_compact,bench_mix2_1_bins_per_cycle,4.578
+cabac_array_compact,bench_mix2_2_bins_per_cycle,4.594
+cabac_array_compact,bench_mix2_3_bins_per_cycle,4.614
+cabac_array_compact,cell_area_um2,2667.76
 cabac_array_compact,core_area_um2,83770.8
 cabac_array_compact,die_area_um2,85025.9
 cabac_array_compact,excepted_endpoints,964
 cabac_array_compact,exceptions,8
-cabac_array_compact,hold_slack_ns,0.005417
+cabac_array_compact,hold_slack_ns,0.005751
 cabac_array_compact,max_delays_ns,1.25
 cabac_array_compact,period_ns,1.25
-cabac_array_compact,power_mw,122.323
-cabac_array_compact,setup_slack_ns,0.138147
-cabac_array_compact,synth_cells,8862
-cabac_array_compact,timed_endpoints,15326
-cabac_array_compact,wire_length_um,199386
+cabac_array_compact,power_mw,123.411
+cabac_array_compact,setup_slack_ns,0.141335
+cabac_array_compact,synth_cells,11167
+cabac_array_compact,timed_endpoints,15840
+cabac_array_compact,wire_length_um,222405
 cabac_array_d,bench_bins_per_cycle,4.6
 cabac_array_d,bench_cycles,42482
 cabac_array_d,bench_handoff_cycles,62
@@ -201,8 +220,14 @@ row_encoder_c,synth_cells,23040
 row_encoder_c,timed_endpoints,20250
 row_encoder_c,wire_length_um,158624
 row_encoder_compact,bench_bins_per_cycle,4.6
-row_encoder_compact,bench_cycles,42495
+row_encoder_compact,bench_cycles,42482
 row_encoder_compact,bench_handoff_cycles,62
+row_encoder_compact,bench_mix1_1_bins_per_cycle,4.572
+row_encoder_compact,bench_mix1_2_bins_per_cycle,4.549
+row_encoder_compact,bench_mix1_3_bins_per_cycle,4.567
+row_encoder_compact,bench_mix2_1_bins_per_cycle,4.578
+row_encoder_compact,bench_mix2_2_bins_per_cycle,4.594
+row_encoder_compact,bench_mix2_3_bins_per_cycle,4.614
 row_encoder_compact,cell_area_um2,4231.66
 row_encoder_compact,core_area_um2,7431.13
 row_encoder_compact,die_area_um2,7833.31
@@ -210,7 +235,7 @@ row_encoder_compact,excepted_endpoints,0
 row_encoder_compact,exceptions,2
 row_encoder_compact,hold_slack_ns,0.007247
 row_encoder_compact,period_ns,1.25
-row_encoder_compact,power_mw,19.7641
+row_encoder_compact,power_mw,19.7651
 row_encoder_compact,setup_slack_ns,0.082178
 row_encoder_compact,synth_cells,23013
 row_encoder_compact,timed_endpoints,20254
@@ -302,17 +327,23 @@ stream_writer_c,synth_cells,18599
 stream_writer_c,timed_endpoints,20446
 stream_writer_c,wire_length_um,168784
 stream_writer_compact,bench_bins_per_cycle,4.6
-stream_writer_compact,bench_cycles,42495
+stream_writer_compact,bench_cycles,42482
 stream_writer_compact,bench_handoff_cycles,62
-stream_writer_compact,cell_area_um2,3293.88
+stream_writer_compact,bench_mix1_1_bins_per_cycle,4.572
+stream_writer_compact,bench_mix1_2_bins_per_cycle,4.549
+stream_writer_compact,bench_mix1_3_bins_per_cycle,4.567
+stream_writer_compact,bench_mix2_1_bins_per_cycle,4.578
+stream_writer_compact,bench_mix2_2_bins_per_cycle,4.594
+stream_writer_compact,bench_mix2_3_bins_per_cycle,4.614
+stream_writer_compact,cell_area_um2,3804.96
 stream_writer_compact,core_area_um2,12712.6
 stream_writer_compact,die_area_um2,13213
 stream_writer_compact,excepted_endpoints,0
 stream_writer_compact,exceptions,2
-stream_writer_compact,hold_slack_ns,0.003132
+stream_writer_compact,hold_slack_ns,0.007312
 stream_writer_compact,period_ns,1.25
-stream_writer_compact,power_mw,26.3245
-stream_writer_compact,setup_slack_ns,0.049003
-stream_writer_compact,synth_cells,16399
-stream_writer_compact,timed_endpoints,18094
-stream_writer_compact,wire_length_um,136512
+stream_writer_compact,power_mw,27.2087
+stream_writer_compact,setup_slack_ns,0.062685
+stream_writer_compact,synth_cells,18596
+stream_writer_compact,timed_endpoints,20446
+stream_writer_compact,wire_length_um,173142
