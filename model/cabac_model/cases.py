@@ -357,7 +357,7 @@ def expect(case, check=True):
 PORT_NAMES = [
     "rows_interleaved", "rows_interleaved_long", "picture_overlap", "stray_beats",
     "discarded_ctu_end", "base_after_start", "burst_after_start", "burst_rate",
-    "queued_ctu_end", "tail_offer",
+    "queued_ctu_end", "tail_offer", "queued_rows", "paired_bursts", "row_reuse",
 ]
 NAMES += PORT_NAMES
 
@@ -486,5 +486,32 @@ def build_port_case(name):
         gen = Generator(seed, Profile(bins=60, init_type=1))
         rows = number(slices([1] * 5, 1, lambda r, c, w: gen.bypass_run_ctu(64 * (r + 1)), 30, 1))
         return Case(name, rows)
+
+    if name == "queued_rows":
+        # One slice of 24 one-CTU rows of a few bins each, so that every
+        # encoder can start four rows while the first bursts wait
+        gen = Generator(seed, Profile(init_type=1))
+        rows = number(slices([24], 1, lambda r, c, w: gen.tiny_ctu(), 30, 1))
+        return Case(name, rows)
+
+    if name == "paired_bursts":
+        # Two one-CTU rows of 5 KB each in bursts of two beats, more than the
+        # staging buffer holds, so that lines are still written while their
+        # bursts are read
+        gen = Generator(seed, Profile(bins=60, init_type=1))
+        rows = number(slices([1, 1], 1, lambda r, c, w: gen.bypass_run_ctu(320), 30, 1))
+        return Case(name, rows, max_burst=1)
+
+    if name == "row_reuse":
+        # Picture A's slice of rows 0 and 1, where row 1 codes 12,800 bypass
+        # bins in 200 beats, then picture B's row 0 on base 1. Row 0 of B
+        # ends long before row 1 of A, and its count must wait for A's table.
+        gen = Generator(seed, Profile(init_type=1))
+
+        def shaped(r, c, w):
+            return gen.bypass_records_ctu(400, 32) if r == 1 else gen.tiny_ctu()
+        first = slices([2], 1, shaped, 30, 1)
+        second = slices([1], 1, lambda r, c, w: gen.tiny_ctu(), 32, 1, buffer=1, picture=1, slice_base=1)
+        return Case(name, number(first + second))
 
     raise KeyError(name)
