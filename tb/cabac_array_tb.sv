@@ -1792,6 +1792,37 @@ module cabac_array_tb;
     check_case();
   endtask
 
+  // Hold the addresses while each encoder starts row after row of a few
+  // bins, so that its fourth row is ready while three wait for their bursts
+  task automatic run_queued_rows();
+    set_profile(5, 5, 2, 5, 1, 5);
+    run_held_addresses("queued_rows", 3000);
+  endtask
+
+  // Bursts of two beats with WREADY always high. The held addresses fill
+  // the staging buffer, so lines are still written while bursts are read.
+  task automatic run_paired_bursts();
+    set_profile(0, 0, 0, 0, 0, 0);
+    w_rate_bursts = 0;
+    w_rate_beats = 0;
+    w_rate_cycles = 0;
+    run_held_addresses("paired_bursts", 14000);
+    note($sformatf("paired_bursts: %0d beats after the first of %0d bursts in %0d cycles",
+                   w_rate_beats, w_rate_bursts, w_rate_cycles));
+    if (w_rate_bursts == 0)
+      fail("paired_bursts: no burst of two beats was watched");
+    else if (w_rate_beats != w_rate_cycles)
+      fail($sformatf("paired_bursts: second beats took %0d cycles after their first, expected %0d",
+                     w_rate_cycles, w_rate_beats));
+  endtask
+
+  // A count that waits for an older table, while the row that the table
+  // waits for completes on another encoder
+  task automatic run_row_reuse();
+    set_profile(5, 5, 2, 5, 1, 5);
+    run_case("row_reuse");
+  endtask
+
   // Run the case of a substream over 512 KB, which takes about a million
   // cycles. It is left out once the run has failed, to keep failing runs short.
   task automatic run_long_substream();
@@ -2477,6 +2508,7 @@ module cabac_array_tb;
         if (case_override == "") begin
           run_config_at_start();
           run_w_beat_rate();
+          run_paired_bursts();
         end
       end
       "stalls": begin
@@ -2489,6 +2521,8 @@ module cabac_array_tb;
           set_profile(5, 5, 2, 5, 1, 5);
           run_held_responses("slices_w1");
           run_held_addresses("dense_rows", 18000);
+          run_queued_rows();
+          run_row_reuse();
         end
       end
       "stream_interleave": run_stream_interleave();
