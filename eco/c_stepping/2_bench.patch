@@ -929,6 +929,13 @@ index 0000000..5b290d0
 +++ b/tests/cases/order_errors/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
+diff --git a/tests/cases/paired_bursts/record_errors.hex b/tests/cases/paired_bursts/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/paired_bursts/record_errors.hex
+@@ -0,0 +1 @@
++00000000
 diff --git a/tests/cases/picture_overlap/record_errors.hex b/tests/cases/picture_overlap/record_errors.hex
 new file mode 100644
 index 0000000..5b290d0
@@ -950,6 +957,13 @@ index 0000000..5b290d0
 +++ b/tests/cases/queued_ctu_end/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
+diff --git a/tests/cases/queued_rows/record_errors.hex b/tests/cases/queued_rows/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/queued_rows/record_errors.hex
+@@ -0,0 +1 @@
++00000000
 diff --git a/tests/cases/raster/record_errors.hex b/tests/cases/raster/record_errors.hex
 new file mode 100644
 index 0000000..5b290d0
@@ -962,6 +976,13 @@ new file mode 100644
 index 0000000..5b290d0
 --- /dev/null
 +++ b/tests/cases/reset_short/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/row_reuse/record_errors.hex b/tests/cases/row_reuse/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/row_reuse/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
 diff --git a/tests/cases/row_sweep/record_errors.hex b/tests/cases/row_sweep/record_errors.hex
