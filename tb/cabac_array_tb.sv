@@ -59,8 +59,8 @@ module cabac_array_tb;
   logic noc_rst_n;
   logic scan_en;
   logic test_mode;
-  logic [43:0] scan_in;
-  logic [43:0] scan_out;
+  logic [55:0] scan_in;
+  logic [55:0] scan_out;
 
   // Syntax-element stream
   logic se_tvalid;
