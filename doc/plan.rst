@@ -479,6 +479,9 @@ The assembler keeps 256 byte counts of 32 bits, two to a word of the
 128x64 SRAM, as a circular buffer indexed by picture row. Flops beside it
 keep, for each row, whether it is complete, whether it ends its slice, and
 its error bit. A count that would overwrite an entry not yet sent waits.
+A count that waits holds back only the later counts of its own encoder.
+The other encoders' completed substreams are still offered in turn, so
+the table that the waiting count depends on can complete.
 
 Slices are opened by ``slice_valid``, one a cycle, in slice order. A
 slice's table is sent when every row of the slice is complete and every

@@ -146,19 +146,20 @@ Configuration         Verdict                                              Setup
 row_encoder           SIGNOFF PASS                                         +81.8      +24.0, +8.6          0.47%   22,934            96.7%, 95%
 stream_writer         SIGNOFF PASS                                         +57.0      +23.5, +9.9          0.41%   18,599            86.7%, 95%
 cabac_array           FAIL: power, ir, levels read no stream writer report +153.0     +19.7, +7.4          1.75%   11,160            93.3%, 95%
+cabac_array, again    SIGNOFF PASS                                         +153.0     +19.7, +7.4          1.75%   11,160            93.3%, 95%
 row_encoder_b         SIGNOFF PASS                                         +81.8      +19.0, +3.6          0.47%   22,934            96.7%, 95%
 stream_writer_b       SIGNOFF PASS                                         +57.0      +18.5, +4.9          0.41%   18,599            86.7%, 95%
 cabac_array_b         SIGNOFF PASS                                         +152.7     +27.0, +8.3          1.75%   11,160            93.3%, 95%
 row_encoder_c         SIGNOFF PASS                                         +68.7      +19.0, +3.6          0.47%   23,040            96.7%, 95%
 stream_writer_c       SIGNOFF PASS                                         +57.3      +18.7, +4.9          0.40%   18,599            86.7%, 95%
-cabac_array_c         not finished: stopped after 18 checks, all passed
+cabac_array_c         SIGNOFF PASS                                         +152.7     +27.0, +8.3          1.75%   11,160            93.3%, 95%
 cabac_array_d         SIGNOFF PASS                                         +152.7     +27.0, +8.3          1.75%   11,182            93.3%, 95%
 row_encoder_900       SIGNOFF PASS                                         +51.8      +13.9, +1.5          0.45%   22,949            96.7%, 95%
 stream_writer_900     SIGNOFF PASS                                         +32.2      +27.1, +6.8          0.55%   18,596            86.7%, 95%
-cabac_array_900       not run; laid out
-row_encoder_compact   not run; laid out
-stream_writer_compact not run; laid out
-cabac_array_compact   not run; laid out
+cabac_array_900       SIGNOFF PASS                                         +68.8      +26.5, +8.4          1.96%   11,089            93.3%, 95%
+row_encoder_compact   SIGNOFF PASS                                         +82.2      +27.1, +7.2          0.47%   23,013            96.7%, 95%
+stream_writer_compact SIGNOFF PASS                                         +62.7      +28.8, +7.3          0.35%   18,596            86.7%, 95%
+cabac_array_compact   SIGNOFF PASS                                         +141.3     +25.6, +5.8          1.80%   11,167            93.3%, 95%
 ===================== ==================================================== ========== ==================== ======= ================= ===============================
 
 ``cabac_array`` failed ``power``, ``ir`` and ``levels`` only because the
@@ -167,10 +168,22 @@ its report; a run of those three checks alone passed (IR 1.75%, 122.6 mW),
 and a second full run was ended when the machine ran out of memory (the
 router check's process was killed with six sign-offs running). The B and C
 tops' first runs failed the same way and were started again; the B run
-then passed, and the C run was stopped to free the machine. The grade's top and the compact derivative were laid
-out and not signed off.
+then passed, and the C run was stopped to free the machine.
 
-Not run on the merged sources: the unit benches, the C and D copies'
-benches, flat timing, scan shift, four-state reset, the B-against-A
-equivalence, the grade's and the derivative's own checks, CI from a fresh
-clone and a release run.
+In a later session, on the same build at commit ``1cf0c43``, the A top
+ran again beside the compact derivative's two partitions, then the C top
+beside the grade's top, and then the derivative's top alone, each after
+its partitions' reports had been written. All six gave SIGNOFF PASS with
+``--record``::
+
+  SIGNOFF PASS cabac_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS cabac_array_c: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS cabac_array_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS row_encoder_compact: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS stream_writer_compact: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS cabac_array_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The unit benches (``make unit``) passed at the same commit. Not run on
+that build: the C and D copies' benches on the merged sources, flat
+timing, scan shift, four-state reset, the B-against-A equivalence, the
+grade's and the derivative's own checks, and CI from a fresh clone.

@@ -51,59 +51,51 @@ interface and integration notes), and the row encoder's sign-off record
 was refreshed.
 
 The figures below come from one build of every level at eight threads in
-a working checkout whose sources equal commit `f8eb6cd` (the sign-off
-configurations of the C top and the D sign-off's checks were committed on
-the way, and no RTL, bench or layout script changed after the layouts), and
-from `signoff run ... --record` of each configuration on that build:
+a working checkout whose sources equal commit `f8eb6cd` (no RTL, bench or
+layout script changed after the layouts), and from `signoff run ...
+--record` of each configuration on that build, the last of them at commit
+`1cf0c43`. All sixteen configurations give SIGNOFF PASS:
 
 | Configuration | Verdict | Setup (ps) | Hold, SS and FF (ps) | IR drop | Synthesized cells | Mutants caught, all and control |
 |---|---|---|---|---|---|---|
 | row_encoder | SIGNOFF PASS | +81.8 | +24.0, +8.6 | 0.47% | 22,934 | 96.7%, 95% |
 | stream_writer | SIGNOFF PASS | +57.0 | +23.5, +9.9 | 0.41% | 18,599 | 86.7%, 95% |
-| cabac_array | FAIL on `power`, `ir`, `levels` (no stream writer report yet); those three pass alone | +153.0 | +19.7, +7.4 | 1.75% | 11,160 | 93.3%, 95% |
+| cabac_array | SIGNOFF PASS | +153.0 | +19.7, +7.4 | 1.75% | 11,160 | 93.3%, 95% |
 | row_encoder_b | SIGNOFF PASS | +81.8 | +19.0, +3.6 | 0.47% | 22,934 | 96.7%, 95% |
 | stream_writer_b | SIGNOFF PASS | +57.0 | +18.5, +4.9 | 0.41% | 18,599 | 86.7%, 95% |
 | cabac_array_b | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,160 | 93.3%, 95% |
 | row_encoder_c | SIGNOFF PASS | +68.7 | +19.0, +3.6 | 0.47% | 23,040 | 96.7%, 95% |
 | stream_writer_c | SIGNOFF PASS | +57.3 | +18.7, +4.9 | 0.40% | 18,599 | 86.7%, 95% |
-| cabac_array_c | not finished: stopped after 18 checks, all passed | | | | | |
+| cabac_array_c | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,160 | 93.3%, 95% |
 | cabac_array_d | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,182 | 93.3%, 95% |
 | row_encoder_900 | SIGNOFF PASS | +51.8 | +13.9, +1.5 | 0.45% | 22,949 | 96.7%, 95% |
 | stream_writer_900 | SIGNOFF PASS | +32.2 | +27.1, +6.8 | 0.55% | 18,596 | 86.7%, 95% |
-| cabac_array_900 | not run; laid out | | | | | |
-| row_encoder_compact | not run; laid out | | | | | |
-| stream_writer_compact | not run; laid out | | | | | |
-| cabac_array_compact | not run; laid out | | | | | |
+| cabac_array_900 | SIGNOFF PASS | +68.8 | +26.5, +8.4 | 1.96% | 11,089 | 93.3%, 95% |
+| row_encoder_compact | SIGNOFF PASS | +82.2 | +27.1, +7.2 | 0.47% | 23,013 | 96.7%, 95% |
+| stream_writer_compact | SIGNOFF PASS | +62.7 | +28.8, +7.3 | 0.35% | 18,596 | 86.7%, 95% |
+| cabac_array_compact | SIGNOFF PASS | +141.3 | +25.6, +5.8 | 1.80% | 11,167 | 93.3%, 95% |
 
-- Every partition configuration of A, B and C gives SIGNOFF PASS, and so do
-  the grade's two partitions, `cabac_array_b` and `cabac_array_d`, whose
-  `frozen` table keeps the C top's base layers, clock tree and V7 to M9.
-- `cabac_array` ran every check and passed all but `power`, `ir` and
-  `levels`, which found no stream writer report because the stream
-  writer's own sign-off was still running; those three pass in a run of
-  them alone (IR 1.75%, 122.6 mW), but the configuration has no single
-  SIGNOFF PASS at this commit. A second full run was ended when the
-  machine ran out of memory with six sign-offs side by side.
-- `cabac_array_c` was stopped after 18 checks to free the machine, every
-  one of them passing, so the C top has no sign-off at this commit.
-- The sign-off record holds the new figures of every configuration above
-  that ran to its end; the rows of `cabac_array_c`, the grade's top and the
-  derivative still hold release 1.5's, so their next
-  sign-off must run with `--record`.
-- The compact derivative's three levels and the grade's top are laid out
-  (the grade's top at +65.2 ps by the flow) but not signed off.
+- The tops were signed off after their partitions' sign-offs had written
+  their reports, since a top's `power`, `ir` and `levels` read them. No
+  more than three sign-offs ran side by side.
+- `cabac_array_d`'s `frozen` table keeps the C top's base layers, clock
+  tree and V7 to M9.
+- The sign-off record (`runs/signoff.csv`) holds the figures of every
+  configuration above.
+- The mutation figures above come from the bench of commit `1cf0c43`. The
+  bench then gained three cases for surviving mutants (see "Open"), which
+  these sign-offs did not run.
 - Checked besides the sign-off, on the same build: the array bench in both
-  simulators (24 runs pass), the D stepping's routed trial (PASS, worst
-  88.5 ps), its wire spans and the gap test of the mapping, the targets of
-  the D top (the top's spares 2.08% of its cells, reach 32.4 um), the D
-  netlist proved equal to the D RTL's netlist with the C netlist failing
-  against it, and the frozen stream writer outline. Not run on the merged
-  sources: the unit benches (`make unit`), the C and D copies' benches
-  (`make bench-c bench-d`), flat timing, scan shift, four-state reset, the
-  B-against-A equivalence, the grade's and the derivative's own checks, a
-  fresh clone's CI and a release run. The unit benches and the copies'
-  benches passed on the branches that made the mends, each with the other
-  mends' RTL of its time.
+  simulators (24 runs pass), the unit benches (`make unit`, at commit
+  `1cf0c43`), the D stepping's routed trial (PASS, worst 88.5 ps), its
+  wire spans and the gap test of the mapping, the targets of the D top (the
+  top's spares 2.08% of its cells, reach 32.4 um), the D netlist proved
+  equal to the D RTL's netlist with the C netlist failing against it, and
+  the frozen stream writer outline. Not run in the working checkout: the C
+  and D copies' benches on the merged sources (they passed on the branch
+  that added the three mutant cases), flat timing, scan shift, four-state
+  reset, the B-against-A equivalence, the grade's and the derivative's own
+  checks, a fresh clone's CI and a release run.
 
 
 ## Release 1.5
@@ -689,20 +681,32 @@ Closed:
 Open:
 
 - No release has been made of the mended RTL, and `make signoff` has not
-  run on it from an empty build folder; the section "Port-level function
-  faults mended" lists which configurations were signed off in the working
-  checkout and which were not.
-- Surviving mutants of the mended RTL, with no new test yet: the top's #5
-  (the ring crossing's `armed` held at 1 by a core reset), #28 (lane 1's
-  staging hold without the queue and slice gate) and #91 (control: row
-  encoder 2's CTU count taken on the wrong start edge), 28 of 30 and 19 of
-  20 caught; the stream writer's #3 (bit 3 of a queued burst length), #5
-  (the eight-table gate stuck open), #17 (bit 25 of a byte count, which needs
-  a substream of 32 MiB), #21 (a completion record never cleared) and #109
-  (control: the completion offer's rotation, whose order the interface
-  leaves free), 26 of 30 and 19 of 20 caught. The top's queue holds slice
-  openings while 16 tables are owed, so the stream writer's own gate at
-  eight tables may no longer be reachable from the ports.
+  run on it from an empty build folder; every configuration was signed off
+  in the working checkout (section "Port-level function faults mended").
+- Surviving mutants of the mended RTL. Three now fail a case in the array
+  bench, each applied by hand to a copy of the tree and run there: the
+  top's #28 (lane 1's staging hold without the queue and the slice gate)
+  fails `queued_rows` in run `stalls`, the stream writer's #3 (bit 3 of a
+  queued burst length) fails `paired_bursts` in run `write_errors`, and its
+  #109 (the completion offer's rotation) stops `row_reuse` in run
+  `stalls`. Five have no test at the ports. The top's #5 re-arms the ring
+  crossing in every cycle outside a core reset, the same change as release
+  1.5's #6, and the request was low at least 4 core edges before the
+  crossing left reset in every reset of the bench. In the top's #91, row
+  encoder 2 always starts a row in the cycle after its start pulse, when
+  the count it takes is the same. The stream writer's #5 changes only when
+  words move, because the top holds slice openings at 16 owed tables. In
+  its #21, a record's complete flag is already clear when its final burst
+  is issued. Its #17 needs a substream over 32 MiB, about 60 million core
+  cycles. The sign-offs in the section "Port-level function faults
+  mended" ran the bench before these three cases, with 28 of 30 and 19 of
+  20 caught at the top and 26 of 30 and 19 of 20 at the stream writer.
+- The bench's `core_reset` run fails on seed 12 with the RTL unchanged
+  ("write beat with strobes ffff sent during the reset drain"): a beat
+  offered before the reset reached the port and held under WREADY low is
+  accepted on the edge where the drain watch starts, and the watch counts
+  a beat as held only if WREADY is low on that same edge. The sign-off
+  runs seed 9, which passes. The bench's check is not yet mended.
 - The compact derivative's plan and review came after its first runs,
   not before them. The 150 um rule for top routes between registers is
   kept by neither part; the port budgets are met by timing (plan,
