@@ -755,6 +755,8 @@ module cabac_array_tb;
     logic [49:0] aw_payload;
     logic [144:0] w_payload;
     bit draining_now;
+    bit aw_stalled_before;
+    bit w_stalled_before;
     aw_rng <= xorshift(aw_rng);
     w_rng <= xorshift(w_rng);
     b_rng <= xorshift(b_rng);
@@ -803,6 +805,8 @@ module cabac_array_tb;
         else if (w_payload !== w_waiting_payload)
           fail("write data changed while stalled");
       end
+      aw_stalled_before = aw_waiting;
+      w_stalled_before = w_waiting;
       aw_waiting = noc_rst_n && m_axi_awvalid === 1'b1 && !m_axi_awready;
       aw_waiting_payload = aw_payload;
       w_waiting = noc_rst_n && m_axi_wvalid === 1'b1 && !m_axi_wready;
@@ -813,8 +817,10 @@ module cabac_array_tb;
       if (draining_now && !drain_active) begin
         drain_active = 1'b1;
         drain_count = drain_count + 1;
-        drain_held_aw = m_axi_awvalid === 1'b1 && !m_axi_awready;
-        drain_held_w = m_axi_wvalid === 1'b1 && !m_axi_wready;
+        // A transfer stalled on the edge before was offered ahead of the
+        // drain, even when it is taken on the edge that starts the watch
+        drain_held_aw = m_axi_awvalid === 1'b1 && (!m_axi_awready || aw_stalled_before);
+        drain_held_w = m_axi_wvalid === 1'b1 && (!m_axi_wready || w_stalled_before);
       end
 
       // Accept addresses and data
