@@ -677,6 +677,12 @@ Closed:
 - The port-level function faults: five mended in the RTL, each with a test
   in the array bench that fails on the release RTL, and the throughput
   mixes added to the bench (run [port_faults](runs/port_faults.rst)).
+- The bench's reset-drain watch no longer fails a write beat or address
+  that was stalled on the edge before the watch starts and is taken on
+  that edge: with the RTL unchanged, `core_reset` failed seeds 12, 19 and
+  24 of 40 before (commit `7d00055`) and passes all 40 now, and a write
+  port that sends real strobes in the drain still fails seed 9. The
+  sign-offs run seed 9, which passed before and after.
 
 Open:
 
@@ -701,12 +707,6 @@ Open:
   cycles. The sign-offs in the section "Port-level function faults
   mended" ran the bench before these three cases, with 28 of 30 and 19 of
   20 caught at the top and 26 of 30 and 19 of 20 at the stream writer.
-- The bench's `core_reset` run fails on seed 12 with the RTL unchanged
-  ("write beat with strobes ffff sent during the reset drain"): a beat
-  offered before the reset reached the port and held under WREADY low is
-  accepted on the edge where the drain watch starts, and the watch counts
-  a beat as held only if WREADY is low on that same edge. The sign-off
-  runs seed 9, which passes. The bench's check is not yet mended.
 - The compact derivative's plan and review came after its first runs,
   not before them. The 150 um rule for top routes between registers is
   kept by neither part; the port budgets are met by timing (plan,
