@@ -1672,19 +1672,23 @@ and the top's placement:
   clusters, which leaves every cell, the row control's, FIFO's, completion's
   and AXI port's included, within 14 and 17 um of a cluster, at about 1.6%
   of their cell area.
-* The top's cells lie thinly along its channels, so a light cluster (one
-  of each gate type and drive, 1.04 um2) stands on the C stepping's 56 um
-  grid, and full clusters stand at a 14 um pitch over the counters, read
-  multiplexer and held read data (``u_cfg_regs`` and the crossing's
-  ``held_rdata``), where the D change landed.
+* The top takes the 800 MHz top's plan (`Spare cells`_): a light cluster
+  of one of each gate type and drive with two BUFx4 on the 56 um grid, and
+  full clusters with three BUFx4 over the registers (``u_cfg_regs`` and the
+  crossing's ``held_rdata``) at a 28 um pitch and over the held address and
+  the crossing's handshake at 20 um, where the D change decodes. Top
+  clusters with a single BUFx4, over the registers alone, left one chain
+  of the D change 100 um past a buffer's stage with no spare buffer toward
+  its loads.
 * The aim is 1 to 2% of each level's cell area, which ``flow/targets.py``
   checks on the grade's routed levels.
 
-The check is the D change itself: its 25-gate patch is mapped by
-``flow/spare_patch.py`` onto the grade's routed top around the counters,
-without changing the database, and every gate must find a free spare of
-its type within 20 um. The run record gives the mapped nets' lengths and
-what their drivers would see against 90 ps.
+The check is the D change itself: its patch is mapped by
+``flow/spare_patch.py`` onto the grade's routed top with the D top's
+rules (a free spare of each gate's type within 20 um, and the buffer
+chains' stage lengths), routed on a scratch copy of the database and timed
+on extracted wires, without writing anything back. Every patch net and
+every net whose pins it changes must stay within 90 ps.
 
 Closure order
 ~~~~~~~~~~~~~
@@ -1912,13 +1916,12 @@ Spares
 
 The spares follow the grade's plan (`Spares`_ under the 900 MHz grade),
 seeded at placement from the first build: full clusters on a 20 um grid
-in the row encoder and a 24 um grid in the stream writer, and at the top a
-light cluster on a 56 um grid with full clusters at a 20 um pitch over
-the counters, read multiplexer and held read data. The aim stays 1 to 2% of
-each level's cell area. The D change's patch is mapped onto the routed top
-by ``flow/spare_patch.py``, routed on a scratch copy of the database and
-timed on extracted wires, without writing anything back, and every patch
-net must stay within 90 ps.
+in the row encoder and a 24 um grid in the stream writer, and at the top
+the 800 MHz top's plan, as at the grade. The aim stays 1 to 2% of each
+level's cell area. The D change's patch is mapped onto the routed top by
+``flow/spare_patch.py`` with the D top's rules, routed on a scratch copy
+of the database and timed on extracted wires, without writing anything
+back, and every patch net must stay within 90 ps.
 
 Synthesis of the stream writer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -678,6 +678,7 @@ layout-d-cabac_array: layout-c-cabac_array
 # stays as routed.
 TRIAL_DIR := $(BUILD)/cabac_array/spare_trial
 TRIAL_REACH := 20
+TRIAL_MAP_ARGS = $(subst --reach $(D_REACH),--reach $(TRIAL_REACH),$(D_MAP_ARGS))
 TRIAL_ARGS = --start $(BUILD)/cabac_array/6_final.v --new $(BUILD)/cabac_array/1_synth.v \
     --def $(BUILD)/cabac_array/6_final.def --lef $(SPARE_LEF) --liberty $(PATCH_LIBERTY) $(BLOCK_LIB_cabac_array) \
     --settings $(FLOW_DIR)/settings/d_patch.json --binding $(TRIAL_DIR)/binding.json
@@ -688,8 +689,12 @@ spare-trial: $(TRIAL_DIR)/reports/trial.txt
 print-%:
 	@echo $($*)
 
-$(TRIAL_DIR)/reports/trial.txt: $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_array/6_final.v $(BUILD)/cabac_array/1_synth.v \
-    $(FLOW_DIR)/spare_patch.py $(FLOW_DIR)/function_patch.py $(FLOW_DIR)/d_patch.sv $(FLOW_DIR)/settings/d_patch.json \
+# Stamp the mapping's arguments, so that a change of them maps again
+$(TRIAL_DIR)/stamps/map: FORCE
+	@sh $(FLOW_DIR)/stamp.sh $@ $(TRIAL_MAP_ARGS) --
+
+$(TRIAL_DIR)/reports/trial.txt: $(TRIAL_DIR)/stamps/map $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_array/6_final.v \
+    $(BUILD)/cabac_array/1_synth.v $(FLOW_DIR)/spare_patch.py $(FLOW_DIR)/function_patch.py $(FLOW_DIR)/d_patch.sv $(FLOW_DIR)/settings/d_patch.json \
     $(FLOW_DIR)/spare_trial.tcl $(SPARES_SYNTH_SCRIPT)
 	@echo "== the D change on the spares of $(BUILD)"
 	@mkdir -p $(TRIAL_DIR)/logs $(TRIAL_DIR)/reports
@@ -698,8 +703,7 @@ $(TRIAL_DIR)/reports/trial.txt: $(BUILD)/cabac_array/6_final.odb $(BUILD)/cabac_
 	OUT_DIR=$(TRIAL_DIR)/synth PATCH_TOP=d_patch_bound \
 	    PATCH_FILES="$(FLOW_DIR)/d_patch.sv $(TRIAL_DIR)/d_patch_bound.sv" SPARE_CELLS="$(SPARE_CELLS)" \
 	    $(SPARES_SYNTH_RUN) > $(TRIAL_DIR)/logs/synth.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/synth.log; exit 1; }
-	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(TRIAL_ARGS) --reach $(TRIAL_REACH) --buffer BUFx4_ASAP7_75t_L --buffer-length 15 \
-	    --substitute-cost 2 --settle \
+	$(PYTHON) $(FLOW_DIR)/spare_patch.py map $(TRIAL_ARGS) $(TRIAL_MAP_ARGS) \
 	    --patch-netlist $(TRIAL_DIR)/synth/patch.v --tcl $(TRIAL_DIR)/patch.tcl --report $(TRIAL_DIR)/reports/map.txt \
 	    > $(TRIAL_DIR)/logs/map.log 2>&1 || { tail -20 $(TRIAL_DIR)/logs/map.log; exit 1; }
 	@grep -E "^spare_patch: (the patch has|mapped|buffer|the patched)" $(TRIAL_DIR)/logs/map.log

@@ -14,15 +14,12 @@ set horizontal_spine 28.0
 set keep_port_buffers 1
 
 # Spares
-# The grade's light grid, with full clusters over the registers where the D
-# change landed. The register block spreads over 107 x 49 um along the
-# narrower spines, where the grade's 20 um pitch took 2.4% of the cell area
-# in spares, so the clusters stand 26 um apart, which still puts one within
-# about 16 um of every register-block cell.
+# The 800 MHz top's plan, as at the grade: a light grid with two BUFx4 a
+# point, and full clusters over the registers (28 um apart), the held
+# address and the crossing's handshake, where the D change decodes.
 source [file dirname [info script]]/spares.tcl
-set grade_spare_pitch 56.0
-set grade_spare_regions {
-    registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 26.0
-}
-set grade_spare_region_mix $grade_spare_mix
-set grade_spare_mix $grade_spare_light_mix
+source [file dirname [info script]]/../spares.tcl
+set grade_spare_pitch [dict get $spare_pitch cabac_array]
+set grade_spare_regions $spare_regions
+set grade_spare_region_mix $spare_region_mix
+set grade_spare_mix $spare_mix

@@ -1,14 +1,14 @@
 # Array top settings, 900 MHz grade
 
 # Spares
-# The top's cells lie thinly along its channels, so a light grid at the C
-# stepping's pitch keeps every cell within reach, and full clusters at a
-# 20 um pitch stand over the counters, read multiplexer and held read data,
-# where the D change landed.
+# The 800 MHz top's plan, in the same outline: a light grid with two BUFx4
+# a point, and full clusters over the registers, the held address and the
+# crossing's handshake, where the D change decodes. The grade's own cluster
+# mix with a single BUFx4 and its register clusters alone left a D chain
+# 100 um over one buffer's stage, with no spare buffer toward its loads.
 source [file dirname [info script]]/spares.tcl
-set grade_spare_pitch 56.0
-set grade_spare_regions {
-    registers {u_cfg_regs.* u_ring_crossing.held_rdata*} 20.0
-}
-set grade_spare_region_mix $grade_spare_mix
-set grade_spare_mix $grade_spare_light_mix
+source [file dirname [info script]]/../spares.tcl
+set grade_spare_pitch [dict get $spare_pitch cabac_array]
+set grade_spare_regions $spare_regions
+set grade_spare_region_mix $spare_region_mix
+set grade_spare_mix $spare_mix
