@@ -16,22 +16,22 @@ Every new case runs inside an existing run of the array bench, because the
 sign-off takes at most twelve runs. The results on the release RTL come
 from the bench at commit ``8fae638`` with the new cases added.
 
-===== ===================================================== ======================================= ==============================================
-Fault Release RTL                                            Case (bench run)                        Release RTL result
-===== ===================================================== ======================================= ==============================================
-1     A beat whose row was not yet in its encoder's slot     ``rows_interleaved`` (``order``),        hangs at 7 of 18 beats; at 8 of 339; at 120
-      waited in the input register, so streams that keep    ``rows_interleaved_long``,               of 286
-      both rules stalled (cases A, C and B)                  ``picture_overlap``
-2     A beat of a row without a command waited for ever      ``stray_beats`` (``order``)              hangs at 119 of 142 beats
-3     A discarded beat with ``se_tlast`` left its row one    ``discarded_ctu_end``,                   hangs at 3 of 6 statuses; at 5 of 8
-      CTU short                                              ``queued_ctu_end`` (``order``)
-4     The base, stride and longest burst were read after     ``base_after_start``,                    row 4 written at 0x1040020000, not
-      the row's start                                        ``burst_after_start`` (``write_errors``) 0x100004dd00; 16-beat bursts, not 4
-5     W beats of a burst came one every three cycles         ``burst_rate`` (``write_errors``) and    0.33 beats a cycle (900 beats in 2,756
-                                                             a W check in every run                   cycles); ``workload`` and ``residual`` fail
-6     Throughput under 4.5 bins a cycle with bypass runs     ``mix1_1`` to ``mix2_3``                 4.548 to 4.614, pass
-      of 11 and 12 bins                                      (``residual``)
-===== ===================================================== ======================================= ==============================================
+===== =================================================== ======================================== ===========================================
+Fault Release RTL                                         Case (bench run)                         Release RTL result
+===== =================================================== ======================================== ===========================================
+1     A beat whose row was not yet in its encoder's slot  ``rows_interleaved`` (``order``),        hangs at 7 of 18 beats; at 8 of 339; at 120
+      waited in the input register, so streams that keep  ``rows_interleaved_long``,               of 286
+      both rules stalled (cases A, C and B)               ``picture_overlap``
+2     A beat of a row without a command waited for ever   ``stray_beats`` (``order``)              hangs at 119 of 142 beats
+3     A discarded beat with ``se_tlast`` left its row one ``discarded_ctu_end``,                   hangs at 3 of 6 statuses; at 5 of 8
+      CTU short                                           ``queued_ctu_end`` (``order``)
+4     The base, stride and longest burst were read after  ``base_after_start``,                    row 4 written at 0x1040020000, not
+      the row's start                                     ``burst_after_start`` (``write_errors``) 0x100004dd00; 16-beat bursts, not 4
+5     W beats of a burst came one every three cycles      ``burst_rate`` (``write_errors``) and    0.33 beats a cycle (900 beats in 2,756
+                                                          a W check in every run                   cycles); ``workload`` and ``residual`` fail
+6     Throughput under 4.5 bins a cycle with bypass runs  ``mix1_1`` to ``mix2_3``                 4.548 to 4.614, pass
+      of 11 and 12 bins                                   (``residual``)
+===== =================================================== ======================================== ===========================================
 
 The top's unit bench also drives faults 1 to 3 at the top's own ports with
 stand-ins for the partitions (tests "table rows sent ahead", "long table
@@ -183,7 +183,60 @@ its partitions' reports had been written. All six gave SIGNOFF PASS with
   SIGNOFF PASS stream_writer_compact: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
   SIGNOFF PASS cabac_array_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The unit benches (``make unit``) passed at the same commit. Not run on
-that build: the C and D copies' benches on the merged sources, flat
-timing, scan shift, four-state reset, the B-against-A equivalence, the
-grade's and the derivative's own checks, and CI from a fresh clone.
+The unit benches (``make unit``) passed at the same commit.
+
+Own checks on the working build
+-------------------------------
+
+The own checks that ``make signoff`` runs were then run one by one on the
+same build (flat timing, targets, equivalence, scan shift, four-state
+reset, the C and D copies' benches, the bench at the grade's clock ratio,
+``make check-selftest``). All passed but three of the grade's and the
+derivative's: both D trials on their spares, and the test that the
+mapping fails a gate left out of reach.
+
+Those two trials were run with ``THREADS=4``, which rebuilt the grade and
+the derivative at four threads. A fresh worktree of commit ``0293c1b``
+built the grade at eight threads and gave the same failure::
+
+  spare_trial_routed: nets 82 (36 of the patch), over 90.0 ps 1, worst 93.0 ps at eco_d_34
+  spare_trial_routed: result: FAIL, eco_d_34 at 93.0 ps; 2 pins over the transition limit after, 0 before
+
+``eco_d_34`` is a spare AO22x1 with its inputs joined, driving 29.7 um. The
+trial mapped with the old arguments, which give a stand-in no stage
+length, and the grade's and the derivative's tops still had the spare plan
+of release 1.5: a light grid with one BUFx4 a point, and full clusters
+over the registers alone. With the D top's mapping rules the grade's
+mapping then failed outright::
+
+  spare_patch: buffer: spare_5_buf0 drives 100.0 um to the loads of net8282, over its 70 um stage, for want of a free spare buffer toward them
+  spare_patch: FAIL 1 nets need a spare buffer that the mapping could not find
+
+Both tops now take the 800 MHz top's plan (registers at 28 um, held
+address and handshake at 20 um, three BUFx4 a region cluster, two a grid
+point), and the trials map with the D top's rules, restamped when those
+arguments change. The derivative's top no longer leaves a gate out of
+reach at 20 um without settling, so its bad-input test now tries reaches
+from 20 down to 14 um and fails the mapping at 19 um.
+
+================================= ================== ===================================
+Figure                            Grade              Derivative
+================================= ================== ===================================
+Spares, share of the top's cells  2.06% to 1.93%     1.37% to 1.90%
+Routed trial, worst changed net   93.0 to 68.2 ps    94.2 to 73.5 ps (before: 4 threads)
+Routed trial, worst patch net     93.0 to 66.0 ps    94.2 to 51.8 ps (before: 4 threads)
+Top sign-off setup                +68.8 to +101.3 ps +141.3 to +123.7 ps
+Top sign-off hold, SS             +26.5 to +27.8 ps  +25.6 to +22.7 ps
+Top sign-off hold, FF             +8.4 to +6.4 ps    +5.8 to +4.4 ps
+Flat timing, SS setup and FF hold +39.3, +6.0 ps     +69.5, +1.4 ps
+================================= ================== ===================================
+
+The partitions' databases came out identical to the signed-off ones. The
+two tops were signed off again with ``--record``::
+
+  SIGNOFF PASS cabac_array_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS cabac_array_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The derivative's flat hold at FF, +1.4 ps, is the thinnest figure of the
+set. Flat timing, scan shift, four-state reset, the bump sources and the
+routed trials' bad-input tests passed on the new tops.

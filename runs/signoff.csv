@@ -30,19 +30,19 @@ cabac_array_900,bench_mix1_3_bins_per_cycle,4.567
 cabac_array_900,bench_mix2_1_bins_per_cycle,4.578
 cabac_array_900,bench_mix2_2_bins_per_cycle,4.594
 cabac_array_900,bench_mix2_3_bins_per_cycle,4.614
-cabac_array_900,cell_area_um2,2724.29
+cabac_array_900,cell_area_um2,2705.79
 cabac_array_900,core_area_um2,103575
 cabac_array_900,die_area_um2,104972
 cabac_array_900,excepted_endpoints,964
 cabac_array_900,exceptions,8
-cabac_array_900,hold_slack_ns,0.008386
+cabac_array_900,hold_slack_ns,0.00636
 cabac_array_900,max_delays_ns,1.111
 cabac_array_900,period_ns,1.111
 cabac_array_900,power_mw,137.811
-cabac_array_900,setup_slack_ns,0.068848
+cabac_array_900,setup_slack_ns,0.101294
 cabac_array_900,synth_cells,11089
 cabac_array_900,timed_endpoints,15840
-cabac_array_900,wire_length_um,241304
+cabac_array_900,wire_length_um,241857
 cabac_array_b,bench_bins_per_cycle,4.6
 cabac_array_b,bench_cycles,42482
 cabac_array_b,bench_handoff_cycles,62
@@ -98,19 +98,19 @@ cabac_array_compact,bench_mix1_3_bins_per_cycle,4.567
 cabac_array_compact,bench_mix2_1_bins_per_cycle,4.578
 cabac_array_compact,bench_mix2_2_bins_per_cycle,4.594
 cabac_array_compact,bench_mix2_3_bins_per_cycle,4.614
-cabac_array_compact,cell_area_um2,2667.76
+cabac_array_compact,cell_area_um2,2690.81
 cabac_array_compact,core_area_um2,83770.8
 cabac_array_compact,die_area_um2,85025.9
 cabac_array_compact,excepted_endpoints,964
 cabac_array_compact,exceptions,8
-cabac_array_compact,hold_slack_ns,0.005751
+cabac_array_compact,hold_slack_ns,0.004441
 cabac_array_compact,max_delays_ns,1.25
 cabac_array_compact,period_ns,1.25
-cabac_array_compact,power_mw,123.411
-cabac_array_compact,setup_slack_ns,0.141335
+cabac_array_compact,power_mw,123.42
+cabac_array_compact,setup_slack_ns,0.123689
 cabac_array_compact,synth_cells,11167
 cabac_array_compact,timed_endpoints,15840
-cabac_array_compact,wire_length_um,222405
+cabac_array_compact,wire_length_um,222166
 cabac_array_d,bench_bins_per_cycle,4.6
 cabac_array_d,bench_cycles,42482
 cabac_array_d,bench_handoff_cycles,62

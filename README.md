@@ -51,10 +51,11 @@ interface and integration notes), and the row encoder's sign-off record
 was refreshed.
 
 The figures below come from one build of every level at eight threads in
-a working checkout whose sources equal commit `f8eb6cd` (no RTL, bench or
-layout script changed after the layouts), and from `signoff run ...
---record` of each configuration on that build, the last of them at commit
-`1cf0c43`. All sixteen configurations give SIGNOFF PASS:
+a working checkout, and from `signoff run ... --record` of each
+configuration on that build. The levels were laid out from sources equal
+to commit `f8eb6cd`, and the grade's and the derivative's tops again at
+commit `d19790a`, which gives them the 800 MHz top's spare plan (see the
+last bullet). All sixteen configurations give SIGNOFF PASS:
 
 | Configuration | Verdict | Setup (ps) | Hold, SS and FF (ps) | IR drop | Synthesized cells | Mutants caught, all and control |
 |---|---|---|---|---|---|---|
@@ -70,10 +71,10 @@ layout script changed after the layouts), and from `signoff run ...
 | cabac_array_d | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,182 | 93.3%, 95% |
 | row_encoder_900 | SIGNOFF PASS | +51.8 | +13.9, +1.5 | 0.45% | 22,949 | 96.7%, 95% |
 | stream_writer_900 | SIGNOFF PASS | +32.2 | +27.1, +6.8 | 0.55% | 18,596 | 86.7%, 95% |
-| cabac_array_900 | SIGNOFF PASS | +68.8 | +26.5, +8.4 | 1.96% | 11,089 | 93.3%, 95% |
+| cabac_array_900 | SIGNOFF PASS | +101.3 | +27.8, +6.4 | 1.96% | 11,089 | 96.7%, 95% |
 | row_encoder_compact | SIGNOFF PASS | +82.2 | +27.1, +7.2 | 0.47% | 23,013 | 96.7%, 95% |
 | stream_writer_compact | SIGNOFF PASS | +62.7 | +28.8, +7.3 | 0.35% | 18,596 | 86.7%, 95% |
-| cabac_array_compact | SIGNOFF PASS | +141.3 | +25.6, +5.8 | 1.80% | 11,167 | 93.3%, 95% |
+| cabac_array_compact | SIGNOFF PASS | +123.7 | +22.7, +4.4 | 1.80% | 11,167 | 96.7%, 95% |
 
 - The tops were signed off after their partitions' sign-offs had written
   their reports, since a top's `power`, `ir` and `levels` read them. No
@@ -82,21 +83,37 @@ layout script changed after the layouts), and from `signoff run ...
   tree and V7 to M9.
 - The sign-off record (`runs/signoff.csv`) holds the figures of every
   configuration above.
-- The mutation figures above come from the bench of commit `1cf0c43`. The
-  bench then gained three cases for surviving mutants (see "Open"), which
-  these sign-offs did not run.
+- Mutation figures: the grade's and the derivative's tops ran the bench
+  of commit `d19790a`, with the three cases for surviving mutants (see
+  "Open"); the other configurations ran the bench of commit `1cf0c43`,
+  before them. CI at commit `0293c1b` ran the function checks with the
+  new cases: 96.7% and 95% at the top (29 of 30), 90% and 100% at the
+  stream writer (27 of 30).
 - Checked besides the sign-off, on the same build: the array bench in both
-  simulators (24 runs pass), the unit benches (`make unit`, at commit
-  `1cf0c43`), the D stepping's routed trial (PASS, worst 88.5 ps), its
-  wire spans and the gap test of the mapping, the targets of the D top (the
-  top's spares 2.08% of its cells, reach 32.4 um), the D netlist proved
-  equal to the D RTL's netlist with the C netlist failing against it, and
-  the frozen stream writer outline. Not run in the working checkout: the C
-  and D copies' benches on the merged sources (they passed on the branch
-  that added the three mutant cases), flat timing, scan shift, four-state
-  reset, the B-against-A equivalence, the grade's and the derivative's own
-  checks, a fresh clone's CI and a release run.
+  simulators (24 runs pass), the unit benches (`make unit`), the C and D
+  copies' benches (`make bench-c bench-d`, the D register cases and the
+  clear in a stream of discards among them), flat timing at A to D, the
+  grade and the derivative, the targets of every level, the B-against-A,
+  C and D equivalence runs, scan shift and four-state reset of every
+  stepping, the grade and the derivative, the bench at the grade's clock
+  ratio, the D trials on the grade's and the derivative's spares, and
+  `make check-selftest`, all passing. CI from a fresh clone of `0293c1b`
+  passed in 874 s. Flat timing, setup at SS and hold at FF in ps:
 
+  | A | B | C | D | Grade | Derivative |
+  |---|---|---|---|---|---|
+  | +65.2, +8.9 | +65.2, +4.4 | +55.2, +4.5 | +55.2, +4.5 | +39.3, +6.0 | +69.5, +1.4 |
+
+- The D change's routed trial failed on the grade's top at 93.0 ps
+  (`eco_d_34`, a spare AO22 wired as a buffer driving 29.7 um), and on the
+  derivative's at 94.2 ps in a build at four threads. The grade's and the
+  derivative's tops had only full clusters over the registers, with one
+  BUFx4 each; with the D top's mapping rules, the grade then lacked a spare
+  buffer toward one chain. Both tops now take the 800 MHz top's spare plan
+  and the trials map with the D top's rules: the grade's trial passes at a
+  worst changed net of 68.2 ps (patch 66.0 ps), the derivative's at
+  73.5 ps (patch 51.8 ps), with spares at 1.93% and 1.90% of the tops'
+  cell area. The partitions' databases came out identical.
 
 ## Release 1.5
 
