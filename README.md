@@ -693,7 +693,10 @@ Closed:
   figures again.
 - The port-level function faults: five mended in the RTL, each with a test
   in the array bench that fails on the release RTL, and the throughput
-  mixes added to the bench (run [port_faults](runs/port_faults.rst)).
+  mixes added to the bench; every level laid out again and all sixteen
+  configurations signed off in the working checkout with `--record`, with
+  every own check passing on that build (run
+  [port_faults](runs/port_faults.rst)).
 - The bench's reset-drain watch no longer fails a write beat or address
   that was stalled on the edge before the watch starts and is taken on
   that edge: with the RTL unchanged, `core_reset` failed seeds 12, 19 and
@@ -728,13 +731,15 @@ Open:
   not before them. The 150 um rule for top routes between registers is
   kept by neither part; the port budgets are met by timing (plan,
   "Compact derivative"). The derivative's row encoder has a cell 35.1 um
-  from a spare, and its stream writer signs off with +3.1 ps of hold.
+  from a spare, and its flat timing's hold at FF is +1.4 ps on the mended
+  RTL, the thinnest flat figure of any configuration.
 - The grade's top reads 1.96% of IR drop against 2%, at the snapshot
   SRAMs. The measures for more margin were judged too small to build
   (about 0.1 point for twice the hold buffers, or 0.03 points).
 - The grade's row encoder signs off with +1.5 ps of hold, on its own
   `scan_in[0]` port path at zero input delay; across the hierarchy that
-  pin reads +7.8 ps.
+  pin read +7.8 ps at release 1.5, and the grade's worst flat hold at FF
+  is +6.0 ps on the mended RTL.
 - The locked bench steps time by 1 ps, so it cannot run at exactly
   1.111 ns (a request gives 1.112 ns). The grade's runner uses 1.110 ns,
   and measures the period in 3 of its 12 runs.
@@ -765,8 +770,9 @@ Open:
 - The row encoder's B and C hold slack is the thinnest figure of the release,
   +3.6 ps at sign-off.
 - The top's spare cells take 2.08% of its cell area at C, read against
-  "about 1 to 2%", and hold no flop, so a later metal fix of the top has no
-  spare register.
+  "about 1 to 2%" (the grade's top 1.93%, the derivative's 1.90%, on the
+  same plan), and hold no flop, so a later metal fix of a top has no spare
+  register.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
   in the requirements (review case R3-6). The compact derivative's is
   19.2 um, as wide as north of the hub.
@@ -789,7 +795,8 @@ Open:
   derivative's early check added, a fresh clone of `4ad3fda` passed in
   13 min 3 s beside the release 1.4 run, and with the clear in a stream
   of discards added, a fresh clone of `fcf0aa5` in 13 min 35 s beside the
-  release 1.5 run. CI does not run the B, C or D
+  release 1.5 run, and with the mended RTL, a fresh clone of `0293c1b` in
+  14 min 34 s beside a release run. CI does not run the B, C or D
   configurations' full function checks, the grade's or the derivative's,
   nor the unit benches; `make signoff` runs them.
 - At release 1.5, two mutants of the top survived with no legal test: the ring crossing's
