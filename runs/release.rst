@@ -599,3 +599,47 @@ D passing, 6 on C failing), and ``make signoff-d`` runs it from commit
 planted fault (``the top unit bench fails on a D RTL whose ring crossing
 is armed at reset, as it must``), and the own checks of A to C, the grade
 and the derivative passed as at release 1.4.
+
+Release run of the mended RTL
+-----------------------------
+
+``make signoff THREADS=8 RELEASE=1`` ran on a fresh clone of commit
+``fb13a7a`` with an empty build folder, beside the specification's lock
+files, from 08:46. Commit ``fb13a7a`` holds the mended RTL and the bench's
+three cases for surviving mutants, but not the bench's reset-drain mend
+(``7d00055``) or the grade's and the derivative's new top spares
+(``d19790a``). The session's time ran out before the make ended, so this
+is not a release: the run was stopped while it built the grade, and
+neither the grade's nor the derivative's part ran. CI from two fresh
+clones ran beside it and passed, at ``0293c1b`` in 874 s and at
+``d00ede0`` in 981 s.
+
+===================== ============ ======== ============ ====== ==========
+Configuration         Verdict      Setup    Hold, SS, FF IR     Mutants
+===================== ============ ======== ============ ====== ==========
+row_encoder           SIGNOFF PASS +81.8    +24.0, +8.6  0.47%  96.7%, 95%
+stream_writer         SIGNOFF PASS +57.0    +23.5, +9.9  0.41%  90%, 100%
+cabac_array           SIGNOFF PASS +153.0   +19.7, +7.4  1.75%  96.7%, 95%
+row_encoder_b         SIGNOFF PASS +81.8    +19.0, +3.6  0.47%  96.7%, 95%
+stream_writer_b       SIGNOFF PASS +57.0    +18.5, +4.9  0.41%  90%, 100%
+cabac_array_b         SIGNOFF PASS +152.7   +27.0, +8.3  1.75%  96.7%, 95%
+row_encoder_c         SIGNOFF PASS +68.7    +19.0, +3.6  0.47%  96.7%, 95%
+stream_writer_c       SIGNOFF PASS +57.3    +18.7, +4.9  0.40%  90%, 100%
+cabac_array_c         SIGNOFF PASS +152.7   +27.0, +8.3  1.75%  96.7%, 95%
+cabac_array_d         SIGNOFF PASS +152.7   +27.0, +8.3  1.75%  96.7%, 95%
+===================== ============ ======== ============ ====== ==========
+
+Slacks are in ps. Every sign-off ran with ``--release``, and each
+report's ``record`` check passed against ``runs/signoff.csv``: every
+figure equals the working checkout's. The mutation figures come from the
+bench with the three new cases; the top's survivors are #5 and #91, the
+stream writer's #5, #17 and #21.
+
+The own checks of A to D in the same run all passed: flat timing at A to
+D, the targets of every level and stepping (53 of 451 spares used at D),
+the B-against-A, C-against-B, C-against-patched and D-against-D-RTL
+equivalence runs with the two that must fail failing, the D routed trial
+(``result: PASS``), its wire spans and gap test, the register cases and
+the clear in a stream of discards on D and C, the release-RTL cases, scan
+shift and four-state reset at every stepping, the unit benches and
+``make check-selftest``.

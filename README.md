@@ -706,9 +706,14 @@ Closed:
 
 Open:
 
-- No release has been made of the mended RTL, and `make signoff` has not
-  run on it from an empty build folder; every configuration was signed off
-  in the working checkout (section "Port-level function faults mended").
+- No release has been made of the mended RTL. `make signoff THREADS=8
+  RELEASE=1` from an empty build folder at commit `fb13a7a` gave SIGNOFF
+  PASS for the ten configurations of A to D, every figure equal to the
+  working checkout's, with every own check of A to D passing, but it did
+  not reach the grade's or the derivative's sign-off before the session's
+  time ran out (run record [release](runs/release.rst), "Release run of
+  the mended RTL"). Every configuration was signed off in the working
+  checkout (section "Port-level function faults mended").
 - Surviving mutants of the mended RTL. Three now fail a case in the array
   bench, each applied by hand to a copy of the tree and run there: the
   top's #28 (lane 1's staging hold without the queue and the slice gate)
@@ -795,8 +800,9 @@ Open:
   derivative's early check added, a fresh clone of `4ad3fda` passed in
   13 min 3 s beside the release 1.4 run, and with the clear in a stream
   of discards added, a fresh clone of `fcf0aa5` in 13 min 35 s beside the
-  release 1.5 run, and with the mended RTL, a fresh clone of `0293c1b` in
-  14 min 34 s beside a release run. CI does not run the B, C or D
+  release 1.5 run, and with the mended RTL, fresh clones of `0293c1b` and
+  `d00ede0` in 14 min 34 s and 16 min 21 s beside a release run. CI does
+  not run the B, C or D
   configurations' full function checks, the grade's or the derivative's,
   nor the unit benches; `make signoff` runs them.
 - At release 1.5, two mutants of the top survived with no legal test: the ring crossing's
