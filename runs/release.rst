@@ -609,8 +609,12 @@ files, from 08:46. Commit ``fb13a7a`` holds the mended RTL and the bench's
 three cases for surviving mutants, but not the bench's reset-drain mend
 (``7d00055``) or the grade's and the derivative's new top spares
 (``d19790a``). The session's time ran out before the make ended, so this
-is not a release: the run was stopped while it built the grade, and
-neither the grade's nor the derivative's part ran. CI from two fresh
+is not a release: the run was stopped at 12:43, during the sign-off of
+the grade's top (on release 1.5's top spare plan, which ``d19790a``
+replaced). The grade's two partitions had given SIGNOFF PASS with
+``--release``, each ``record`` check passing (``row_encoder_900`` +51.8
+ps, ``stream_writer_900`` +32.2 ps, their databases identical to the
+working checkout's), and the derivative's part did not run. CI from two fresh
 clones ran beside it and passed, at ``0293c1b`` in 874 s and at
 ``d00ede0`` in 981 s.
 

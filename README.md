@@ -709,9 +709,9 @@ Open:
 - No release has been made of the mended RTL. `make signoff THREADS=8
   RELEASE=1` from an empty build folder at commit `fb13a7a` gave SIGNOFF
   PASS for the ten configurations of A to D, every figure equal to the
-  working checkout's, with every own check of A to D passing, but it did
-  not reach the grade's or the derivative's sign-off before the session's
-  time ran out (run record [release](runs/release.rst), "Release run of
+  working checkout's, with every own check of A to D passing, and for the
+  grade's two partitions, but it was stopped during the grade's top and
+  did not reach the derivative before the session's time ran out (run record [release](runs/release.rst), "Release run of
   the mended RTL"). Every configuration was signed off in the working
   checkout (section "Port-level function faults mended").
 - Surviving mutants of the mended RTL. Three now fail a case in the array
