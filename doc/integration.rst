@@ -76,10 +76,10 @@ receives one status word per finished substream on ``seq_sts_``. It must
 keep these rules:
 
 * Commands go in row order, and a row's command goes before the row's first
-  beat on the input stream. A beat of a row without a command is discarded
-  while the array's command queue holds other commands and has room, and
-  waits while the queue is empty or full, because its command may still
-  come.
+  beat on the input stream. A beat of a row without a command waits while
+  the array's command queue is empty, and in the first cycle in which
+  ``seq_cmd_ready`` is high again after being low, because its command may
+  still come then. Otherwise it is discarded.
 * Slices consist of whole CTU rows. ``seq_cmd_slice_first`` and
   ``seq_cmd_slice_last`` mark the first and last row of each slice.
 * A picture's first row starts a slice, and row numbers start at 0 in every

@@ -525,15 +525,15 @@ queue entry), and once the row becomes the stream row the distributor
 sends one bare CTU_END beat for each owed end ahead of the row's own
 beats. Seven or more owed ends end every CTU of the row, and its own beats
 are then discarded. Either way the row ends with its commanded CTU count
-and reports, with wrong data. A beat of a row without a command is
-discarded while the command queue holds other commands and has room. It is
-held while the queue is empty or full, and in the cycle after the command
-port opens, because its command may still come. Raster order obeys both
-rules but runs one row at a time.
+and reports, with wrong data. A beat of a row without a command is held
+while the command queue is empty, and in the first cycle in which the
+command port is open again after it was closed, because its command may
+still come then. Otherwise it is discarded at once. Raster order obeys
+both rules but runs one row at a time.
 
 Because every beat goes to its FIFO as soon as its row is the stream row,
 and every encoder starts its rows on its own, a stream that keeps both
-rules completes within the array's storage. Three limits remain, and no
+rules completes within the array's storage. Two limits remain, and no
 finite design removes them:
 
 * A slice's first row that saves a snapshot while its snapshot SRAM still
@@ -543,8 +543,6 @@ finite design removes them:
 * The queue holds eight commands and retires them in order. A source that
   needs more than eight commands accepted ahead of the beats that retire
   the oldest one stops.
-* A beat of a row without a command waits while the queue is full. If the
-  queued rows need beats behind it, the stream stops.
 
 Row-start queue and scoreboard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

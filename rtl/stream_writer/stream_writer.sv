@@ -133,7 +133,6 @@ module stream_writer
   end
 
   // Encoder lanes
-  logic         slice_gate;
   logic [3:0]   queue_full;
   logic [8:0]   committed [4];
   logic [3:0]   end_valid;
@@ -163,7 +162,7 @@ module stream_writer
       .in_data(bs_data[32*e +: 32]),
       .in_bytes(bs_bytes[2*e +: 2]),
       .in_last(bs_last[e]),
-      .hold(queue_full[e] | slice_gate | burst_waiting[e]),
+      .hold(queue_full[e] | burst_waiting[e]),
       .credit(bs_ready[e]),
       .committed(committed[e]),
       .end_valid(end_valid[e]),
@@ -329,7 +328,6 @@ module stream_writer
     .reset(reset),
     .open_valid(open_valid),
     .open_row(open_row),
-    .slice_gate(slice_gate),
     .offer_valid(offer_valid),
     .offer_row(offer_row),
     .offer_bytes(offer_bytes),

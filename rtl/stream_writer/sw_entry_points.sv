@@ -6,7 +6,6 @@ module sw_entry_points (
   // Slice openings, in slice order
   input  logic         open_valid,
   input  logic [7:0]   open_row,
-  output logic         slice_gate,
 
   // Completed substreams
   input  logic         offer_valid,
@@ -97,16 +96,6 @@ module sw_entry_points (
     end
     if (open_valid) begin
       slice_first[slice_write] <= open_row;
-    end
-  end
-
-  // Stop the encoders while eight tables wait, because a waiting slice must
-  // never hold back the rows of the oldest one
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slice_gate <= 1'b0;
-    end else begin
-      slice_gate <= (slice_count >= 5'd8);
     end
   end
 

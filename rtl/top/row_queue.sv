@@ -237,10 +237,11 @@ module row_queue (
   assign cmd_ready = ready_q;
 
   // A beat of a row without a command may still see its command come while
-  // the queue is empty, while the port is closed and in the cycle after it
-  // opens, so the distributor holds such a beat then and discards it
-  // otherwise. A sequencer that holds its commands across a reset, or
-  // behind a full queue, sends them in exactly these windows.
+  // the queue is empty and in the cycle after the port opens, so the
+  // distributor holds such a beat then and discards it otherwise. A full
+  // queue never holds it, because the queued rows may need the beats behind
+  // it, and a command that waits behind a full queue must go before its
+  // row's first beat.
   logic ready_seen;
 
   always_ff @(posedge clk) begin
@@ -250,6 +251,6 @@ module row_queue (
       ready_seen <= ready_q;
   end
 
-  assign command_due = count == 4'd0 || !ready_q || !ready_seen;
+  assign command_due = count == 4'd0 || (ready_q && !ready_seen);
 
 endmodule
