@@ -357,7 +357,8 @@ proc spares::use_mix {mix tie} {
 # Add spare cell clusters in the free sites of a placed level
 proc add_spares {} {
     global level spare_pitch spare_mix spare_tie spare_tie_fanout spare_reach spare_windows \
-        spare_patch_reach spare_patch_limit spare_report spare_regions spare_region_mix
+        spare_patch_reach spare_patch_limit spare_report spare_regions spare_region_mix spare_region_copies \
+        spare_region_link
     set started [clock milliseconds]
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -541,11 +542,16 @@ proc add_spares {} {
     # the pitch is left out, so that an L-shaped region gets no cluster in
     # its empty corner.
     set region_lines {}
+    set region_points {}
     if {[llength $spare_regions] && [llength $spare_region_mix]} {
         spares::use_mix $spare_region_mix $spare_tie
     }
     foreach {region patterns region_pitch} $spare_regions {
         set step [expr {round($region_pitch * $dbu)}]
+        set copies 1
+        if {[dict exists $spare_region_copies $region]} {
+            set copies [dict get $spare_region_copies $region]
+        }
         set members {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
@@ -585,16 +591,68 @@ proc add_spares {} {
                     incr region_empty
                     continue
                 }
-                if {[spares::place_cluster $gx $gy] eq {}} {
-                    puts [format "spares: no room near the point at %.1f %.1f of region %s" \
-                        {*}[spares::microns [list $gx $gy] $dbu] $region]
-                    incr unplaced
+                for {set copy 0} {$copy < $copies} {incr copy} {
+                    if {[spares::place_cluster $gx $gy] eq {}} {
+                        puts [format "spares: no room near the point at %.1f %.1f of region %s" \
+                            {*}[spares::microns [list $gx $gy] $dbu] $region]
+                        incr unplaced
+                    } elseif {$copy == 0} {
+                        lappend region_points [list $gx $gy]
+                    }
                 }
             }
         }
         lappend region_lines [format "region %s: %d clusters at a %.1f um pitch over %.1f x %.1f um (%d cells), %d points without its cells" \
             $region [expr {$spares::clusters - $before}] $region_pitch [expr {($x1 - $x0) / double($dbu)}] \
             [expr {($y1 - $y0) / double($dbu)}] [expr {[llength $members] / 2}] $region_empty]
+    }
+
+    # Bridge groups of region clusters that lie too far apart for a chain
+    # A chain from one region to another finds a spare buffer only where
+    # their clusters lie within a buffer's stage of each other. While the
+    # region clusters fall into groups farther apart than the link, clusters
+    # go at even steps between the two nearest points of two groups.
+    set bridges 0
+    if {[llength $region_points] > 1 && $spare_region_link > 0} {
+        set link [expr {round($spare_region_link * $dbu)}]
+        set groups [lmap point $region_points {list $point}]
+        while {[llength $groups] > 1} {
+            # Find the nearest pair of points in different groups
+            set best {}
+            for {set first 0} {$first < [llength $groups]} {incr first} {
+                for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+                    foreach a [lindex $groups $first] {
+                        foreach b [lindex $groups $second] {
+                            set gap [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+                            if {$best eq {} || $gap < [lindex $best 0]} {
+                                set best [list $gap $first $second $a $b]
+                            }
+                        }
+                    }
+                }
+            }
+            lassign $best gap first second a b
+
+            # Join the two groups, with clusters between them when needed
+            set joined [concat [lindex $groups $first] [lindex $groups $second]]
+            set steps [expr {int(ceil(double($gap) / $link))}]
+            for {set step 1} {$step < $steps} {incr step} {
+                set gx [expr {round([lindex $a 0] + $step * double([lindex $b 0] - [lindex $a 0]) / $steps)}]
+                set gy [expr {round([lindex $a 1] + $step * double([lindex $b 1] - [lindex $a 1]) / $steps)}]
+                if {[spares::place_cluster $gx $gy] eq {}} {
+                    puts [format "spares: no room near the bridge point at %.1f %.1f" \
+                        {*}[spares::microns [list $gx $gy] $dbu]]
+                    incr unplaced
+                } else {
+                    incr bridges
+                }
+                lappend joined [list $gx $gy]
+            }
+            set groups [lreplace $groups $second $second]
+            set groups [lreplace $groups $first $first $joined]
+        }
+        lappend region_lines [format "bridges: %d clusters between groups of region clusters over %.1f um apart" \
+            $bridges $spare_region_link]
     }
     set region_clusters [expr {$spares::clusters - $grid_clusters}]
     spares::use_mix $spare_mix $spare_tie

@@ -61,6 +61,8 @@ set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
 # metal fix of the top adds no register.
 set spare_regions {}
 set spare_region_mix {}
+set spare_region_copies {}
+set spare_region_link 0
 if {$level eq "cabac_array"} {
     set spare_mix {
         INVx1_ASAP7_75t_L 1
@@ -79,6 +81,20 @@ if {$level eq "cabac_array"} {
         handshake {u_ring_crossing.u_request_sync.* u_ring_crossing.u_ring_reset_sync.* u_ring_crossing.armed*
             u_ring_crossing.acknowledge* u_ring_crossing.held_error*} 20.0
     }
+
+    # Give each point of the held address two clusters
+    # Its decodes start the chains that carry the D change to the counters,
+    # and on a placement far from them one cluster ran out of the decodes'
+    # gates and the chains' first buffers.
+    set spare_region_copies {address 2}
+
+    # Link the region clusters for chains of spare buffers
+    # The crossing's commit and held address meet in decodes whose results
+    # go to the counters, and the placer can put the held address 60 um or
+    # more from the handshake registers. A BUFx4 drives 70 um, so the region
+    # clusters are linked at 60 um, which leaves room for the loads' spread
+    # around a cluster.
+    set spare_region_link 60.0
     set spare_region_mix {
         INVx1_ASAP7_75t_L 1
         INVx2_ASAP7_75t_L 1
