@@ -357,7 +357,7 @@ proc spares::use_mix {mix tie} {
 # Add spare cell clusters in the free sites of a placed level
 proc add_spares {} {
     global level spare_pitch spare_mix spare_tie spare_tie_fanout spare_reach spare_windows \
-        spare_patch_reach spare_patch_limit spare_report spare_regions spare_region_mix spare_region_copies \
+        spare_patch_reach spare_patch_limit spare_report spare_regions spare_region_mix spare_region_least \
         spare_region_link
     set started [clock milliseconds]
     set db [ord::get_db]
@@ -548,10 +548,6 @@ proc add_spares {} {
     }
     foreach {region patterns region_pitch} $spare_regions {
         set step [expr {round($region_pitch * $dbu)}]
-        set copies 1
-        if {[dict exists $spare_region_copies $region]} {
-            set copies [dict get $spare_region_copies $region]
-        }
         set members {}
         foreach inst [$block getInsts] {
             set name [$inst getName]
@@ -576,6 +572,7 @@ proc add_spares {} {
         set region_rows [expr {max(1, int(ceil(double($y1 - $y0) / $step)))}]
         set before $spares::clusters
         set region_empty 0
+        set placed_points {}
         for {set column 0} {$column < $region_columns} {incr column} {
             for {set line 0} {$line < $region_rows} {incr line} {
                 set gx [expr {round($x0 + ($column + 0.5) * double($x1 - $x0) / $region_columns)}]
@@ -591,16 +588,32 @@ proc add_spares {} {
                     incr region_empty
                     continue
                 }
-                for {set copy 0} {$copy < $copies} {incr copy} {
-                    if {[spares::place_cluster $gx $gy] eq {}} {
-                        puts [format "spares: no room near the point at %.1f %.1f of region %s" \
-                            {*}[spares::microns [list $gx $gy] $dbu] $region]
-                        incr unplaced
-                    } elseif {$copy == 0} {
-                        lappend region_points [list $gx $gy]
-                    }
+                if {[spares::place_cluster $gx $gy] eq {}} {
+                    puts [format "spares: no room near the point at %.1f %.1f of region %s" \
+                        {*}[spares::microns [list $gx $gy] $dbu] $region]
+                    incr unplaced
+                } else {
+                    lappend region_points [list $gx $gy]
+                    lappend placed_points [list $gx $gy]
                 }
             }
+        }
+
+        # Add clusters beside the region's points up to its least count
+        set least 0
+        if {[dict exists $spare_region_least $region]} {
+            set least [dict get $spare_region_least $region]
+        }
+        set next 0
+        while {[llength $placed_points] && $spares::clusters - $before < $least} {
+            lassign [lindex $placed_points [expr {$next % [llength $placed_points]}]] gx gy
+            if {[spares::place_cluster $gx $gy] eq {}} {
+                puts [format "spares: no room near the point at %.1f %.1f of region %s" \
+                    {*}[spares::microns [list $gx $gy] $dbu] $region]
+                incr unplaced
+                break
+            }
+            incr next
         }
         lappend region_lines [format "region %s: %d clusters at a %.1f um pitch over %.1f x %.1f um (%d cells), %d points without its cells" \
             $region [expr {$spares::clusters - $before}] $region_pitch [expr {($x1 - $x0) / double($dbu)}] \

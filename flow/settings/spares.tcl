@@ -61,7 +61,7 @@ set spare_windows {{5.4 10} {5.4 20} {2.7 40}}
 # metal fix of the top adds no register.
 set spare_regions {}
 set spare_region_mix {}
-set spare_region_copies {}
+set spare_region_least {}
 set spare_region_link 0
 if {$level eq "cabac_array"} {
     set spare_mix {
@@ -82,11 +82,13 @@ if {$level eq "cabac_array"} {
             u_ring_crossing.acknowledge* u_ring_crossing.held_error*} 20.0
     }
 
-    # Give each point of the held address two clusters
-    # Its decodes start the chains that carry the D change to the counters,
-    # and on a placement far from them one cluster ran out of the decodes'
-    # gates and the chains' first buffers.
-    set spare_region_copies {address 2}
+    # Give the counters six clusters and the held address two at least
+    # The D change taps about a dozen nets at the counters, each through a
+    # buffer by its driver, and a region cluster holds three. The held
+    # address's decodes start the chains that carry the change to the
+    # counters. Where the placer packs either region into few points, its
+    # clusters ran out of the decodes' gates and the chains' first buffers.
+    set spare_region_least {registers 6 address 2}
 
     # Link the region clusters for chains of spare buffers
     # The crossing's commit and held address meet in decodes whose results
