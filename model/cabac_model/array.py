@@ -219,19 +219,21 @@ def stream_order(rows, steps):
     (seq, ctu) sends a CTU of a row. ("discard", seq, ctu) sends a CTU whose
     beats break a stream rule, so the array discards them. ("stray", row,
     records) sends records for a picture row that has no command, two to a
-    beat, with se_tlast on the last beat. Every CTU of every row is sent
-    exactly once, by one of the first two."""
+    beat, with se_tlast on the last beat unless a fourth item of False
+    leaves it low. Every CTU of every row is sent exactly once, by one of
+    the first two."""
     beats = [row_beats(row) for row in rows]
     sent = set()
     order = []
     for step in steps:
         if step[0] == "stray":
-            _, picture_row, records = step
+            picture_row, records = step[1:3]
+            ends = step[3] if len(step) > 3 else True
             slots = list(records) + [0] * (len(records) % 2)
             count = len(slots) // 2
             for index in range(count):
                 data = slots[2 * index] | (slots[2 * index + 1] << 64)
-                order.append((None, picture_row, index, data, index == count - 1, True))
+                order.append((None, picture_row, index, data, ends and index == count - 1, True))
             continue
         discard = step[0] == "discard"
         seq, ctu = step[1:] if discard else step

@@ -358,6 +358,7 @@ PORT_NAMES = [
     "rows_interleaved", "rows_interleaved_long", "picture_overlap", "stray_beats",
     "discarded_ctu_end", "base_after_start", "burst_after_start", "burst_rate",
     "queued_ctu_end", "tail_offer", "queued_rows", "paired_bursts", "row_reuse",
+    "slices_waiting", "full_queue_stray",
 ]
 NAMES += PORT_NAMES
 
@@ -513,5 +514,28 @@ def build_port_case(name):
         first = slices([2], 1, shaped, 30, 1)
         second = slices([1], 1, lambda r, c, w: gen.tiny_ctu(), 32, 1, buffer=1, picture=1, slice_base=1)
         return Case(name, number(first + second))
+
+    if name == "slices_waiting":
+        # Eight slices of ten rows in raster order. Row 0 codes 1,760 regular
+        # bins, so the seven later slices open on encoders 1 to 3 while its
+        # table waits, and rows 4 and 8 wait behind it on encoder 0.
+        gen = Generator(seed, Profile(init_type=1))
+
+        def shaped(r, c, w):
+            return gen.mps_run_ctu(220) if r == 0 else gen.tiny_ctu()
+        rows = number(slices([1, 1, 1, 2, 1, 1, 2, 1], 2, shaped, 30, 1))
+        return Case(name, rows, raster=True)
+
+    if name == "full_queue_stray":
+        # Nine one-row slices of two tiny CTUs. Row 0 owes its second CTU
+        # while rows 1 to 3 and 5 to 7 are sent, so the queue stays full with
+        # row 8's command outside. A PAD beat for row 201, which has no
+        # command, comes then, without se_tlast.
+        gen = Generator(seed, Profile(init_type=1))
+        rows = number(slices([1] * 9, 2, lambda r, c, w: gen.tiny_ctu(), 30, 1))
+        stream = [(0, 0)] + whole_rows(rows, (1, 2, 3, 5, 6, 7))
+        stream += [("stray", 201, [rec.pad(), rec.pad()], False)]
+        stream += [(0, 1)] + whole_rows(rows, (4, 8))
+        return Case(name, rows, stream=stream)
 
     raise KeyError(name)
