@@ -349,6 +349,15 @@ module cabac_array_tb;
   longint w_rate_beats;
   longint w_rate_cycles;
 
+  // Command order at the ports in cases of one picture
+  localparam int QUEUE_COMMANDS = 8;
+  bit command_gate;
+  int stray_taken;
+  logic stray_cmd_ready;
+  int stray_commands;
+  int status_rank [0:255];
+  int status_seen;
+
   // ---------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------
@@ -435,13 +444,47 @@ module cabac_array_tb;
     se_index <= index;
     if (se_tvalid && !take && !restart) begin
       se_tvalid <= 1'b1;
-    end else if (se_run && index < beat_count && (restart || !chance(se_rng, se_gap))) begin
+    end else if (se_run && index < beat_count && (restart || !chance(se_rng, se_gap))
+                 && !(command_gate && before_command(index))) begin
       se_tvalid <= 1'b1;
       se_tdata <= case_beats[index][127:0];
       se_tlast <= case_beats[index][128];
       se_tuser <= case_beats[index][143:136];
     end else begin
       se_tvalid <= 1'b0;
+    end
+  end
+
+  // Hold a beat whose row's command has not been taken, because the
+  // sequencer sends a row's command before its first beat. Rows are unique
+  // in the cases that use it, and a beat of a row without a command goes.
+  function automatic bit before_command(input int index);
+    for (int k = 0; k < cmd_count; k++) begin
+      if (case_cmds[k][7:0] == case_beats[index][143:136])
+        return k >= cmd_index;
+    end
+    return 1'b0;
+  endfunction
+
+  // Record the command port at each beat of a row without a command, and
+  // the order of the statuses
+  always @(posedge core_clk) begin : command_watch
+    bit commanded;
+    if (command_gate && se_tvalid === 1'b1 && se_tready === 1'b1) begin
+      commanded = 1'b0;
+      for (int k = 0; k < cmd_count; k++)
+        commanded = commanded || case_cmds[k][7:0] == se_tuser;
+      if (!commanded) begin
+        if (stray_taken == 0) begin
+          stray_cmd_ready = seq_cmd_ready;
+          stray_commands = cmd_index;
+        end
+        stray_taken = stray_taken + 1;
+      end
+    end
+    if (command_gate && seq_sts_valid === 1'b1 && seq_sts_ready) begin
+      status_rank[seq_sts_row] = status_seen;
+      status_seen = status_seen + 1;
     end
   end
 
@@ -1934,6 +1977,48 @@ module cabac_array_tb;
     run_port_case("picture_overlap", 1'b0);
   endtask
 
+  // Run a port case with each beat held until its row's command is taken
+  task automatic run_gated_case(input string name);
+    stray_taken = 0;
+    status_seen = 0;
+    for (int i = 0; i < 256; i++)
+      status_rank[i] = -1;
+    command_gate = 1'b1;
+    run_port_case(name, 1'b0);
+    command_gate = 1'b0;
+  endtask
+
+  // Eight slices wait for their tables while encoder 0 codes row 0, and
+  // the rows of the later slices must still start, end and report. Row 9
+  // reporting ahead of row 0 shows that the eighth slice opened with the
+  // first slice's table still owed.
+  task automatic run_slices_waiting();
+    set_profile(0, 0, 0, 0, 0, 0);
+    run_gated_case("slices_waiting");
+    if (status_rank[9] < 0 || status_rank[0] < 0)
+      fail("slices_waiting: rows 0 and 9 did not both report");
+    else if (status_rank[9] > status_rank[0])
+      fail($sformatf("slices_waiting: row 9 reported as status %0d, after row 0 as status %0d, so eight slices never waited",
+                     status_rank[9], status_rank[0]));
+    else
+      note($sformatf("slices_waiting: row 9 reported as status %0d, row 0 as status %0d", status_rank[9], status_rank[0]));
+  endtask
+
+  // A PAD beat of row 201, which has no command, comes while the queue
+  // holds eight rows and row 8's command waits. It must be discarded.
+  task automatic run_full_queue_stray();
+    // Offer every command and beat without gaps
+    set_profile(5, 5, 2, 0, 1, 5);
+    run_gated_case("full_queue_stray");
+    if (stray_taken != 1)
+      fail($sformatf("full_queue_stray: %0d beats of row 201 taken, expected 1", stray_taken));
+    else if (stray_cmd_ready !== 1'b0 || stray_commands != QUEUE_COMMANDS)
+      fail($sformatf("full_queue_stray: the beat of row 201 was taken with seq_cmd_ready %b after %0d commands, not behind a full queue of %0d",
+                     stray_cmd_ready, stray_commands, QUEUE_COMMANDS));
+    else
+      note($sformatf("full_queue_stray: the beat of row 201 was taken with seq_cmd_ready low after %0d commands", stray_commands));
+  endtask
+
   // Write the settings that differ from the case's configuration
   task automatic write_reconfig();
     if (reconfig_base0[31:4] != cfg_base0[31:4])
@@ -2414,6 +2499,9 @@ module cabac_array_tb;
     ep_hold_until = 0;
     fair_skip = 0;
     fair_left = 0;
+    command_gate = 1'b0;
+    stray_taken = 0;
+    status_seen = 0;
     for (int i = 0; i < MAX_STS; i++)
       sts_used[i] = 1'b0;
     set_profile(0, 0, 0, 0, 0, 0);
@@ -2490,6 +2578,7 @@ module cabac_array_tb;
         run_case("ctx_reload");
         run_case("snapshot_reads");
         run_case("all_contexts");
+        run_slices_waiting();
       end
       "order": begin
         set_profile(5, 5, 2, 5, 1, 5);
@@ -2505,6 +2594,8 @@ module cabac_array_tb;
           run_port_case("discarded_ctu_end", 1'b1);
           run_port_case("queued_ctu_end", 1'b1);
           run_port_case("tail_offer", 1'b0);
+          // A beat of a row without a command behind a full queue
+          run_full_queue_stray();
         end
       end
       "write_errors": begin
@@ -2548,6 +2639,8 @@ module cabac_array_tb;
         set_profile(5, 5, 2, 5, 1, 5);
         run_port_case(case_override != "" ? case_override : "tail_offer", 1'b0);
       end
+      "slices_waiting": run_slices_waiting();
+      "full_queue_stray": run_full_queue_stray();
       "config_at_start": run_config_at_start();
       "w_beat_rate": run_w_beat_rate();
       "core_reset": run_core_reset();
