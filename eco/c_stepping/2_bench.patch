@@ -397,6 +397,13 @@ index 0000000..5b290d0
 +++ b/tests/cases/discarded_ctu_end/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
+diff --git a/tests/cases/full_queue_stray/record_errors.hex b/tests/cases/full_queue_stray/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/full_queue_stray/record_errors.hex
+@@ -0,0 +1 @@
++00000000
 diff --git a/tests/cases/late_table/record_errors.hex b/tests/cases/late_table/record_errors.hex
 new file mode 100644
 index 0000000..5b290d0
@@ -1032,6 +1039,13 @@ new file mode 100644
 index 0000000..5b290d0
 --- /dev/null
 +++ b/tests/cases/slices_w2/record_errors.hex
+@@ -0,0 +1 @@
++00000000
+diff --git a/tests/cases/slices_waiting/record_errors.hex b/tests/cases/slices_waiting/record_errors.hex
+new file mode 100644
+index 0000000..5b290d0
+--- /dev/null
++++ b/tests/cases/slices_waiting/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
 diff --git a/tests/cases/smoke/record_errors.hex b/tests/cases/smoke/record_errors.hex
