@@ -2578,7 +2578,10 @@ module cabac_array_tb;
         run_case("ctx_reload");
         run_case("snapshot_reads");
         run_case("all_contexts");
+        // Eight slices waiting for their tables, and a beat of a row
+        // without a command behind a full queue
         run_slices_waiting();
+        run_full_queue_stray();
       end
       "order": begin
         set_profile(5, 5, 2, 5, 1, 5);
@@ -2594,8 +2597,6 @@ module cabac_array_tb;
           run_port_case("discarded_ctu_end", 1'b1);
           run_port_case("queued_ctu_end", 1'b1);
           run_port_case("tail_offer", 1'b0);
-          // A beat of a row without a command behind a full queue
-          run_full_queue_stray();
         end
       end
       "write_errors": begin
