@@ -76,6 +76,7 @@ def write_case(expected, directory):
     write_lines(os.path.join(directory, "beats.hex"),
                 ["%02x%02x%032x" % (array.beat_row(rows, event), int(event[4]), event[3])
                  for event in expected.order])
+    write_lines(os.path.join(directory, "beat_cmds.hex"), beat_command_lines(expected))
     write_lines(os.path.join(directory, "mem.hex"),
                 ["%010x%04x%032x" % (line, mask, data) for line, (mask, data) in sorted(memory.items())])
     ep = []
@@ -98,6 +99,21 @@ def write_case(expected, directory):
     elif os.path.exists(order_path):
         os.remove(order_path)
     write_lines(os.path.join(directory, "counts.txt"), count_lines(expected))
+
+
+def beat_command_lines(expected):
+    """Command index of each beat, as in cmds.hex, or ffff for a beat of a
+    row without a command."""
+    rows = expected.case.rows
+    lines = []
+    for event in expected.order:
+        seq = event[0]
+        if seq is None:
+            lines.append("ffff")
+        else:
+            assert rows[seq].seq == seq
+            lines.append("%04x" % seq)
+    return lines
 
 
 def count_lines(expected):
