@@ -186,6 +186,7 @@ module cabac_array_tb;
   string case_name;
   logic [39:0] case_config [0:10];
   logic [143:0] case_beats [0:MAX_BEATS-1];
+  logic [15:0] case_beat_cmds [0:MAX_BEATS-1];
   logic [31:0] case_cmds [0:MAX_CMDS-1];
   logic [183:0] case_mem [0:MAX_LINES-1];
   logic [35:0] case_ep [0:MAX_EP-1];
@@ -349,9 +350,10 @@ module cabac_array_tb;
   longint w_rate_beats;
   longint w_rate_cycles;
 
-  // Command order at the ports in cases of one picture
+  // Command port at stray beats, and status order
   localparam int QUEUE_COMMANDS = 8;
-  bit command_gate;
+  localparam logic [15:0] NO_COMMAND = 16'hFFFF;
+  bit port_watch;
   int stray_taken;
   logic stray_cmd_ready;
   int stray_commands;
@@ -445,7 +447,7 @@ module cabac_array_tb;
     if (se_tvalid && !take && !restart) begin
       se_tvalid <= 1'b1;
     end else if (se_run && index < beat_count && (restart || !chance(se_rng, se_gap))
-                 && !(command_gate && before_command(index))) begin
+                 && !before_command(index)) begin
       se_tvalid <= 1'b1;
       se_tdata <= case_beats[index][127:0];
       se_tlast <= case_beats[index][128];
@@ -455,26 +457,24 @@ module cabac_array_tb;
     end
   end
 
-  // Hold a beat whose row's command has not been taken, because the
-  // sequencer sends a row's command before its first beat. Rows are unique
-  // in the cases that use it, and a beat of a row without a command goes.
+  // Hold a beat until its command has been taken, because the sequencer
+  // sends a row's command before the row's first beat. A command taken on
+  // this edge counts, and a beat of a row without a command goes at once.
   function automatic bit before_command(input int index);
-    for (int k = 0; k < cmd_count; k++) begin
-      if (case_cmds[k][7:0] == case_beats[index][143:136])
-        return k >= cmd_index;
-    end
-    return 1'b0;
+    int taken;
+    if (case_beat_cmds[index] === NO_COMMAND)
+      return 1'b0;
+    taken = cmd_index + int'(seq_cmd_valid === 1'b1 && seq_cmd_ready === 1'b1);
+    if (cmd_restart_req != cmd_restart_ack)
+      taken = 0;
+    return int'(case_beat_cmds[index]) >= taken;
   endfunction
 
   // Record the command port at each beat of a row without a command, and
   // the order of the statuses
   always @(posedge core_clk) begin : command_watch
-    bit commanded;
-    if (command_gate && se_tvalid === 1'b1 && se_tready === 1'b1) begin
-      commanded = 1'b0;
-      for (int k = 0; k < cmd_count; k++)
-        commanded = commanded || case_cmds[k][7:0] == se_tuser;
-      if (!commanded) begin
+    if (port_watch && se_tvalid === 1'b1 && se_tready === 1'b1) begin
+      if (case_beat_cmds[se_index] === NO_COMMAND) begin
         if (stray_taken == 0) begin
           stray_cmd_ready = seq_cmd_ready;
           stray_commands = cmd_index;
@@ -482,7 +482,7 @@ module cabac_array_tb;
         stray_taken = stray_taken + 1;
       end
     end
-    if (command_gate && seq_sts_valid === 1'b1 && seq_sts_ready) begin
+    if (port_watch && seq_sts_valid === 1'b1 && seq_sts_ready) begin
       status_rank[seq_sts_row] = status_seen;
       status_seen = status_seen + 1;
     end
@@ -1248,6 +1248,11 @@ module cabac_array_tb;
     end
     $readmemh({dir, "beats.hex"}, case_beats, 0, beat_count > 0 ? beat_count - 1 : 0);
     $readmemh({dir, "cmds.hex"}, case_cmds, 0, cmd_count > 0 ? cmd_count - 1 : 0);
+    if (!file_exists({dir, "beat_cmds.hex"})) begin
+      fail($sformatf("case %s has no beat_cmds.hex", name));
+      finish_bench();
+    end
+    $readmemh({dir, "beat_cmds.hex"}, case_beat_cmds, 0, beat_count > 0 ? beat_count - 1 : 0);
     if (line_count > 0)
       $readmemh({dir, "mem.hex"}, case_mem, 0, line_count - 1);
     if (ep_count > 0)
@@ -1489,10 +1494,10 @@ module cabac_array_tb;
 
   // Hold the chosen resets for their minimum length. A restart clears the
   // sinks and moves the sources back to their first item in the last reset
-  // cycle, so that the first beat is offered in the first cycle after the
-  // release. A probe frame goes out in the first ring cycle after the
-  // reset ends: at once after a core reset, and after the ring node's
-  // release window after a ring reset.
+  // cycle, so that a kept command is offered in the first cycle after the
+  // release and the first beat once that command is taken. A probe frame
+  // goes out in the first ring cycle after the reset ends: at once after a
+  // core reset, and after the ring node's release window after a ring reset.
   task automatic pulse_reset(input bit core, input bit ring, input bit noc, input int extra_ring,
                              input bit restart, input bit probe, input logic [47:0] probe_frame);
     realtime start;
@@ -1977,15 +1982,15 @@ module cabac_array_tb;
     run_port_case("picture_overlap", 1'b0);
   endtask
 
-  // Run a port case with each beat held until its row's command is taken
-  task automatic run_gated_case(input string name);
+  // Run a port case with the stray beats and the statuses watched
+  task automatic run_watched_case(input string name);
     stray_taken = 0;
     status_seen = 0;
     for (int i = 0; i < 256; i++)
       status_rank[i] = -1;
-    command_gate = 1'b1;
+    port_watch = 1'b1;
     run_port_case(name, 1'b0);
-    command_gate = 1'b0;
+    port_watch = 1'b0;
   endtask
 
   // Eight slices wait for their tables while encoder 0 codes row 0, and
@@ -1994,7 +1999,7 @@ module cabac_array_tb;
   // first slice's table still owed.
   task automatic run_slices_waiting();
     set_profile(0, 0, 0, 0, 0, 0);
-    run_gated_case("slices_waiting");
+    run_watched_case("slices_waiting");
     if (status_rank[9] < 0 || status_rank[0] < 0)
       fail("slices_waiting: rows 0 and 9 did not both report");
     else if (status_rank[9] > status_rank[0])
@@ -2009,7 +2014,7 @@ module cabac_array_tb;
   task automatic run_full_queue_stray();
     // Offer every command and beat without gaps
     set_profile(5, 5, 2, 0, 1, 5);
-    run_gated_case("full_queue_stray");
+    run_watched_case("full_queue_stray");
     if (stray_taken != 1)
       fail($sformatf("full_queue_stray: %0d beats of row 201 taken, expected 1", stray_taken));
     else if (stray_cmd_ready !== 1'b0 || stray_commands != QUEUE_COMMANDS)
@@ -2499,7 +2504,7 @@ module cabac_array_tb;
     ep_hold_until = 0;
     fair_skip = 0;
     fair_left = 0;
-    command_gate = 1'b0;
+    port_watch = 1'b0;
     stray_taken = 0;
     status_seen = 0;
     for (int i = 0; i < MAX_STS; i++)
@@ -2553,7 +2558,7 @@ module cabac_array_tb;
         set_profile(5, 5, 2, 5, 1, 5);
         run_case("slices_w1");
         run_case("slices_w2");
-        // Keep the tables back at first, so that the slice gate must stop the encoders
+        // Keep the tables back at first, so that 16 slices wait for their tables and the next opening must wait
         ep_hold = 5000;
         run_case("row_sweep");
         ep_hold = 0;
