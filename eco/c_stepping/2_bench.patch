@@ -411,6 +411,299 @@ index 0000000..5b290d0
 +++ b/tests/cases/late_table/record_errors.hex
 @@ -0,0 +1 @@
 +00000000
+diff --git a/tests/cases/level_limit/beat_cmds.hex b/tests/cases/level_limit/beat_cmds.hex
+new file mode 100644
+index 0000000..3a77e63
+--- /dev/null
++++ b/tests/cases/level_limit/beat_cmds.hex
+@@ -0,0 +1,287 @@
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0000
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0001
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0002
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
++0003
 diff --git a/tests/cases/level_limit/beats.hex b/tests/cases/level_limit/beats.hex
 new file mode 100644
 index 0000000..ba49f62

@@ -14,7 +14,7 @@ diff --git a/tb/cabac_array_tb.sv b/tb/cabac_array_tb.sv
    bit aw_waiting;
    logic [49:0] aw_waiting_payload;
    bit w_waiting;
-@@ -1675,6 +1681,133 @@
+@@ -1675,6 +1681,135 @@
      clear_window = 1'b0;
    endtask
  
@@ -90,8 +90,10 @@ diff --git a/tb/cabac_array_tb.sv b/tb/cabac_array_tb.sv
 +    sts_count = 0;
 +    inject_count = 0;
 +    case_cmds[0] = {4'd0, 1'b0, 1'b1, 1'b1, 2'd0, 6'd26, 9'd1, 8'd0};
-+    for (int i = 0; i < beat_count; i++)
++    for (int i = 0; i < beat_count; i++) begin
 +      case_beats[i] = {8'd4, 7'd0, 1'b0, 128'd0};
++      case_beat_cmds[i] = NO_COMMAND;
++    end
 +    set_profile(0, 0, 0, 0, 0, 0);
 +    start_case();
 +
@@ -148,7 +150,7 @@ diff --git a/tb/cabac_array_tb.sv b/tb/cabac_array_tb.sv
    // Hold AWREADY low until every substream has several bursts staged. The
    // port's queue of four was filled in the block, so the grants after it
    // must then rotate through all four IDs.
-@@ -2186,6 +2319,7 @@
+@@ -2186,6 +2321,7 @@
          run_case("order_errors");
          run_case("raster");
          run_case("picture_wrap");
