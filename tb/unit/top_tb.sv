@@ -270,9 +270,9 @@ module top_tb;
   bit           drivers_done = 1'b0;
   bit           stalled = 1'b0;
 
-  // CTU counts of each row's accepted commands whose beats are not all sent
-  int           open_ctus [256][$];
-  int           sent_ctus [256];
+  // Command of each beat, as an index into the stream's commands, or -1
+  int           beat_commands [$];
+  int           commands_taken = 0;
 
   function automatic logic [27:0] command(input int row, input int ctus, input bit first, input bit last);
     return {1'b0, last, first, 2'd0, 6'd30, 9'(ctus), 8'(row)};
@@ -315,7 +315,7 @@ module top_tb;
         waited++;
       end while (!seq_cmd_ready && waited < STALL_LIMIT);
       if (seq_cmd_ready)
-        open_ctus[seq_cmd[7:0]].push_back(seq_cmd[16:8] == 9'd0 ? 256 : int'(seq_cmd[16:8]));
+        commands_taken++;
       else
         stalled = 1'b1;
       #0.1;
@@ -323,17 +323,52 @@ module top_tb;
     end
   endtask
 
-  // Send a row's first beat only once its command is in, as the sequencer
-  // must. Beats of no pending command go out once every command is in.
+  // Give each beat the command of its row whose CTUs it ends, counting
+  // se_tlast, so that a row number that comes again waits for its own
+  // command. Beats past the last CTU of a row's commands get none.
+  task automatic map_beats();
+    int row_commands [256][$];
+    int ctus_sent [256];
+    int row;
+    int index;
+    int ctus;
+    beat_commands.delete();
+    commands_taken = 0;
+    for (int k = 0; k < commands.size(); k++)
+      row_commands[commands[k][7:0]].push_back(k);
+    for (int i = 0; i < 256; i++)
+      ctus_sent[i] = 0;
+    foreach (beats[i]) begin
+      row = int'(beats[i][143:136]);
+      if (row_commands[row].size() == 0) begin
+        beat_commands.push_back(-1);
+        continue;
+      end
+      index = row_commands[row][0];
+      beat_commands.push_back(index);
+      ctus = commands[index][16:8] == 9'd0 ? 256 : int'(commands[index][16:8]);
+      if (beats[i][128]) begin
+        ctus_sent[row]++;
+        if (ctus_sent[row] == ctus) begin
+          void'(row_commands[row].pop_front());
+          ctus_sent[row] = 0;
+        end
+      end
+    end
+  endtask
+
+  // Send a beat only once its command is in, as the sequencer must. Beats
+  // of no command go out once every command is in.
   task automatic drive_beats();
     logic [143:0] value;
-    int row;
+    int index;
     int waited;
     while (beats.size() > 0 && !stalled) begin
       core_cycles(stream_gap);
       value = beats.pop_front();
-      row = int'(value[143:136]);
-      while (hold_for_commands && open_ctus[row].size() == 0 && (commands.size() > 0 || seq_cmd_valid) && !stalled)
+      index = beat_commands.pop_front();
+      while (hold_for_commands && !stalled
+             && (index >= 0 ? commands_taken <= index : commands.size() > 0 || seq_cmd_valid))
         @(posedge core_clk);
       #0.1;
       se_tvalid = 1'b1;
@@ -347,13 +382,6 @@ module top_tb;
       end while (!se_tready && waited < STALL_LIMIT);
       if (!se_tready)
         stalled = 1'b1;
-      else if (value[128] && open_ctus[row].size() > 0) begin
-        sent_ctus[row]++;
-        if (sent_ctus[row] == open_ctus[row][0]) begin
-          void'(open_ctus[row].pop_front());
-          sent_ctus[row] = 0;
-        end
-      end
       #0.1;
       se_tvalid = 1'b0;
     end
@@ -361,6 +389,7 @@ module top_tb;
 
   task automatic drive();
     drivers_done = 1'b0;
+    map_beats();
     if (commands_first) begin
       drive_commands();
       drive_beats();
@@ -502,10 +531,7 @@ module top_tb;
     $display("core reset after a hang");
     beats.delete();
     commands.delete();
-    for (int row = 0; row < 256; row++) begin
-      open_ctus[row].delete();
-      sent_ctus[row] = 0;
-    end
+    beat_commands.delete();
     seq_cmd_valid = 1'b0;
     se_tvalid = 1'b0;
     core_reset_pulse();
