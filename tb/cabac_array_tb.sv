@@ -186,6 +186,7 @@ module cabac_array_tb;
   string case_name;
   logic [39:0] case_config [0:10];
   logic [143:0] case_beats [0:MAX_BEATS-1];
+  logic [15:0] case_beat_cmds [0:MAX_BEATS-1];
   logic [31:0] case_cmds [0:MAX_CMDS-1];
   logic [183:0] case_mem [0:MAX_LINES-1];
   logic [35:0] case_ep [0:MAX_EP-1];
@@ -349,6 +350,16 @@ module cabac_array_tb;
   longint w_rate_beats;
   longint w_rate_cycles;
 
+  // Command port at stray beats, and status order
+  localparam int QUEUE_COMMANDS = 8;
+  localparam logic [15:0] NO_COMMAND = 16'hFFFF;
+  bit port_watch;
+  int stray_taken;
+  logic stray_cmd_ready;
+  int stray_commands;
+  int status_rank [0:255];
+  int status_seen;
+
   // ---------------------------------------------------------------------
   // Helpers
   // ---------------------------------------------------------------------
@@ -435,13 +446,45 @@ module cabac_array_tb;
     se_index <= index;
     if (se_tvalid && !take && !restart) begin
       se_tvalid <= 1'b1;
-    end else if (se_run && index < beat_count && (restart || !chance(se_rng, se_gap))) begin
+    end else if (se_run && index < beat_count && (restart || !chance(se_rng, se_gap))
+                 && !before_command(index)) begin
       se_tvalid <= 1'b1;
       se_tdata <= case_beats[index][127:0];
       se_tlast <= case_beats[index][128];
       se_tuser <= case_beats[index][143:136];
     end else begin
       se_tvalid <= 1'b0;
+    end
+  end
+
+  // Hold a beat until its command has been taken, because the sequencer
+  // sends a row's command before the row's first beat. A command taken on
+  // this edge counts, and a beat of a row without a command goes at once.
+  function automatic bit before_command(input int index);
+    int taken;
+    if (case_beat_cmds[index] === NO_COMMAND)
+      return 1'b0;
+    taken = cmd_index + int'(seq_cmd_valid === 1'b1 && seq_cmd_ready === 1'b1);
+    if (cmd_restart_req != cmd_restart_ack)
+      taken = 0;
+    return int'(case_beat_cmds[index]) >= taken;
+  endfunction
+
+  // Record the command port at each beat of a row without a command, and
+  // the order of the statuses
+  always @(posedge core_clk) begin : command_watch
+    if (port_watch && se_tvalid === 1'b1 && se_tready === 1'b1) begin
+      if (case_beat_cmds[se_index] === NO_COMMAND) begin
+        if (stray_taken == 0) begin
+          stray_cmd_ready = seq_cmd_ready;
+          stray_commands = cmd_index;
+        end
+        stray_taken = stray_taken + 1;
+      end
+    end
+    if (port_watch && seq_sts_valid === 1'b1 && seq_sts_ready) begin
+      status_rank[seq_sts_row] = status_seen;
+      status_seen = status_seen + 1;
     end
   end
 
@@ -1205,6 +1248,11 @@ module cabac_array_tb;
     end
     $readmemh({dir, "beats.hex"}, case_beats, 0, beat_count > 0 ? beat_count - 1 : 0);
     $readmemh({dir, "cmds.hex"}, case_cmds, 0, cmd_count > 0 ? cmd_count - 1 : 0);
+    if (!file_exists({dir, "beat_cmds.hex"})) begin
+      fail($sformatf("case %s has no beat_cmds.hex", name));
+      finish_bench();
+    end
+    $readmemh({dir, "beat_cmds.hex"}, case_beat_cmds, 0, beat_count > 0 ? beat_count - 1 : 0);
     if (line_count > 0)
       $readmemh({dir, "mem.hex"}, case_mem, 0, line_count - 1);
     if (ep_count > 0)
@@ -1446,10 +1494,10 @@ module cabac_array_tb;
 
   // Hold the chosen resets for their minimum length. A restart clears the
   // sinks and moves the sources back to their first item in the last reset
-  // cycle, so that the first beat is offered in the first cycle after the
-  // release. A probe frame goes out in the first ring cycle after the
-  // reset ends: at once after a core reset, and after the ring node's
-  // release window after a ring reset.
+  // cycle, so that a kept command is offered in the first cycle after the
+  // release and the first beat once that command is taken. A probe frame
+  // goes out in the first ring cycle after the reset ends: at once after a
+  // core reset, and after the ring node's release window after a ring reset.
   task automatic pulse_reset(input bit core, input bit ring, input bit noc, input int extra_ring,
                              input bit restart, input bit probe, input logic [47:0] probe_frame);
     realtime start;
@@ -1934,6 +1982,48 @@ module cabac_array_tb;
     run_port_case("picture_overlap", 1'b0);
   endtask
 
+  // Run a port case with the stray beats and the statuses watched
+  task automatic run_watched_case(input string name);
+    stray_taken = 0;
+    status_seen = 0;
+    for (int i = 0; i < 256; i++)
+      status_rank[i] = -1;
+    port_watch = 1'b1;
+    run_port_case(name, 1'b0);
+    port_watch = 1'b0;
+  endtask
+
+  // Eight slices wait for their tables while encoder 0 codes row 0, and
+  // the rows of the later slices must still start, end and report. Row 9
+  // reporting ahead of row 0 shows that the eighth slice opened with the
+  // first slice's table still owed.
+  task automatic run_slices_waiting();
+    set_profile(0, 0, 0, 0, 0, 0);
+    run_watched_case("slices_waiting");
+    if (status_rank[9] < 0 || status_rank[0] < 0)
+      fail("slices_waiting: rows 0 and 9 did not both report");
+    else if (status_rank[9] > status_rank[0])
+      fail($sformatf("slices_waiting: row 9 reported as status %0d, after row 0 as status %0d, so eight slices never waited",
+                     status_rank[9], status_rank[0]));
+    else
+      note($sformatf("slices_waiting: row 9 reported as status %0d, row 0 as status %0d", status_rank[9], status_rank[0]));
+  endtask
+
+  // A PAD beat of row 201, which has no command, comes while the queue
+  // holds eight rows and row 8's command waits. It must be discarded.
+  task automatic run_full_queue_stray();
+    // Offer every command and beat without gaps
+    set_profile(5, 5, 2, 0, 1, 5);
+    run_watched_case("full_queue_stray");
+    if (stray_taken != 1)
+      fail($sformatf("full_queue_stray: %0d beats of row 201 taken, expected 1", stray_taken));
+    else if (stray_cmd_ready !== 1'b0 || stray_commands != QUEUE_COMMANDS)
+      fail($sformatf("full_queue_stray: the beat of row 201 was taken with seq_cmd_ready %b after %0d commands, not behind a full queue of %0d",
+                     stray_cmd_ready, stray_commands, QUEUE_COMMANDS));
+    else
+      note($sformatf("full_queue_stray: the beat of row 201 was taken with seq_cmd_ready low after %0d commands", stray_commands));
+  endtask
+
   // Write the settings that differ from the case's configuration
   task automatic write_reconfig();
     if (reconfig_base0[31:4] != cfg_base0[31:4])
@@ -2414,6 +2504,9 @@ module cabac_array_tb;
     ep_hold_until = 0;
     fair_skip = 0;
     fair_left = 0;
+    port_watch = 1'b0;
+    stray_taken = 0;
+    status_seen = 0;
     for (int i = 0; i < MAX_STS; i++)
       sts_used[i] = 1'b0;
     set_profile(0, 0, 0, 0, 0, 0);
@@ -2465,7 +2558,7 @@ module cabac_array_tb;
         set_profile(5, 5, 2, 5, 1, 5);
         run_case("slices_w1");
         run_case("slices_w2");
-        // Keep the tables back at first, so that the slice gate must stop the encoders
+        // Keep the tables back at first, so that 16 slices wait for their tables and the next opening must wait
         ep_hold = 5000;
         run_case("row_sweep");
         ep_hold = 0;
@@ -2490,6 +2583,10 @@ module cabac_array_tb;
         run_case("ctx_reload");
         run_case("snapshot_reads");
         run_case("all_contexts");
+        // Eight slices waiting for their tables, and a beat of a row
+        // without a command behind a full queue
+        run_slices_waiting();
+        run_full_queue_stray();
       end
       "order": begin
         set_profile(5, 5, 2, 5, 1, 5);
@@ -2548,6 +2645,8 @@ module cabac_array_tb;
         set_profile(5, 5, 2, 5, 1, 5);
         run_port_case(case_override != "" ? case_override : "tail_offer", 1'b0);
       end
+      "slices_waiting": run_slices_waiting();
+      "full_queue_stray": run_full_queue_stray();
       "config_at_start": run_config_at_start();
       "w_beat_rate": run_w_beat_rate();
       "core_reset": run_core_reset();
