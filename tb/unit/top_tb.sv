@@ -781,7 +781,9 @@ module top_tb;
     end
     run_stream("rule b", 8, 2);
 
-    // Per-encoder rule across pictures: 135 rows, then row 0 of the next
+    // Per-encoder rule across pictures: 135 rows, then row 0 of the next.
+    // The early beat still ends a CTU of row 0 once row 132 is done, so
+    // row 0's last beat has no CTU left and is discarded too.
     $display("TEST picture boundary");
     add_slice(0, 134, 2);
     add_slice(0, 3, 2);
@@ -792,7 +794,7 @@ module top_tb;
     add_raster(0, 0, 2);
     add_raster(133, 134, 2);
     add_raster(1, 3, 2);
-    run_stream("picture boundary", 139, 1);
+    run_stream("picture boundary", 139, 2);
 
     // A table row starts at once while another slice's row is held
     $display("TEST table start");
