@@ -1,5 +1,10 @@
 # Array top settings, 900 MHz grade
 
+# Placement
+# Setup repair took the buffer off se_tvalid in the grade's top of the
+# mended RTL, which sign-off's electrical check failed.
+set keep_port_buffers 1
+
 # Spares
 # The 800 MHz top's plan, in the same outline: a light grid with two BUFx4
 # a point, and full clusters over the registers, the held address and the
