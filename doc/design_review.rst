@@ -506,7 +506,7 @@ the constraints or the grade's settings before the first layout run.
        run ``grade_900``
      - Closed in synthesis, with no RTL change: in run ``grade_900`` the
        planners' worst path was their reset fan-out (+36.8 ps), and
-       ``stream_writer_900`` signs off at +32.2 ps on the mended RTL
+       ``stream_writer_900`` signs off at +41.1 ps on the mended RTL
    * - R-G2
      - The grade's limits set a 90 ps transition limit, but each level's
        constraints put 120 ps on the design and the B stepping's file puts
@@ -643,7 +643,7 @@ finding below says what changed.
        and the top's drop is measured on the routed top before anything
        else is tried.
      - Sign-off ``ir`` of ``cabac_array_compact``
-     - 1.80% on VDD and 1.80% on VSS on the mended RTL (1.79% and 1.74% in run ``compact``), within 2%; the estimate was 3 mV pessimistic on VSS in run ``compact``
+     - 1.80% on VDD and 1.79% on VSS on the mended RTL (1.79% and 1.74% in run ``compact``), within 2%; the estimate was 3 mV pessimistic on VSS in run ``compact``
    * - C-3
      - The plan says every top route is shorter than at 800 MHz, but no
        script holds the route registers in the strip above the stream
@@ -655,7 +655,7 @@ finding below says what changed.
        and that the port budgets are checked by the top's sign-off timing
        and by flat timing instead.
      - Sign-off ``slack`` of ``cabac_array_compact`` and flat timing
-     - ``cabac_array_compact`` signs off at +123.7 ps on the mended RTL; flat timing +69.5 ps at SS and +1.4 ps of hold at FF
+     - ``cabac_array_compact`` signs off at +174.0 ps on the mended RTL; flat timing +44.9 ps at SS and +2.7 ps of hold at FF
    * - C-4
      - The plan's table gave the 800 MHz part's horizontal spine as
        28.0 um, its setting; as built it is 31.3 um.

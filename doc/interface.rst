@@ -405,6 +405,7 @@ The reference model writes these files and the testbench reads them. A case fold
   - config.hex (11 lines, each 10 hex digits): 0 base address 0 (40 bits), 1 base address 1, 2 stride, 3 longest burst in beats minus one (0..15), 4 beat count, 5 command count, 6 expected memory line count, 7 expected entry-point word count, 8 expected status count, 9 total bins coded by all rows (all kinds, including terminate bins; for FIGURE bins_per_cycle), 10 injected error count.
   - beats.hex: one input beat a line, 36 digits (144 bits): bits 143..136 se_tuser, bit 128 se_tlast, bits 127..0 se_tdata; bits 135..129 zero. In the order the source sends them.
   - cmds.hex: one row-start command a line, 8 digits: bits 7..0 row, 16..8 ctus (0 means 256), 22..17 qp, 24..23 init type, 25 slice_first, 26 slice_last, 27 buffer select. In the order the sequencer sends them.
+  - beat_cmds.hex: one line per beat, in the order of beats.hex, 4 digits: the index in cmds.hex of the command that the beat's row belongs to, or ffff for a beat of a row that has no command. The testbench offers a beat only once that many commands have been taken, so that a row's command goes before its first beat.
   - mem.hex: the expected final memory contents, one 16-byte line a line, 46 digits (184 bits): bits 183..144 line address (40 bits, multiple of 16), 143..128 byte mask (bytes the array must have written with a strobe), 127..0 data (byte i in bits 8i+7..8i). Bytes outside a mask must never be written with a strobe set.
   - ep.hex: the expected entry-point words in order, 9 digits: bit 32 ep_last, bits 31..0 ep_data.
   - sts.hex: the expected row status, one per substream, in any order, 12 digits: bit 40 error, bits 39..32 row, bits 31..0 bytes.

@@ -528,8 +528,12 @@ are then discarded. Either way the row ends with its commanded CTU count
 and reports, with wrong data. A beat of a row without a command is held
 while the command queue is empty, and in the first cycle in which the
 command port is open again after it was closed, because its command may
-still come then. Otherwise it is discarded at once. Raster order obeys
-both rules but runs one row at a time.
+still come then. Otherwise it is discarded at once. A source that keeps
+the command rule never makes a beat wait: the encoder's stream row is set
+on the edge after the command's handshake, the earliest edge on which the
+row's first beat can reach the distributor, so the hold serves only a beat
+sent with its command or ahead of it. Raster order obeys both rules but
+runs one row at a time.
 
 Because every beat goes to its FIFO as soon as its row is the stream row,
 and every encoder starts its rows on its own, a stream that keeps both
@@ -1156,10 +1160,13 @@ script:
    cells, lay fill again and route the nets that changed.
 6. Save the database, DEF, netlist and SPEF under ``build/LEVEL/b/``.
 
-The margin is 0 ps in the partitions. At the top it is 6 ps, because the
-top's port paths read about 2 ps worse in flat timing than on the
-partitions' timing models: the port budgets count from the mean clock
-arrival over every level's registers. The top's ECO reads the B
+The margin is 0 ps in the row encoder and 6 ps in the stream writer and
+at the top. The stream writer's input port paths read up to 6 ps worse at
+sign-off than in the ECO, because the sign-off counts the input budgets
+from an earlier register's clock arrival. The top's port paths read about
+2 ps worse in flat timing than on the partitions' timing models, because
+the port budgets count from the mean clock arrival over every level's
+registers. The top's ECO reads the B
 partitions' models, so partitions come first. Run ``b_stepping_eco``
 records the misses by class and the result of each round.
 
@@ -1284,29 +1291,50 @@ NOR2x2, AOI21x1 and OAI21x1), and two BUFx4 for a chain that takes a result
 across the top. Full clusters stand over the registers that a register fix
 reads or writes:
 
-========= ============================================================ ===== ========
-Region    Registers                                                    Pitch Clusters
-========= ============================================================ ===== ========
-registers Counters, read multiplexer and held read data                28 um 11
+========= ============================================================ ===== =====
+Region    Registers                                                    Pitch Least
+========= ============================================================ ===== =====
+registers Counters, read multiplexer and held read data                28 um 6
           (``u_cfg_regs``, ``u_ring_crossing.held_rdata``)
-address   Held address and write flag (``held_addr``, ``held_write``)  20 um 3
-handshake The crossing's handshake (``u_request_sync``,                20 um 2
+address   Held address and write flag (``held_addr``, ``held_write``)  20 um 2
+handshake The crossing's handshake (``u_request_sync``,                20 um none
           ``u_ring_reset_sync``, ``armed``, ``acknowledge``,
           ``held_error``)
-========= ============================================================ ===== ========
+========= ============================================================ ===== =====
 
-The cluster counts are those of the final top's placement. These clusters
-hold the grid's types, a third BUFx4, an AO22x1 and an XOR2x2, so a decode
-can be built beside the registers that it reads, and its taps and the
-chain that carries its result both find a buffer there. The x2 gates and
-the BUFx4 drive a fix's wires within the 90 ps transition limit, which x1
-spares 40 um or more apart could not do. The top's clusters carry no spare
-flop, because a metal fix of the top adds no register. The counters'
-pitch of 28 um is the largest that keeps every point of their region
-within the D mapping's 20 um reach of a cluster. The counters spread over
-120 um or more, so a 20 um pitch there took the top's spares past 2.2% of
-its cell area. On the final top's placement the 38 clusters take 1.95%,
-and on a second placement of the same sources at a lower density 1.98%.
+These clusters hold the grid's types, a third BUFx4, an AO22x1 and an
+XOR2x2, so a decode can be built beside the registers that it reads, and
+its taps and the chain that carries its result both find a buffer there.
+The x2 gates and the BUFx4 drive a fix's wires within the 90 ps transition
+limit, which x1 spares 40 um or more apart could not do. The top's
+clusters carry no spare flop, because a metal fix of the top adds no
+register. The counters' pitch of 28 um is the largest that keeps every
+point of their region within the D mapping's 20 um reach of a cluster. The
+counters spread over 120 um or more at 800 MHz, so a 20 um pitch there
+took the top's spares past 2.2% of its cell area.
+
+A region whose grid gives fewer clusters than its least count takes more
+beside its points in turn. The D change taps about a dozen nets at the
+counters, each through a buffer by its driver, and a cluster holds three
+BUFx4, so the counters take six clusters at least. The held address's
+decodes start the chains that carry the change to the counters, so it
+takes two. The placer can put the held address 60 um or more from the
+handshake registers and 130 um from the counters. Where groups of region
+clusters lie more than 60 um apart, clusters are added at even steps
+between their nearest points, so that a chain of BUFx4, each driving
+70 um, finds a buffer within every stage.
+
+============== ========= ======= ========= ========= ======= ========== ==========
+Top            Registers Address Handshake Bridges   Grid    All        Cell area
+============== ========= ======= ========= ========= ======= ========== ==========
+800 MHz, C     12        2       2         1         24      41         2.09%
+900 MHz grade  11        4       1         1         23      40         1.99%
+Derivative     6         6       2         1         22      37         1.78%
+============== ========= ======= ========= ========= ======= ========== ==========
+
+The grid column counts the grid's clusters and those added for cells out
+of reach. The counts come from the placements of commit ``44fab4e``, and
+the shares from ``flow/targets.py`` on the routed tops.
 
 The spares' count, area share and largest cell-to-spare distance of each
 level are reported by ``flow/targets.py`` on the C database and recorded in
@@ -1945,10 +1973,11 @@ four-state report); the bin grouper drains long bypass runs (a test of
 back-to-back BYP records hung the row encoder); and, each from a failing
 test at the array's ports, the top steers every beat to its encoder's
 stream row, starts each encoder's rows on its own, opens slices in command
-order on two new stream writer inputs and keeps a discarded CTU end in its
-row's count, while the stream writer keeps each row's line address and
-longest burst from its start and sends a burst's W beats on consecutive
-cycles. The C stepping's level limit (from the open point on large
+order on two new stream writer inputs, keeps a discarded CTU end in its
+row's count and discards a beat without a command behind a full command
+queue, while the stream writer keeps each row's line address and longest
+burst from its start, sends a burst's W beats on consecutive cycles and no
+longer holds the encoders while slices wait for their tables. The C stepping's level limit (from the open point on large
 levels) is a patch to a copy, so the frozen RTL itself is unchanged. The
 outlines that the floorplan scripts computed from the starting utilization,
 on the synthesized scan netlists of the frozen RTL, are these, and they stay

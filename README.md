@@ -20,75 +20,88 @@ The specification is in `doc/`: the [plan](doc/plan.rst), the
 
 ## Port-level function faults mended
 
-After release 1.5, six faults were found by stimuli at the array's ports,
-each in the release RTL and so in every configuration. Five are mended in
+After release 1.5, eight faults were found by stimuli at the array's ports,
+each in the release RTL and so in every configuration. Seven are mended in
 the RTL (plan, "RTL freeze"), each with a test in the array bench that
-fails on the release RTL and passes now; the sixth did not reproduce (run
-record [port_faults](runs/port_faults.rst)):
+fails on the RTL before its mend and passes now; the eighth did not
+reproduce (run records [port_faults](runs/port_faults.rst) and
+[array_hangs](runs/array_hangs.rst)):
 
 | Fault | Mend | Test in the array bench |
 |---|---|---|
 | Streams that keep both stream rules stalled the array | Every beat goes to its encoder's stream row at once; each encoder starts its rows on its own; slices open in command order on two new stream writer inputs | `rows_interleaved`, `rows_interleaved_long`, `picture_overlap` (run `order`) |
-| A beat of a row without a command stalled the array | Discarded and counted while the command queue holds other commands and has room | `stray_beats` (run `order`) |
+| A beat of a row without a command stalled the array | Discarded and counted unless the command queue is empty or its port has just opened | `stray_beats` (run `order`) |
+| A beat of a row without a command behind a full command queue stopped the array for good | The same mend: such a beat is no longer held behind a full queue | `full_queue_stray` (run `slice_order`) |
+| Eight slices waiting for their tables stopped every encoder | The stream writer no longer holds the encoders for waiting tables; the top holds a slice opening while 16 tables are owed | `slices_waiting` (run `slice_order`) |
 | A discarded beat that ended a CTU left its row short | The discarded end still ends one of its row's CTUs | `discarded_ctu_end`, `queued_ctu_end` (run `order`) |
 | Base, stride and longest burst read after the row's start | Taken at the row's start and kept with the queued row | `base_after_start`, `burst_after_start` (run `write_errors`) |
 | W beats of a burst one every three cycles | The encoder's credit is held while a burst is read, and beats leave on consecutive cycles | `burst_rate` and a W check in every run |
 | Throughput under 4.5 bins a cycle on mixes with bypass runs of 11 and 12 bins | Not reproduced: 20 regions of each mix gave 4.518 to 4.630 on the release RTL; no RTL change | three regions of each mix in run `residual`, and `make mix-sweep` |
 
-The changes form one change, laid out once from RTL at every level: the
-A databases from the new RTL, the B and C steppings by their ECO scripts
-on them, and the D top as a metal-only change of the new C top. The D
-change is now mapped onto the C top's spare cells by script
-(`flow/spare_patch.py`), which full spare clusters over the top's
-registers make possible; the written connection lists of release 1.5's D
-(`flow/hand_patch.py`, `flow/settings/d_attempt2.json` and
-`d_attempt3.json`, with their test `tests/flow/run_hand_patch_bad.sh`) stay
-in the tree outside the build and CI, and run at commit `8fae638`. The
-stream writer keeps the outline frozen at the RTL freeze, so it now starts
-at 59.5% utilization. The specification's text on status order, ring
+The bench's source keeps the integration notes' command rule in every
+case: each beat waits until its row's command has been taken
+(`beat_cmds.hex`, written by the model).
+
+The changes form one change, laid out from RTL at every level: the A
+databases from the new RTL, the B and C steppings by their ECO scripts on
+them, and the D top as a metal-only change of the new C top, mapped onto
+the C top's spare cells by script (`flow/spare_patch.py`). The two hangs'
+mends were laid out last, from the stream writer and the top of every
+configuration down; the row encoder's databases came out unchanged. The
+tops' spare plan changed with them: each spare region has a least cluster
+count, and distant groups of region clusters are bridged, because on the
+new top the D mapping found no buffer for three nets (plan, "Spare
+cells"). No ECO script or patch became unneeded. The written connection
+lists of release 1.5's D (`flow/hand_patch.py`,
+`flow/settings/d_attempt2.json` and `d_attempt3.json`, with their test
+`tests/flow/run_hand_patch_bad.sh`) stay in the tree outside the build and
+CI, and run at commit `8fae638`. The stream writer keeps the outline
+frozen at the RTL freeze. The specification's text on status order, ring
 timing, records, registers and the reset tree was also made true (plan,
-interface and integration notes), and the row encoder's sign-off record
-was refreshed.
+interface and integration notes).
 
 The figures below come from one build of every level at eight threads in
-a working checkout, and from `signoff run ... --record` of each
-configuration on that build. The levels were laid out from sources equal
-to commit `f8eb6cd`, and the grade's and the derivative's tops again at
-commit `d19790a`, which gives them the 800 MHz top's spare plan (see the
-last bullet). All sixteen configurations give SIGNOFF PASS:
+a working checkout, from sources equal to commit `6cfb00b` (the row
+encoder's databases came out as in the earlier build), and from `signoff
+run ... --record` of each configuration on that build. All sixteen
+configurations give SIGNOFF PASS:
 
 | Configuration | Verdict | Setup (ps) | Hold, SS and FF (ps) | IR drop | Synthesized cells | Mutants caught, all and control |
 |---|---|---|---|---|---|---|
 | row_encoder | SIGNOFF PASS | +81.8 | +24.0, +8.6 | 0.47% | 22,934 | 96.7%, 95% |
-| stream_writer | SIGNOFF PASS | +57.0 | +23.5, +9.9 | 0.41% | 18,599 | 86.7%, 95% |
-| cabac_array | SIGNOFF PASS | +153.0 | +19.7, +7.4 | 1.75% | 11,160 | 93.3%, 95% |
+| stream_writer | SIGNOFF PASS | +66.8 | +20.1, +4.5 | 0.45% | 19,047 | 93.3%, 100% |
+| cabac_array | SIGNOFF PASS | +149.7 | +26.8, +10.7 | 1.75% | 11,112 | 93.3%, 95% |
 | row_encoder_b | SIGNOFF PASS | +81.8 | +19.0, +3.6 | 0.47% | 22,934 | 96.7%, 95% |
-| stream_writer_b | SIGNOFF PASS | +57.0 | +18.5, +4.9 | 0.41% | 18,599 | 86.7%, 95% |
-| cabac_array_b | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,160 | 93.3%, 95% |
+| stream_writer_b | SIGNOFF PASS | +66.8 | +21.6, +5.2 | 0.45% | 19,047 | 93.3%, 100% |
+| cabac_array_b | SIGNOFF PASS | +147.0 | +30.8, +9.8 | 1.75% | 11,112 | 93.3%, 95% |
 | row_encoder_c | SIGNOFF PASS | +68.7 | +19.0, +3.6 | 0.47% | 23,040 | 96.7%, 95% |
-| stream_writer_c | SIGNOFF PASS | +57.3 | +18.7, +4.9 | 0.40% | 18,599 | 86.7%, 95% |
-| cabac_array_c | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,160 | 93.3%, 95% |
-| cabac_array_d | SIGNOFF PASS | +152.7 | +27.0, +8.3 | 1.75% | 11,182 | 93.3%, 95% |
+| stream_writer_c | SIGNOFF PASS | +66.8 | +21.6, +5.2 | 0.45% | 19,047 | 93.3%, 100% |
+| cabac_array_c | SIGNOFF PASS | +147.0 | +30.8, +9.8 | 1.75% | 11,112 | 93.3%, 95% |
+| cabac_array_d | SIGNOFF PASS | +147.0 | +30.8, +9.8 | 1.75% | 11,164 | 93.3%, 95% |
 | row_encoder_900 | SIGNOFF PASS | +51.8 | +13.9, +1.5 | 0.45% | 22,949 | 96.7%, 95% |
-| stream_writer_900 | SIGNOFF PASS | +32.2 | +27.1, +6.8 | 0.55% | 18,596 | 86.7%, 95% |
-| cabac_array_900 | SIGNOFF PASS | +101.3 | +27.8, +6.4 | 1.96% | 11,089 | 96.7%, 95% |
+| stream_writer_900 | SIGNOFF PASS | +41.1 | +25.1, +6.1 | 0.44% | 18,558 | 93.3%, 100% |
+| cabac_array_900 | SIGNOFF PASS | +86.3 | +24.7, +5.1 | 1.96% | 11,090 | 93.3%, 95% |
 | row_encoder_compact | SIGNOFF PASS | +82.2 | +27.1, +7.2 | 0.47% | 23,013 | 96.7%, 95% |
-| stream_writer_compact | SIGNOFF PASS | +62.7 | +28.8, +7.3 | 0.35% | 18,596 | 86.7%, 95% |
-| cabac_array_compact | SIGNOFF PASS | +123.7 | +22.7, +4.4 | 1.80% | 11,167 | 96.7%, 95% |
+| stream_writer_compact | SIGNOFF PASS | +38.3 | +21.3, +6.8 | 0.44% | 18,558 | 93.3%, 100% |
+| cabac_array_compact | SIGNOFF PASS | +174.0 | +24.3, +6.6 | 1.80% | 11,141 | 93.3%, 95% |
 
 - The tops were signed off after their partitions' sign-offs had written
-  their reports, since a top's `power`, `ir` and `levels` read them. No
-  more than three sign-offs ran side by side.
+  their reports, since a top's `power`, `ir` and `levels` read them. Three
+  or four sign-offs ran side by side.
 - `cabac_array_d`'s `frozen` table keeps the C top's base layers, clock
   tree and V7 to M9.
 - The sign-off record (`runs/signoff.csv`) holds the figures of every
-  configuration above.
-- Mutation figures: the grade's and the derivative's tops ran the bench
-  of commit `d19790a`, with the three cases for surviving mutants (see
-  "Open"); the other configurations ran the bench of commit `1cf0c43`,
-  before them. CI at commit `0293c1b` ran the function checks with the
-  new cases: 96.7% and 95% at the top (29 of 30), 90% and 100% at the
-  stream writer (27 of 30).
+  configuration above. Every configuration ran the array bench with both
+  new cases and the source that keeps the command rule.
+- The B stepping's stream writer first failed the sign-off's hold at FF by
+  0.5 ps, on `bs_data[13]` to its staging register, where the ECO's own
+  timing read +5.2 ps. The ECO now keeps 6 ps of hold in hand at the
+  stream writer, as at the top (plan, "B stepping").
+- The grade's top first failed the sign-off's `electrical` check on one
+  item: setup repair at placement had taken the buffer off `se_tvalid`.
+  The grade's top now keeps its port buffers out of repair, as the
+  derivative's does, and was laid out and signed off again; its partitions
+  are unchanged.
 - Checked besides the sign-off, on the same build: the array bench in both
   simulators (24 runs pass), the unit benches (`make unit`), the C and D
   copies' benches (`make bench-c bench-d`, the D register cases and the
@@ -96,24 +109,13 @@ last bullet). All sixteen configurations give SIGNOFF PASS:
   grade and the derivative, the targets of every level, the B-against-A,
   C and D equivalence runs, scan shift and four-state reset of every
   stepping, the grade and the derivative, the bench at the grade's clock
-  ratio, the D trials on the grade's and the derivative's spares, and
-  `make check-selftest`, all passing. CI from a fresh clone of `0293c1b`
-  passed in 874 s. Flat timing, setup at SS and hold at FF in ps:
+  ratio, the D trials on the grade's and the derivative's spares with
+  their bad-input tests, and `make check-selftest`, all passing.
+  Flat timing, setup at SS and hold at FF in ps:
 
   | A | B | C | D | Grade | Derivative |
   |---|---|---|---|---|---|
-  | +65.2, +8.9 | +65.2, +4.4 | +55.2, +4.5 | +55.2, +4.5 | +39.3, +6.0 | +69.5, +1.4 |
-
-- The D change's routed trial failed on the grade's top at 93.0 ps
-  (`eco_d_34`, a spare AO22 wired as a buffer driving 29.7 um), and on the
-  derivative's at 94.2 ps in a build at four threads. The grade's and the
-  derivative's tops had only full clusters over the registers, with one
-  BUFx4 each; with the D top's mapping rules, the grade then lacked a spare
-  buffer toward one chain. Both tops now take the 800 MHz top's spare plan
-  and the trials map with the D top's rules: the grade's trial passes at a
-  worst changed net of 68.2 ps (patch 66.0 ps), the derivative's at
-  73.5 ps (patch 51.8 ps), with spares at 1.93% and 1.90% of the tops'
-  cell area. The partitions' databases came out identical.
+  | +64.5, +9.4 | +64.2, +4.4 | +55.2, +4.5 | +55.2, +4.5 | +39.3, +5.8 | +44.9, +2.7 |
 
 ## Release 1.5
 
@@ -706,37 +708,40 @@ Closed:
 
 Open:
 
-- No release has been made of the mended RTL. `make signoff THREADS=8
-  RELEASE=1` from an empty build folder at commit `fb13a7a` gave SIGNOFF
-  PASS for the ten configurations of A to D, every figure equal to the
-  working checkout's, with every own check of A to D passing, and for the
-  grade's two partitions, but it was stopped during the grade's top and
-  did not reach the derivative before the session's time ran out (run record [release](runs/release.rst), "Release run of
-  the mended RTL"). Every configuration was signed off in the working
+- No release has been made of the mended RTL. The last release run,
+  `make signoff THREADS=8 RELEASE=1` from an empty build folder at commit
+  `fb13a7a`, came before the two hangs' mends: it gave SIGNOFF PASS for
+  the ten configurations of A to D and the grade's two partitions, and was
+  stopped during the grade's top (run record [release](runs/release.rst),
+  "Release run of the mended RTL"). The RTL with the hangs' mends has not
+  had a release run; every configuration was signed off in the working
   checkout (section "Port-level function faults mended").
-- Surviving mutants of the mended RTL. Three now fail a case in the array
-  bench, each applied by hand to a copy of the tree and run there: the
-  top's #28 (lane 1's staging hold without the queue and the slice gate)
-  fails `queued_rows` in run `stalls`, the stream writer's #3 (bit 3 of a
-  queued burst length) fails `paired_bursts` in run `write_errors`, and its
-  #109 (the completion offer's rotation) stops `row_reuse` in run
-  `stalls`. Five have no test at the ports. The top's #5 re-arms the ring
-  crossing in every cycle outside a core reset, the same change as release
-  1.5's #6, and the request was low at least 4 core edges before the
-  crossing left reset in every reset of the bench. In the top's #91, row
-  encoder 2 always starts a row in the cycle after its start pulse, when
-  the count it takes is the same. The stream writer's #5 changes only when
-  words move, because the top holds slice openings at 16 owed tables. In
-  its #21, a record's complete flag is already clear when its final burst
-  is issued. Its #17 needs a substream over 32 MiB, about 60 million core
-  cycles. The sign-offs in the section "Port-level function faults
-  mended" ran the bench before these three cases, with 28 of 30 and 19 of
-  20 caught at the top and 26 of 30 and 19 of 20 at the stream writer.
+- Surviving mutants of the mended RTL. The sign-offs leave the top's #5,
+  #12 and #91 and the stream writer's #17 and #21, none with a test at the
+  ports that keeps the interface's rules (28 of 30 caught at the top and
+  at the stream writer). The top's #5 re-arms the ring crossing in every
+  cycle outside a core reset, the same change as release 1.5's #6, and the
+  request was low at least 4 core edges before the crossing left reset in
+  every reset of the bench. The top's #12 never holds a beat whose row is
+  not yet its encoder's stream row: with a source that keeps the command
+  rule the stream row is set on the edge after the command's handshake,
+  the earliest edge on which the row's first beat reaches the distributor,
+  so no legal beat waits (a probe over 695 first beats of the twelve runs
+  found none held, and a bench that lets a beat go on its command's own
+  edge kills the mutant in runs `smoke` and `core_reset`). In the top's
+  #91, row encoder 2 always starts a row in the cycle after its start
+  pulse, when the count it takes is the same. In the stream writer's #21,
+  a record's complete flag is already clear when its final burst is
+  issued, and its #17 needs a substream over 32 MiB, about 60 million core
+  cycles. The cases `queued_rows`, `paired_bursts` and `row_reuse`,
+  written for the earlier draw's top #28 and stream writer #3 and #109,
+  stay in the bench; those mutants were not applied again to this RTL.
+  The earlier draw's stream writer #5 went with its slice gate.
 - The compact derivative's plan and review came after its first runs,
   not before them. The 150 um rule for top routes between registers is
   kept by neither part; the port budgets are met by timing (plan,
   "Compact derivative"). The derivative's row encoder has a cell 35.1 um
-  from a spare, and its flat timing's hold at FF is +1.4 ps on the mended
+  from a spare, and its flat timing's hold at FF is +2.7 ps on the mended
   RTL, the thinnest flat figure of any configuration.
 - The grade's top reads 1.96% of IR drop against 2%, at the snapshot
   SRAMs. The measures for more margin were judged too small to build
@@ -744,23 +749,29 @@ Open:
 - The grade's row encoder signs off with +1.5 ps of hold, on its own
   `scan_in[0]` port path at zero input delay; across the hierarchy that
   pin read +7.8 ps at release 1.5, and the grade's worst flat hold at FF
-  is +6.0 ps on the mended RTL.
+  is +5.8 ps on the mended RTL.
 - The locked bench steps time by 1 ps, so it cannot run at exactly
   1.111 ns (a request gives 1.112 ns). The grade's runner uses 1.110 ns,
   and measures the period in 3 of its 12 runs.
-- The D top is now mapped onto the C top's spares by script, and its
-  routed trial passes with little margin on the C top's own nets: the
-  worst changed net reads 88.5 ps against 90 ps (patch nets 66.2 ps). The
-  mapping was tried on three placements of the top and passed on the two
-  that its final rules were made on and on the final top; a placement on
-  which it fails stops the build.
+- The D top is mapped onto the C top's spares by script, and whether the
+  mapping finds its spares depends on the top's placement. On the first
+  placement of the hangs' mends it found no buffer for three nets, and it
+  passed once the spare plan took least counts and bridges (plan, "Spare
+  cells"). Its routed trial now reads 78.4 ps against 90 ps at the worst
+  changed net (patch nets 67.7 ps), and the grade's and the derivative's
+  78.1 and 65.3 ps. A placement on which the mapping fails stops the
+  build.
 - Streams that keep both stream rules complete within the array's storage,
-  but three cases of storage remain in which a stream can stop (plan,
+  but two cases of storage remain in which a stream can stop (plan,
   "Distributor and stream rules"): a slice's first row that saves while its
-  snapshot SRAM holds an unread save, more than eight commands needed ahead
-  of the beats that retire the oldest, and a beat without a command while
-  the queue is full. A beat of a row without a command waits, rather than
-  being discarded, while the queue is empty or full.
+  snapshot SRAM holds an unread save, and more than eight commands needed
+  ahead of the beats that retire the oldest. A beat of a row without a
+  command waits, rather than being discarded, while the queue is empty and
+  in the first cycle after the command port opens.
+- The array bench's source now keeps the command rule in every case, so
+  the array bench no longer sends a beat ahead of its command into an
+  empty queue or in the cycle after the command port opens; the top's
+  unit bench still does, in its wavefront test.
 - The throughput fault on mixes with bypass runs of 11 and 12 bins did not
   reproduce with mixes built to its statistics; mix 1's worst region leaves
   0.018 bins a cycle over 4.5, and a region whose bypass runs average about
@@ -774,8 +785,8 @@ Open:
   against +81.8 ps), through the level limit logic.
 - The row encoder's B and C hold slack is the thinnest figure of the release,
   +3.6 ps at sign-off.
-- The top's spare cells take 2.08% of its cell area at C, read against
-  "about 1 to 2%" (the grade's top 1.93%, the derivative's 1.90%, on the
+- The top's spare cells take 2.09% of its cell area at C, read against
+  "about 1 to 2%" (the grade's top 1.99%, the derivative's 1.78%, on the
   same plan), and hold no flop, so a later metal fix of a top has no spare
   register.
 - The vertical spine is 42 um wide south of the hub, against about 25 um
