@@ -110,7 +110,8 @@ configurations give SIGNOFF PASS:
   C and D equivalence runs, scan shift and four-state reset of every
   stepping, the grade and the derivative, the bench at the grade's clock
   ratio, the D trials on the grade's and the derivative's spares with
-  their bad-input tests, and `make check-selftest`, all passing.
+  their bad-input tests, and `make check-selftest`, all passing. CI
+  (`.ci/run`) from a fresh clone of `0e75d84` passed in 766 s.
   Flat timing, setup at SS and hold at FF in ps:
 
   | A | B | C | D | Grade | Derivative |
